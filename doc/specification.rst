@@ -1,0 +1,498 @@
+Punata-RDT specification
+========================
+
+The resampling delay tracker (``rdt``) takes one polarization of one dish,
+real 8-bit samples at the dish's own rate, and produces complex 16-bit samples
+at the array's common rate. A quadratic delay model says, for each output
+instant, where in the input stream the instant lies. The integer part of that
+position addresses a delay buffer, and the top nine fraction bits select one of
+512 polyphase filter phases. Two filters of ``TAPS`` taps evaluate two output
+instants in every cycle, and a numerically controlled oscillator (NCO) removes
+the dish's offset frequency. The block is one hardened level on sky130hd, top
+module ``rdt``.
+
+This document is the specification. The port and register behaviour that a
+testbench checks is in *Punata-RDT interface*, and the floorplan and supply
+details that chip integration needs are in *Punata-RDT integration notes*.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - range
+   * - ``TAPS``
+     - 16
+     - 12 to 20, even
+   * - ``COEF_MACROS``
+     - ceil(12 * TAPS / 32) = 6
+     - 5 to 8
+
+Throughput does not depend on ``TAPS``. The block holds ``COEF_MACROS`` + 1
+SRAMs, seven at 16 taps.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - uncertainty (hold, setup)
+     - drives
+   * - core
+     - ``clk``
+     - 11.764 ns (85 MHz)
+     - 0.05 ns, 0.35 ns
+     - datapath, SRAMs, delay model
+   * - fabric
+     - ``hclk``
+     - 20.0 ns (50 MHz)
+     - 0.6 ns, 0.6 ns
+     - AHB-Lite slave and host registers
+
+The two clocks are asynchronous. Timing is met at ss, 1.60 V, 100 C with 5%
+on-chip variation, and hold also at ff.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
+active low, asserted asynchronously, and released through a two-stage
+synchronizer (``rdt_reset_sync``) in their own domain. Each reset must be held
+low for at least 80 ns (four ``hclk`` cycles, nearly seven ``clk`` cycles),
+which lets every synchronizer below see it and clear what it must clear.
+
+Each domain sees the other domain's reset through a two-stage synchronizer of
+its own clock, as a synchronous clear. That clear resets only the local end of
+every crossing. Flops that feed running logic are never cleared asynchronously
+by the other domain's reset, because that logic may be sampling them. Toggle
+inputs of the handshakes pass three stages, one more than the reset, so that a
+toggle cleared by the other reset is never taken for a request or an
+acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core domain
+     - fabric domain
+   * - ``rst_n`` alone
+     - every control, valid and state register is reset; the delay model is
+       invalid, the core enable is 0, no pending load; ingress beats are
+       dropped and ``out_valid`` is 0 while the reset lasts
+     - the fabric ends of the crossings are cleared; the host enable bit
+       (``CONTROL.enable``) is cleared; a load in transfer is lost; a
+       coefficient access waiting for the core ends with ERROR; sticky
+       ``STATUS.core_reset`` is set; while the core is seen in reset, every
+       write that would cross into the core gets ERROR
+   * - ``hresetn`` alone
+     - the core ends of the crossings are cleared, so the core enable falls
+       and the delay model becomes invalid; the write count and the buffer
+       keep running
+     - every register of the fabric domain is reset; ``ahb_hreadyout`` is 1
+       and no transfer is accepted while the reset lasts
+
+Datapath registers have no reset. Only control, valid and state registers
+are reset.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - resets
+   * - ``func``
+     - 0
+     - 0
+     - as above
+     - free
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns (25 MHz)
+     - held inactive
+
+With ``test_mode`` at 1, ``rdt_reset_sync`` passes the port reset straight
+through, so that data shifted into its own flops never resets a domain. There
+are eight scan chains. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
+``hclk`` flops, so no chain crosses a domain and no lockup latch is needed.
+The chains are stitched by location after the first global placement. Until
+then ``scan_out`` is tied low.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register bank with a load enable is clocked through ``rdt_clock_gate``,
+a wrapper of ``sky130_fd_sc_hd__sdlclkp`` whose test enable is
+``scan_en | test_mode``. This covers the host staging registers, the core's
+pending copy of the delay model, the coefficient capture and distribution
+registers, and the datapath stage banks, which load only with a valid pair.
+
+Data flow
+---------
+
+Ingress and sample count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat on ``in_data`` carries four 8-bit two's-complement samples, sample 0 in
+bits 7:0 and the oldest first. The write count ``W`` is a 16-bit count of the
+samples received since the core reset. The beat sampled with ``in_valid`` at
+an edge holds samples ``W`` to ``W + 3`` and is written to the delay buffer at
+the next edge, at word address ``W[10:2]``, after which ``W`` rises by 4.
+The buffer holds 2,048 samples (12 us at 170 Msps). Beats arrive at most every
+other cycle. Beats in consecutive cycles are written correctly, but the
+latency is then no longer constant.
+
+Samples 0 and 1 of a beat count as arriving at the edge that samples the beat
+at the port, samples 2 and 3 one edge later. The available count ``A``
+follows the same rule one edge behind, after the buffer write: it rises by 2
+one edge after the beat and by 2 again one edge later. The buffer is never
+read at the word that is written at the same edge.
+
+Delay model
+~~~~~~~~~~~
+
+Positions are in input samples. The host loads four 48-bit values and two
+32-bit NCO values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - format
+     - meaning
+   * - ``x``
+     - unsigned, 16 integer and 32 fraction bits
+     - position of the first output instant, modulo 2\ :sup:`16` samples
+   * - ``d1``
+     - unsigned, 16 integer and 32 fraction bits
+     - first difference, samples per output instant; must lie in [1.0, 1.5)
+   * - ``d2``
+     - two's complement, in units of 2\ :sup:`-56` sample
+     - second difference per output instant
+   * - ``K``
+     - unsigned 48-bit output count, even
+     - the output instant at which the load takes effect
+   * - ``nco_freq``
+     - unsigned 32-bit, cycles of 2\ :sup:`-32` turn per instant
+     - NCO step per output instant
+   * - ``nco_phase``
+     - unsigned 32-bit, 2\ :sup:`-32` turn
+     - NCO phase of instant ``K``
+
+Internally ``x`` and ``d1`` carry 24 more fraction bits (56 in all), loaded as
+zero, and ``d2`` is sign-extended to the same scale. The arithmetic is then
+exact. Only the host's rounding of ``d1`` to 2\ :sup:`-32` remains, and over
+one 10 ms interval (1.7 million instants) it moves the position by at most
+1.7e6 x 2\ :sup:`-33` = 2.0e-4 samples, a tenth of a phase step
+(2\ :sup:`-9` = 1.95e-3). With ``d2`` at 2\ :sup:`-32`, as a plain 48-bit
+number with 32 fraction bits would have it, the same interval would
+accumulate up to 168 samples of error, so the finer scale is required.
+
+Output instants come in pairs. Each issued pair takes instants ``N`` and
+``N + 1``, where ``N`` is the 48-bit output count, and then ``N`` rises by 2.
+From registered state only:
+
+* ``xa = x`` and ``xb = x + d1``
+* ``d1n = d1 + 2 d2``
+* if ``d1n`` lies in [1.0, 1.5): next ``x = x + 2 d1 + d2``, next ``d1 = d1n``
+* otherwise the step is held: next ``x = x + 2 d1``, next ``d1 = d1``, and a
+  clamp event is counted (``STATUS.clamp``)
+
+Because ``d1`` and ``d1 + d2`` then both lie in [1.0, 1.5), the pair step lies
+in [2, 3) and the window advances by 2 or 3 samples for every pair. Integer
+parts wrap modulo 2\ :sup:`16`.
+
+For each instant of a pair, with ``p`` its position:
+
+* integer position ``i = floor(p)`` (bits 71:56 of the internal value);
+* phase ``ph = bits 55:47``, the top nine fraction bits;
+* first sample ``i - TAPS/2 + 1``, last sample ``i + TAPS/2``.
+
+Pair issue
+~~~~~~~~~~
+
+The datapath is data driven. A pair issues at the first edge at which all of
+these hold:
+
+* the core enable is 1 and the delay model is valid;
+* the last sample of instant b, ``floor(xb) + TAPS/2``, is below ``A``, the
+  difference taken as a signed 16-bit number;
+* its window is held in the window register or is being read into it at this
+  edge (see *Window*).
+
+At most one pair issues in each cycle, and nothing after the issue stalls.
+
+If the first sample of instant a lies more than 2,040 samples (2,048 less 8)
+behind ``W`` when the pair issues, the pair is issued anyway with whatever
+the buffer holds, and an overrun is counted (``STATUS.overrun`` and
+``OVERRUN_COUNT``). Its output is not defined.
+
+Loads
+~~~~~
+
+The host writes the six values into staging registers and then arms the load
+(register ``ARM``). The load crosses to the core as held data with a toggle
+handshake. The core holds one pending load. A load that reaches the core is
+checked once, in this order:
+
+#. core enable 0: refused, ``STATUS.invalid``;
+#. ``d1`` outside [1.0, 1.5), or ``K`` odd: refused, ``STATUS.invalid``;
+#. no valid model: it takes effect at once; ``N`` is set to ``K``;
+#. ``K`` below ``N`` (``K - N`` negative as a signed 48-bit number): refused
+   as late, ``STATUS.late``; the running model continues;
+#. otherwise it becomes the pending load.
+
+While a pending load waits, a second load stays in the handshake and is
+checked only once the first has taken effect, so the host can arm the next
+interval's model early. The host sees ``STATUS.load_busy`` until the core has
+accepted or refused its load, and staging writes and ``ARM`` get ERROR in that
+time.
+
+A pending load takes effect at the pair whose first instant is ``K``: that
+pair is evaluated with ``x``, ``d1`` and ``d2`` of the load, and its NCO phase
+is ``nco_phase``. The NCO step becomes ``nco_freq`` at the same pair. Since
+``N`` only rises in steps of 2 and ``K`` is even, a pending load can never be
+passed.
+
+The delay model becomes invalid on a core reset and whenever the core enable
+is 0, and a pending load is then dropped. A fabric reset clears the enable,
+so it invalidates the model too. Output therefore restarts only from a new
+load, which sets ``N``. This prevents a restart from a stale position after
+the datapath was stopped for coefficient writes, because ``W`` runs on while
+``x`` stands still and the 16-bit positions alias after 65,536 samples.
+
+Window
+~~~~~~
+
+``rdt_window`` reads the delay buffer through port 1, one 32-bit word a cycle,
+ahead of need, into a window register of at least ``TAPS + 8`` samples, and
+selects the two ``TAPS``-sample windows of each pair. A pair's two windows
+span at most ``TAPS + 2`` samples. The window is held when every word from
+the one holding the pair's first sample is in the window register, and the
+word holding its last sample is held or is read at the issue edge.
+
+When a pair's first word is no longer held, or lies beyond the next word to
+be read, the window is refilled from that word before the pair issues. This
+happens after a load that moves the position (a jump), and after the first
+load on an invalid model. A load that continues the running curve, as the
+10 ms updates do, finds its window held and causes no stall. After a jump the
+evaluator catches up at one pair a cycle. A backward jump at the full input
+rate leaves a backlog that the block cannot recover, because at ``d1`` of 1.0
+the pairs consume exactly what arrives; the host should not jump while the
+input runs at full rate.
+
+Interpolator
+~~~~~~~~~~~~
+
+Phase ``ph`` selects a word of 12 x ``TAPS`` bits from the coefficient store.
+Tap ``t`` is bits ``12t + 11`` to ``12t``, a 12-bit two's-complement value
+``c[t]``. For an instant with first sample index ``b``:
+
+.. math::
+
+   S = \sum_{t=0}^{TAPS-1} c[t] \cdot s[b + t]
+
+``S`` is exact (25 bits). The filter output is
+``f = sat16((S + 8) >> 4)``, with an arithmetic shift and saturation to
+[-32768, 32767]. A filter of unit DC gain has taps that add up to 2,048, so a
+full-scale sample gives about half of the 16-bit range.
+
+The coefficient store has port 0 of each macro read phase A and port 1 phase
+B in every cycle. Macro ``m`` holds bits ``32m + 31`` to ``32m`` of the word.
+A tap can straddle two macros, and unused top bits of the last macro are
+ignored.
+
+NCO and mix
+~~~~~~~~~~~
+
+The NCO keeps a 32-bit phase ``P`` and step ``F``. For each issued pair,
+instant a has phase ``P`` and instant b ``P + F``, and then ``P`` rises by
+``2F`` (modulo 2\ :sup:`32`). It advances only with issued pairs, so idle
+cycles leave no residual tone.
+
+The top 12 bits of a phase, ``n``, address a quarter-wave table of 1,024
+entries of 16 bits held in logic:
+
+.. math::
+
+   T[i] = \mathrm{round}(32767 \sin(2 \pi (i + 0.5) / 4096)), \quad i = 0 \ldots 1023
+
+With ``q = n[11:10]`` and ``i = n[9:0]``, ``sin(n)`` is ``T[i]``,
+``T[1023 - i]``, ``-T[i]`` and ``-T[1023 - i]`` for ``q`` = 0 to 3, and
+``cos(n) = sin(n + 1024)``. The half-entry offset makes the mirror an
+inversion of ``i`` and keeps zero out of the table. Four lookups are made in
+every cycle. Truncating the phase to 12 bits puts spurs near -72 dBc.
+
+The mix removes the offset frequency, ``y = f e^{-j theta}``:
+
+* ``I = (f cos + 2^14) >> 15``
+* ``Q = (-f sin + 2^14) >> 15``
+
+Because the table's peak is 32,767, both results lie in [-32767, 32767] and
+need no saturation.
+
+Egress
+~~~~~~
+
+Each issued pair leaves as one 64-bit beat, ``out_data = {Q1, I1, Q0, I0}``
+with instant 0 (instant a) the earlier, and ``out_valid`` high for one cycle.
+``out_data`` holds its last value while ``out_valid`` is 0.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the arrival of a pair's last sample, by the rule
+under *Ingress and sample count*, to the edge that launches its egress beat.
+It is 11 cycles. A pair that ends in sample 2 or 3 of a beat runs one edge
+later throughout. With ``d1`` of 1.0 or more each half-beat completes at most
+one pair, so every pair sees the same latency unless the evaluator is
+catching up after a jump. The requirement is a constant latency of at most
+13 cycles, so two stages are held in reserve for timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - ingress register
+   * - 1
+     - buffer write; ``W`` and ``A`` update
+   * - 2
+     - pair issued; phase copies, buffer read address and NCO phases registered
+   * - 3
+     - read data into the window; the coefficient SRAMs sample the phases
+   * - 4
+     - coefficient capture beside the data pins; window snapshot for the pair
+   * - 5
+     - distribution to the multipliers; Booth partial products compressed
+   * - 6, 7
+     - adder trees, final add
+   * - 8
+     - rounding and saturation; NCO table lookups
+   * - 9, 10
+     - mix products, rounding
+   * - 11
+     - egress register
+
+The one-cycle loop of the delay model holds only the adds above, the compare
+with ``A`` and the advance select. Phases, buffer addresses and the window
+advance are registered copies taken from it. The SRAMs give their read data
+only after the falling edge, so the capture registers sit beside the data
+pins and the coefficient words cross the block in the following cycle.
+
+Host interface
+--------------
+
+An AHB-Lite slave on ``hclk`` with word accesses only. Registers sit at
+0x0000 to 0x00FF and answer with no wait state. The coefficient memory is a
+window at 0x4000, 32 bytes a phase and 4 bytes a macro. Accesses there wait
+for a handshake to the core and get ERROR while ``CONTROL.enable`` is 1 or
+the core is in reset, so the bus never waits on a domain that cannot answer.
+The register map and every response are in *Punata-RDT interface*.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - scheme
+   * - host enable
+     - fabric to core
+     - two-stage synchronizer, cleared by the fabric reset
+   * - load (256 bits of held data)
+     - fabric to core
+     - toggle request through three stages, held data, toggle acknowledge with
+       a 2-bit result through three stages
+   * - coefficient access (held address and data)
+     - fabric to core
+     - toggle request and acknowledge as above, 32-bit read data and an error
+       bit held on return
+   * - model valid, load pending, core enable
+     - core to fabric
+     - two-stage synchronizers (status levels)
+   * - overrun count (16 bits), clamp count (2 bits)
+     - core to fabric
+     - Gray-coded counts, two-stage synchronizers
+   * - each reset
+     - into the other domain
+     - two-stage synchronizer, used as a synchronous clear
+
+The counts rise by at most one a ``clk`` cycle, and at most two ``clk`` edges
+fall in one ``hclk`` cycle, so a 2-bit Gray count never wraps unseen. The
+fabric side turns a change of a count into a sticky status bit.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle sized at 48% utilization, counted as standard-cell
+plus macro area over core area from the first synthesized netlist. Seven
+macros take 7 x 683.1 x 416.54 um = 1.99 mm\ :sup:`2`. With about
+0.45 mm\ :sup:`2` of cells the core is about 2,760 x 1,840 um. The die width
+is a multiple of 4.6 um, so that the reserved met4 pattern lines up with the
+chip's grid.
+
+Every SRAM is turned by 90 or 270 degrees, because in R0 some of the 107 met4
+data, mask and address pins on its long edges always fall on a reserved met4
+track. Turned, its met4 pins lie in a strip about 1 um wide along each long
+edge, and the x origin puts both strips between reserved tracks.
+
+* The delay-buffer SRAM sits in the west strip (about 520 um) at mid height,
+  its write data facing the ingress pins on the west edge and its read data
+  facing east toward the window. The delay model and host registers lie south
+  of it.
+* The six coefficient SRAMs form a north row and a south row of three, with
+  vertical channels of about 100 um between and beside them. The capture
+  registers sit in the channels beside the data pins. A strip of about 30 um
+  between each row and the core edge carries the far port's address, select
+  and clock, and the phase copies sit beside the address pins that they
+  drive.
+* The interpolator fills the central band between the rows (about 410 um).
+* The frequency shifter and egress take the east strip (about 500 um).
+* North and south macros share their x ranges, so SRAMs cover the reserved
+  tracks in only four bands.
+* Pins: ingress west at mid height, egress east at mid height, host, clocks,
+  resets and test on the south edge, ``clk`` near the centre of the south
+  edge and ``hclk`` in the south-west.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every fifth met4 track (pitch 0.92 um, offset 0.46 um, so one each 4.6 um)
+  carries a routing blockage over the whole die outside the SRAMs. Met4 power
+  straps sit between reserved tracks.
+* The ``clk`` and ``hclk`` nets from the port to the inputs of the last
+  buffer level route on met3 and met4 at double spacing (0.6 um), through a
+  non-default rule and layer limits. Leaf nets are free.
+* A script reads the installed kit's Liberty at build time, lists every cell
+  with five or more input pins (clock, reset and scan pins count), and pads
+  each instance of those cells by one site on both sides before every
+  legalization. Datapath registers have no reset partly for this reason: a
+  scan flop with an asynchronous reset has five inputs.
+* An audit of the routed database reports reserved-track use, trunk wire off
+  met3 and met4 beyond pin access or below double spacing, and padding on
+  each listed instance, and fails on any.
+
+Power
+-----
+
+VPWR and VGND use met1 rails, met4 vertical straps and met5 horizontal
+straps. The SRAM rings (``vccd1``, ``vssd1``) join the grid from met5. The
+chip feeds the met5 straps at the west and east die edges, and those points
+are the sign-off's power sources. The static drop limit is 3% of the supply
+on each rail, with 8 mW for each SRAM.
