@@ -593,9 +593,15 @@ def run_ahb(s, phases):
     s.read(ARM, 0)
 
     # coefficient window
-    s.write(COEF_BASE + 6 * 4, 0, ERROR | NO_WAIT)
-    s.write(COEF_BASE + 7 * 4, 0, ERROR | NO_WAIT)
-    s.read(COEF_BASE + 511 * 32 + 6 * 4, 0, 0, ERROR | NO_WAIT)
+    for macro in range(rm.COEF_MACROS, 8):
+        s.write(COEF_BASE + macro * 4, 0, ERROR | NO_WAIT)
+        s.read(COEF_BASE + 511 * 32 + macro * 4, 0, 0, ERROR | NO_WAIT)
+
+    # bits beyond the last tap read 0
+    last = rm.COEF_MACROS - 1
+    used = 12 * rm.TAPS - 32 * last
+    s.write(COEF_BASE + 5 * 32 + last * 4, 0xFFFF_FFFF)
+    s.read(COEF_BASE + 5 * 32 + last * 4, (1 << used) - 1)
     s.write(COEF_BASE + 2, 0, ERROR)
     s.op(OP_COEF_LOAD, 0, 0, 511)
     s.op(OP_COEF_CHECK, 0, 0, 511)
@@ -741,7 +747,7 @@ def main():
     with open(os.path.join(args.out, "coefficients.hex"), "w") as out:
         out.write(HEADER)
         for word in bank:
-            out.write("%048x\n" % word)
+            out.write("%0*x\n" % (8 * rm.COEF_MACROS, word))
 
     for name, seed, build in RUNS:
         scenario = two_pass(build, name, seed, bank)

@@ -1,6 +1,6 @@
 import math
 
-TAPS = 16
+TAPS = 20
 COEF_MACROS = (12 * TAPS + 31) // 32
 
 # FORMATS

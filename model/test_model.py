@@ -69,9 +69,9 @@ class Interpolator(unittest.TestCase):
         # tap 5 is bits 71:60, so its sign bit is bit 7 of macro 2
         taps = [0] * rm.TAPS
         taps[5] = -2048
-        self.assertEqual(rm.macro_words(rm.word_of(taps)), [0, 0, 0x80, 0, 0, 0])
+        self.assertEqual(rm.macro_words(rm.word_of(taps)), [0, 0, 0x80, 0, 0, 0, 0, 0])
         taps[5] = 1
-        self.assertEqual(rm.macro_words(rm.word_of(taps)), [0, 0x1000_0000, 0, 0, 0, 0])
+        self.assertEqual(rm.macro_words(rm.word_of(taps)), [0, 0x1000_0000, 0, 0, 0, 0, 0, 0])
         self.assertEqual(rm.taps_of(rm.word_of(taps))[5], 1)
 
 
@@ -83,8 +83,8 @@ class DelayModel(unittest.TestCase):
         self.assertEqual(rm.Pair.phase(pair.xa), 256)
         self.assertEqual(rm.Pair.integer(pair.xb), 11)
         self.assertEqual(rm.Pair.phase(pair.xb), 384)
-        self.assertEqual(pair.first(), 3)
-        self.assertEqual(pair.last(), 19)
+        self.assertEqual(pair.first(), 1)
+        self.assertEqual(pair.last(), 21)
         model.advance(pair)
         self.assertEqual(model.x, 13 << 56)
 
@@ -145,10 +145,10 @@ class Loads(unittest.TestCase):
         core.set_enable(True)
         core.arm(rm.Load(host(20.0), host(1.0), 0, 100))
         core.advance()
-        # last sample of pair N is 20 + (N - 100) + 1 + 8, below 400 up to N = 470
-        self.assertEqual(core.count, 472)
-        self.assertEqual(core.arm(rm.Load(host(20.0), host(1.0), 0, 470)), "late")
-        self.assertEqual(core.arm(rm.Load(host(20.0), host(1.0), 0, 472)), "pending")
+        # last sample of pair N is 20 + (N - 100) + 1 + 10, below 400 up to N = 468
+        self.assertEqual(core.count, 470)
+        self.assertEqual(core.arm(rm.Load(host(20.0), host(1.0), 0, 468)), "late")
+        self.assertEqual(core.arm(rm.Load(host(20.0), host(1.0), 0, 470)), "pending")
 
     def test_queued_load(self):
         core = self.core()

@@ -1,6 +1,6 @@
 // Resampling delay tracker for one polarization of one dish.
 module rdt #(
-  parameter int TAPS        = 16,
+  parameter int TAPS        = 20,
   parameter int COEF_MACROS = (12 * TAPS + 31) / 32
 ) (
   input  logic        clk,

@@ -3,7 +3,7 @@
 module rdt_tb;
 
   localparam int LATENCY = 11;         // interface: launched at edge e + 11
-  localparam int MACROS = 6;           // coefficient words of the generated cases
+  localparam int MACROS = 8;           // coefficient words of the generated cases
   localparam int MAX_OPS = 4096;
   localparam int MAX_BEATS = 8192;
   localparam int MAX_EXPECT = 8192;
@@ -138,7 +138,7 @@ module rdt_tb;
   logic [127:0] ops [0:MAX_OPS-1];
   logic [39:0]  beats [0:MAX_BEATS-1];
   logic [95:0]  expected [0:MAX_EXPECT-1];
-  logic [191:0] bank [0:511];
+  logic [32*MACROS-1:0] bank [0:511];
 
   // RESULTS
   int errors = 0;
