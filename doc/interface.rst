@@ -155,7 +155,8 @@ Word accesses only. Reset values are 0.
    * - 0x4000 to 0x7FFF
      - coefficient window
      - RW, waits
-     - phase ``haddr[13:5]``, macro ``haddr[4:2]``
+     - phase ``haddr[13:5]``, macro ``haddr[4:2]``; bits beyond
+       12 x ``TAPS`` in the last macro read 0
 
 Unused bits read 0 and ignore writes. Other offsets from 0x00 to 0xFF read 0
 and ignore writes with an OKAY response. Addresses from 0x0100 to 0x3FFF and
@@ -262,12 +263,13 @@ When requests meet
      - outcome
    * - buffer write and read of one word at one edge
      - never happens: the window reads a word only from the edge after it
-       was written, and during an overrun it waits one cycle rather than
-       read the word being written
+       was written, and during an overrun it skips the word being written
+       (a pair that would use it is an overrun pair)
    * - host coefficient access against the datapath
      - served through port 0 only while the datapath is stopped
-       (``CONTROL.enable`` 0 and no pair in flight in the core); otherwise
-       ERROR, so a datapath read and a host access never meet
+       (``CONTROL.enable`` 0 in the core and no coefficient read in flight);
+       otherwise ERROR, so a datapath read and a host access never meet.
+       Pairs already past their coefficient read finish normally
    * - ``CONTROL.enable`` written, then ``ARM``
      - the enable passes two stages and the load three, so the core always
        sees the new enable before the load

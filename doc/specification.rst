@@ -25,14 +25,17 @@ Parameters
      - value
      - range
    * - ``TAPS``
-     - 16
+     - 20
      - 12 to 20, even
    * - ``COEF_MACROS``
-     - ceil(12 * TAPS / 32) = 6
+     - ceil(12 * TAPS / 32) = 8
      - 5 to 8
 
-Throughput does not depend on ``TAPS``. The block holds ``COEF_MACROS`` + 1
-SRAMs, seven at 16 taps.
+Throughput does not depend on ``TAPS``, which sets the size. The plan had 16
+taps and seven SRAMs. Synthesis at the slow corner gave 27,995 cells at 16
+taps and 30,427 at 20, so we chose 20 taps as nearest the planned 37,000
+cells. The block then holds ``COEF_MACROS`` + 1 = 9 SRAMs. The remaining gap
+to 37,000 cells is recorded in the run records.
 
 Clocks, resets and modes
 ------------------------
@@ -237,7 +240,10 @@ At most one pair issues in each cycle, and nothing after the issue stalls.
 If the first sample of instant a lies more than 2,040 samples (2,048 less 8)
 behind ``W`` when the pair issues, the pair is issued anyway with whatever
 the buffer holds, and an overrun is counted (``STATUS.overrun`` and
-``OVERRUN_COUNT``). Its output is not defined.
+``OVERRUN_COUNT``). Its output is not defined. During an overrun the window
+skips a word that is being written at the same edge rather than wait for it,
+because waiting would lock the reads to the write rate and keep the model in
+overrun.
 
 Loads
 ~~~~~
@@ -249,7 +255,8 @@ checked once, in this order:
 
 #. core enable 0: refused, ``STATUS.invalid``;
 #. ``d1`` outside [1.0, 1.5), or ``K`` odd: refused, ``STATUS.invalid``;
-#. no valid model: it takes effect at once; ``N`` is set to ``K``;
+#. no valid model: it takes effect at once, at the next pair to issue, and
+   ``N`` is set to ``K``;
 #. ``K`` below ``N`` (``K - N`` negative as a signed 48-bit number): refused
    as late, ``STATUS.late``; the running model continues;
 #. otherwise it becomes the pending load.
@@ -260,9 +267,16 @@ interval's model early. The host sees ``STATUS.load_busy`` until the core has
 accepted or refused its load, and staging writes and ``ARM`` get ERROR in that
 time.
 
+A load is decided two edges after it reaches the core. If ``K`` is then the
+next pair's first instant, or the one after, issue stops for one or two
+cycles while the load is applied, so those pairs leave later than the
+steady-state latency. A load armed ahead of time causes no stall.
+
 A pending load takes effect at the pair whose first instant is ``K``: that
 pair is evaluated with ``x``, ``d1`` and ``d2`` of the load, and its NCO phase
-is ``nco_phase``. The NCO step becomes ``nco_freq`` at the same pair. Since
+is ``nco_phase``. The NCO step becomes ``nco_freq`` at the same pair. A load
+that takes effect at once does the same at the first pair that issues after
+it. Since
 ``N`` only rises in steps of 2 and ``K`` is even, a pending load can never be
 passed.
 
@@ -304,7 +318,7 @@ Tap ``t`` is bits ``12t + 11`` to ``12t``, a 12-bit two's-complement value
 
    S = \sum_{t=0}^{TAPS-1} c[t] \cdot s[b + t]
 
-``S`` is exact (25 bits). The filter output is
+``S`` is exact (24 bits at 20 taps). The filter output is
 ``f = sat16((S + 8) >> 4)``, with an arithmetic shift and saturation to
 [-32768, 32767]. A filter of unit DC gain has taps that add up to 2,048, so a
 full-scale sample gives about half of the 16-bit range.
@@ -441,9 +455,10 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle sized at 48% utilization, counted as standard-cell
-plus macro area over core area from the first synthesized netlist. Seven
-macros take 7 x 683.1 x 416.54 um = 1.99 mm\ :sup:`2`. With about
-0.45 mm\ :sup:`2` of cells the core is about 2,760 x 1,840 um. The die width
+plus macro area over core area from the first synthesized netlist. Nine
+macros take 9 x 683.1 x 416.54 um = 2.56 mm\ :sup:`2`. With the
+0.29 mm\ :sup:`2` of cells of the first synthesis at 20 taps, the core is
+about 5.95 mm\ :sup:`2`, about 2,990 x 1,990 um. The die width
 is a multiple of 4.6 um, so that the reserved met4 pattern lines up with the
 chip's grid.
 
@@ -456,16 +471,17 @@ edge, and the x origin puts both strips between reserved tracks.
   its write data facing the ingress pins on the west edge and its read data
   facing east toward the window. The delay model and host registers lie south
   of it.
-* The six coefficient SRAMs form a north row and a south row of three, with
+* The eight coefficient SRAMs form a north row and a south row of four, with
   vertical channels of about 100 um between and beside them. The capture
   registers sit in the channels beside the data pins. A strip of about 30 um
   between each row and the core edge carries the far port's address, select
   and clock, and the phase copies sit beside the address pins that they
   drive.
-* The interpolator fills the central band between the rows (about 410 um).
+* The interpolator fills the central band between the rows (about 560 um).
 * The frequency shifter and egress take the east strip (about 500 um).
 * North and south macros share their x ranges, so SRAMs cover the reserved
-  tracks in only four bands.
+  tracks in only five bands, one for each macro column and one for the
+  delay buffer.
 * Pins: ingress west at mid height, egress east at mid height, host, clocks,
   resets and test on the south edge, ``clk`` near the centre of the south
   edge and ``hclk`` in the south-west.

@@ -1,0 +1,172 @@
+Punata-RDT design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it, each working concrete cases through it. A second set of cases came later
+from a reading of the plan and the requirements. Every finding below is fixed
+in *Punata-RDT specification* unless the table says otherwise. Bench runs are
+named by their plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - At ``d1`` = 1.0 with a beat every other cycle, one beat completed two
+       pairs, which left 11 and 12 cycles after the beat. At ``d1`` = 0.97 a
+       beat could complete three pairs and legal bursts reached 14 cycles.
+     - serious
+     - Samples 0 and 1 arrive at the beat's edge and 2 and 3 one edge later,
+       latency counts from the last sample's arrival, and ``d1`` is held to
+       [1.0, 1.5) at load and for every pair, so each half-beat completes at
+       most one pair. A load below 1.0 is refused.
+     - ``test=workload`` (every pair at one latency), ``test=rate160``
+       (``d1`` = 1.03, bursts), ``test=loads`` (0.97 refused)
+   * - R2
+     - An NCO that advanced two steps every cycle moved 34 steps for 32
+       instants at 160 Msps, a 62.5 kHz residual tone at a 1 MHz offset.
+     - serious
+     - The NCO advances two steps for each issued pair, and the pair's
+       phases travel with it.
+     - ``test=rate160``, every output against the model
+   * - R3
+     - After a load 1,000 samples behind the write count, the first pair
+       issued while its window was still being read, so 12 to 16 outputs used
+       stale samples.
+     - serious
+     - A pair issues only when its whole window is held or being read. The
+       window is refilled after a jump.
+     - ``test=behind``, first 32 outputs against the model
+   * - R4
+     - A core reset alone restarted the datapath at zero position with the
+       host enable still set, and host writes during the reset were taken.
+     - serious
+     - A core reset clears the core enable and invalidates the model, sets
+       sticky ``core_reset``, drops ingress beats, and gives ERROR to host
+       writes that cross into the core.
+     - ``test=core_reset``
+   * - R5
+     - ``hresetn`` alone cleared the load toggle while the core's copy was 1,
+       and the two synchronizers could replay a load. A 23.5 ns core reset
+       could be missed on ``hclk``.
+     - serious
+     - Each end of a crossing is reset by its own domain and cleared
+       synchronously by the other reset through a two-stage synchronizer,
+       toggles pass three stages, and each reset lasts at least 80 ns.
+     - ``test=reset_sweep``
+   * - R6
+     - In scan shift, a 0 shifted into the reset synchronizer's output flop
+       reset every ``clk`` flop and broke the chains.
+     - serious
+     - With ``test_mode`` at 1 the reset synchronizer passes the port reset
+       through.
+     - scan shift simulation through all eight chains (not yet built)
+   * - R7
+     - A load armed 1 us late was applied 160 instants late, and at 2 ms
+       late the 16-bit distance aliased into a lead.
+     - serious
+     - A load whose ``K`` has passed is refused, ``late`` is set, and the
+       running model continues.
+     - ``test=loads``
+   * - R8
+     - With SRAMs in R0, some of the 107 met4 pins on the long edges always
+       fell on a reserved met4 track.
+     - serious
+     - SRAMs turned by 90 or 270 degrees, x origins that keep both pin
+       strips between reserved tracks, north and south macros on shared x
+       ranges.
+     - floorplan check in CI; the routed-database audit (not yet built)
+   * - R9
+     - Port 0's address pins are on the west edge and port 1's on the east
+       and south edges, so phase copies placed in the data channels were up
+       to 550 um from their pins.
+     - minor
+     - Phase copies placed beside the address pins they drive, found by
+       query, with strips of about 30 um between each row and the core edge.
+     - placed timing of the phase-copy paths (runs/)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - Every load refilled the window, so at full rate each 10 ms load
+       slipped about four cycles that were never recovered, and the buffer
+       overran after about 250 loads.
+     - serious
+     - A pair waits for a refill only when its first word is no longer held
+       or lies beyond the next word to read. A load that continues the
+       running curve causes no stall. A real jump still refills, and at the
+       full input rate its backlog is never recovered. Prefetching the new
+       window before ``K`` was not built, and the host is told not to jump
+       at full rate.
+     - ``test=loads`` (load at ``K`` at full rate, constant latency)
+   * - S2
+     - Stopping the datapath for coefficient writes left a position that,
+       after 370 us, aliased 65,536 samples off, with no flag.
+     - serious
+     - The model becomes invalid and a pending load is dropped whenever the
+       core enable is 0, including after a fabric reset. Output restarts only
+       from a new load, which sets the output count.
+     - ``test=restart``, ``test=fabric_reset``
+   * - S3
+     - Each reset asynchronously cleared crossing flops that feed running
+       logic in the other domain, so its state machine could see a partial
+       change.
+     - serious
+     - The other domain's reset reaches a running domain only through a
+       two-stage synchronizer, as a synchronous clear, and handshake toggles
+       pass one stage more.
+     - ``test=reset_sweep``; the sign-off's crossing check (after layout)
+   * - S4
+     - ``d1`` was checked only at load, and ``d2`` could move it out of
+       [1.0, 1.5), so the window needed an advance of 1 or 4.
+     - serious
+     - ``d1 + 2 d2`` is checked for every pair. Outside the range the step
+       is held and sticky ``clamp`` is set.
+     - ``test=clamp`` (both ends)
+   * - S5
+     - NCO frequency and phase writes had no defined output instant.
+     - serious
+     - Both are part of the armed load and apply at instant ``K``, the phase
+       being that of instant ``K``.
+     - ``test=loads``
+
+Found during specification
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - A second difference with 32 fraction bits, as a plain 48-bit number
+       in the position's format, is rounded by up to 2\ :sup:`-33` per
+       instant squared, which over 1.7 million instants moves the position by
+       up to 168 samples.
+     - serious
+     - ``d2`` is scaled by 2\ :sup:`-56`, and ``x`` and ``d1`` carry 56
+       fraction bits inside the evaluator.
+     - model self-test; ``test=rate160`` and ``test=clamp`` with nonzero
+       ``d2``
