@@ -542,7 +542,7 @@ def run_reset_sweep(s, phases):
         s.write(STATUS, STICKY)
     s.core.reset_core()
     s.op(OP_CHECKING, 0)
-    s.op(OP_LATE_RACE, 0, 24)
+    s.op(OP_LATE_RACE, 0, 64)
     s.op(OP_JUNK, 1)
     for kind in (CORE, FABRIC, BOTH):
         s.op(OP_SWEEP, kind, 0, 9_700, 34)
@@ -688,11 +688,20 @@ def run_restart(s, phases):
     s.op(OP_QUIET, 0, 100)
     s.read(STATUS, CORE_ENABLE, MODEL_VALID | CORE_ENABLE | LOAD_PENDING)
 
-    # a new load restarts the output at K
-    restart = rm.Load(host(s.core.written + 30.0), host(1.0), 0, 0x1000,
+    # A new load restarts the output at K. K lies 20 pairs below the wrap of
+    # the 48-bit output count, so that the count and the lead of the next
+    # load carry through every bit.
+    restart = rm.Load(host(s.core.written + 30.0), host(1.0), 0, (1 << 48) - 40,
                       nco_freq=0x0300_0000, nco_phase=0)
     s.arm(restart, "now")
     s.stream(200)
+    s.settle()
+    s.sync()
+
+    # a load after the wrap must take effect at its K
+    x, d1, k = s.core.continued(40)
+    s.arm(rm.Load(x, d1, 0, k, nco_freq=0x0100_0000, nco_phase=0x4000_0000), "pending")
+    s.stream(60)
     s.settle()
     s.sync()
 

@@ -725,7 +725,10 @@ module rdt_tb;
       bus_poll(A_STATUS, S_MODEL_VALID, S_MODEL_VALID | S_LOAD_BUSY, 40);
       outputs = ignored;
       wait_clk(40);
-      bus_write(A_X_LO + 24, 32'(2 * (ignored - outputs + 14 + n - count / 2)));
+      // K spreads over eight pairs around the one issuing when the load is
+      // decided, and each offset is tried count / 8 times, so that some
+      // decisions fall on an edge with no issue and some on one with.
+      bus_write(A_X_LO + 24, 32'(2 * (ignored - outputs + 14 + n % 8 - 4)));
       bus_write(A_ARM, 0);
       wait_clk(300);
       bus_poll(A_STATUS, 0, S_LOAD_BUSY | S_LOAD_PENDING, 20);
