@@ -1,0 +1,195 @@
+DESIGN        := rdt
+BUILD         := build/$(DESIGN)
+THREADS       := 8
+PYTHON        ?= python3
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+
+RTL_DIR       ?= rtl
+RTL_FILES      = $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+# KIT
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LIB_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB      := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB      := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_FILE       := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
+SRAM          := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR      := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_KIT_LIB  := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_KIT_LEF  := $(SRAM_DIR)/lef/$(SRAM).lef
+SRAM_GDS      := $(SRAM_DIR)/gds/$(SRAM).gds
+CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+
+# CONSTRAINTS
+FUNC_SDC      := constraints/func.sdc
+SHIFT_SDC     := constraints/shift.sdc
+SDC_FILES     := $(FUNC_SDC) $(SHIFT_SDC) constraints/block.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+
+include tools/tools.mk
+
+# RUN-TIME VIEWS
+VIEWS_DIR     := $(BUILD)/views
+SRAM_VIEW_LIB := $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF      := $(VIEWS_DIR)/$(SRAM).lef
+PADDING_TCL   := $(VIEWS_DIR)/padding.tcl
+
+# SYNTHESIS
+SYNTH_DIR     := $(BUILD)/synth
+# Flops with a scan input or an enable pin are kept out of synthesis, so that
+# every flop is a plain one whose scan twin the layout can swap in.
+DONT_USE      := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
+                 sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+
+# LAYOUT
+FLOW_TCL      := flow/settings.tcl flow/setup.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+STAMP          = $(PYTHON) flow/stamp.py
+STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
+                 TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+                 SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) SRAM_LIB=$(SRAM_VIEW_LIB) RC_FILE=$(RC_FILE) \
+                 FUNC_SDC=$(FUNC_SDC) PADDING_TCL=$(PADDING_TCL) SRAM=$(SRAM) RCX_RULES=$(RCX_RULES)
+
+.PHONY: all views synth floorplan global place cts route eco finish ci-flow check-floorplan check-place equiv early \
+        power-sources clean FORCE
+.DELETE_ON_ERROR:
+
+all: finish
+
+$(BUILD)/keys:
+	mkdir -p $@
+
+# VIEWS
+views: $(SRAM_VIEW_LIB)
+
+$(BUILD)/keys/views: FORCE | $(BUILD)/keys
+	$(STAMP) $@ --set "pin_slew=0.04 gate_area=0.06" flow/sram_views.py flow/padding.py flow/liberty.py \
+	    $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(SLOW_LIB)
+
+$(SRAM_VIEW_LIB): $(BUILD)/keys/views
+	$(PYTHON) flow/sram_views.py --lib $(SRAM_KIT_LIB) --lef $(SRAM_KIT_LEF) --out $(VIEWS_DIR)
+	$(PYTHON) flow/padding.py --liberty $(SLOW_LIB) --also sky130_fd_sc_hd__conb_1 --tcl $(PADDING_TCL)
+	touch $@
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/synth.v
+
+$(BUILD)/keys/synth: FORCE $(SRAM_VIEW_LIB) | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(SYNTH_VERSION)" --set "dont_use=$(DONT_USE)" \
+	    $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SRAM_VIEW_LIB) $(SLOW_LIB)
+
+$(SYNTH_DIR)/synth.v: $(BUILD)/keys/synth $(SRAM_VIEW_LIB)
+	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages
+	$(run_synth)
+	$(PYTHON) flow/die_size.py --netlist $@ --liberty $(SLOW_LIB) --lef $(SRAM_LEF) \
+	    --settings flow/settings.tcl | tee $(SYNTH_DIR)/figures.txt
+
+# FLOORPLAN
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/keys/floorplan: FORCE $(SYNTH_DIR)/synth.v | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(SYNTH_DIR)/synth.v $(FLOW_TCL) flow/floorplan.tcl flow/pdn.tcl \
+	    flow/scan_swap.tcl flow/die_size.py $(SDC_FILES) $(SRAM_VIEW_LIB)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/keys/floorplan $(SYNTH_DIR)/synth.v
+	$(PYTHON) flow/die_size.py --netlist $(SYNTH_DIR)/synth.v --liberty $(SLOW_LIB) --lef $(SRAM_LEF) \
+	    --settings flow/settings.tcl --tcl $(BUILD)/die.tcl
+	$(STAGE_ENV) $(call run_pnr,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
+
+# GLOBAL PLACEMENT AND SCAN CHAINS
+global: $(BUILD)/3_global.odb
+
+$(BUILD)/keys/global: FORCE $(BUILD)/2_floorplan.odb | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/2_floorplan.odb $(FLOW_TCL) flow/global_place.tcl \
+	    flow/scan_stitch.tcl flow/checks.tcl $(SDC_FILES) $(PADDING_TCL)
+
+$(BUILD)/3_global.odb: $(BUILD)/keys/global $(BUILD)/2_floorplan.odb
+	$(STAGE_ENV) $(call run_pnr,flow/global_place.tcl,$(BUILD)/3_global.log)
+	$(call check_constraints_log,$(BUILD)/3_global.log)
+
+# PLACEMENT
+place: $(BUILD)/4_place.odb
+
+$(BUILD)/keys/place: FORCE $(BUILD)/3_global.odb | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/3_global.odb $(FLOW_TCL) flow/place.tcl $(SDC_FILES) $(PADDING_TCL)
+
+$(BUILD)/4_place.odb: $(BUILD)/keys/place $(BUILD)/3_global.odb
+	$(STAGE_ENV) $(call run_pnr,flow/place.tcl,$(BUILD)/4_place.log)
+
+# CLOCK TREE
+cts: $(BUILD)/5_cts.odb
+
+$(BUILD)/keys/cts: FORCE $(BUILD)/4_place.odb | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/4_place.odb $(FLOW_TCL) flow/cts.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
+
+$(BUILD)/5_cts.odb: $(BUILD)/keys/cts $(BUILD)/4_place.odb
+	$(STAGE_ENV) $(call run_pnr,flow/cts.tcl,$(BUILD)/5_cts.log)
+
+# ROUTING
+route: $(BUILD)/6_route.odb
+
+$(BUILD)/keys/route: FORCE $(BUILD)/5_cts.odb | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/5_cts.odb $(FLOW_TCL) flow/route.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
+
+$(BUILD)/6_route.odb: $(BUILD)/keys/route $(BUILD)/5_cts.odb
+	$(STAGE_ENV) $(call run_pnr,flow/route.tcl,$(BUILD)/6_route.log)
+
+# ECO
+# A timing round on the routed database. Sign-off's parasitics are used where
+# they are given (make eco ECO_SPEF_SLOW=... ECO_SPEF_FAST=...).
+eco: $(BUILD)/7_eco.odb
+
+$(BUILD)/keys/eco: FORCE $(BUILD)/6_route.odb | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" --set "spef=$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)" \
+	    $(BUILD)/6_route.odb $(FLOW_TCL) flow/eco.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+
+$(BUILD)/7_eco.odb: $(BUILD)/keys/eco
+	$(STAGE_ENV) $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
+	    $(call run_pnr,flow/eco.tcl,$(BUILD)/7_eco.log)
+
+# GDS AND PICTURE
+finish: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+
+$(BUILD)/keys/finish: FORCE $(BUILD)/6_route.odb | $(BUILD)/keys
+	$(STAMP) $@ $(BUILD)/6_final.def flow/gds_merge.py flow/image.tcl $(SRAM_GDS) $(CELL_GDS)
+
+$(BUILD)/6_final.gds: $(BUILD)/keys/finish
+	$(PYTHON) flow/gds_merge.py --def $(BUILD)/6_final.def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --out $@
+
+$(BUILD)/6_final.png: $(BUILD)/keys/finish
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	    IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=4 \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/6_image.log 2>&1
+
+# CHECKS
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --die $(BUILD)/die.tcl \
+                  --lef $(CELL_LEF) $(SRAM_LEF) --chains $(BUILD)/scan_chains.txt
+
+check-floorplan: $(BUILD)/3_global.odb
+	$(CHECK_FLOORPLAN) --def $(BUILD)/3_global.def
+
+check-place: $(BUILD)/4_place.odb
+	$(CHECK_FLOORPLAN) --def $(BUILD)/4_place.def --padding $(PADDING_TCL)
+
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+
+equiv: $(BUILD)/3_global.odb
+	$(call run_equiv,$(BUILD)/3_global.v)
+
+early: $(BUILD)/3_global.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_global.def
+
+power-sources: $(BUILD)/2_floorplan.odb
+	$(PYTHON) flow/power_sources.py --def $(BUILD)/2_floorplan.def
+
+ci-flow: check-floorplan equiv early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

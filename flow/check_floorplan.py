@@ -1,0 +1,405 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+import defread
+import lefread
+from die_size import read_settings
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+def near_multiple(value, step, offset=0.0, tolerance=0.003):
+    remainder = (value - offset) % step
+    return min(remainder, step - remainder) <= tolerance
+
+
+def outline(design, settings, die_tcl):
+    scale = design.units
+    x0, y0, x1, y1 = (value / scale for value in design.die)
+    width, height = x1 - x0, y1 - y0
+    check(abs(width / height - float(settings["aspect_ratio"])) < 0.002,
+          f"die {width:.2f} x {height:.2f} um is not {settings['aspect_ratio']} to 1")
+    check(near_multiple(width, float(settings["die_width_step"])),
+          f"die width {width:.2f} um is no multiple of {settings['die_width_step']} um")
+    check(abs(die_tcl["die"][2] - width) < 0.01 and abs(die_tcl["die"][3] - height) < 0.01,
+          "the die differs from the one that was sized from the netlist")
+    cx0, cy0, cx1, cy1 = die_tcl["core"]
+    utilization = (die_tcl["cells"] + die_tcl["macros"]) / ((cx1 - cx0) * (cy1 - cy0))
+    target = float(settings["utilization"])
+    check(target - 0.01 <= utilization <= target + 0.001,
+          f"utilization {100 * utilization:.1f}% at the floorplan, not {100 * target:.0f}%")
+    print(f"outline: die {width:.2f} x {height:.2f} um, utilization {100 * utilization:.1f}% of the core")
+
+
+def sram_boxes(design, macros):
+    boxes = {}
+    for name, (master, status, x, y, orient) in design.components.items():
+        if master in macros and macros[master].block:
+            check(x is not None, f"SRAM {name} is not placed")
+            if x is None:
+                continue
+            width, height = macros[master].size
+            if orient in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            boxes[name] = (x / design.units, y / design.units,
+                           x / design.units + width, y / design.units + height, orient, master)
+    return boxes
+
+
+def sram_layout(design, settings, die_tcl, boxes):
+    cx0, cy0, cx1, cy1 = die_tcl["core"]
+    grid, offset = float(settings["sram_grid"]), float(settings["sram_grid_offset"])
+    for name, (x0, y0, x1, y1, orient, _) in boxes.items():
+        check(orient in ("W", "E"), f"{name} is in orientation {orient}, not turned by 90 or 270 degrees")
+        check(cx0 - 0.001 <= x0 and x1 <= cx1 + 0.001 and cy0 - 0.001 <= y0 and y1 <= cy1 + 0.001,
+              f"{name} leaves the core")
+        check(near_multiple(y1, grid, offset), f"{name}: top edge {y1:.3f} um is not {offset} um above a multiple of {grid} um")
+        for edge, gap in (("south", y0 - cy0), ("north", cy1 - y1)):
+            check(gap < 0.01 or gap >= 14.0, f"{name} leaves a {gap:.2f} um strip on its {edge} side, too narrow for taps")
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            check(a[2] <= b[0] or b[2] <= a[0] or a[3] <= b[1] or b[3] <= a[1], f"{first} overlaps {second}")
+
+    buffers = [name for name in names if "buffer" in name.lower()]
+    coefficients = [name for name in names if "coef" in name.lower()]
+    if not check(len(buffers) == 1 and len(coefficients) >= 5 and len(buffers) + len(coefficients) == len(names),
+                 "the SRAMs are not one delay buffer and five or more coefficient macros"):
+        return
+    dx0, dy0, dx1, dy1 = (value / design.units for value in design.die)
+    x0, y0, x1, y1, orient, _ = boxes[buffers[0]]
+    check(x1 < dx0 + 0.25 * (dx1 - dx0), "the delay buffer is not in the west strip")
+    check(abs((y0 + y1) / 2 - (dy0 + dy1) / 2) < 0.05 * (dy1 - dy0), "the delay buffer is not at mid height")
+    check(orient == "E", "the delay buffer's write data do not face west")
+
+    middle = (cy0 + cy1) / 2
+    north = sorted((boxes[name] for name in coefficients if boxes[name][1] > middle), key=lambda box: box[0])
+    south = sorted((boxes[name] for name in coefficients if boxes[name][1] < middle), key=lambda box: box[0])
+    check(abs(len(north) - len(south)) <= 1, "the coefficient SRAMs do not form two rows")
+    for top, bottom in zip(north, south):
+        check(abs(top[0] - bottom[0]) < 0.01, f"north and south SRAMs at x {top[0]:.2f} and {bottom[0]:.2f} do not share their x range")
+    for row, gap in ((north, lambda box: cy1 - box[3]), (south, lambda box: box[1] - cy0)):
+        for box in row:
+            check(14.0 <= gap(box) <= 60.0, f"the SRAM at x {box[0]:.2f} leaves {gap(box):.1f} um to the core edge, not a strip of about {settings['row_strip']} um")
+        for left, right in zip(row, row[1:]):
+            check(right[0] - left[2] >= 60.0, f"the channel at x {left[2]:.2f} is {right[0] - left[2]:.1f} um wide")
+    print(f"srams: {len(names)} placed, north row {len(north)}, south row {len(south)}")
+
+
+def reserved_zones(design, settings):
+    pitch, offset = float(settings["reserved_pitch"]), float(settings["reserved_offset"])
+    width = design.die[2] / design.units
+    return [offset + index * pitch for index in range(int((width - offset) / pitch) + 1)]
+
+
+def reserved_tracks(design, settings, macros, boxes):
+    layer = settings["reserved_layer"]
+    half = float(settings["reserved_width"]) / 2
+    keep = half + float(settings["reserved_clearance"])
+    tracks = reserved_zones(design, settings)
+    height = design.die[3] / design.units
+
+    blocked = defaultdict(list)
+    for blockage in design.blockages:
+        if blockage[0] != layer:
+            continue
+        x0, y0, x1, y1 = (value / design.units for value in blockage[1:])
+        for track in tracks:
+            if x0 <= track - half + 0.001 and x1 >= track + half - 0.001:
+                blocked[track].append((y0, y1))
+    uncovered = 0
+    for track in tracks:
+        spans = [(box[1], box[3]) for box in boxes.values() if box[0] < track + half and box[2] > track - half]
+        spans += blocked[track]
+        reach = 0.0
+        for low, high in sorted(spans):
+            if low > reach + 0.001:
+                break
+            reach = max(reach, high)
+        if reach < height - 0.001:
+            uncovered += 1
+    check(uncovered == 0, f"{uncovered} of {len(tracks)} reserved {layer} tracks are not blocked over the whole die")
+
+    def clear(x0, x1):
+        index = math.floor((x0 + keep - tracks[0]) / float(settings["reserved_pitch"]))
+        for track in tracks[max(index, 0):index + 2]:
+            if track + keep > x0 and track - keep < x1:
+                return False
+        return True
+
+    pins_checked = 0
+    for name, (bx0, by0, bx1, by1, orient, master) in boxes.items():
+        component = design.components[name]
+        macro = macros[master]
+        for pin, data in macro.pins.items():
+            for shape in data["shapes"]:
+                if shape[0] != layer or data["use"] in ("POWER", "GROUND"):
+                    continue
+                x0, _, x1, _ = lefread.placed_box(shape[1:], macro.size, component[2] / design.units,
+                                                  component[3] / design.units, component[4])
+                pins_checked += 1
+                check(clear(x0, x1), f"{name}/{pin} at x {x0:.3f} to {x1:.3f} um lies on a reserved {layer} track")
+    check(pins_checked > 0, f"no SRAM pin on {layer} was found to check")
+
+    straps = 0
+    for net, wire_layer, width, x0, y0, x1, y1 in design.special:
+        if wire_layer != layer or x0 != x1:
+            continue
+        centre = x0 / design.units
+        straps += 1
+        check(clear(centre - width / 2 / design.units, centre + width / 2 / design.units),
+              f"the {net} strap at x {centre:.3f} um lies on a reserved track")
+    check(straps > 0, f"no {layer} strap found")
+    print(f"reserved tracks: {len(tracks)} blocked, {pins_checked} SRAM pin shapes and {straps} straps clear")
+
+
+def port_sides(design, settings, boxes):
+    scale = design.units
+    dx0, dy0, dx1, dy1 = (value / scale for value in design.die)
+    mid = (dy0 + dy1) / 2
+    side_of = {}
+    for name, pin in design.pins.items():
+        if name in ("VDD", "VSS"):
+            continue
+        if not check(pin["x"] is not None, f"port {name} is not placed"):
+            continue
+        x, y = pin["x"] / scale, pin["y"] / scale
+        side = "west" if x <= dx0 + 1 else "east" if x >= dx1 - 1 else "south" if y <= dy0 + 1 else "north" if y >= dy1 - 1 else "inside"
+        side_of[name] = (side, x, y)
+        check(pin["layer"] in (settings["pin_layer_vertical"], settings["pin_layer_horizontal"]),
+              f"port {name} is on {pin['layer']}")
+    for name, (side, x, y) in side_of.items():
+        base = re.sub(r"\[\d+\]$", "", name)
+        if base in ("in_valid", "in_data"):
+            check(side == "west" and abs(y - mid) < 0.15 * (dy1 - dy0), f"ingress port {name} is not on the west edge at mid height")
+        elif base in ("out_valid", "out_data"):
+            check(side == "east" and abs(y - mid) < 0.15 * (dy1 - dy0), f"egress port {name} is not on the east edge at mid height")
+        else:
+            check(side == "south", f"port {name} is on the {side} edge, not the south")
+
+    south = sorted((box for name, box in boxes.items() if "coef" in name.lower() and box[1] < mid), key=lambda box: box[0])
+    channels = [(left[2], right[0]) for left, right in zip(south, south[1:])]
+    if check("clk" in side_of and channels, "no clk port or no channel in the south row"):
+        x = side_of["clk"][1]
+        centre = (dx0 + dx1) / 2
+        nearest = min(channels, key=lambda channel: abs((channel[0] + channel[1]) / 2 - centre))
+        check(nearest[0] < x < nearest[1], f"clk at x {x:.2f} um is not in the south channel nearest the middle")
+    buffers = [box for name, box in boxes.items() if "buffer" in name.lower()]
+    if check("hclk" in side_of and buffers, "no hclk port or no delay buffer"):
+        check(side_of["hclk"][1] < buffers[0][2] + 50, "hclk is not under the host logic in the south-west")
+    print(f"ports: {len(side_of)} on their edges")
+
+
+def routing_settings(design, settings):
+    low, high = settings["signal_layers"].split()
+    check(low in ("li1", "met1") and high == "met4", f"signal layers {low} to {high}, not within li1 to met4")
+    check(settings["supply_layers"].split() == ["met4", "met5"], f"supply straps on {settings['supply_layers']}, not met4 and met5")
+    check(settings["trunk_layers"].split() == ["met3", "met4"], f"clock trunks on {settings['trunk_layers']}, not met3 and met4")
+    check(float(settings["trunk_spacing"]) >= 0.6, f"clock trunk spacing {settings['trunk_spacing']} um is under double spacing")
+    # Short pieces on met2 and met3 belong to the via stacks between met1 and met4.
+    long_wires = [wire for wire in design.special if abs(wire[5] - wire[3]) + abs(wire[6] - wire[4]) > 10 * design.units]
+    layers = {wire[1] for wire in long_wires}
+    check(layers <= {"met1", "met4", "met5"}, f"supply straps on {sorted(layers - {'met1', 'met4', 'met5'})}")
+    print("routing: layer settings and supply layers as planned")
+
+
+class Netlist:
+    def __init__(self, design, cells):
+        self.design = design
+        self.cells = cells
+        self.net_of = {}
+        self.driver = {}
+        for net, data in design.nets.items():
+            for component, pin in data["pins"]:
+                self.net_of[(component, pin)] = net
+                if component == "PIN":
+                    if design.pins.get(pin, {}).get("direction") == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                elif self.direction(component, pin) == "OUTPUT":
+                    self.driver[net] = (component, pin)
+
+    def master(self, component):
+        return self.design.components[component][0]
+
+    def direction(self, component, pin):
+        macro = self.cells.get(self.master(component))
+        return macro.pins.get(pin, {}).get("direction") if macro else None
+
+    def inputs(self, component):
+        macro = self.cells[self.master(component)]
+        return [pin for pin, data in macro.pins.items() if data["direction"] == "INPUT" and data["use"] == "SIGNAL"]
+
+    def source(self, net):
+        """The driver of a net, looked through buffers that repair inserted."""
+        for _ in range(64):
+            source = self.driver.get(net)
+            if source is None or source[0] == "PIN" or not re.search(r"__(clk)?buf_", self.master(source[0])):
+                return source
+            net = self.net_of.get((source[0], "A"))
+        return None
+
+    def clock_root(self, flop):
+        net = self.net_of.get((flop, "CLK"))
+        for _ in range(32):
+            source = self.driver.get(net)
+            if source is None:
+                return None
+            component, pin = source
+            if component == "PIN":
+                return pin
+            master = self.master(component)
+            if "dlclkp" in master:
+                net = self.net_of.get((component, "CLK"))
+            elif re.search(r"__(clk)?(buf|inv)", master):
+                net = self.net_of.get((component, "A"))
+            else:
+                return None
+        return None
+
+
+def chains(design, settings, cells, listing):
+    netlist = Netlist(design, cells)
+    flops = [name for name, component in design.components.items() if component[0].startswith("sky130_fd_sc_hd__sdf")]
+    domain = {flop: netlist.clock_root(flop) for flop in flops}
+    untraced = [flop for flop, root in domain.items() if root not in ("clk", "hclk")]
+    check(not untraced, f"{len(untraced)} scan flops trace to no clock port (first {untraced[:3]})")
+
+    members = defaultdict(list)
+    for line in open(listing):
+        if line.strip():
+            index, flop = line.split(None, 1)
+            members[int(index)].append(flop.strip().replace("\\", ""))
+    core = int(settings["scan_chains_core"])
+    host = int(settings["scan_chains_host"])
+    check(sorted(members) == list(range(core + host)), f"chains {sorted(members)}, not 0 to {core + host - 1}")
+
+    names = {flop.replace("\\", ""): flop for flop in flops}
+    seen = defaultdict(int)
+    for index, chain in members.items():
+        wanted = "clk" if index < core else "hclk"
+        previous = ("PIN", f"scan_in[{index}]")
+        for flop_name in chain:
+            flop = names.get(flop_name)
+            if not check(flop is not None, f"chain {index}: {flop_name} is no scan flop of the layout"):
+                break
+            seen[flop] += 1
+            check(domain.get(flop) == wanted, f"chain {index}: {flop_name} is clocked by {domain.get(flop)}, not {wanted}")
+            check(netlist.source(netlist.net_of.get((flop, "SCD"))) == previous, f"chain {index} is broken at {flop_name}")
+            previous = (flop, "Q")
+        out_net = netlist.net_of.get(("PIN", f"scan_out[{index}]"))
+        check(netlist.source(out_net) == previous, f"chain {index} does not end at scan_out[{index}]")
+        if chain and chain[-1] in names:
+            check(not first_stage(netlist, names[chain[-1]], domain),
+                  f"chain {index} ends on {chain[-1]}, the first stage of a synchronizer")
+    check(all(count == 1 for count in seen.values()) and len(seen) == len(flops),
+          f"{len(flops) - len(seen)} scan flops are in no chain, or some are in two")
+    for low, high, name in ((0, core, "clk"), (core, core + host, "hclk")):
+        lengths = [len(members[index]) for index in range(low, high) if index in members]
+        if lengths:
+            check(max(lengths) - min(lengths) <= 1, f"{name} chains are unbalanced: {lengths}")
+    print(f"chains: {len(members)} chains over {len(flops)} scan flops")
+
+
+def first_stage(netlist, flop, domain):
+    nets = [netlist.net_of.get((flop, "D"))]
+    for _ in range(4):
+        following = []
+        for net in nets:
+            source = netlist.driver.get(net)
+            if source is None or source[0] == "PIN":
+                continue
+            component = source[0]
+            if "conb" in netlist.master(component):
+                return True
+            if component in domain:
+                if domain[component] != domain[flop]:
+                    return True
+                continue
+            following += [netlist.net_of.get((component, pin)) for pin in netlist.inputs(component)]
+        nets = following
+    return False
+
+
+def padding(design, settings, cells, padding_tcl):
+    text = open(padding_tcl).read()
+    masters = set()
+    for found in re.finditer(r"set\s+\w+\s+\{([^}]*)\}", text):
+        masters.update(found.group(1).split())
+    site = 0.46 * design.units
+    rows = defaultdict(list)
+    for name, (master, status, x, y, orient) in design.components.items():
+        if x is None or master not in cells or cells[master].block:
+            continue
+        width = cells[master].size[0] * design.units
+        rows[y].append((x, x + width, name, master))
+    padded = crowded = 0
+    for row in rows.values():
+        row.sort()
+        for index, (x0, x1, name, master) in enumerate(row):
+            if master not in masters:
+                continue
+            padded += 1
+            left = row[index - 1][1] if index > 0 else -math.inf
+            right = row[index + 1][0] if index + 1 < len(row) else math.inf
+            if x0 - left < site - 1 or right - x1 < site - 1:
+                crowded += 1
+                if crowded <= 5:
+                    print(f"  {name} ({master}) has a neighbour within one site")
+    check(padded > 0, "no instance of a padded master was found")
+    check(crowded == 0, f"{crowded} of {padded} padded instances have a neighbour within one site")
+    print(f"padding: {padded} instances checked")
+
+
+def read_die_tcl(path):
+    text = open(path).read()
+    box = lambda name: [float(value) for value in re.search(r"set %s \{([^}]*)\}" % name, text).group(1).split()]
+    number = lambda name: float(re.search(r"set %s (\S+)" % name, text).group(1))
+    return {"die": box("die_area"), "core": box("core_area"),
+            "cells": number("synth_cell_area"), "macros": number("synth_macro_area")}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--die", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--padding", help="check padding on a legal placement")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    design = defread.read(args.def_file)
+    cells = lefread.read(args.lef)
+    die_tcl = read_die_tcl(args.die)
+
+    outline(design, settings, die_tcl)
+    boxes = sram_boxes(design, cells)
+    sram_layout(design, settings, die_tcl, boxes)
+    reserved_tracks(design, settings, cells, boxes)
+    port_sides(design, settings, boxes)
+    routing_settings(design, settings)
+    chains(design, settings, cells, args.chains)
+    if args.padding:
+        padding(design, settings, cells, args.padding)
+
+    for failure in failures:
+        print(f"FAIL {failure}", flush=True)
+    if failures:
+        sys.exit(f"floorplan check: {len(failures)} failures")
+    print("floorplan check: pass")
+
+
+if __name__ == "__main__":
+    main()

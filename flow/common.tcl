@@ -1,0 +1,52 @@
+# Clock nets from the clk and hclk ports through buffers, inverters and clock
+# gates, as {net leaf}: a leaf net drives a register or SRAM clock pin, and
+# every other clock net is a trunk.
+proc clock_nets {block} {
+    set found {}
+    set frontier {}
+    foreach port {clk hclk} { lappend frontier [[$block findBTerm $port] getNet] }
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {[dict exists $found $net]} continue
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock] || [string match sky130_fd_sc_hd__*df* $master]} {
+                set leaf 1
+            } elseif {[regexp {__(clk)?(buf|inv)|dlclkp} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend frontier [$output getNet] }
+                }
+            }
+        }
+        dict set found $net $leaf
+    }
+    return $found
+}
+
+# Master and place of every cell, to find what a repair changed.
+proc cell_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+
+# Nets on cells that were added, resized or moved since the given places lose
+# their wires, so that the router takes them up again from their new guides.
+proc free_changed_nets {block before} {
+    set touched {}
+    dict for {name place} [cell_places $block] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { dict set touched $net 1 }
+        }
+    }
+    foreach net [dict keys $touched] { odb::dbWire_destroy [$net getWire] }
+    return [dict size $touched]
+}

@@ -1,0 +1,51 @@
+set stage 5_cts
+set stage_input $::env(BUILD)/4_place.odb
+source flow/setup.tcl
+source $::env(PADDING_TCL)
+set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
+    -left $padding_sites -right $padding_sites
+
+# CLOCK TREES
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none \
+    {*}[tool_options clock_tree_synthesis]
+set_propagated_clock [all_clocks]
+
+# REPAIR
+# Port budgets follow the tree, so the constraints are read again now.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# TRUNK NETS
+# A clock net is a trunk if no register or SRAM clock pin hangs on it. The
+# trunks route on met3 and met4 at double spacing; leaf nets are free. The
+# rule goes on after repair, which may add buffers to the tree.
+create_ndr -name clock_trunk -spacing [list [lindex $trunk_layers 0]:[lindex $trunk_layers end] $trunk_spacing]
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+source flow/common.tcl
+set clock_nets [clock_nets $block]
+set trunks 0
+dict for {net leaf} $clock_nets {
+    if {!$leaf} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    }
+}
+puts "cts: [dict size $clock_nets] clock nets, $trunks of them trunks under clock_trunk"
+
+# TIMING
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+flow_hook timing_report
+report_checks -path_delay max -digits 3 > $build/5_cts.paths.txt
+report_checks -path_delay min -digits 3 >> $build/5_cts.paths.txt
+
+write_db $build/5_cts.odb
