@@ -31,6 +31,7 @@ SDC_FILES     := $(FUNC_SDC) $(SHIFT_SDC) constraints/block.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 
 include tools/tools.mk
+include tools/checks.mk
 
 # RUN-TIME VIEWS
 VIEWS_DIR     := $(BUILD)/views
@@ -53,7 +54,7 @@ STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                  SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) SRAM_LIB=$(SRAM_VIEW_LIB) RC_FILE=$(RC_FILE) \
                  FUNC_SDC=$(FUNC_SDC) PADDING_TCL=$(PADDING_TCL) SRAM=$(SRAM) RCX_RULES=$(RCX_RULES)
 
-.PHONY: all views synth floorplan global place cts route eco finish ci-flow check-floorplan check-place equiv early \
+.PHONY: ci bench signoff function-checks all views synth floorplan global place cts route eco finish ci-flow check-floorplan check-place equiv early \
         power-sources clean FORCE
 .DELETE_ON_ERROR:
 
@@ -188,6 +189,28 @@ power-sources: $(BUILD)/2_floorplan.odb
 	$(PYTHON) flow/power_sources.py --def $(BUILD)/2_floorplan.def
 
 ci-flow: check-floorplan equiv early
+
+# PROJECT TARGETS
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+bench: bench-verilator bench-poppy
+
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+# The landing check: the function group, the model's own test, and the flow
+# through global placement with its checks.
+ci:
+	$(MAKE) function-checks
+	$(MAKE) model-test
+	$(MAKE) ci-flow
+	@echo "ci: 3 passed, 0 failed"
+
+# The whole sign-off on a layout rebuilt from the sources, then the checks
+# of the targets that sign-off does not measure.
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD)

@@ -360,7 +360,14 @@ module rdt_delay_model #(
       count <= pair_sums(count, '0)[93:47];
   end
 
-  assign load_pending = pending & model_valid;
+  // The status leaves through a synchronizer on hclk, so it comes from a
+  // register and never from a gate that could glitch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      load_pending <= 1'b0;
+    else
+      load_pending <= pending & model_valid;
+  end
 
   // PAIR ISSUE
   // The head pair's values go out from their own registers, and the units

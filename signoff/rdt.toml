@@ -16,9 +16,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # MACROS
+# The behavioural model is the kit's without its per-access printout, which
+# made each bench log some 13 MB.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/rdt/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
@@ -132,3 +135,57 @@ name = ["ahb_*"]
 modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "An AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_if.control_enable", "u_host_if.clamp_gray", "u_host_if.overrun_gray", "u_delay_model.model_valid", "u_delay_model.load_pending", "u_host_if.u_enable_sync.stage[1]", "u_host_if.u_load_handshake.request_toggle", "u_host_if.u_load_handshake.acknowledge_toggle", "u_host_if.u_access_handshake.request_toggle", "u_host_if.u_access_handshake.acknowledge_toggle"]
+reason = "Enable and status levels, Gray-coded counts that change by one bit at a time, and handshake toggles, each into its own synchronizer."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.first", "u_core_reset.second"]
+reason = "Core reset, asserted asynchronously and released through its own two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_fabric_reset.first", "u_fabric_reset.second"]
+reason = "Fabric reset, asserted asynchronously and released through its own two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.second", "u_fabric_reset.second"]
+reason = "Each domain's synchronized reset reaches the other domain only through a two-stage synchronizer there, used as a synchronous clear of the crossing's local end."
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "hresetn", "u_core_reset.second", "u_fabric_reset.second"]
+reason = "In scan shift both resets are held inactive and test_mode passes them around the synchronizers, so no reset changes while the chains shift."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_if.staging[*].value"]
+to = ["u_delay_model.pending_x", "u_delay_model.pending_d1", "u_delay_model.pending_d2", "u_delay_model.pending_k", "u_delay_model.pending_freq", "u_delay_model.pending_phase"]
+reason = "Staged load, held while the load handshake is busy and captured by the core only when the synchronized request toggle shows a new load."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_if.address_held", "u_host_if.write_held", "u_host_if.access_write_data"]
+reason = "Coefficient access, held while the access handshake is busy and used by the core only when the synchronized request toggle shows a new access."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_if.u_load_handshake.response_held", "u_host_if.u_access_handshake.response_held"]
+reason = "Load result and coefficient read data, held by the core until the fabric side has seen the synchronized acknowledge toggle."
