@@ -68,7 +68,8 @@ First review
      - serious
      - With ``test_mode`` at 1 the reset synchronizer passes the port reset
        through.
-     - scan shift simulation through all eight chains (not yet built)
+     - scan shift simulation through all eight chains with all-zero,
+       all-one and alternating patterns (``make scan``)
    * - R7
      - A load armed 1 us late was applied 160 instants late, and at 2 ms
        late the 16-bit distance aliased into a lead.
@@ -83,7 +84,7 @@ First review
      - SRAMs turned by 90 or 270 degrees, x origins that keep both pin
        strips between reserved tracks, north and south macros on shared x
        ranges.
-     - floorplan check in CI; the routed-database audit (not yet built)
+     - floorplan check in CI; the routed-database audit (``make audit``)
    * - R9
      - Port 0's address pins are on the west edge and port 1's on the east
        and south edges, so phase copies placed in the data channels were up
@@ -133,7 +134,7 @@ Second review
      - The other domain's reset reaches a running domain only through a
        two-stage synchronizer, as a synchronous clear, and handshake toggles
        pass one stage more.
-     - ``test=reset_sweep``; the sign-off's crossing check (after layout)
+     - ``test=reset_sweep``; the sign-off's crossing check
    * - S4
      - ``d1`` was checked only at load, and ``d2`` could move it out of
        [1.0, 1.5), so the window needed an advance of 1 or 4.
@@ -148,8 +149,11 @@ Second review
        being that of instant ``K``.
      - ``test=loads``
 
-Found during specification
---------------------------
+Found later
+-----------
+
+F1 was found while the specification fixed the delay model's formats, and F2
+by the first crossing check of the routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +174,10 @@ Found during specification
        fraction bits inside the evaluator.
      - model self-test; ``test=rate160`` and ``test=clamp`` with nonzero
        ``d2``
+   * - F2
+     - The core's ``load_pending`` status was a gate of two core registers
+       feeding the status synchronizer on ``hclk``, so a glitch could be
+       sampled there.
+     - minor
+     - The status is registered in the core before it crosses.
+     - the sign-off's crossing check

@@ -1,0 +1,62 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slacks are in ns,
+setup at ss_100C_1v60 and hold at ff_n40C_1v95, with the specification's
+uncertainty and 5% derates. Area is standard-cell area over the core,
+macros included in the utilization column. A record of each run that decided
+something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sources
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells, utilization
+     - record
+   * - R01
+     - RTL d6a47be
+     - synthesis at 14 to 20 taps
+     - -3.69 (estimate, 20 taps)
+     -
+     -
+     -
+     -
+     - 30,427 cells
+     - ``r01_synthesis_taps.rst``
+   * - R02
+     - RTL 36bd463, flow 7bfae7c
+     - placement
+     - +0.084
+     - 0
+     -
+     -
+     -
+     - 30,254 cells, 47.9% at floorplan, 50% placed
+     - ``r02_first_layout.rst``
+   * - R03
+     - RTL 36bd463, flow 7bfae7c
+     - detailed route
+     - +0.016
+     - 0
+     - -0.166
+     - 0
+     - 104
+     - 49.9% final
+     - ``r02_first_layout.rst``
+   * - R04
+     - RTL 36bd463
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 24 then 25 of 30 caught
+     - ``r04_mutants.rst``
