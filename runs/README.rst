@@ -60,3 +60,13 @@ something follows the table.
      -
      - 24 then 25 of 30 caught
      - ``r04_mutants.rst``
+   * - R05
+     - layout of R03
+     - decks, power, drop
+     - 
+     -
+     -
+     -
+     - 113 (routing check)
+     - 0.416 mm2 cells; drop 1.89%, 170.6 mW
+     - ``r05_first_decks.rst``
