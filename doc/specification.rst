@@ -462,6 +462,32 @@ about 5.95 mm\ :sup:`2`, about 2,990 x 1,990 um. The die width
 is a multiple of 4.6 um, so that the reserved met4 pattern lines up with the
 chip's grid.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL (commit 4cd084c) synthesizes at the slow corner to 30,160
+cells of 291,628 um\ :sup:`2`. With the nine SRAMs (2,560,846 um\ :sup:`2`)
+the placed area is 2,852,474 um\ :sup:`2`, so 48% utilization asks for a core
+of 5,942,655 um\ :sup:`2`, which as a 3:2 rectangle is 2,985.6 x 1,990.4 um.
+The die adds a margin of 12.42 um in x and 13.60 um in y on each side, and
+its width is rounded up to a multiple of 4.6 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 3,022.20 x 2,014.80 um (657 x 4.6 um wide, 3:2)
+   * - die area
+     - 6,089,129 um\ :sup:`2`
+   * - core
+     - 2,997.36 x 1,988.32 um, 5,959,711 um\ :sup:`2`
+   * - utilization at the floorplan
+     - 47.9%
+
+This outline joins the specification's limits. It is frozen with the RTL.
+
 Every SRAM is turned by 90 or 270 degrees, because in R0 some of the 107 met4
 data, mask and address pins on its long edges always fall on a reserved met4
 track. Turned, its met4 pins lie in a strip about 1 um wide along each long
