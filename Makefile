@@ -16,7 +16,10 @@ CELL_LIB_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB      := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB      := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_FILE       := $(PLATFORM_DIR)/setRC.tcl
-RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
+# The kit's maximum RC rules, as sign-off uses at the slow corner. With the
+# platform's pattern rules the routed scan enable nets read within the slew
+# limit where sign-off found 1.1 ns.
+RCX_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 SRAM          := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR      := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_KIT_LIB  := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
@@ -55,7 +58,7 @@ STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                  FUNC_SDC=$(FUNC_SDC) PADDING_TCL=$(PADDING_TCL) SRAM=$(SRAM) RCX_RULES=$(RCX_RULES)
 
 .PHONY: ci bench signoff function-checks all views synth floorplan global place cts route eco finish ci-flow check-floorplan check-place equiv early \
-        power-sources clean FORCE
+        power-sources handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -166,6 +169,45 @@ $(BUILD)/6_final.png: $(BUILD)/keys/finish
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	    IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=4 \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/6_image.log 2>&1
+
+# HANDOFF
+# The chip gets the GDS, an abstract, the final netlist, both modes'
+# constraints, and a timing model and parasitics for each corner. The models
+# are written from constraints without the driving cells of the ports, which
+# name a cell of the slow library and would be counted into every arc.
+HANDOFF_DIR     := build/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_RULES_DIR    := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_tt_025C_1v80 := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+RC_RULES_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+MODEL_SDC_DIR   := $(HANDOFF_DIR)/model_sdc
+HANDOFF_ENV      = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+
+# $(call handoff_corner,CORNER)
+define handoff_corner
+	$(HANDOFF_ENV) HANDOFF_STEP=$(1) HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
+	    HANDOFF_RC_RULES=$(RC_RULES_$(1)) HANDOFF_MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc \
+	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_DIR)/$(1).log)
+endef
+
+handoff: $(BUILD)/6_final.gds
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(MODEL_SDC_DIR)
+	sed '/^set_driving_cell/d' constraints/block.sdc > $(MODEL_SDC_DIR)/block.sdc
+	sed 's|constraints/block.sdc|$(MODEL_SDC_DIR)/block.sdc|' $(FUNC_SDC) > $(MODEL_SDC_DIR)/func.sdc
+	! grep -q set_driving_cell $(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/block.sdc
+	$(HANDOFF_ENV) HANDOFF_STEP=design $(call run_pnr,flow/handoff.tcl,$(HANDOFF_DIR)/design.log)
+	$(HANDOFF_ENV) HANDOFF_STEP=func HANDOFF_SDC=$(FUNC_SDC) $(call run_pnr,flow/handoff.tcl,$(HANDOFF_DIR)/func.log)
+	$(HANDOFF_ENV) HANDOFF_STEP=shift HANDOFF_SDC=$(SHIFT_SDC) $(call run_pnr,flow/handoff.tcl,$(HANDOFF_DIR)/shift.log)
+	$(call handoff_corner,ss_100C_1v60)
+	$(call handoff_corner,tt_025C_1v80)
+	$(call handoff_corner,ff_n40C_1v95)
+	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	@# The audit report goes with the views whether or not it passes; its verdict is in the report.
+	-$(MAKE) --no-print-directory audit
+	cp $(BUILD)/audit.txt $(HANDOFF_DIR)/audit.txt
+	cd $(HANDOFF_DIR) && ls $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc audit.txt \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
 
 # CHECKS
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --die $(BUILD)/die.tcl \

@@ -50,3 +50,18 @@ proc free_changed_nets {block before} {
     foreach net [dict keys $touched] { odb::dbWire_destroy [$net getWire] }
     return [dict size $touched]
 }
+
+# Every trunk net gets the clock_trunk rule. The clock range of
+# set_routing_layers misses trunks that reach a register through later
+# buffers, so the trunk names go to the trunk_routing hook, which holds each
+# to the trunk layers where the router can. Returns the number of trunks.
+proc hold_trunks {block} {
+    set ::trunk_nets {}
+    dict for {net leaf} [clock_nets $block] {
+        if {$leaf} continue
+        if {[$net getNonDefaultRule] eq "NULL"} { assign_ndr -ndr clock_trunk -net [$net getName] }
+        lappend ::trunk_nets [$net getName]
+    }
+    flow_hook trunk_routing
+    return [llength $::trunk_nets]
+}

@@ -25,18 +25,11 @@ global_connect
 # A clock net is a trunk if no register or SRAM clock pin hangs on it. The
 # trunks route on met3 and met4 at double spacing; leaf nets are free. The
 # rule goes on after repair, which may add buffers to the tree.
-create_ndr -name clock_trunk -spacing [list [lindex $trunk_layers 0]:[lindex $trunk_layers end] $trunk_spacing]
+set trunk_range [lindex $trunk_layers 0]:[lindex $trunk_layers end]
+create_ndr -name clock_trunk -spacing [list $trunk_range $trunk_spacing] -width [list $trunk_range $trunk_width]
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 source flow/common.tcl
-set clock_nets [clock_nets $block]
-set trunks 0
-dict for {net leaf} $clock_nets {
-    if {!$leaf} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunks
-    }
-}
-puts "cts: [dict size $clock_nets] clock nets, $trunks of them trunks under clock_trunk"
+puts "cts: [hold_trunks $block] clock trunks under clock_trunk"
 
 # TIMING
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
 } else {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -46,7 +46,7 @@ global_connect
 check_placement -verbose
 
 # TIMING
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -5,7 +5,9 @@ source $build/die.tcl
 # DIE AND ROWS
 initialize_floorplan -die_area $die_area -core_area $core_area -site unithd
 make_tracks li1  -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
-make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+set met1_track_offset 0.17
+set met1_track_pitch 0.34
+make_tracks met1 -x_offset $met1_track_offset -x_pitch $met1_track_pitch -y_offset 0.17 -y_pitch 0.34
 make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
 make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
 make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
@@ -68,7 +70,7 @@ proc reserved_gap {inst} {
 # the met5 strap grid, offset so that the straps land on its ring, and its
 # top edge then lies sram_grid_offset above a multiple of sram_grid as well,
 # since the SRAM is a whole number of sram_grid tall.
-proc place_sram {inst orient x y} {
+proc place_sram {inst orient x y {phase_to_tracks 0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set height [expr {[[$inst getMaster] getWidth] / double($dbu)}]
     foreach length [list $height $::strap5_pitch] {
@@ -91,14 +93,46 @@ proc place_sram {inst orient x y} {
             set best_x $candidate
         }
     }
+    # The router sets the access vias beside a met4 pin strip off the met1
+    # track grid, so their distance from the SRAM edge follows the x origin
+    # against that grid. At a phase of 0.22 um they came 0.43 um from the
+    # east edge and touched the reserved band, so a coefficient SRAM moves by
+    # whole reserved periods to the phase nearest sram_track_phase.
+    if {$phase_to_tracks} {
+        set best_shift 0.0
+        set best_error [sram_phase_error $best_x]
+        if {$best_error > $::sram_phase_tolerance} {
+            set periods [expr {int($::sram_shift_limit / $::reserved_pitch)}]
+            for {set k 1} {$k <= $periods} {incr k} {
+                foreach shift [list [expr {-$k * $::reserved_pitch}] [expr {$k * $::reserved_pitch}]] {
+                    set error [sram_phase_error [expr {$best_x + $shift}]]
+                    if {$error < $best_error - 0.001} {
+                        set best_error $error
+                        set best_shift $shift
+                    }
+                }
+            }
+        }
+        set best_x [expr {$best_x + $best_shift}]
+    }
     set clearance [expr {round($::reserved_clearance * $dbu)}]
     if {$best_gap < $clearance} {
         error "floorplan: the pins of [$inst getName] cannot keep $::reserved_clearance um from the reserved tracks"
     }
     $inst setLocation [expr {round($best_x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
-    puts [format "floorplan: %s %s at (%.2f, %.2f), pins %.2f um from the reserved tracks" \
-        [$inst getName] $orient $best_x $y [expr {$best_gap / double($dbu)}]]
+    puts [format "floorplan: %s %s at (%.2f, %.2f), pins %.2f um from the reserved tracks, x %.2f um above a met1 track" \
+        [$inst getName] $orient $best_x $y [expr {$best_gap / double($dbu)}] [sram_phase $best_x]]
+}
+
+proc sram_phase {x} {
+    set offset [expr {$x - $::met1_track_offset}]
+    return [expr {$offset - $::met1_track_pitch * floor($offset / $::met1_track_pitch)}]
+}
+
+proc sram_phase_error {x} {
+    set error [expr {abs([sram_phase $x] - $::sram_track_phase)}]
+    return [expr {min($error, $::met1_track_pitch - $error)}]
 }
 
 set master [[lindex $coef_srams 0] getMaster]
@@ -123,9 +157,9 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 foreach inst $coef_srams index [lsearch -all $coef_srams *] {
     if {$index < $columns} {
-        place_sram $inst R90 [lindex $column_x $index] $north_y
+        place_sram $inst R90 [lindex $column_x $index] $north_y 1
     } else {
-        place_sram $inst R270 [lindex $column_x [expr {$index - $columns}]] $south_y
+        place_sram $inst R270 [lindex $column_x [expr {$index - $columns}]] $south_y 1
     }
 }
 
@@ -207,8 +241,10 @@ foreach x $column_x {
 }
 set clk_x [expr {0.46 * round($clk_x / 0.46) + 0.23}]
 set hclk_x [expr {0.46 * round(($core_x0 + 0.5 * $west_strip) / 0.46) + 0.23}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clk_x 0.5] -pin_size {0.28 1.0} -force_to_die_boundary
-place_pin -pin_name hclk -layer $pin_layer_vertical -location [list $hclk_x 0.5] -pin_size {0.28 1.0} -force_to_die_boundary
+# The clock pins are on the lower trunk layer, so that the port nets leave
+# them on the trunk layers.
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $clk_x 0.5] -pin_size $clock_pin_size -force_to_die_boundary
+place_pin -pin_name hclk -layer $clock_pin_layer -location [list $hclk_x 0.5] -pin_size $clock_pin_size -force_to_die_boundary
 set_io_pin_constraint -pin_names [ports {rst_n scan_* test_mode}] \
     -region bottom:[expr {$clk_x + 20}]-[expr {$core_x1 - 10}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

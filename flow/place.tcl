@@ -6,7 +6,19 @@ set_placement_padding -masters [concat $padded_wide_masters $padded_other_master
     -left $padding_sites -right $padding_sites
 
 # PORT BUFFERS
+# A port net that holds only its buffer is kept so, since a later repair
+# moved a register onto hresetn and left that port without a buffer.
 buffer_ports
+set held_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {![string match *__buf_* [$master getName]]} continue
+    set_dont_touch [get_nets [$net getName]]
+    incr held_ports
+}
+puts "place: $held_ports port nets kept to their buffers"
 
 # REPAIR
 # The margins leave room for the wires that routing adds.

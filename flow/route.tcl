@@ -18,11 +18,41 @@ proc report_trunks {} {
     puts "route: [llength $lost] clock trunks without the clock_trunk rule: [lrange $lost 0 9]"
     return $lost
 }
-foreach name [report_trunks] { assign_ndr -ndr clock_trunk -net $name }
+report_trunks
+puts "route: [hold_trunks $block] clock trunks under clock_trunk"
+
+# SRAM INPUT DIODES
+# The router's antenna check leaves out the gates of the SRAM inputs, so a
+# long net into one passed it and broke the rule at sign-off (an SRAM web0 on
+# met3). A diode goes beside each SRAM input on a net that spans far, also
+# where one driver serves the web0 pins of two SRAMs.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set span 0
+        foreach other [$net getITerms] {
+            lassign [$other getAvgXY] found other_x other_y
+            set span [expr {max($span, abs($other_x - $pin_x) + abs($other_y - $pin_y))}]
+        }
+        if {$span <= $sram_diode_reach * $dbu} continue
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation $pin_x $pin_y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+}
+puts "route: $diodes diodes beside SRAM inputs"
+detailed_placement
+check_placement -verbose
+global_connect
 
 # GLOBAL ROUTE
-# The trunk nets keep the clock_trunk rule given with the tree; the layer
-# range below holds them to met3 and met4.
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
@@ -38,12 +68,12 @@ repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
-foreach name [report_trunks] { assign_ndr -ndr clock_trunk -net $name }
+hold_trunks $block
 global_route -congestion_iterations 50 -congestion_report_file $build/6_congestion.rpt
 report_trunks
 
 # ANTENNAS
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+repair_antennas $antenna_diode -ratio_margin 30
 check_placement -verbose
 
 # DETAILED ROUTE
@@ -56,7 +86,7 @@ proc cure_antennas {rounds} {
         set antennas [ant::antenna_violation_count]
         puts "route: $antennas antenna violations before cure $round"
         if {$antennas == 0} return
-        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+        repair_antennas $::antenna_diode -ratio_margin 30
         check_placement -verbose
         detailed_route -output_drc $::build/6_route.drc -verbose 0
     }
@@ -64,21 +94,48 @@ proc cure_antennas {rounds} {
 detailed_route -output_drc $build/6_route.drc -verbose 0
 cure_antennas 3
 
-# ELECTRICAL REPAIR
-# The antenna cures load and split nets after the last repair, so slews and
-# loads are repaired once more on the extracted wires, the changed nets are
-# routed again, and their antennas cured.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# ROUTED REPAIR
+# The antenna cures load and split nets after the last repair on global
+# routes, and the routed tree spreads wider at the slow corner than its
+# estimate (1.0 ns against 0.2 ns). The tree is balanced and slews, loads,
+# hold and setup are repaired once more on the extracted wires, and the
+# changed nets are routed again.
+set extract_args [list -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]]
+set route_args [list -output_drc $build/6_route.drc -verbose 0]
+extract_parasitics {*}$extract_args
+report_clock_skew -corner slow
+
+# Sign-off holds the nets of scan_en and test_mode to the slew limit, although
+# the modes keep them constant, and the timer leaves limits on constant nets
+# unchecked (SCE pins at 1.1 ns at sign-off, none here). Their case analysis
+# is lifted for this repair, and the constraints are read again after it.
 set before [cell_places $block]
+unset_case_analysis [get_ports $constant_ports]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin {*}[tool_options repair_design]
+read_sdc $::env(FUNC_SDC)
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental
-puts "route: wires of [free_changed_nets $block $before] nets taken up after repair"
-detailed_route -output_drc $build/6_route.drc -verbose 0
+puts "route: wires of [free_changed_nets $block $before] nets taken up after the repair of limits"
+detailed_route {*}$route_args
 cure_antennas 2
+extract_parasitics {*}$extract_args
+
+if {![flow_hook routed_repair]} {
+    set before [cell_places $block]
+    global_route -start_incremental
+    repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
+    repair_timing -setup -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental
+    puts "route: wires of [free_changed_nets $block $before] nets taken up after repair"
+    detailed_route {*}$route_args
+    cure_antennas 2
+}
 check_antennas -report_file $build/6_antenna.rpt
 puts "route: [ant::antenna_violation_count] antenna violations at the end"
 
@@ -92,15 +149,20 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 global_connect
 check_placement -verbose
 
-# TIMING
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-flow_hook timing_report
-report_checks -path_delay max -digits 3 > $build/6_route.paths.txt
-report_checks -path_delay min -digits 3 >> $build/6_route.paths.txt
-
+# The database is written before the last extraction, which drops the
+# router's patches.
 write_db $build/6_route.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
+
+# TIMING
+extract_parasitics {*}$extract_args
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_skew -corner slow
+report_check_types -max_slew -max_capacitance -violators > $build/6_route.limits.txt
+puts "route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+flow_hook timing_report
+report_checks -path_delay max -digits 3 > $build/6_route.paths.txt
+report_checks -path_delay min -digits 3 >> $build/6_route.paths.txt

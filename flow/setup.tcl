@@ -2,21 +2,7 @@ source flow/settings.tcl
 set design $::env(DESIGN)
 set build $::env(BUILD)
 
-proc flow_hook {name} {
-    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
-    if {[file exists $hook]} {
-        uplevel #0 [list source $hook]
-    }
-}
-
-# Options that the placer and router have beyond OpenROAD's, for a command.
-proc tool_options {command} {
-    if {[info exists ::tool_options] && [dict exists $::tool_options $command]} {
-        return [dict get $::tool_options $command]
-    }
-    return {}
-}
-flow_hook options
+source flow/hooks.tcl
 
 # CORNERS
 # Setup is repaired at the slow corner and hold at the fast one. The SRAM has
