@@ -169,12 +169,6 @@ from = ["u_core_reset.second", "u_fabric_reset.second"]
 reason = "Each domain's synchronized reset reaches the other domain only through a two-stage synchronizer there, used as a synchronous clear of the crossing's local end."
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "hresetn", "u_core_reset.second", "u_fabric_reset.second"]
-reason = "In scan shift both resets are held inactive and test_mode passes them around the synchronizers, so no reset changes while the chains shift."
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_host_if.staging[*].value"]
 to = ["u_delay_model.pending_x", "u_delay_model.pending_d1", "u_delay_model.pending_d2", "u_delay_model.pending_k", "u_delay_model.pending_freq", "u_delay_model.pending_phase"]
