@@ -70,3 +70,33 @@ something follows the table.
      - 113 (routing check)
      - 0.416 mm2 cells; drop 1.89%, 170.6 mW
      - ``r05_first_decks.rst``
+   * - R06
+     - RTL 4cd084c, flow d87f78c
+     - detailed route
+     - +0.424
+     - 0
+     - +0.063
+     - 0
+     - 0
+     -
+     - ``r06_closure.rst``
+   * - R07
+     - RTL 4cd084c, flow d87f78c
+     - detailed route
+     - +0.351
+     - 0
+     - +0.065
+     - 0
+     - 0
+     -
+     - ``r06_closure.rst``
+   * - R08
+     - RTL 4cd084c, flow d87f78c
+     - detailed route, hand-off views
+     - +0.339
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 51.1% routed
+     - ``r06_closure.rst``
