@@ -76,7 +76,7 @@ something follows the table.
      - +0.424
      - 0
      - +0.063
-     - 0
+     - 1,500 to 1,800 edges
      - 0
      -
      - ``r06_closure.rst``
@@ -86,7 +86,7 @@ something follows the table.
      - +0.351
      - 0
      - +0.065
-     - 0
+     - 1,500 to 1,800 edges
      - 0
      -
      - ``r06_closure.rst``
@@ -96,7 +96,7 @@ something follows the table.
      - +0.339
      - 0
      - +0.053
-     - 0
+     - 1,587 edges
      - 0
      - 51.1% routed
      - ``r06_closure.rst``
