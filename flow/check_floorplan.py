@@ -177,8 +177,16 @@ def port_sides(design, settings, boxes):
         x, y = pin["x"] / scale, pin["y"] / scale
         side = "west" if x <= dx0 + 1 else "east" if x >= dx1 - 1 else "south" if y <= dy0 + 1 else "north" if y >= dy1 - 1 else "inside"
         side_of[name] = (side, x, y)
-        check(pin["layer"] in (settings["pin_layer_vertical"], settings["pin_layer_horizontal"]),
-              f"port {name} is on {pin['layer']}")
+        if name in ("clk", "hclk"):
+            check(pin["layer"] == settings["clock_pin_layer"], f"port {name} is on {pin['layer']}, not {settings['clock_pin_layer']}")
+            if pin["layer"] == settings["reserved_layer"]:
+                phase = (x - float(settings["reserved_offset"])) % float(settings["reserved_pitch"])
+                clear = min(phase, float(settings["reserved_pitch"]) - phase)
+                check(clear >= 0.30 + float(settings["reserved_width"]) / 2 + float(settings["reserved_clearance"]),
+                      f"port {name} at x {x:.2f} um lies on a reserved track")
+        else:
+            check(pin["layer"] in (settings["pin_layer_vertical"], settings["pin_layer_horizontal"]),
+                  f"port {name} is on {pin['layer']}")
     for name, (side, x, y) in side_of.items():
         base = re.sub(r"\[\d+\]$", "", name)
         if base in ("in_valid", "in_data"):

@@ -239,10 +239,11 @@ foreach x $column_x {
     set gap_x [expr {$x - $channel / 2}]
     if {abs($gap_x - $middle) < abs($clk_x - $middle)} { set clk_x $gap_x }
 }
-set clk_x [expr {0.46 * round($clk_x / 0.46) + 0.23}]
-set hclk_x [expr {0.46 * round(($core_x0 + 0.5 * $west_strip) / 0.46) + 0.23}]
-# The clock pins are on the lower trunk layer, so that the port nets leave
-# them on the trunk layers.
+# The clock pins are on met4, the vertical trunk layer, so that the port
+# nets leave them on the trunk layers. Each sits on the second met4 track
+# past a reserved one (1.84 um, two met4 pitches), between two reserved tracks.
+set clk_x [expr {$reserved_pitch * round($clk_x / $reserved_pitch) + $reserved_offset + 1.84}]
+set hclk_x [expr {$reserved_pitch * round(($core_x0 + 0.5 * $west_strip) / $reserved_pitch) + $reserved_offset + 1.84}]
 place_pin -pin_name clk -layer $clock_pin_layer -location [list $clk_x 0.5] -pin_size $clock_pin_size -force_to_die_boundary
 place_pin -pin_name hclk -layer $clock_pin_layer -location [list $hclk_x 0.5] -pin_size $clock_pin_size -force_to_die_boundary
 set_io_pin_constraint -pin_names [ports {rst_n scan_* test_mode}] \

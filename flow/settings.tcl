@@ -29,7 +29,7 @@ set strap5_pitch         27.6
 # PINS
 set pin_layer_vertical   met2
 set pin_layer_horizontal met3
-set clock_pin_layer      met3
+set clock_pin_layer      met4
 set clock_pin_size       {0.60 1.00}
 
 # PLACEMENT
