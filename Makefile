@@ -33,6 +33,11 @@ SHIFT_SDC     := constraints/shift.sdc
 SDC_FILES     := $(FUNC_SDC) $(SHIFT_SDC) constraints/block.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 
+# FINAL LAYOUT
+# The antenna ECO on the routed database gives the layout that is handed off.
+FINAL         := $(BUILD)/6_1_antenna
+AUDIT_DEF     := $(FINAL).def
+
 include tools/tools.mk
 include tools/checks.mk
 
@@ -57,7 +62,7 @@ STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                  SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) SRAM_LIB=$(SRAM_VIEW_LIB) RC_FILE=$(RC_FILE) \
                  FUNC_SDC=$(FUNC_SDC) PADDING_TCL=$(PADDING_TCL) SRAM=$(SRAM) RCX_RULES=$(RCX_RULES)
 
-.PHONY: ci bench signoff function-checks all views synth floorplan global place cts route eco finish ci-flow check-floorplan check-place equiv early \
+.PHONY: ci bench signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
         power-sources handoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -155,20 +160,32 @@ $(BUILD)/7_eco.odb: $(BUILD)/keys/eco
 	$(STAGE_ENV) $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
 	    $(call run_pnr,flow/eco.tcl,$(BUILD)/7_eco.log)
 
+# ANTENNA ECO
+# SRAM inputs on long nets get a buffer beside the pin, and only the changed
+# nets are routed again.
+antenna: $(FINAL).odb
+
+$(BUILD)/keys/antenna: FORCE $(BUILD)/6_route.odb | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/6_route.odb $(FLOW_TCL) \
+	    flow/antenna_eco.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
+
+$(FINAL).odb: $(BUILD)/keys/antenna $(BUILD)/6_route.odb
+	$(STAGE_ENV) $(call run_pnr,flow/antenna_eco.tcl,$(FINAL).log)
+
 # GDS AND PICTURE
-finish: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+finish: $(FINAL).gds $(FINAL).png
 
-$(BUILD)/keys/finish: FORCE $(BUILD)/6_route.odb | $(BUILD)/keys
-	$(STAMP) $@ $(BUILD)/6_final.def flow/gds_merge.py flow/image.tcl $(SRAM_GDS) $(CELL_GDS)
+$(BUILD)/keys/finish: FORCE $(FINAL).odb | $(BUILD)/keys
+	$(STAMP) $@ $(FINAL).def flow/gds_merge.py flow/image.tcl $(SRAM_GDS) $(CELL_GDS)
 
-$(BUILD)/6_final.gds: $(BUILD)/keys/finish
-	$(PYTHON) flow/gds_merge.py --def $(BUILD)/6_final.def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+$(FINAL).gds: $(BUILD)/keys/finish
+	$(PYTHON) flow/gds_merge.py --def $(FINAL).def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --out $@
 
-$(BUILD)/6_final.png: $(BUILD)/keys/finish
+$(FINAL).png: $(BUILD)/keys/finish
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
-	    IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=4 \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/6_image.log 2>&1
+	    IMAGE_DEF=$(FINAL).def IMAGE_FILE=$@ IMAGE_RESOLUTION=4 \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl > $(FINAL).image.log 2>&1
 
 # HANDOFF
 # The chip gets the GDS, an abstract, the final netlist, both modes'
@@ -182,7 +199,7 @@ RC_RULES_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 RC_RULES_tt_025C_1v80 := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 RC_RULES_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 MODEL_SDC_DIR   := $(HANDOFF_DIR)/model_sdc
-HANDOFF_ENV      = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV      = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(FINAL).odb
 
 # $(call handoff_corner,CORNER)
 define handoff_corner
@@ -191,7 +208,7 @@ define handoff_corner
 	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_DIR)/$(1).log)
 endef
 
-handoff: $(BUILD)/6_final.gds
+handoff: $(FINAL).gds
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(MODEL_SDC_DIR)
 	sed '/^set_driving_cell/d' constraints/block.sdc > $(MODEL_SDC_DIR)/block.sdc
 	sed 's|constraints/block.sdc|$(MODEL_SDC_DIR)/block.sdc|' $(FUNC_SDC) > $(MODEL_SDC_DIR)/func.sdc
@@ -202,7 +219,7 @@ handoff: $(BUILD)/6_final.gds
 	$(call handoff_corner,ss_100C_1v60)
 	$(call handoff_corner,tt_025C_1v80)
 	$(call handoff_corner,ff_n40C_1v95)
-	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(FINAL).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	@# The audit report goes with the views whether or not it passes; its verdict is in the report.
 	-$(MAKE) --no-print-directory audit
 	cp $(BUILD)/audit.txt $(HANDOFF_DIR)/audit.txt

@@ -16,7 +16,7 @@ read_lef $::env(SRAM_LEF)
 if {$step eq "design"} {
     read_liberty $::env(SLOW_LIB)
     read_liberty $::env(SRAM_LIB)
-    read_db $build/6_route.odb
+    read_db $::env(HANDOFF_ODB)
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
     write_verilog $out/$design.v
     exit
@@ -28,7 +28,7 @@ if {$step eq "design"} {
 if {[info exists ::env(HANDOFF_SDC)]} {
     read_liberty $::env(SLOW_LIB)
     read_liberty $::env(SRAM_LIB)
-    read_db $build/6_route.odb
+    read_db $::env(HANDOFF_ODB)
     read_sdc $::env(HANDOFF_SDC)
     write_sdc -digits 4 $out/${design}_$step.sdc
     exit
@@ -37,7 +37,7 @@ if {[info exists ::env(HANDOFF_SDC)]} {
 # CORNER
 read_liberty $::env(HANDOFF_LIB)
 read_liberty $::env(SRAM_LIB)
-read_db $build/6_route.odb
+read_db $::env(HANDOFF_ODB)
 read_sdc $::env(HANDOFF_MODEL_SDC)
 set_propagated_clock [all_clocks]
 

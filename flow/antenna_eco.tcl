@@ -1,0 +1,108 @@
+set ::clock_tree_built 1
+set stage 6_1_antenna
+set stage_input $::env(BUILD)/6_route.odb
+source flow/setup.tcl
+source flow/common.tcl
+source $::env(PADDING_TCL)
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+
+# SRAM INPUT BUFFERS
+# Sign-off's antenna check charges the metal on an SRAM input to that pin's
+# own 0.06 um2 gate and gives it no credit for the diffusion of the driver or
+# of a diode, while the router's check shares them across the net. A long net
+# into such a pin passes here and fails there, so each pin that sign-off named
+# on the routed layout gets a buffer beside it and keeps a short leg of its own.
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} { odb::dbInst_destroy $inst }
+}
+set before [cell_places $block]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+# Every coefficient SRAM's write enable gets a buffer at its pin. The sign-off
+# antenna check gives an SRAM input no diffusion credit, so the met3 leg of
+# the shared write enable broke the ratio at two of these pins, while the
+# router's own check passed it.
+set eco_pins {}
+foreach pin [get_pins -hierarchical *coef_macro*/web0] {
+    lappend eco_pins [string map {[ \\[ ] \\]} [get_full_name $pin]]
+}
+set eco_buffer sky130_fd_sc_hd__buf_2
+set eco_offset 7.0      ;# um above the pin, the first row clear of the SRAM halo
+
+global_route -start_incremental
+set buffers {}
+foreach pin_name $eco_pins {
+    set pin [get_pins $pin_name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + $eco_offset}]]
+    insert_buffer -buffer_cell $eco_buffer -load_pins $pin -location $location \
+        -buffer_name sram_antenna_buf -net_name sram_antenna_net
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} { lappend buffers [[$driver getInst] getName] }
+    }
+    puts "antenna eco: $pin_name behind [lindex $buffers end] at $location"
+}
+
+# Only the new cells move in legalization.
+set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
+    -left $padding_sites -right $padding_sites
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+global_connect
+puts "antenna eco: wires of [free_changed_nets $block $before] nets taken up"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/6_1_antenna.drc -verbose 0
+for {set round 1} {$round <= 2} {incr round} {
+    set antennas [check_antennas]
+    puts "antenna eco: $antennas antenna violations after route $round"
+    if {$antennas == 0} break
+    repair_antennas $antenna_diode -ratio_margin 30
+    check_placement -verbose
+    detailed_route -output_drc $build/6_1_antenna.drc -verbose 0
+}
+check_antennas -report_file $build/6_1_antenna.antenna.rpt
+
+# PIN LEGS
+foreach pin_name $eco_pins {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    set length 0
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { set length [expr {double([$wire getLength]) / $dbu}] }
+    puts "antenna eco: [$net getName] to $pin_name has [format %.1f $length] um of wire"
+}
+
+# FILLER
+check_placement -verbose
+set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] -left 0 -right 0
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+write_db $build/6_1_antenna.odb
+write_def $build/6_1_antenna.def
+write_verilog $build/6_1_antenna.v
+
+# TIMING
+# Setup is judged at the slow corner and hold at the fast one.
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+report_checks -path_delay max -corner slow -format slack_only -digits 3
+report_checks -path_delay min -corner fast -format slack_only -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -violators > $build/6_1_antenna.limits.txt
+puts "antenna eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+report_checks -path_delay max -corner slow -digits 3 > $build/6_1_antenna.paths.txt
+report_checks -path_delay min -corner fast -digits 3 >> $build/6_1_antenna.paths.txt
+foreach buffer $buffers {
+    report_checks -through [get_pins $buffer/X] -path_delay max -corner slow -digits 3 >> $build/6_1_antenna.paths.txt
+    report_checks -through [get_pins $buffer/X] -path_delay min -corner fast -digits 3 >> $build/6_1_antenna.paths.txt
+}
