@@ -36,7 +36,8 @@ own-checks:
 	done; exit $$fail
 
 # MANUFACTURABILITY AUDIT
-AUDIT_DEF      ?= $(BUILD)/6_final.def
+FINAL          ?= $(BUILD)/6_final
+AUDIT_DEF      ?= $(FINAL).def
 
 audit:
 	$(PYTHON) flow/audit.py --def $(AUDIT_DEF) --lef $(CHECK_LEFS) --settings flow/settings.tcl \
@@ -46,7 +47,7 @@ audit:
 # The specification sizes the die at 48% from the first synthesized netlist.
 utilization:
 	$(PYTHON) flow/check_utilization.py --netlist $(BUILD)/synth/synth.v --floorplan $(BUILD)/2_floorplan.def \
-	    --placed $(BUILD)/3_global.def --final $(BUILD)/6_final.def --lef $(CHECK_LEFS) \
+	    --placed $(BUILD)/3_global.def --final $(FINAL).def --lef $(CHECK_LEFS) \
 	    --target 0.48 --tolerance 0.02
 
 # CLOCK TREES
@@ -55,7 +56,7 @@ utilization:
 CLOCK_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 clocks:
-	$(PYTHON) flow/check_clocks.py --def $(BUILD)/6_final.def \
+	$(PYTHON) flow/check_clocks.py --def $(FINAL).def \
 	    --corner $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
 	    --mode func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
 	    --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --sram-lef $(SRAM_LEF) --sram-lib $(SRAM_VIEW_LIB) \
@@ -97,7 +98,7 @@ xcheck:
 # taken out of a copy, since they have no logic. Flops get a unit delay so
 # that the zero-delay clock buffers cannot race the shifted data.
 SCAN_DIR       := $(CHECKS_DIR)/scan
-SCAN_NETLIST   ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_global.v)
+SCAN_NETLIST   ?= $(firstword $(wildcard $(FINAL).v) $(BUILD)/3_global.v)
 SCAN_CHAINS    ?= $(BUILD)/scan_chains.txt
 
 scan:
