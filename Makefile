@@ -167,10 +167,14 @@ antenna: $(FINAL).odb
 
 $(BUILD)/keys/antenna: FORCE $(BUILD)/6_route.odb | $(BUILD)/keys
 	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/6_route.odb $(FLOW_TCL) \
-	    flow/antenna_eco.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
+	    flow/antenna_scan.tcl flow/antenna_eco.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
 
 $(FINAL).odb: $(BUILD)/keys/antenna $(BUILD)/6_route.odb
-	$(STAGE_ENV) $(call run_pnr,flow/antenna_eco.tcl,$(FINAL).log)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SCAN_DEF=$(BUILD)/6_final.def \
+	    SCAN_REPORT=$(BUILD)/6_route.antenna_scan.rpt SCAN_PINS=$(BUILD)/6_route.antenna_pins.txt \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/antenna_scan.tcl > $(BUILD)/6_route.antenna_scan.log 2>&1 \
+	    || { tail -20 $(BUILD)/6_route.antenna_scan.log; exit 1; }
+	$(STAGE_ENV) SCAN_PINS=$(BUILD)/6_route.antenna_pins.txt $(call run_pnr,flow/antenna_eco.tcl,$(FINAL).log)
 
 # GDS AND PICTURE
 finish: $(FINAL).gds $(FINAL).png

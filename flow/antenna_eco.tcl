@@ -28,6 +28,13 @@ set eco_pins {}
 foreach pin [get_pins -hierarchical *coef_macro*/web0] {
     lappend eco_pins [string map {[ \\[ ] \\]} [get_full_name $pin]]
 }
+
+# Every other SRAM input that the antenna scan of the routed layout named.
+set scanned [open $::env(SCAN_PINS)]
+foreach pin_name [split [string trim [read $scanned]] "\n"] {
+    if {$pin_name ne "" && [lsearch -exact $eco_pins $pin_name] < 0} { lappend eco_pins $pin_name }
+}
+close $scanned
 set eco_buffer sky130_fd_sc_hd__buf_2
 set eco_offset 7.0      ;# um above the pin, the first row clear of the SRAM halo
 
