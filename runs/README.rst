@@ -100,3 +100,23 @@ something follows the table.
      - 0
      - 51.1% routed
      - ``r06_closure.rst``
+   * - R09
+     - RTL 4cd084c, flow fd72602
+     - sign-off, stopped after its antenna check
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``r09_signoff.rst``
+   * - R10
+     - RTL 4cd084c, flow a67260b
+     - whole sign-off, SIGNOFF OPEN
+     - +0.680
+     - 0
+     - +0.072
+     - not recorded by the route stage
+     - 0
+     - 43,757 cells, 51.0%
+     - ``r09_signoff.rst``
