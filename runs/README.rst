@@ -116,7 +116,7 @@ something follows the table.
      - +0.680
      - 0
      - +0.072
-     - not recorded by the route stage
+     - 3,285 tracks (global route)
      - 0
      - 43,757 cells, 51.0%
      - ``r09_signoff.rst``
