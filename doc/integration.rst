@@ -80,7 +80,7 @@ their x ranges, so only these bands are closed to the bus:
      - 2,057.69
      - 2,474.23
 
-The figures come from the routed layout of run R08 (``runs/``). Each
+The figures come from the routed layout of run R10 (``runs/``). Each
 coefficient column sits on a whole number of 4.6 um periods, with its x
 origin 0.15 um above a met1 track, which the router's pin access needs.
 
