@@ -89,3 +89,8 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+min = 6089000.0
+max = 6089260.0
