@@ -1,311 +1,770 @@
 Punata-RDT interface
 ====================
 
-This note gives what is seen at the ports and registers of ``rdt``, fully
-enough to verify the block from. The arithmetic, the delay model and the
-pipeline are defined in *Punata-RDT specification*.
+``rdt`` has two clock domains. The core domain on ``clk`` takes the sample
+beats, runs the delay model, the filters and the NCO, and drives the output
+beats. The fabric domain on ``hclk`` holds an AHB-Lite slave with the control,
+status and staging registers and a window onto the coefficient SRAMs. Loads,
+coefficient accesses, the enable and the status cross between the two.
+
+This note gives what a testbench sees at the ports and registers, and the
+outcome wherever two requests meet. The arithmetic, the delay model, the
+pipeline and the effect of each reset inside the block are defined in
+*Punata-RDT specification*, and we cite its sections rather than repeat them.
+The testbench (``tb/rdt_tb.sv``, with the cases that ``model/gen_cases.py``
+writes from the bit-true model) checks the rules below. Its runs are named by
+their plusargs (``test=NAME``), and a rule that no run checks is marked as
+such. Numbers of cycles are derived from the RTL at the clock periods of
+*Punata-RDT specification*, *Clocks, resets and modes*.
 
 Ports
 -----
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 5 5 12 24 40
 
    * - port
      - dir
      - width
      - clock
+     - reset
      - function
    * - ``clk``
      - in
      - 1
      -
-     - core clock, 85 MHz
+     -
+     - core clock
    * - ``rst_n``
      - in
      - 1
-     - async
-     - core reset, active low, at least 80 ns
+     - asynchronous
+     -
+     - core reset, active low. Takes effect at once and is released
+       through two ``clk`` edges. Its minimum length is in the
+       specification, *Resets*
    * - ``hclk``
      - in
      - 1
      -
-     - fabric clock, 50 MHz
+     -
+     - fabric clock
    * - ``hresetn``
      - in
      - 1
-     - async
-     - fabric reset, active low, at least 80 ns
+     - asynchronous
+     -
+     - fabric reset, active low, released through two ``hclk`` edges
    * - ``in_valid``
      - in
      - 1
      - ``clk``
-     - a beat is present; at most every other cycle
+     - ignored while the core is in reset (see *Resets*)
+     - a beat is present at this edge
    * - ``in_data``
      - in
      - 32
      - ``clk``
-     - four samples, sample 0 (oldest) in bits 7:0
+     - ignored with ``in_valid``
+     - four samples, as in the specification, *Ingress and sample count*
    * - ``out_valid``
      - out
      - 1
      - ``clk``
-     - one beat, one pair of output instants
+     - 0 from the fall of ``rst_n``, at once
+     - one output beat, one pair of instants
    * - ``out_data``
      - out
      - 64
      - ``clk``
-     - ``{Q1, I1, Q0, I0}``, instant 0 the earlier; holds while
-       ``out_valid`` is 0
-   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
-       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
-       ``ahb_hready``
+     - not reset, unknown until the first beat
+     - the pair, as in the specification, *Egress*
+   * - ``ahb_hsel``
      - in
-     -
+     - 1
      - ``hclk``
-     - AHB-Lite slave inputs
-   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - ignored while the fabric is in reset (see *Resets*)
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - ``hclk``
+     - as ``ahb_hsel``
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - as ``ahb_hsel``
+     - transfer type. Bit 1 set (NONSEQ, SEQ) starts a transfer
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - as ``ahb_hsel``
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - as ``ahb_hsel``
+     - transfer size. Only 2 (word) is served
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - as ``ahb_hsel``
+     - write data, valid through the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - as ``ahb_hsel``
+     - bus ready. An address phase counts only in a cycle where it is 1
+   * - ``ahb_hreadyout``
      - out
-     -
+     - 1
      - ``hclk``
-     - AHB-Lite slave outputs
-   * - ``scan_en``, ``test_mode``
+     - 1
+     - slave ready, 0 only in a wait state of this slave
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 0
+     - 1 in both cycles of an ERROR response
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - 0
+     - read data
+   * - ``scan_en``
      - in
      - 1
      - both
+     -
      - 0 in functional mode, 1 in scan shift
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 8
+   * - ``test_mode``
+     - in
+     - 1
      - both
-     - chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+     -
+     - 0 in functional mode. At 1 the reset synchronizers pass the port
+       resets straight through (specification, *Modes*)
+   * - ``scan_in``
+     - in
+     - 8
+     - bits 6:0 ``clk``, bit 7 ``hclk``
+     -
+     - scan chain inputs, ignored while ``scan_en`` is 0
+   * - ``scan_out``
+     - out
+     - 8
+     - bits 6:0 ``clk``, bit 7 ``hclk``
+     - 0 in the RTL
+     - scan chain outputs. In the netlist each bit is the last flop of its
+       chain and has no meaning in functional mode
 
-Ingress and egress
+``scan_en`` and ``test_mode`` must be 0 in functional mode. Either of them at 1
+opens all clock gates, and the held registers (``out_data`` among them) then
+load in each cycle.
+
+From the first reset of both domains on, ``out_valid``, ``ahb_hreadyout``,
+``ahb_hresp`` and ``ahb_hrdata`` are always known. Before that first reset
+nothing at the outputs is defined. The testbench checks the four outputs in
+each run, in ``test=reset_sweep`` after a period of random traffic on both
+ports, and the four-state check (``make xcheck``) checks them from an unknown
+start with both resets low from time zero.
+
+Samples in and out
 ------------------
 
-``in_valid`` and ``in_data`` are sampled at every rising edge of ``clk``.
-There is no backpressure. Beats are dropped while the core is in reset. The
-samples of the accepted beats, counted from the core reset, form the input
-stream ``s[0], s[1], ...`` that the positions refer to, modulo 2\ :sup:`16`.
+The beat format, the write count and the instant at which each sample counts
+as arrived are given in the specification, *Ingress and sample count*. The
+output beat is given in *Egress* and the latency in *Pipeline and latency*.
+There is no backpressure on either side.
 
-``out_valid`` is high for one cycle for each issued pair. It is 0 during and
-after a core reset until a load has taken effect and the first pair's
-samples have arrived. The beat for a pair whose last sample arrived at edge
-``e`` is launched at edge ``e + 11`` whenever the evaluator is not catching
-up after a jump. Pairs leave in order of output instant, with no gap in the
-output count between two beats except across a load that takes effect on an
-invalid model.
+* A beat is taken at each rising ``clk`` edge with ``in_valid`` at 1 while
+  the core is out of reset.
+* When the output restarts after a reset or a cleared enable is given in the
+  specification, *Loads*. Until then ``out_valid`` stays 0.
+* A beat launched at the last edge before ``rst_n`` falls can last less than
+  a cycle, and ``out_data`` keeps that beat.
+* Each output beat equals the bit-true model's, in the model's order, with
+  no beat missing or added. The only exception is a pair issued in overrun
+  (specification, *Pair issue*), whose data are not defined.
+* The latency is checked as follows. The smallest latency of a run, counted
+  from the arrival of a pair's last sample to the edge that launches its
+  beat, must equal the specification's. Each pair must then leave at exactly
+  that latency, or one cycle after the pair before it where that is later.
+  Two kinds of pair may leave later but not earlier: the first pair after a
+  jump (specification, *Window*) and a pair whose samples came in beats on
+  consecutive cycles.
 
-Host register map
------------------
+Every run checks the data and the latency. ``test=rate160`` adds beats on
+consecutive cycles, ``test=behind`` a jump, and ``test=workload`` reports the
+input rate over 1,600 cycles at one beat every other cycle.
 
-Word accesses only. Reset values are 0.
+Host bus
+--------
 
-.. list-table::
-   :header-rows: 1
+The slave follows AHB-Lite with word transfers only. A transfer is taken at a
+rising ``hclk`` edge where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are all 1, which ends its address phase. IDLE and BUSY transfers and cycles
+with ``ahb_hready`` at 0 start nothing. Transfers can run back to back, with
+each address phase overlapping the data phase before it. A register write
+takes effect at the edge that ends its data phase, so a read right behind it
+returns the new value.
 
-   * - offset
-     - name
-     - access
-     - bits
-   * - 0x00
-     - ``CONTROL``
-     - RW
-     - 0: ``enable``
-   * - 0x04
-     - ``STATUS``
-     - RW1C, RO
-     - see below
-   * - 0x08
-     - ``OVERRUN_COUNT``
-     - RO
-     - 15:0 pairs issued with an overrun, since the core reset, wrapping
-   * - 0x0C
-     - ``CONFIG``
-     - RO
-     - 7:0 ``TAPS``, 11:8 ``COEF_MACROS``
-   * - 0x10, 0x14
-     - ``X_LO``, ``X_HI``
-     - RW
-     - ``x[31:0]``, ``x[47:32]`` in bits 15:0
-   * - 0x18, 0x1C
-     - ``D1_LO``, ``D1_HI``
-     - RW
-     - ``d1[31:0]``, ``d1[47:32]``
-   * - 0x20, 0x24
-     - ``D2_LO``, ``D2_HI``
-     - RW
-     - ``d2[31:0]``, ``d2[47:32]``
-   * - 0x28, 0x2C
-     - ``K_LO``, ``K_HI``
-     - RW
-     - ``K[31:0]``, ``K[47:32]``
-   * - 0x30
-     - ``NCO_FREQ``
-     - RW
-     - 31:0
-   * - 0x34
-     - ``NCO_PHASE``
-     - RW
-     - 31:0
-   * - 0x38
-     - ``ARM``
-     - WO
-     - any write arms the staged load; reads 0
-   * - 0x4000 to 0x7FFF
-     - coefficient window
-     - RW, waits
-     - phase ``haddr[13:5]``, macro ``haddr[4:2]``; bits beyond
-       12 x ``TAPS`` in the last macro read 0
-
-Unused bits read 0 and ignore writes. Other offsets from 0x00 to 0xFF read 0
-and ignore writes with an OKAY response. Addresses from 0x0100 to 0x3FFF and
-from 0x8000 to 0xFFFF get ERROR.
-
-STATUS
-~~~~~~
+``ahb_hreadyout`` is 1 whenever no transfer of this slave is in its data
+phase. ``ahb_hrdata`` carries the data only in the cycle that completes a
+read with OKAY, and is 0 in all other cycles. An ERROR response takes two
+cycles. The first has ``ahb_hreadyout`` at 0 and the second at 1, with
+``ahb_hresp`` at 1 in both. A transfer whose address phase falls in the
+second cycle is taken as usual. A transfer that gets ERROR changes nothing.
 
 .. list-table::
    :header-rows: 1
-
-   * - bit
-     - name
-     - kind
-     - set by
-   * - 0
-     - ``late``
-     - sticky
-     - a load refused because ``K`` had passed
-   * - 1
-     - ``invalid``
-     - sticky
-     - a load refused because the core was not enabled, ``d1`` lay outside
-       [1.0, 1.5) or ``K`` was odd
-   * - 2
-     - ``clamp``
-     - sticky
-     - a pair whose ``d1 + 2 d2`` left [1.0, 1.5), so that the step was held
-   * - 3
-     - ``overrun``
-     - sticky
-     - a pair issued more than 2,040 samples behind the write count
-   * - 4
-     - ``core_reset``
-     - sticky
-     - the core domain was seen in reset
-   * - 8
-     - ``load_busy``
-     - live
-     - a load is armed and not yet accepted or refused by the core
-   * - 9
-     - ``load_pending``
-     - live
-     - the core holds a pending load
-   * - 10
-     - ``model_valid``
-     - live
-     - the core has a valid delay model
-   * - 11
-     - ``core_enable``
-     - live
-     - the core's copy of ``CONTROL.enable``
-   * - 12
-     - ``core_in_reset``
-     - live
-     - the core domain is in reset, as seen on ``hclk``
-
-A sticky bit is cleared by writing 1 to it. The live bits from the core pass
-a two-stage synchronizer and lag by up to three ``hclk`` cycles.
-
-Responses
-~~~~~~~~~
-
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
-are 1 (NONSEQ or SEQ). IDLE and BUSY get a zero-wait OKAY. ERROR takes two
-cycles, the first with ``ahb_hreadyout`` 0, as AHB-Lite requires. A transfer
-that gets ERROR changes nothing. ``ahb_hrdata`` carries the read data in the
-cycle that completes a read, and is 0 in every other cycle.
-
-.. list-table::
-   :header-rows: 1
+   :widths: 50 12 14 24
 
    * - access
      - response
-   * - ``ahb_hsize`` other than word, or ``ahb_haddr[1:0]`` not 0
+     - data phase (``hclk`` cycles)
+     - checked by
+   * - IDLE or BUSY, or ``ahb_hready`` at 0
+     - none taken, OKAY
+     - 1
+     - ``test=ahb``
+   * - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0
      - ERROR
-   * - register read
-     - OKAY, no wait state
-   * - ``CONTROL`` write while ``core_in_reset``
+     - 2
+     - ``test=ahb``
+   * - any address in 0x0100 to 0x3FFF or 0x8000 to 0xFFFF
      - ERROR
-   * - staging write (0x10 to 0x34) or ``ARM`` while ``load_busy``
+     - 2
+     - ``test=ahb``
+   * - register read (0x00 to 0xFF)
+     - OKAY
+     - 1
+     - ``test=ahb``
+   * - ``CONTROL`` write while ``STATUS.core_in_reset`` is 1
      - ERROR
-   * - ``ARM`` while ``core_in_reset``
+     - 2
+     - ``test=core_reset``
+   * - staging write (0x10 to 0x34) while ``STATUS.load_busy`` is 1
      - ERROR
-   * - other register write
-     - OKAY, no wait state
-   * - coefficient access while ``CONTROL.enable`` is 1 or ``core_in_reset``
-     - ERROR, no wait
+     - 2
+     - ``test=loads``
+   * - ``ARM`` write while ``STATUS.load_busy`` or
+       ``STATUS.core_in_reset`` is 1
+     - ERROR
+     - 2
+     - ``test=loads``, ``test=core_reset``
+   * - any other register write
+     - OKAY
+     - 1
+     - ``test=ahb``, ``test=core_reset``
+   * - coefficient access while ``CONTROL.enable`` or
+       ``STATUS.core_in_reset`` is 1
+     - ERROR
+     - 2
+     - ``test=ahb``, ``test=core_reset``
    * - coefficient access to macro ``COEF_MACROS`` or above
-     - ERROR, no wait
-   * - coefficient access that reaches a core whose datapath has not
-       stopped
-     - ERROR, after the handshake
-   * - other coefficient access
-     - OKAY after the handshake, within 16 ``hclk`` cycles
+     - ERROR
+     - 2
+     - not reached at ``TAPS`` = 20, which uses all eight macros
+   * - coefficient access that the core refuses, because a pair is still
+       between its issue and its coefficient capture
+     - ERROR
+     - 11
+     - not reached (see *When requests meet*)
+   * - coefficient access in progress when the core reset is seen
+     - ERROR
+     - until then, plus 2
+     - ``test=reset_sweep``
+   * - any other coefficient access
+     - OKAY
+     - 10
+     - each run that loads coefficients
+
+A coefficient access waits for a handshake with the core. The request leaves
+at the edge after the address phase and passes three ``clk`` stages. The core
+takes four cycles for the SRAM access and one to toggle the acknowledge, which
+passes three ``hclk`` stages. One more edge registers the answer, and the cycle
+after it gives the response. At the specification's clocks this gives 10
+cycles. A synchronizer that resolves a cycle late can add one cycle on either
+side. The testbench fails an access that takes more than 16 cycles and stops
+at 200.
+
+Register map
+------------
+
+Registers answer without wait states. Unused bits read 0 and ignore writes.
+The words from 0x3C to 0xFC read 0 and ignore writes with OKAY. The reset
+value is the value after a fabric reset. Reading ``ARM`` gives 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 7 15 7 10 36
+
+   * - offset
+     - register
+     - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - ``CONTROL``
+     - 0
+     - ``enable``
+     - RW
+     - 0
+     - runs the core. Held at 0 while ``core_in_reset`` is 1
+   * - 0x04
+     - ``STATUS``
+     - 0
+     - ``late``
+     - W1C
+     - 0
+     - a load was refused as late (specification, *Loads*)
+   * -
+     -
+     - 1
+     - ``invalid``
+     - W1C
+     - 0
+     - a load was refused as invalid (specification, *Loads*)
+   * -
+     -
+     - 2
+     - ``clamp``
+     - W1C
+     - 0
+     - a pair held its step (specification, *Delay model*)
+   * -
+     -
+     - 3
+     - ``overrun``
+     - W1C
+     - 0
+     - a pair issued in overrun (specification, *Pair issue*)
+   * -
+     -
+     - 4
+     - ``core_reset``
+     - W1C
+     - 0
+     - the core was seen in reset. Set in each cycle while
+       ``core_in_reset`` is 1
+   * -
+     -
+     - 8
+     - ``load_busy``
+     - RO
+     - 0
+     - an armed load is in transfer or waits behind a pending one
+   * -
+     -
+     - 9
+     - ``load_pending``
+     - RO
+     - 0
+     - the core holds a pending load and a valid model
+   * -
+     -
+     - 10
+     - ``model_valid``
+     - RO
+     - 0
+     - the core has a valid delay model
+   * -
+     -
+     - 11
+     - ``core_enable``
+     - RO
+     - 0
+     - the core's copy of ``CONTROL.enable``
+   * -
+     -
+     - 12
+     - ``core_in_reset``
+     - RO
+     - 0
+     - the core is in reset, as seen on ``hclk``
+   * - 0x08
+     - ``OVERRUN_COUNT``
+     - 15:0
+     - count
+     - RO
+     - 0
+     - pairs issued in overrun since the core reset, modulo 2\ :sup:`16`.
+       Reads 0 while ``core_in_reset`` is 1
+   * - 0x0C
+     - ``CONFIG``
+     - 7:0
+     - ``TAPS``
+     - RO
+     - 20
+     - taps of each filter (specification, *Parameters*)
+   * -
+     -
+     - 11:8
+     - ``COEF_MACROS``
+     - RO
+     - 8
+     - coefficient SRAMs
+   * - 0x10
+     - ``X_LO``
+     - 31:0
+     - ``x[31:0]``
+     - RW
+     - 0
+     - staged load. The formats are in the specification, *Delay model*.
+       Staging registers are cleared only by a fabric reset
+   * - 0x14
+     - ``X_HI``
+     - 15:0
+     - ``x[47:32]``
+     - RW
+     - 0
+     -
+   * - 0x18
+     - ``D1_LO``
+     - 31:0
+     - ``d1[31:0]``
+     - RW
+     - 0
+     -
+   * - 0x1C
+     - ``D1_HI``
+     - 15:0
+     - ``d1[47:32]``
+     - RW
+     - 0
+     -
+   * - 0x20
+     - ``D2_LO``
+     - 31:0
+     - ``d2[31:0]``
+     - RW
+     - 0
+     -
+   * - 0x24
+     - ``D2_HI``
+     - 15:0
+     - ``d2[47:32]``
+     - RW
+     - 0
+     -
+   * - 0x28
+     - ``K_LO``
+     - 31:0
+     - ``K[31:0]``
+     - RW
+     - 0
+     -
+   * - 0x2C
+     - ``K_HI``
+     - 15:0
+     - ``K[47:32]``
+     - RW
+     - 0
+     -
+   * - 0x30
+     - ``NCO_FREQ``
+     - 31:0
+     - ``nco_freq``
+     - RW
+     - 0
+     -
+   * - 0x34
+     - ``NCO_PHASE``
+     - 31:0
+     - ``nco_phase``
+     - RW
+     - 0
+     -
+   * - 0x38
+     - ``ARM``
+     - 31:0
+     -
+     - WO
+     -
+     - a write of any data arms the staged load
+   * - 0x4000 to 0x7FFF
+     - coefficients
+     - 31:0
+     - phase ``haddr[13:5]``, macro ``haddr[4:2]``
+     - RW
+     - not reset
+     - bits 32m + 31 to 32m of the phase's word for macro m
+       (specification, *Interpolator*). Macro 7 keeps bits 15:0 and reads
+       0 above them
+
+The testbench checks the widths, the read-only and unused words and
+``CONFIG`` in ``test=ahb``, the clear of the sticky bits by writing 1 and the
+live bits' indifference to writes in ``test=ahb`` and ``test=clamp``, and the
+count in ``test=restart``.
+
+Status timing
+~~~~~~~~~~~~~
+
+* ``load_busy`` is a fabric register. It rises at the edge that takes the
+  ``ARM`` address phase and falls at the edge at which the core's answer
+  arrives. From that edge on, ``STATUS`` shows the outcome that the table
+  under *Loads* gives.
+* ``load_pending``, ``model_valid``, ``core_enable`` and ``core_in_reset``
+  pass a two-stage synchronizer on ``hclk`` and show a change in the core at
+  the second ``hclk`` edge after it. ``STATUS.core_enable`` follows a
+  ``CONTROL`` write 2 or 3 ``hclk`` cycles after the write's data phase.
+* ``OVERRUN_COUNT`` follows the core's count one ``hclk`` edge after the live
+  bits, and ``clamp`` or ``overrun`` is set one edge after that. The counts
+  cross Gray-coded, so a read gives the old or the new count and not a mix.
+
+Loads
+-----
+
+The host writes the six values into the staging registers in any order,
+writes ``ARM``, polls ``STATUS`` until ``load_busy`` is 0, and reads the
+outcome. The checks, their order, the handling of a second load armed while
+one is pending and the instant at which a load takes effect are in the
+specification, *Loads*. The core copies the staging registers after ``ARM``
+and before ``load_busy`` falls, so the load carries the values written before
+``ARM``. Staging registers keep their values after the load and across a
+core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - ``STATUS`` when ``load_busy`` falls
+   * - refused as invalid
+     - ``invalid`` set
+   * - refused as late
+     - ``late`` set, the running model continues
+   * - taken at once, on an invalid model
+     - ``model_valid`` 1
+   * - pending
+     - ``load_pending`` and ``model_valid`` 1
+   * - lost to a reset
+     - none of these (see *When requests meet*)
+
+``test=loads`` checks each outcome, the ERROR responses while a load waits
+behind a pending one, and the order in which the two take effect.
+``test=clamp``, ``test=restart`` and ``test=ahb`` add further loads.
+
+Coefficients
+------------
+
+The host clears ``CONTROL.enable`` and then reads or writes the coefficient
+window, with the responses given under *Host bus*. Clearing the enable drops
+the delay model (specification, *Loads*), so the host must arm a new load
+after changing coefficients. Because the SRAMs are not reset, each phase that
+a model will use must be written before the first load.
+
+Every run writes the phases that its model uses before the first load.
+``test=ahb`` writes and reads back all 512 phases, and ``test=restart``
+rewrites phases between two loads.
+
+Resets
+------
+
+What each reset clears inside the block is given in the specification,
+*Resets*. At the ports the following holds.
+
+* The core is in reset from the fall of ``rst_n`` to the second ``clk``
+  edge after its rise, so the first beat taken is the one at the third edge.
+  The fabric sees the reset through ``core_in_reset`` (see *Status timing*),
+  which rises at the second ``hclk`` edge after ``rst_n`` falls and clears at
+  the second to fourth ``hclk`` edge after it rises. Before the fabric sees
+  the reset it still takes ``CONTROL`` writes, ``ARM`` and coefficient
+  accesses, with the outcomes listed under *When requests meet*.
+* The fabric is in reset from the fall of ``hresetn`` to the second ``hclk``
+  edge after its rise, so the first address phase taken is the one that ends
+  at the third edge. A transfer before that is ignored but completes as a
+  zero-wait OKAY, with ``ahb_hrdata`` at 0.
+* The core sees a fabric reset at the second ``clk`` edge after its fall,
+  and its enable and model fall within two more edges.
+* The fabric's view of the core reset starts as running after a fabric
+  reset. With ``rst_n`` released before ``hresetn``, together with it, or up
+  to about 15 ns after it, the core has left its reset before the fabric
+  samples it, and ``STATUS.core_reset`` stays 0. It is set when
+  ``rst_n`` rises more than about 50 ns after ``hresetn``, and may or may not
+  be set between the two.
+
+In simulation a reset that is low from time zero has no falling edge. It then
+takes effect at the first rising edge of its clock. The testbench starts each
+run with a reset pulse after 2 ns, and the four-state check holds both resets
+low from time zero.
+
+``test=core_reset`` and ``test=fabric_reset`` reset one domain in full
+traffic and check the status, the responses during and right after the reset,
+the dropped beats, and the silence until a new load. ``test=reset_sweep``
+applies resets of the minimum length to either domain and to both, once with
+random values in all ten staging registers and then at 34 offsets across a load
+transfer and across a coefficient write.
 
 When requests meet
 ------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 50 22
 
    * - case
      - outcome
-   * - buffer write and read of one word at one edge
-     - never happens: the window reads a word only from the edge after it
-       was written, and during an overrun it skips the word being written
-       (a pair that would use it is an overrun pair)
-   * - host coefficient access against the datapath
-     - served through port 0 only while the datapath is stopped
-       (``CONTROL.enable`` 0 in the core and no coefficient read in flight);
-       otherwise ERROR, so a datapath read and a host access never meet.
-       Pairs already past their coefficient read finish normally
-   * - ``CONTROL.enable`` written, then ``ARM``
-     - the enable passes two stages and the load three, so the core always
-       sees the new enable before the load
-   * - a load armed while another is pending in the core
-     - the second waits in the handshake (``load_busy``) until the first
-       has taken effect, and is then checked against the new output count
-   * - a load taking effect at the pair with first instant ``K``
-     - that pair uses the new model; the order with respect to a second
-       armed load is as above
+     - checked by
+   * - staging write directly before ``ARM`` (its data phase in ``ARM``'s
+       address phase)
+     - the load carries the value written
+     - not checked
+   * - ``ARM`` directly before a staging write or a second ``ARM``
+     - ``load_busy`` is already 1 in the second transfer's address phase, so
+       it gets ERROR, and the staging register keeps the armed value
+     - ``test=loads``, with idle cycles between the transfers
+   * - staging write or ``ARM`` while a load is pending in the core and
+       ``load_busy`` is 0
+     - OKAY. The pending load keeps its own copy of the values, and a new
+       load waits as the specification, *Loads*, gives
+     - ``test=loads``
+   * - a load decided while the pair that it names is about to issue
+     - taken if ``K`` is at or above the first instant of the pair that
+       issues next at the decision edge, late if below (specification,
+       *Loads*). The host cannot tell which pair that is, so either outcome
+       can occur for a ``K`` within a few pairs of the issuing one. The load
+       does not stay pending
+     - ``test=reset_sweep`` (64 loads with ``K`` over eight pairs around
+       the issuing one)
    * - ``CONTROL.enable`` cleared while a load is pending
-     - the pending load is dropped, the model becomes invalid; a load still
-       in the handshake is then refused (``invalid``)
-   * - sticky status clear in the same ``hclk`` cycle as a new event
-     - the event wins and the bit stays set
+     - the model and the pending load are dropped at the edge at which the
+       core sees the enable at 0
+     - ``test=restart``
+   * - ``CONTROL.enable`` cleared while a load is in transfer, including
+       ``CONTROL`` written directly after ``ARM``
+     - the order is free. A load that the core decides before it sees the
+       enable at 0 is taken and dropped at once, with no sticky bit. A load
+       decided afterwards is refused as invalid. Both leave ``load_busy``,
+       ``load_pending`` and ``model_valid`` at 0
+     - ``test=restart`` for a load waiting behind a pending one, which is
+       always decided afterwards
+   * - ``CONTROL.enable`` set directly before ``ARM``
+     - the core sees the enable first, because the enable passes two
+       ``clk`` stages and the load three and its capture. The load is not
+       refused for the enable
+     - not checked back to back
+   * - ``CONTROL`` write in its data phase while a coefficient access is in
+       its address phase
+     - the access is judged by the value being written. With 0 it is served,
+       with 1 it gets ERROR without a wait state
+     - ``test=restart`` for 0, not checked for 1
+   * - coefficient access while the core's enable falls
+     - the core serves it once its enable is 0 and the last pair issued
+       before has passed its coefficient capture. With the synchronizers
+       resolving at their nominal edges the request always arrives after
+       that, so the access is served. A synchronizer that resolves late can
+       let the core refuse it with ERROR after the handshake, and the host
+       should repeat an access that gets ERROR
+     - ``test=restart`` accepts both. The refusal is not reached, and the
+       mutants that alter it survive
+   * - host coefficient access against a datapath read
+     - they do not meet. The host shares port 0 of each SRAM with the read
+       for the first instant of a pair, but the core serves the host only
+       with its enable at 0 and the model invalid, so no pair can issue
+       before the access has ended
+     - all runs that write coefficients
+   * - delay-buffer write and read of one word at one edge
+     - as in the specification, *Ingress and sample count* and *Pair
+       issue*. Only an overrun pair can see it, and its data are not defined
+     - ``test=restart`` counts the overrun pairs and skips their data
+   * - ``CONTROL``, ``ARM`` or coefficient access after ``rst_n`` falls and
+       before ``core_in_reset`` is seen
+     - taken. The enable is set and then cleared when the reset is seen. An
+       armed load is lost, with ``load_busy`` falling and no sticky bit. A
+       coefficient access ends as under *Host bus*
+     - ``test=reset_sweep`` for ``ARM``, not checked for ``CONTROL``
    * - ``rst_n`` during a load transfer
-     - the load is lost; ``core_reset`` is set, ``load_busy`` clears, and
-       the staging registers keep their values
+     - as in the specification, *Resets*. The load leaves no sticky bit, the
+       staging registers keep their values, and no load is replayed after
+       the reset
+     - ``test=reset_sweep``
    * - ``rst_n`` during a coefficient access
-     - the access ends with ERROR at once; a write may or may not have
-       reached the SRAM
-   * - ``hresetn`` during a load or coefficient transfer
-     - the fabric side is reset, the core drops any load that has not been
-       accepted yet and finishes or abandons the access; no load is replayed
-       after the reset
+     - the access ends as under *Host bus*. A write may or may not have
+       reached the SRAM, and the word then reads as the old or the new value
+     - ``test=reset_sweep``
+   * - ``hresetn`` during a load transfer
+     - no load survives. A load that the core decides after its enable has
+       fallen is refused, and one decided before is dropped with the model.
+       No load is replayed after the reset
+     - ``test=reset_sweep``
+   * - ``hresetn`` during a coefficient access
+     - the bus transfer is cut off. The core completes the SRAM access or
+       not, and the word reads as the old or the new value
+     - ``test=reset_sweep``
+   * - beat in the first ``clk`` cycles after ``rst_n`` rises
+     - as under *Resets*
+     - ``test=core_reset`` for the first edge
+   * - transfer in the first ``hclk`` cycles after ``hresetn`` rises
+     - as under *Resets*
+     - ``test=fabric_reset`` for a ``CONTROL`` write
+   * - ``CONTROL``, ``ARM`` or coefficient access in the first ``hclk``
+       cycles after ``rst_n`` rises
+     - ERROR while ``core_in_reset`` is 1, which lasts as under *Resets*
+     - ``test=core_reset`` for ``CONTROL``
    * - both resets together
-     - both domains start from their reset state
-   * - an access in the first cycle after a reset ends
-     - accepted as in normal operation once the own domain's synchronizer
-       has released it; before that ``ahb_hreadyout`` is 1 and transfers are
-       ignored (fabric), beats are dropped (core)
+     - both domains start from their reset state, and ``core_reset`` is
+       set as under *Resets*
+     - ``test=reset_sweep`` and the start of each run, which do not check
+       ``core_reset`` after both resets
+   * - fabric reset alone after the core has counted clamps or overruns
+     - ``STATUS.clamp`` and ``STATUS.overrun`` can come up set, with no
+       event since the reset. The fabric's copies of the counts restart at
+       0 while the core's keep their values, and the first sample reads as a
+       change unless the count is a multiple of four. This departs from the
+       specification, *Resets*, which resets every fabric register. The host
+       should clear both bits once seven ``hclk`` cycles have passed after
+       ``hresetn`` rises, because they are set at the sixth edge
+     - not reached, since ``test=fabric_reset`` counts no clamp or overrun
+       before its reset
+   * - sticky clear in the same cycle as a new event
+     - the event wins and the bit stays set
+     - not checked
 
-Latency and throughput
-----------------------
+Testbench
+---------
 
-The block takes beats at up to one every other cycle (2 samples a cycle,
-170 Msps) and gives up to one pair a cycle (2 instants a cycle). With ``d1``
-in [1.0, 1.5) the output rate is the input rate divided by the mean ``d1``.
-The latency from the arrival of a pair's last sample to its egress beat is
-11 cycles in steady state.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it adds to the checks of all runs
+   * - ``test=workload``
+     - one load, the full input rate, the input rate over 1,600 cycles
+   * - ``test=rate160``
+     - nonzero ``d2``, bursts at 160 Msps, beats on consecutive cycles
+   * - ``test=loads``
+     - pending, late, invalid and queued loads, ERROR while a load waits,
+       NCO settings at ``K``
+   * - ``test=behind``
+     - a load 1,000 samples behind the write count, the refill after a jump
+   * - ``test=core_reset``
+     - a core reset in traffic, beats during and after it, responses during
+       and right after it, no output until a new load
+   * - ``test=fabric_reset``
+     - a fabric reset in traffic, transfers right after it, registers and
+       status afterwards, no output until a new load
+   * - ``test=reset_sweep``
+     - random start, resets of minimum length over staging values, load
+       transfers and coefficient writes, loads against the issuing pair
+   * - ``test=ahb``
+     - all responses of the bus, register widths and access kinds, all 512
+       coefficient phases, sticky and live bits
+   * - ``test=clamp``
+     - clamps at both ends of the range of ``d1``
+   * - ``test=restart``
+     - stop and coefficient write back to back, coefficient rewrite, a load
+       at the wrap of the output count, loads dropped by the enable,
+       overruns and their count
