@@ -97,7 +97,7 @@ Ports
      - 2
      - ``hclk``
      - as ``ahb_hsel``
-     - transfer type. Bit 1 set (NONSEQ, SEQ) starts a transfer
+     - transfer type
    * - ``ahb_hwrite``
      - in
      - 1
@@ -109,7 +109,7 @@ Ports
      - 3
      - ``hclk``
      - as ``ahb_hsel``
-     - transfer size. Only 2 (word) is served
+     - transfer size
    * - ``ahb_hwdata``
      - in
      - 32
@@ -121,19 +121,19 @@ Ports
      - 1
      - ``hclk``
      - as ``ahb_hsel``
-     - bus ready. An address phase counts only in a cycle where it is 1
+     - bus ready
    * - ``ahb_hreadyout``
      - out
      - 1
      - ``hclk``
      - 1
-     - slave ready, 0 only in a wait state of this slave
+     - slave ready
    * - ``ahb_hresp``
      - out
      - 1
      - ``hclk``
      - 0
-     - 1 in both cycles of an ERROR response
+     - ERROR response
    * - ``ahb_hrdata``
      - out
      - 32
@@ -186,8 +186,6 @@ as arrived are given in the specification, *Ingress and sample count*. The
 output beat is given in *Egress* and the latency in *Pipeline and latency*.
 There is no backpressure on either side.
 
-* A beat is taken at each rising ``clk`` edge with ``in_valid`` at 1 while
-  the core is out of reset.
 * When the output restarts after a reset or a cleared enable is given in the
   specification, *Loads*. Until then ``out_valid`` stays 0.
 * A beat launched at the last edge before ``rst_n`` falls can last less than
@@ -301,9 +299,9 @@ at 200.
 Register map
 ------------
 
-Registers answer without wait states. Unused bits read 0 and ignore writes.
-The words from 0x3C to 0xFC read 0 and ignore writes with OKAY. The reset
-value is the value after a fabric reset. Reading ``ARM`` gives 0.
+Unused bits read 0 and ignore writes. The words from 0x3C to 0xFC read 0
+and ignore writes with OKAY. The reset value is the value after a fabric
+reset. Reading ``ARM`` gives 0.
 
 .. list-table::
    :header-rows: 1
