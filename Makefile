@@ -193,33 +193,62 @@ $(FINAL).png: $(BUILD)/keys/finish
 
 # HANDOFF
 # The chip gets the GDS, an abstract, the final netlist, both modes'
-# constraints, and a timing model and parasitics for each corner. The models
-# are written from constraints without the driving cells of the ports, which
-# name a cell of the slow library and would be counted into every arc.
-HANDOFF_DIR     := build/handoff
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-RC_RULES_DIR    := $(PDK_ROOT)/sky130A/libs.tech/openlane
-RC_RULES_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
-RC_RULES_tt_025C_1v80 := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
-RC_RULES_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
-MODEL_SDC_DIR   := $(HANDOFF_DIR)/model_sdc
-HANDOFF_ENV      = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(FINAL).odb
+# constraints, and a timing view and the sign-off's parasitics for each
+# corner. Each session of the router loads one corner only. The views are
+# written from the functional constraints without the driving cells of the
+# ports, which name a cell of the slow library and would be counted into
+# every arc, and each is checked against a view of the shift mode.
+HANDOFF_DIR      := build/handoff
+HANDOFF_WORK     := $(BUILD)/handoff
+HANDOFF_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SIGNOFF_SPEF_DIR := build/signoff/$(DESIGN)/parasitics
+SLOW_CORNER      := $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
+HANDOFF_ENV       = $(STAGE_ENV) HANDOFF_ODB=$(FINAL).odb
+
+# $(call handoff_view,CORNER,SDC,VIEW)
+define handoff_view
+	$(HANDOFF_ENV) HANDOFF_STEP=model HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
+	    HANDOFF_SPEF=$(SIGNOFF_SPEF_DIR)/$(1).spef HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) \
+	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/$(notdir $(basename $(3))).log)
+	$(call check_constraints_log,$(HANDOFF_WORK)/$(notdir $(basename $(3))).log)
+endef
 
 # $(call handoff_corner,CORNER)
 define handoff_corner
-	$(HANDOFF_ENV) HANDOFF_STEP=$(1) HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
-	    HANDOFF_RC_RULES=$(RC_RULES_$(1)) HANDOFF_MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc \
-	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_DIR)/$(1).log)
+	$(call handoff_view,$(1),$(HANDOFF_WORK)/func.sdc,$(HANDOFF_DIR)/$(DESIGN)_$(1).lib)
+	$(call handoff_view,$(1),$(HANDOFF_WORK)/shift.sdc,$(HANDOFF_WORK)/$(DESIGN)_$(1)_shift.lib)
+	$(PYTHON) flow/check_views.py --view $(HANDOFF_DIR)/$(DESIGN)_$(1).lib \
+	    --mode shift=$(HANDOFF_WORK)/$(DESIGN)_$(1)_shift.lib
+	cp $(SIGNOFF_SPEF_DIR)/$(1).spef $(HANDOFF_DIR)/$(DESIGN)_$(1).spef
+endef
+
+# $(call handoff_mode,MODE,SDC)
+define handoff_mode
+	$(HANDOFF_ENV) HANDOFF_STEP=mode HANDOFF_SPEF=$(SIGNOFF_SPEF_DIR)/$(SLOW_CORNER).spef \
+	    HANDOFF_SDC=$(2) HANDOFF_OUT=$(HANDOFF_DIR)/$(DESIGN)_$(1).sdc \
+	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/$(1).log)
+	$(call check_constraints_log,$(HANDOFF_WORK)/$(1).log)
+	sed '/^set_driving_cell/d' $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc > $(HANDOFF_WORK)/$(1).sdc
+	! grep -n set_driving_cell $(HANDOFF_WORK)/$(1).sdc
 endef
 
 handoff: $(FINAL).gds
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(MODEL_SDC_DIR)
-	sed '/^set_driving_cell/d' constraints/block.sdc > $(MODEL_SDC_DIR)/block.sdc
-	sed 's|constraints/block.sdc|$(MODEL_SDC_DIR)/block.sdc|' $(FUNC_SDC) > $(MODEL_SDC_DIR)/func.sdc
-	! grep -q set_driving_cell $(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/block.sdc
-	$(HANDOFF_ENV) HANDOFF_STEP=design $(call run_pnr,flow/handoff.tcl,$(HANDOFF_DIR)/design.log)
-	$(HANDOFF_ENV) HANDOFF_STEP=func HANDOFF_SDC=$(FUNC_SDC) $(call run_pnr,flow/handoff.tcl,$(HANDOFF_DIR)/func.log)
-	$(HANDOFF_ENV) HANDOFF_STEP=shift HANDOFF_SDC=$(SHIFT_SDC) $(call run_pnr,flow/handoff.tcl,$(HANDOFF_DIR)/shift.log)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@# The parasitics are the sign-off's own, from its whole run on this layout.
+	@for corner in $(HANDOFF_CORNERS); do spef=$(SIGNOFF_SPEF_DIR)/$$corner.spef; \
+	    test -f $$spef || { echo "handoff: $$spef is missing; run the whole sign-off on $(FINAL).def"; exit 1; }; \
+	    test $$spef -nt $(FINAL).def || { echo "handoff: $$spef is older than $(FINAL).def"; exit 1; }; \
+	done
+	$(HANDOFF_ENV) HANDOFF_STEP=design HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/design.log)
+	$(PYTHON) flow/check_abstract.py --abstract $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL).def \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --settings flow/settings.tcl | tee $(HANDOFF_WORK)/abstract.txt
+	$(call handoff_mode,func,$(FUNC_SDC))
+	$(call handoff_mode,shift,$(SHIFT_SDC))
+	$(PYTHON) flow/check_sdc.py --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
+	    --netlist $(HANDOFF_DIR)/$(DESIGN).v --top $(DESIGN) --sram-lib $(SRAM_VIEW_LIB) \
+	    --liberty $(foreach corner,$(HANDOFF_CORNERS),$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
+	    --script flow/check_sdc.tcl --out $(HANDOFF_WORK)/sdc
 	$(call handoff_corner,ss_100C_1v60)
 	$(call handoff_corner,tt_025C_1v80)
 	$(call handoff_corner,ff_n40C_1v95)
@@ -227,7 +256,7 @@ handoff: $(FINAL).gds
 	@# The audit report goes with the views whether or not it passes; its verdict is in the report.
 	-$(MAKE) --no-print-directory audit
 	cp $(BUILD)/audit.txt $(HANDOFF_DIR)/audit.txt
-	cd $(HANDOFF_DIR) && ls $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc audit.txt \
+	cd $(HANDOFF_DIR) && ls -l $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc audit.txt \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
 
 # CHECKS

@@ -58,3 +58,6 @@ set supply_layers        {met4 met5}
 # SCAN
 set scan_chains_core     7
 set scan_chains_host     1
+
+# HANDOFF
+set handoff_netlist_skip {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*}
