@@ -235,10 +235,8 @@ endef
 handoff: $(FINAL).gds
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@# The parasitics are the sign-off's own, from its whole run on this layout.
-	@for corner in $(HANDOFF_CORNERS); do spef=$(SIGNOFF_SPEF_DIR)/$$corner.spef; \
-	    test -f $$spef || { echo "handoff: $$spef is missing; run the whole sign-off on $(FINAL).def"; exit 1; }; \
-	    test $$spef -nt $(FINAL).def || { echo "handoff: $$spef is older than $(FINAL).def"; exit 1; }; \
-	done
+	$(PYTHON) flow/check_parasitics.py --report $(dir $(SIGNOFF_SPEF_DIR))report.json --def $(FINAL).def \
+	    --spef $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
 	$(HANDOFF_ENV) HANDOFF_STEP=design HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
 	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/design.log)
 	$(PYTHON) flow/check_abstract.py --abstract $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL).def \

@@ -206,12 +206,14 @@ def main():
                      for pin in pins.values() for name, *box in pin["shapes"] if name == layer]
         tracks = closed = 0
         obstructed = []
+        open_tracks = set()
         centre = x_low + offset
         while centre + half <= x_high:
             tracks += 1
             if any(centre + half > low and centre - half < high for low, high in bands):
                 closed += 1
             else:
+                open_tracks.add(centre)
                 for width, box in blockers:
                     space = spacing_for(table, width)
                     if box[0] < centre + half + space and box[2] > centre - half - space:
@@ -237,12 +239,23 @@ def main():
                     index[name].add(tuple(box), tuple(box))
         counts = defaultdict(int)
         bare = []
+        near = []
         for name, box, owner in block_shapes(design, macros, set(args.layers)):
             counts[name] += 1
             if box[0] >= box[2] or box[1] >= box[3]:
                 continue
             if not covered(box, index[name]):
                 bare.append((name, box, owner))
+            if name == layer:
+                # The shape's own width sets the spacing that a wire on an
+                # open track needs, whatever rule width the abstract gives.
+                space = spacing_for(table, min(box[2] - box[0], box[3] - box[1]))
+                first = (box[0] - space - half - x_low - offset) // pitch
+                last = (box[2] + space + half - x_low - offset) // pitch + 1
+                for k in range(max(first, 0), last + 1):
+                    centre = x_low + offset + k * pitch
+                    if centre in open_tracks and box[0] < centre + half + space and box[2] > centre - half - space:
+                        near.append((centre, box, owner))
         report.append("cover: " + ", ".join(f"{counts[name]} shapes on {name}" for name in args.layers)
                       + f", {len(bare)} not covered by the abstract")
         for name, box, owner in bare[:10]:
@@ -250,6 +263,13 @@ def main():
             report.append(f"  {owner} on {name} ({where})")
         if bare:
             failures.append(f"{len(bare)} block shapes not covered")
+        report.append(f"clearance: {len(near)} shapes of the block on {layer} closer to an open track than their "
+                      f"width allows")
+        for centre, box, owner in near[:10]:
+            where = ", ".join(f"{value / scale:.3f}" for value in box)
+            report.append(f"  {owner} ({where}) at the track at x {centre / scale:.2f} um")
+        if near:
+            failures.append(f"{len(near)} block shapes too close to an open track")
         if not all(counts[name] for name in args.layers):
             failures.append("a checked layer holds no shape of the layout")
 
