@@ -63,7 +63,7 @@ STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                  FUNC_SDC=$(FUNC_SDC) PADDING_TCL=$(PADDING_TCL) SRAM=$(SRAM) RCX_RULES=$(RCX_RULES)
 
 .PHONY: ci bench signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
-        power-sources handoff clean FORCE
+        power-sources handoff notes clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -256,6 +256,18 @@ handoff: $(FINAL).gds
 	cp $(BUILD)/audit.txt $(HANDOFF_DIR)/audit.txt
 	cd $(HANDOFF_DIR) && ls -l $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc audit.txt \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
+
+# INTEGRATION NOTES
+# The tables of the integration notes that follow the layout are rewritten
+# from the hand-off views, the clock-tree check and the sign-off's report.
+# RUN names the run that they come from.
+notes:
+	@test -n "$(RUN)" || { echo "notes: name the run, as make notes RUN=R10"; exit 1; }
+	$(PYTHON) flow/integration_tables.py --run $(RUN) --doc doc/integration.rst \
+	    --abstract $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v --def $(FINAL).def \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	    --chains $(BUILD)/scan_chains.txt --clocks $(CHECKS_DIR)/clocks --corners $(HANDOFF_CORNERS) \
+	    --config $(SIGNOFF_CONFIG) --report $(dir $(SIGNOFF_SPEF_DIR))report.json
 
 # CHECKS
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --die $(BUILD)/die.tcl \

@@ -2,105 +2,608 @@ Punata-RDT integration notes
 ============================
 
 ``rdt`` is one hardened block with nine SRAMs (``TAPS`` = 20). The station
-processor carries eight of them, one for each polarization stream. This note
-gives what the chip needs to place, feed and drive the block. The behaviour
-at the ports is in *Punata-RDT interface*.
+processor carries eight of them, one for each polarization stream. The
+behaviour at the ports is in *Punata-RDT interface*. Figures here come from
+the final layout of run R10 (*Runs*). The tables that name a run are written
+by ``make notes RUN=Rnn`` from the build, and will be refreshed from the
+release run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes these into ``build/handoff/``. Each Liberty view is
-written in a session with only its own corner loaded, from constraints
-without the driving-cell lines. The timing-model writer leaves out
-exceptions given with ``-through`` or ``-to``, so the views can be tighter
-than the block. The SRAMs have a typical view only, which serves every
-corner.
+``make handoff`` writes these into ``build/handoff/`` from the final layout,
+and fails if a check of the table fails. It needs the parasitics of a whole
+sign-off run on that layout.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - check
    * - layout
      - ``rdt.gds``
+     - the sign-off's DRC and LVS (run R10), not repeated here
    * - abstract
      - ``rdt.lef``
-   * - timing, per corner
-     - ``rdt_ss_100C_1v60.lib``, ``rdt_tt_025C_1v80.lib``,
-       ``rdt_ff_n40C_1v95.lib``
+     - ``flow/check_abstract.py``
    * - scan-inserted netlist
      - ``rdt.v``
-   * - parasitics, per corner
-     - ``rdt_CORNER.spef``
-   * - constraints
+     - read by the constraint check below
+   * - constraints, one file a mode
      - ``rdt_func.sdc``, ``rdt_shift.sdc``
+     - ``flow/check_sdc.py``
+   * - timing, one view a corner
+     - ``rdt_ss_100C_1v60.lib``, ``rdt_tt_025C_1v80.lib``,
+       ``rdt_ff_n40C_1v95.lib``
+     - ``flow/check_views.py``
+   * - parasitics, one file a corner
+     - ``rdt_ss_100C_1v60.spef``, ``rdt_tt_025C_1v80.spef``,
+       ``rdt_ff_n40C_1v95.spef``
+     - ``flow/check_parasitics.py``
    * - manufacturability audit
      - ``audit.txt``
+     - none; the report carries its own verdict
 
-Outline and pins
-----------------
+Outline and placement
+---------------------
 
-The die is 3,022.2 x 2,014.8 um, a 3:2 rectangle whose width is a multiple
-of 4.6 um, so the reserved met4 pattern lines up with the chip's grid when
-the block's origin sits on that grid. The ingress pins are on the west edge
-at mid height, the egress pins on the east edge at mid height, and the host,
-clock, reset and test pins on the south edge. Signal pins are on met2 and
-met3, the clock pins on met3. The supply pins are the met5 straps. Nothing of
-the block's own signal routing lies above met4.
+.. generated: outline
 
-Reserved met4 tracks
---------------------
+Run R10, written by ``flow/integration_tables.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - outline
+     - 3,022.20 x 2,014.80 um
+   * - width in 4.6 um periods
+     - 657
+   * - height in 4.6 um periods
+     - 438
+
+.. end of generated: outline
+
+The block's origin is its lower left corner (``ORIGIN 0 0`` in the
+abstract). Both sides are whole multiples of 4.6 um, so with the origin on
+the chip's 4.6 um grid the whole outline lies on that grid, and the reserved
+met4 tracks of the block fall on the chip's own, at 0.46 um past each grid
+line. The block must keep its x sense (orientation N or FS). Mirrored in x
+(FN or S), its tracks lie 4.14 um past a grid line, and the origin must then
+sit 0.92 um past one. Turned by 90 degrees the tracks run east to west and
+serve no bus.
+
+Pins
+----
+
+.. generated: pins
+
+Run R10, written by ``flow/integration_tables.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pins
+     - layer
+     - centre along the edge (um)
+   * - west
+     - ``in_data[31:0]``
+     - met3
+     - 1,058.42 to 1,126.42
+   * - west
+     - ``in_valid``
+     - met3
+     - 1,093.78
+   * - south
+     - ``ahb_htrans[1:0]``
+     - met2
+     - 22.77 to 396.29
+   * - south
+     - ``hclk``
+     - met4
+     - 241.50
+   * - south
+     - ``hresetn``
+     - met2
+     - 385.25
+   * - south
+     - ``ahb_hsize[2:0]``
+     - met2
+     - 386.17 to 389.85
+   * - south
+     - ``ahb_hwrite``
+     - met2
+     - 388.01
+   * - south
+     - ``ahb_hwdata[31:0]``
+     - met2
+     - 388.93 to 423.89
+   * - south
+     - ``ahb_haddr[15:0]``
+     - met2
+     - 390.77 to 467.13
+   * - south
+     - ``ahb_hsel``
+     - met2
+     - 397.21
+   * - south
+     - ``ahb_hreadyout``
+     - met2
+     - 398.13
+   * - south
+     - ``ahb_hready``
+     - met2
+     - 399.05
+   * - south
+     - ``ahb_hresp``
+     - met2
+     - 424.81
+   * - south
+     - ``ahb_hrdata[31:0]``
+     - met2
+     - 425.73 to 454.25
+   * - south
+     - ``clk``
+     - met4
+     - 1,520.30
+   * - south
+     - ``rst_n``
+     - met2
+     - 1,540.77
+   * - south
+     - ``scan_en``
+     - met2
+     - 1,541.69
+   * - south
+     - ``test_mode``
+     - met2
+     - 1,542.61
+   * - south
+     - ``scan_in[7:0]``
+     - met2
+     - 1,543.53 to 2,998.97
+   * - south
+     - ``scan_out[7:0]``
+     - met2
+     - 1,684.29 to 1,691.65
+   * - east
+     - ``out_data[63:0]``
+     - met3
+     - 869.38 to 1,018.98
+   * - east
+     - ``out_valid``
+     - met3
+     - 983.62
+
+.. end of generated: pins
+
+The signal pins are on met2 at the south edge and on met3 at the west and
+east edges. ``clk`` and ``hclk`` are on met4, each on the second met4 track
+past a reserved one, so that a chip wire reaches them without using a
+reserved track. The supply pins ``VDD`` and ``VSS`` are the met5 straps (see
+*Supply*). Nothing of the block's own signal routing lies above met4.
+
+Every signal pin of the abstract carries the gate area (``ANTENNAGATEAREA``)
+and the diffusion area (``ANTENNADIFFAREA``) of the cells and diodes that its
+net reaches inside the block, with the metal area of the block's own part of
+the net, so that the chip's router can check antennas on the nets that reach
+them. On run R10 every input port but the unread ``ahb_htrans[0]`` drives a
+single buffer, delay cell or inverter, ``clk`` has a diode as well, and
+every output port is driven by a single buffer.
+
+Reserved tracks and the abstract
+--------------------------------
 
 Every fifth met4 track, at x = 0.46 + 4.6 k um from the block's origin, is
 left free for the chip's sample-distribution bus. The block holds a routing
-blockage over each of those tracks outside its SRAMs. Inside an SRAM's
-outline the macro's own met4 fills every track, so the bus cannot cross
-there. The SRAMs are turned by 90 degrees and north and south macros share
-their x ranges, so only these bands are closed to the bus:
+blockage over each of these tracks outside its SRAMs and no shape of the
+block comes within 0.30 um of the 0.30 um wire. The SRAMs' own met4 fills
+every track inside their outlines. They are turned by 90 degrees and the
+north and south macros share their x ranges, so the bus is closed only in
+these bands:
+
+.. generated: bands
+
+Run R10, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
 
    * - band
+     - SRAMs
      - x from (um)
      - x to (um)
    * - delay buffer
+     - 1
      - 52.09
      - 468.63
    * - coefficient column 0
+     - 2
      - 553.49
      - 970.03
    * - coefficient column 1
+     - 2
      - 1,050.29
      - 1,466.83
    * - coefficient column 2
+     - 2
      - 1,560.89
      - 1,977.43
    * - coefficient column 3
+     - 2
      - 2,057.69
      - 2,474.23
 
-The figures come from the routed layout of run R10 (``runs/``). Each
-coefficient column sits on a whole number of 4.6 um periods, with its x
-origin 0.15 um above a met1 track, which the router's pin access needs.
+.. end of generated: bands
 
-Supply
-------
+The abstract covers li1 to met3 and met5 over the whole outline, as usual
+for a block. On met4 it leaves a gap 0.90 um wide over every reserved track
+outside the bands and covers the rest. The delay buffer's band is closed
+over the whole height, though the SRAM fills only its middle. The met4
+obstructions between the tracks carry a design rule width of 0.30 um. The
+block's met4 there is at most 1.6 um wide (the straps), and without that
+width a chip router would hold its wire 0.40 um from the wide obstruction
+and find no track free.
 
-VPWR and VGND are fed by the chip on the met5 straps at the west and east
-die edges. The sign-off takes its power sources at those points. The block's
-static drop limit is 3% of the supply on each rail with 8 mW for each SRAM;
-a chip-level grid adds its own drop to that, so the chip must budget the two
-together.
+``flow/check_abstract.py`` reads the abstract against the routed layout and
+fails on a reserved track outside the bands that an obstruction or pin comes
+within spacing of, on any shape of the block on met1 to met4 (wire, via,
+supply, port, cell or SRAM) that no obstruction or pin covers, on a met4
+shape of the block closer to an open track than its own width allows, and
+on a pin whose antenna areas differ from the cells that its net reaches. On
+run R10 it finds 207 tracks open and every one of 2.02 million shapes
+covered. The abstract that covered the whole of met4 fails it with all 207
+tracks obstructed.
+
+Netlist
+-------
+
+``rdt.v`` is the scan-inserted netlist of the final layout, with the clock
+trees, the repair buffers and the buffers of the antenna stage. It leaves
+out the cells that have no signal pin. They are in the GDS, so a chip LVS
+that flattens the block takes them from there.
+
+.. generated: cells
+
+Run R10, written by ``flow/integration_tables.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - in the layout
+     - in the netlist
+   * - fill
+     - ``fill_1``, ``fill_2``
+     - 25,864
+     - 0
+   * - decap
+     - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
+     - 229,748
+     - 0
+   * - tap
+     - ``tapvpwrvgnd_1``
+     - 43,117
+     - 0
+   * - antenna diode
+     - ``diode_2``
+     - 353
+     - 353
+   * - tie
+     - ``conb_1``
+     - 40
+     - 40
+
+.. end of generated: cells
+
+The diodes are kept because they load their nets and appear in the
+parasitics. The sign-off's LVS of the block passed on run R10 with the SRAMs
+as black boxes.
+
+Timing views and constraints
+----------------------------
+
+Each timing view is written in a session that loads only its own corner's
+cell library and the SRAM view, on the sign-off's parasitics of that corner,
+from the functional constraints without the driving cells of the ports. A
+driving cell names a cell of the slow library and would be counted into
+every arc of every corner. The parasitics handed off are the sign-off's own
+files of its whole run on the final layout, and ``make handoff`` fails if
+they are missing or if that run read another layout.
+
+The views model the block's ports. The table lists what the constraints
+hold that the timing-model writer leaves out or changes, and whether the view
+is tighter or looser for it than the block. Neither mode has a multicycle
+path, a clock group or a generated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - constraint
+     - in the views
+     - effect
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode`` (func)
+     - held, so these two ports have no arc
+     - same as the block, which times a change of neither in any mode
+   * - the shift mode: 40 ns clocks, ``scan_en``, ``test_mode``, ``rst_n``
+       and ``hresetn`` held at 1
+     - not read; the views come from the functional mode
+     - tighter. In shift the early clock-to-output of ``ahb_hrdata`` is up
+       to 0.34 ns longer at ss (run R10), and no arc is added. ``flow/check_views.py``
+       compares each view with a view of the shift mode and fails where it
+       is looser.
+   * - ``set_max_delay 11.764 -ignore_clock_latency`` between ``clk`` and
+       ``hclk``, and ``set_false_path -hold`` both ways
+     - left out (an exception with ``-to``)
+     - none: every crossing lies inside the block and is met there. No port
+       path crosses.
+   * - ``set_max_delay 11.764 -ignore_clock_latency -from`` ``rst_n`` and
+       ``hresetn``
+     - replaced by a recovery check of each reset pin against the clock of
+       its synchronizer (a setup arc in the view)
+     - tighter where the chip times the resets against the clocks. The
+       block's own part of each reset path meets the 11.764 ns bound.
+   * - ``set_false_path -hold -from`` ``rst_n`` and ``hresetn``
+     - kept: the resets have no hold arc
+     - same
+   * - ``set_clock_uncertainty`` (0.35 and 0.05 ns on ``clk``, 0.6 ns on
+       ``hclk``)
+     - only in ``minimum_period``; the port arcs carry none
+     - same: the chip adds its own uncertainty at the interface
+   * - ``set_timing_derate`` (5% on cells and nets, 10% on the SRAMs)
+     - in every arc
+     - same
+   * - ``set_input_delay``, ``set_output_delay``, ``set_load``,
+       ``set_driving_cell``
+     - not in the arcs, which are tables of the chip's own slew and load
+     - same
+   * - ``set_max_transition 0.75``
+     - the pins' ``max_transition`` and the range of the tables
+     - same
+
+Each view also gives the clock trees' insertion delays as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
+``hclk`` for the chip's tree builder.
+
+The constraints of each mode are written by the timer after it has read the
+mode's source files on the routed block with the sign-off's slow-corner
+parasitics. The file holds only SDC commands: the sign-off's helper, the
+shared file ``constraints/block.sdc`` and every variable are resolved, and
+the port budgets name the register that lies nearest the mean clock arrival
+at the slow corner as their reference pin. ``flow/check_sdc.py`` runs each
+file in an interpreter that knows only the SDC commands, then reads it into
+a fresh timer session with ``rdt.v``, the kit's three cell libraries as
+three scenes and the SRAM view, and fails on any warning or error. The
+source files fail it at their ``source`` line.
+
+The sign-off picks the reference register again at each corner. With the
+slow corner's register fixed in the file, the block's worst hold slack at
+ff reads 0.063 ns where the sign-off reads 0.071 ns (run R10).
+
+The SRAM has a typical Liberty view only, which serves every corner, so the
+SRAM's figures at ss and ff are estimates. Its delays carry a derate of 10%
+against the cells' 5%. The kit's view limits the slew at the SRAM's address
+and mask pins to 0.04 ns, which no cell of the kit meets. The flow reads a
+copy without that limit, and the constraints hold those pins to the block's
+0.75 ns. A chip that times the netlist flat with the kit's view must make
+the same exception.
 
 Clocks and resets
 -----------------
 
-* ``clk`` (85 MHz) and ``hclk`` (50 MHz) are asynchronous to each other.
-* ``rst_n`` and ``hresetn`` are asynchronous, active low, and must be held
-  low for at least 80 ns. Either can be asserted alone.
-* In scan shift both clocks run at 25 MHz, ``scan_en`` and ``test_mode`` are
-  1 and both resets are held high.
+``clk`` (85 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
+insertion delay and skew of each tree, from ``make clocks`` on the
+sign-off's parasitics, are given for the chip's balancing. They will be
+replaced by the release run's.
+
+.. generated: clocks
+
+Run R10, written by ``flow/integration_tables.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - registers
+     - latest (ns)
+     - earliest (ns)
+     - skew (ns)
+   * - ss_100C_1v60
+     - ``clk``
+     - 4,577
+     - 4.725
+     - 4.299
+     - 0.425
+   * - ss_100C_1v60
+     - ``hclk``
+     - 421
+     - 2.109
+     - 2.045
+     - 0.064
+   * - tt_025C_1v80
+     - ``clk``
+     - 4,577
+     - 2.603
+     - 2.313
+     - 0.289
+   * - tt_025C_1v80
+     - ``hclk``
+     - 421
+     - 1.178
+     - 1.130
+     - 0.048
+   * - ff_n40C_1v95
+     - ``clk``
+     - 4,577
+     - 1.711
+     - 1.512
+     - 0.199
+   * - ff_n40C_1v95
+     - ``hclk``
+     - 421
+     - 0.803
+     - 0.765
+     - 0.038
+
+.. end of generated: clocks
+
+The specification asks for at most 3.5 ns of ``clk`` insertion at ss; the
+block does not meet it, and the item is open.
+
+``rst_n`` and ``hresetn`` are asynchronous and active low, and each must be
+held low for at least 80 ns. Either can be asserted alone. Each is released
+through a two-flop synchronizer in its own domain, so the chip needs no
+synchronizer of its own for them.
+
+Test
+----
+
+In scan shift both clocks run at 25 MHz, ``scan_en`` and ``test_mode`` are
+1, and ``rst_n`` and ``hresetn`` are held at 1 so that no chain is cleared
+while it shifts. ``rdt_shift.sdc`` holds these settings.
+
+``scan_en`` selects the scan input of every scan flop. ``test_mode``
+bypasses both reset synchronizers, so that each domain's reset follows its
+port directly and a shifted value never resets a domain. Either of them
+enables every clock gate of the block, so that each flop sees its clock
+while the chains shift. In functional operation both are 0. No mode
+times a change of ``scan_en`` or ``test_mode``, so the chip must change them
+only while the clocks are stopped or time them in a test mode of its own.
+
+There are eight chains, seven on ``clk`` and one on ``hclk``. No chain
+crosses a domain, so none has a lockup latch, and no chain ends on the first
+stage of a synchronizer. Each scan output is driven by the chain's last flop
+through an output buffer.
+
+.. generated: scan
+
+Run R10, written by ``flow/integration_tables.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in
+     - scan out
+     - clock
+     - flops
+     - first flop
+     - last flop
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 653
+     - ``u_delay_model.count[25]$_DFFE_PP0P_``
+     - ``u_delay_model.head_freq[6]$_DFF_P_``
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 654
+     - ``u_coef_store.coef_macro[4].address1[7]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].address1[2]$_DFF_P_``
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 654
+     - ``u_coef_store.coef_macro[4].address1[5]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].enable1$_DFF_PP0_``
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 654
+     - ``u_coef_store.coef_macro[5].address1[5]$_DFF_P_``
+     - ``u_interpolator.filter_lane[0].tap[17].product_sum[13]$_DFF_P_``
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - 654
+     - ``u_coef_store.coef_macro[5].enable1$_DFF_PP0_``
+     - ``u_coef_store.coef_macro[6].address1[5]$_DFF_P_``
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - 654
+     - ``u_coef_store.coef_macro[6].address1[2]$_DFF_P_``
+     - ``u_coef_store.coef_macro[6].enable1$_DFF_PP0_``
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - 654
+     - ``u_coef_store.coef_macro[7].address1[6]$_DFF_P_``
+     - ``u_coef_store.coef_macro[7].address1[0]$_DFF_P_``
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``hclk``
+     - 421
+     - ``u_fabric_reset.second$_DFF_PN0_``
+     - ``u_host_if.staging[6].value[23]$_DFF_PP0_``
+
+.. end of generated: scan
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the met5 straps, which run across the whole width.
+The chip feeds them at the west and east edges. The sign-off took its power
+sources at these points:
+
+.. generated: supply
+
+Run R10, written by ``flow/integration_tables.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - layer
+     - points
+     - x (um)
+     - y (um)
+     - pitch (um)
+   * - ``VDD``
+     - met5
+     - 144
+     - 1.00, 3,021.20
+     - 34.03 to 1,993.63
+     - 27.6
+   * - ``VSS``
+     - met5
+     - 144
+     - 1.00, 3,021.20
+     - 30.63 to 1,990.23
+     - 27.6
+
+The sign-off's static drop of run R10 is 1.90% (34.2 mV) at 169.4 mW.
+
+.. end of generated: supply
+
+The block's static drop limit is 3% of the supply on each rail, with 8 mW
+for each SRAM. The chip's grid adds its own drop to the block's, so the chip
+must budget the two together.
+
+Left to the chip
+----------------
+
+* Metal fill. The block has none, and the density rules were not checked in
+  the block; the sign-off's DRC says so.
+* Antennas on the chip's nets that reach the block, from the pins' antenna
+  areas.
+* Timing of ``scan_en`` and ``test_mode``, and of the reset inputs against
+  the chip's own reset source.
 
 Common rate rule
 ----------------
