@@ -374,16 +374,18 @@ The constraints of each mode are written by the timer after it has read the
 mode's source files on the routed block with the sign-off's slow-corner
 parasitics. The file holds only SDC commands: the sign-off's helper, the
 shared file ``constraints/block.sdc`` and every variable are resolved, and
-the port budgets name the register that lies nearest the mean clock arrival
-at the slow corner as their reference pin. ``flow/check_sdc.py`` runs each
-file in an interpreter that knows only the SDC commands, then reads it into
-a fresh timer session with ``rdt.v``, the kit's three cell libraries as
-three scenes and the SRAM view, and fails on any warning or error. The
-source files fail it at their ``source`` line.
+the port budgets take as reference pin the register that the timer finds
+nearest the mean clock arrival at the slow corner. ``flow/check_sdc.py``
+runs each file in an interpreter that knows only the SDC commands, then
+reads it into a fresh timer session with ``rdt.v``, the kit's three cell
+libraries as three scenes and the SRAM view, and fails on any warning or
+error. The source files fail it at their ``source`` line.
 
-The sign-off picks the reference register again at each corner. With the
-slow corner's register fixed in the file, the block's worst hold slack at
-ff reads 0.063 ns where the sign-off reads 0.071 ns (run R10).
+The sign-off picks the reference registers again at each corner. Read in
+one timer on the sign-off's parasitics, the file and the source constraints
+give the same worst slacks at ss. At tt the worst setup slack differs by
+0.01 ns, and at ff the worst hold slack reads 0.063 ns with the file against
+0.071 ns with the source constraints (run R10).
 
 The SRAM has a typical Liberty view only, which serves every corner, so the
 SRAM's figures at ss and ff are estimates. Its delays carry a derate of 10%
