@@ -197,7 +197,7 @@ $(FINAL).png: $(BUILD)/keys/finish
 # corner. Each session of the router loads one corner only. The views are
 # written from the functional constraints without the driving cells of the
 # ports, which name a cell of the slow library and would be counted into
-# every arc, and each is checked against a view of the shift mode.
+# every arc.
 HANDOFF_DIR      := build/handoff
 HANDOFF_WORK     := $(BUILD)/handoff
 HANDOFF_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -208,17 +208,23 @@ HANDOFF_ENV       = $(STAGE_ENV) HANDOFF_ODB=$(FINAL).odb
 # $(call handoff_view,CORNER,SDC,VIEW)
 define handoff_view
 	$(HANDOFF_ENV) HANDOFF_STEP=model HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
-	    HANDOFF_SPEF=$(SIGNOFF_SPEF_DIR)/$(1).spef HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) \
-	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/$(notdir $(basename $(3))).log)
-	$(call check_constraints_log,$(HANDOFF_WORK)/$(notdir $(basename $(3))).log)
+	    HANDOFF_SPEF=$(SIGNOFF_SPEF_DIR)/$(1).spef HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) HANDOFF_LIBRARY=$(DESIGN)_$(1) \
+	    $(call run_pnr,flow/handoff.tcl,$(basename $(3)).log)
+	$(call check_constraints_log,$(basename $(3)).log)
 endef
 
+# The model writer leaves the clocks' uncertainty out of the port arcs, so
+# the chip would check the interface with its own uncertainty alone. The
+# handed-off view carries the block's uncertainty in those arcs, and is
+# checked against the views of both modes as written.
 # $(call handoff_corner,CORNER)
 define handoff_corner
-	$(call handoff_view,$(1),$(HANDOFF_WORK)/func.sdc,$(HANDOFF_DIR)/$(DESIGN)_$(1).lib)
+	$(call handoff_view,$(1),$(HANDOFF_WORK)/func.sdc,$(HANDOFF_WORK)/$(DESIGN)_$(1)_func.lib)
 	$(call handoff_view,$(1),$(HANDOFF_WORK)/shift.sdc,$(HANDOFF_WORK)/$(DESIGN)_$(1)_shift.lib)
+	$(PYTHON) flow/add_uncertainty.py --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc \
+	    --view $(HANDOFF_WORK)/$(DESIGN)_$(1)_func.lib --out $(HANDOFF_DIR)/$(DESIGN)_$(1).lib
 	$(PYTHON) flow/check_views.py --view $(HANDOFF_DIR)/$(DESIGN)_$(1).lib \
-	    --mode shift=$(HANDOFF_WORK)/$(DESIGN)_$(1)_shift.lib
+	    --mode func=$(HANDOFF_WORK)/$(DESIGN)_$(1)_func.lib shift=$(HANDOFF_WORK)/$(DESIGN)_$(1)_shift.lib
 	cp $(SIGNOFF_SPEF_DIR)/$(1).spef $(HANDOFF_DIR)/$(DESIGN)_$(1).spef
 endef
 

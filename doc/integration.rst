@@ -36,7 +36,7 @@ sign-off run on that layout.
    * - timing, one view a corner
      - ``rdt_ss_100C_1v60.lib``, ``rdt_tt_025C_1v80.lib``,
        ``rdt_ff_n40C_1v95.lib``
-     - ``flow/check_views.py``
+     - ``flow/check_views.py``, against views of both modes
    * - parasitics, one file a corner
      - ``rdt_ss_100C_1v60.spef``, ``rdt_tt_025C_1v80.spef``,
        ``rdt_ff_n40C_1v95.spef``
@@ -351,10 +351,15 @@ path, a clock group or a generated clock.
    * - ``set_false_path -hold -from`` ``rst_n`` and ``hresetn``
      - kept: the resets have no hold arc
      - same
-   * - ``set_clock_uncertainty`` (0.35 and 0.05 ns on ``clk``, 0.6 ns on
-       ``hclk``)
-     - only in ``minimum_period``; the port arcs carry none
-     - same: the chip adds its own uncertainty at the interface
+   * - ``set_clock_uncertainty`` (0.35 ns setup and 0.05 ns hold on
+       ``clk``, 0.6 ns both ways on ``hclk``)
+     - the writer puts it in ``minimum_period`` only. The hand-off adds it
+       to every port arc (``flow/add_uncertainty.py``): setup uncertainty to
+       the setup checks and the late clock-to-output, hold uncertainty to the
+       hold checks and off the early clock-to-output.
+     - tighter by the chip's own uncertainty, which comes on top. Without
+       the addition the chip would check the interface with its own
+       uncertainty alone, which can be looser than the block.
    * - ``set_timing_derate`` (5% on cells and nets, 10% on the SRAMs)
      - in every arc
      - same

@@ -109,4 +109,4 @@ report_parasitic_annotation
 read_sdc $::env(HANDOFF_SDC)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name [file rootname [file tail $::env(HANDOFF_OUT)]] $::env(HANDOFF_OUT)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) $::env(HANDOFF_OUT)
