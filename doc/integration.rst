@@ -465,8 +465,9 @@ block does not meet it, and the item is open.
 
 ``rst_n`` and ``hresetn`` are asynchronous and active low, and each must be
 held low for at least 80 ns. Either can be asserted alone. Each is released
-through a two-flop synchronizer in its own domain, so the chip needs no
-synchronizer of its own for them.
+through a two-flop synchronizer in its own domain, so a domain leaves reset
+at the second or third rising edge of its own clock after the release, and
+the chip needs no synchronizer of its own for them.
 
 Test
 ----

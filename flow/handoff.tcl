@@ -103,6 +103,9 @@ if {$step eq "mode"} {
 # the slow clock-to-output, which hides hold misses at the top.
 read_liberty $::env(HANDOFF_LIB)
 read_liberty $::env(SRAM_LIB)
+if {[llength [get_libs *]] != 2} {
+    error "handoff: [llength [get_libs *]] libraries loaded, where a view takes one corner's cells and the SRAM"
+}
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 report_parasitic_annotation
