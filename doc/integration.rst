@@ -36,7 +36,8 @@ sign-off run on that layout.
    * - timing, one view a corner
      - ``rdt_ss_100C_1v60.lib``, ``rdt_tt_025C_1v80.lib``,
        ``rdt_ff_n40C_1v95.lib``
-     - ``flow/check_views.py``, against views of both modes
+     - ``flow/check_views.py``: read by the timer, and no looser than the
+       views of both modes
    * - parasitics, one file a corner
      - ``rdt_ss_100C_1v60.spef``, ``rdt_tt_025C_1v80.spef``,
        ``rdt_ff_n40C_1v95.spef``

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import os
 import re
+import subprocess
 import sys
+import tempfile
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 CHECKS = ("setup", "hold", "recovery", "removal", "skew", "nochange", "non_seq", "min_pulse_width", "minimum_period")
@@ -159,14 +162,36 @@ def compare(handed, mode, tolerance):
     return faults
 
 
+def timer_read(timer, path, timeout):
+    """Faults of the timer's own read of a view."""
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(f"read_liberty {{{os.path.abspath(path)}}}\nputs \"view read\"\n")
+    try:
+        result = subprocess.run([timer, "-no_init", "-no_splash", "-exit", script.name], capture_output=True,
+                                text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return [f"the timer did not read {path} in {timeout} s"]
+    except OSError as error:
+        return [f"{timer}: {error.strerror}"]
+    finally:
+        os.unlink(script.name)
+    lines = (result.stdout + result.stderr).splitlines()
+    faults = [line for line in lines if re.match(r"(Warning|Error)\b", line)]
+    if result.returncode != 0 or "view read" not in lines:
+        faults.append(f"the timer stopped reading {path} (code {result.returncode})")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--view", required=True, help="the handed-off timing view")
     parser.add_argument("--mode", nargs="+", required=True, help="MODE=VIEW, a view written from that mode alone")
     parser.add_argument("--tolerance", type=float, default=0.001, help="ns, or pF for a capacitance")
+    parser.add_argument("--timer", default="sta", help="the timer that reads the view first")
+    parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
 
-    faults = []
+    faults = [f"timer: {fault}" for fault in timer_read(args.timer, args.view, args.timeout)]
     try:
         handed = view(args.view)
         print(f"{args.view}: {len(handed[0])} pins, {len(handed[1])} tables")

@@ -119,4 +119,4 @@ something follows the table.
      - 3,285 tracks (global route)
      - 0
      - 43,757 cells, 51.0%
-     - ``r09_signoff.rst``
+     - ``r09_signoff.rst``, ``r10_handoff.rst``
