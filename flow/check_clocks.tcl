@@ -1,4 +1,4 @@
-foreach name {CORNER MODE DEF_FILE CELL_LIB SRAM_LIB SDC_FILE TECH_LEF CELL_LEF SRAM_LEF} {
+foreach name {CORNER MODE DEF_FILE CELL_LIB SRAM_LIB SDC_FILE TECH_LEF CELL_LEF SRAM_LEF SPEF_FILE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "clocks: $name is not set"
         exit 1
@@ -14,54 +14,22 @@ read_lef $::env(SRAM_LEF)
 read_liberty $::env(CELL_LIB)
 read_liberty $::env(SRAM_LIB)
 read_def $::env(DEF_FILE)
+
+# PARASITICS AND CONSTRAINTS
+# The port budgets follow the tree's mean arrival, so the parasitics go in
+# ahead of the constraints. They are read again afterwards, because a load
+# set after the first arrival was asked for reaches the timer only then.
+read_spef $::env(SPEF_FILE)
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+read_spef $::env(SPEF_FILE)
+puts "parasitics $::env(SPEF_FILE)"
 
-# PARASITICS
-if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
-    read_spef $::env(SPEF_FILE)
-    puts "parasitics read $::env(SPEF_FILE)"
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    puts "parasitics extracted with $::env(RCX_RULES)"
-}
-
-# INSERTION DELAY AND SKEW
-# Arrivals are the late ones of the rising edge, with the SDC's derates.
-foreach clock [get_clocks *] {
-    set name [get_full_name $clock]
-    set latest -1e9
-    set earliest 1e9
-    set count 0
-    foreach pin [all_registers -clock $name -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_memory]} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-            puts "clocks: no arrival at [get_full_name $pin]"
-            exit 1
-        }
-        incr count
-        if {$arrival > $latest} {
-            set latest $arrival
-            set latest_pin [get_full_name $pin]
-        }
-        if {$arrival < $earliest} {
-            set earliest $arrival
-            set earliest_pin [get_full_name $pin]
-        }
-    }
-    if {$count == 0} {
-        puts "clocks: no register on $name"
-        exit 1
-    }
-    puts [format "latency %s %s %s registers %d max %.4f min %.4f skew %.4f latest %s earliest %s" \
-        $corner $mode $name $count $latest $earliest [expr {$latest - $earliest}] $latest_pin $earliest_pin]
-}
-
-# CLOCK TREE PINS
+# CLOCK TREE NETS
 # The tree is followed from the clock ports through buffers, inverters and
-# the clock input of each clock gate; every pin on a net found so is read.
+# the clock input of each clock gate.
 set block [ord::get_db_block]
 set frontier {}
 foreach port {clk hclk} {
@@ -92,6 +60,95 @@ while {[llength $frontier]} {
     }
 }
 
+# A tree net that the file leaves out would be timed without its wire, so
+# the check stops on it.
+close [file tempfile listing /tmp/clocks_unannotated]
+report_parasitic_annotation -report_unannotated > $listing
+set bare {}
+set handle [open $listing]
+foreach line [split [read $handle] \n] { dict set bare [string map {\\ {}} [string trim $line]] 1 }
+close $handle
+file delete $listing
+set missing {}
+foreach port {clk hclk} {
+    if {[dict exists $bare $port]} { lappend missing $port }
+}
+foreach net [dict keys $tree_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [dict exists $bare [string map {\\ {}} [$iterm getName]]]} {
+            lappend missing [$net getName]
+        }
+    }
+}
+if {[llength $missing]} {
+    puts "clocks: [llength $missing] clock tree nets have no parasitics: [lrange $missing 0 4]"
+    exit 1
+}
+
+# INSERTION DELAY AND SKEW
+# A sink is a rising-edge register, neither an SRAM nor a clock gate. The
+# latest late arrival, with the SDC's derates, is the insertion delay held to
+# the limit. Midway between the early and the late arrival is the latency
+# that sign-off averages into its mean and spreads into its skew.
+foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set latest -1e9
+    set earliest 1e9
+    set low 1e9
+    set high -1e9
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+            puts "clocks: no arrival at [get_full_name $pin]"
+            exit 1
+        }
+        incr count
+        set middle [expr {($early + $late) / 2.0}]
+        set sum [expr {$sum + $middle}]
+        set low [expr {min($low, $middle)}]
+        set high [expr {max($high, $middle)}]
+        if {$late > $latest} {
+            set latest $late
+            set latest_pin [get_full_name $pin]
+        }
+        if {$late < $earliest} {
+            set earliest $late
+            set earliest_pin [get_full_name $pin]
+        }
+    }
+    if {$count == 0} {
+        puts "clocks: no register on $name"
+        exit 1
+    }
+    puts [format "latency %s %s %s registers %d max %.4f min %.4f skew %.4f latest %s earliest %s mean %.4f spread %.4f" \
+        $corner $mode $name $count $latest $earliest [expr {$latest - $earliest}] $latest_pin $earliest_pin \
+        [expr {$sum / $count}] [expr {$high - $low}]]
+
+    # SRAM clock pins are no sinks of the tree; their late arrivals are
+    # listed for the hold and setup paths that meet there.
+    set arrivals {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $arrivals]} {
+        puts [format "macros %s %s %s pins %d max %.4f min %.4f" $corner $mode $name [llength $arrivals] \
+            [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
+    }
+}
+
+# SLACK
+# Worst of all path groups, recovery and removal included.
+puts [format "slack %s %s setup %.4f hold %.4f" $corner $mode [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# CLOCK TREE PINS
 set worst 0.0
 set worst_pin none
 set count 0
