@@ -20,6 +20,12 @@ RC_FILE       := $(PLATFORM_DIR)/setRC.tcl
 # platform's pattern rules the routed scan enable nets read within the slew
 # limit where sign-off found 1.1 ns.
 RCX_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# Each timing corner with the kit's RC rules that sign-off pairs with it.
+TIMING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_RULES_DIR  := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_tt_025C_1v80 := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+RC_RULES_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 SRAM          := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR      := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_KIT_LIB  := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
@@ -56,11 +62,16 @@ DONT_USE      := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc
 
 # LAYOUT
 FLOW_TCL      := flow/settings.tcl flow/setup.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+# The route and antenna stages time every corner in sessions of the open
+# extractor and timer.
+CORNER_TIMING := flow/corner_timing.tcl flow/check_clocks.py flow/check_clocks.tcl flow/extract.tcl
 STAMP          = $(PYTHON) flow/stamp.py
 STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
                  SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) SRAM_LIB=$(SRAM_VIEW_LIB) RC_FILE=$(RC_FILE) \
-                 FUNC_SDC=$(FUNC_SDC) PADDING_TCL=$(PADDING_TCL) SRAM=$(SRAM) RCX_RULES=$(RCX_RULES)
+                 FUNC_SDC=$(FUNC_SDC) PADDING_TCL=$(PADDING_TCL) SRAM=$(SRAM) RCX_RULES=$(RCX_RULES) PYTHON=$(PYTHON) \
+                 $(foreach corner,$(TIMING_CORNERS),CORNER_LIB_$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib \
+                     RC_RULES_$(corner)=$(RC_RULES_$(corner)))
 
 .PHONY: ci bench signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
         power-sources handoff notes clean FORCE
@@ -142,7 +153,8 @@ $(BUILD)/5_cts.odb: $(BUILD)/keys/cts $(BUILD)/4_place.odb
 route: $(BUILD)/6_route.odb
 
 $(BUILD)/keys/route: FORCE $(BUILD)/5_cts.odb | $(BUILD)/keys
-	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/5_cts.odb $(FLOW_TCL) flow/route.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/5_cts.odb $(FLOW_TCL) flow/route.tcl flow/common.tcl \
+	    $(CORNER_TIMING) $(SDC_FILES) $(PADDING_TCL)
 
 $(BUILD)/6_route.odb: $(BUILD)/keys/route $(BUILD)/5_cts.odb
 	$(STAGE_ENV) $(call run_pnr,flow/route.tcl,$(BUILD)/6_route.log)
@@ -167,7 +179,7 @@ antenna: $(FINAL).odb
 
 $(BUILD)/keys/antenna: FORCE $(BUILD)/6_route.odb | $(BUILD)/keys
 	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/6_route.odb $(FLOW_TCL) \
-	    flow/antenna_scan.tcl flow/antenna_eco.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
+	    flow/antenna_scan.tcl flow/antenna_eco.tcl flow/common.tcl $(CORNER_TIMING) $(SDC_FILES) $(PADDING_TCL)
 
 $(FINAL).odb: $(BUILD)/keys/antenna $(BUILD)/6_route.odb
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SCAN_DEF=$(BUILD)/6_final.def \
@@ -200,7 +212,7 @@ $(FINAL).png: $(BUILD)/keys/finish
 # every arc.
 HANDOFF_DIR      := build/handoff
 HANDOFF_WORK     := $(BUILD)/handoff
-HANDOFF_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CORNERS  := $(TIMING_CORNERS)
 SIGNOFF_SPEF_DIR := build/signoff/$(DESIGN)/parasitics
 SLOW_CORNER      := $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
 HANDOFF_ENV       = $(STAGE_ENV) HANDOFF_ODB=$(FINAL).odb

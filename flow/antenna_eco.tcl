@@ -101,6 +101,8 @@ write_verilog $build/6_1_antenna.v
 # TIMING
 # Setup is judged at the slow corner and hold at the fast one.
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+set timing_def $build/6_1_antenna.def
+source flow/corner_timing.tcl
 report_checks -path_delay max -corner slow -format slack_only -digits 3
 report_checks -path_delay min -corner fast -format slack_only -digits 3
 report_tns -max -digits 3

@@ -156,11 +156,15 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # TIMING
+# The clock figures come from the corner sessions. report_clock_skew is left
+# out, because it pairs registers with clock gate pins, which sign-off does
+# not count as sinks of the tree.
 extract_parasitics {*}$extract_args
+set timing_def $build/6_final.def
+source flow/corner_timing.tcl
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-report_clock_skew -corner slow
 report_check_types -max_slew -max_capacitance -violators > $build/6_route.limits.txt
 puts "route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 flow_hook timing_report
