@@ -7,7 +7,10 @@ PYTHON         ?= python3
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF       ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF       ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-RCX_RULES      ?= $(PLATFORM_DIR)/rcx_patterns.rules
+RC_RULES_DIR   ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_ss_100C_1v60 ?= $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_tt_025C_1v80 ?= $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+RC_RULES_ff_n40C_1v95 ?= $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 CELL_LIB_DIR   ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM           ?= sky130_sram_2kbyte_1rw1r_32x512_8
 VIEWS_DIR      ?= $(BUILD)/views
@@ -52,16 +55,18 @@ utilization:
 
 # CLOCK TREES
 # One timer session for each corner and mode. Sign-off's extracted
-# parasitics are read where they exist.
+# parasitics are read where they exist, else each corner is extracted with
+# its own rules; CLOCK_SPEF_DIR= forces the extraction.
 CLOCK_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 
 clocks:
 	$(PYTHON) flow/check_clocks.py --def $(FINAL).def \
 	    --corner $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
 	    --mode func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
 	    --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --sram-lef $(SRAM_LEF) --sram-lib $(SRAM_VIEW_LIB) \
-	    --rcx-rules $(RCX_RULES) --spef-dir build/signoff/$(DESIGN)/parasitics \
-	    --script flow/check_clocks.tcl --out $(CHECKS_DIR)/clocks \
+	    --rcx-rules $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(RC_RULES_$(corner))) --spef-dir "$(CLOCK_SPEF_DIR)" \
+	    --script flow/check_clocks.tcl --extract-script flow/extract.tcl --out $(CHECKS_DIR)/clocks \
 	    --clock clk --max-latency 3.5 --max-skew 0.6 --jobs 3 --timeout 600
 
 # LATENCY
