@@ -120,3 +120,13 @@ something follows the table.
      - 0
      - 43,757 cells, 51.0%
      - ``r09_signoff.rst``, ``r10_handoff.rst``
+   * - R12
+     - layout of R10, flow ab9045a
+     - timing correlation with sign-off, no layout change
+     - +0.680
+     - 0
+     - +0.072
+     -
+     -
+     -
+     - ``r12_correlation.rst``
