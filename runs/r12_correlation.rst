@@ -341,6 +341,9 @@ Open and unchecked
   (20%) were set for a higher wire RC at sign-off, but sign-off reads less
   capacitance on short nets, so they now double the pessimism. They were
   left as they are.
+* The hand-off SPEF files and timing models are still written from the
+  router's extraction, which reads 7% more capacitance than sign-off's over
+  all nets of the final layout at ss.
 * On the same files, the stage's own two-corner session reads setup at ff
   1.8% low (4.522 against 4.607 ns). Such a session picks one port reference
   pin for both corners. The corner table is the figure of record.
