@@ -53,11 +53,16 @@ check_placement -verbose
 global_connect
 
 # GLOBAL ROUTE
+# The router stops once every gcell edge fits its whole tracks, and reports
+# what the route takes of a layer's cut as overflow, so a cut is no margin.
+# Detailed routing fills met2 to its last track beside the SRAMs, and the
+# reserved tracks, straps and SRAM edges on met3 and met4 are blockages
+# already. Only met1 keeps its cut, because it is what moves met3 and met4 to
+# the router's denser grid. On their own tracks the trunks pass 0.43 um from
+# the met4 straps (run R13).
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met2-met4 0
 global_route -congestion_iterations 50 -congestion_report_file $build/6_congestion.rpt
 report_trunks
 
