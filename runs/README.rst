@@ -130,3 +130,13 @@ something follows the table.
      -
      -
      - ``r12_correlation.rst``
+   * - R13
+     - clock-tree database of R10, flow ecf25b4
+     - global routes; one route stage without layer cuts
+     -
+     -
+     -
+     - 26 tracks (global route)
+     - 0 (stage without cuts)
+     -
+     - ``r13_overflow.rst``
