@@ -44,6 +44,19 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     dout1     <= #1 32'bx;
   end
 
+  // READ AGAINST WRITE
+  // The macro gives no defined port-1 data for the word that port 0 writes
+  // at the same edge. The kit's model only warns; here it is an error. The
+  // pins at the first edge still hold the design's power-up state, so that
+  // edge is not checked.
+  bit started = 1'b0;
+
+  always @(posedge clk1) begin
+    if (started && !csb0 && !web0 && !csb1 && addr0 == addr1)
+      $error("%m: port 1 reads word %0d while port 0 writes it", addr1);
+    started <= 1'b1;
+  end
+
   // Read data are unknown from 1 ns after the rising edge and valid 3 ns after
   // the falling edge, as in the macro's timing view, so that only a capture
   // register at the next rising edge can use them.
