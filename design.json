@@ -42,7 +42,8 @@
       "+test=reset_sweep",
       "+test=ahb",
       "+test=clamp",
-      "+test=restart"
+      "+test=restart",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,7 @@ OP_PROTOCOL = 0x12
 OP_RANDOM_START = 0x13
 OP_WAIT_HCLK = 0x14
 OP_LATE_RACE = 0x15
+OP_TEST_MODE = 0x16
 
 # responses
 OKAY = 0
@@ -731,6 +732,42 @@ def run_restart(s, phases):
     s.finish()
 
 
+def run_test_mode(s, phases):
+    s.start()
+    s.coefficients(phases or [])
+    widths = [32, 16, 32, 16, 32, 16, 32, 16, 32, 32]
+
+    # Every clock gate is open, so each staging word takes ahb_hwdata at every
+    # hclk edge, whichever register the transfer names.
+    s.op(OP_TEST_MODE, 1)
+    s.read(CONFIG, rm.TAPS | (rm.COEF_MACROS << 8))
+    values = [0x1111_1111 * (n + 1) for n in range(10)]
+    for n, value in enumerate(values):
+        s.write(X_LO + 4 * n, value)
+    for n, width in enumerate(widths):
+        s.read(X_LO + 4 * n, values[-1] & ((1 << width) - 1))
+    for register, value in ((CONFIG, 0xA5C3_5A3C), (OVERRUN_COUNT, 0x3C5A_C3A4), (CONTROL, 0x0F0F_F0F0)):
+        s.write(register, value)
+        for n, width in enumerate(widths):
+            s.read(X_LO + 4 * n, value & ((1 << width) - 1))
+    s.read(CONTROL, 0)
+    s.read(STATUS, 0, 0xFFFF)
+
+    # back in functional mode each word holds its own write
+    s.op(OP_TEST_MODE, 0)
+    s.reset(BOTH)
+    s.write(STATUS, STICKY)
+    s.write(X_LO, 0x0000_1234)
+    s.write(CONFIG, 0xFFFF_FFFF)
+    s.read(X_LO, 0x0000_1234)
+    s.read(X_LO + 4, 0)
+    s.enable()
+    load = rm.Load(host(21.5), host(1.0625), 0, 0, nco_freq=0x0181_6F0B, nco_phase=0x2000_0000)
+    s.arm(load, "now")
+    s.stream(120)
+    s.finish()
+
+
 RUNS = [
     ("workload", 11, run_workload),
     ("rate160", 12, run_rate160),
@@ -742,6 +779,7 @@ RUNS = [
     ("ahb", 18, run_ahb),
     ("clamp", 19, run_clamp),
     ("restart", 20, run_restart),
+    ("test_mode", 21, run_test_mode),
 ]
 
 

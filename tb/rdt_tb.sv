@@ -33,6 +33,7 @@ module rdt_tb;
   localparam int OP_RANDOM_START = 8'h13;
   localparam int OP_WAIT_HCLK = 8'h14;
   localparam int OP_LATE_RACE = 8'h15;
+  localparam int OP_TEST_MODE = 8'h16;
 
   localparam int R_OKAY = 0;
   localparam int R_ERROR = 1;
@@ -263,7 +264,8 @@ module rdt_tb;
         last_data = out_data;
         have_last = 1'b1;
       end else if (have_last && out_data !== last_data) begin
-        if (!reset_cut)
+        // In test mode the egress bank loads at every edge.
+        if (!reset_cut && !test_mode)
           error($sformatf("out_data changed to %h while out_valid is 0", out_data));
         last_data = out_data;
       end
@@ -983,6 +985,7 @@ module rdt_tb;
       OP_PROTOCOL: protocol(detail);
       OP_RANDOM_START: random_start(longint'(a));
       OP_LATE_RACE: late_race(int'(a));
+      OP_TEST_MODE: test_mode = detail != 0;
       default: fatal($sformatf("unknown operation %h", code));
     endcase
   endtask
