@@ -73,7 +73,7 @@ STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                  $(foreach corner,$(TIMING_CORNERS),CORNER_LIB_$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib \
                      RC_RULES_$(corner)=$(RC_RULES_$(corner)))
 
-.PHONY: ci bench signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
+.PHONY: ci signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
         power-sources handoff notes clean FORCE
 .DELETE_ON_ERROR:
 
@@ -312,8 +312,6 @@ ci-flow: check-floorplan equiv early
 
 # PROJECT TARGETS
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-
-bench: bench-verilator bench-poppy
 
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
