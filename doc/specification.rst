@@ -132,19 +132,57 @@ Modes
      - both 40 ns (25 MHz)
      - held inactive
 
-With ``test_mode`` at 1, ``rdt_reset_sync`` passes the port reset straight
-through, so that data shifted into its own flops never resets a domain. There
-are eight scan chains. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
-``hclk`` flops, so no chain crosses a domain and no lockup latch is needed.
-The chains are stitched by location after the first global placement. Until
-then ``scan_out`` is tied low.
+``test_mode`` at 1 has two effects, whatever ``scan_en`` is:
+
+* Each ``rdt_reset_sync`` passes its port reset straight through, so that
+  data shifted into its own flops never resets a domain. A domain then leaves
+  reset as soon as its port reset rises.
+* Every clock gate is open (see *Clock gating*), so every gated bank loads at
+  every rising edge of its clock, whether its load enable is asserted or not.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, as in a scan capture cycle, the
+block is therefore not functional. At the ports this shows as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port or register
+     - with ``test_mode`` at 1
+   * - staging words (``X_LO`` to ``NCO_PHASE``)
+     - each takes ``ahb_hwdata`` at every ``hclk`` edge outside the fabric
+       reset, whichever transfer is on the bus. A read returns the write data
+       present at the edge that ended its address phase, cut to the width of
+       the word.
+   * - ``CONTROL``, ``STATUS``, ``OVERRUN_COUNT``, ``CONFIG``
+     - read and written as in functional mode, since their registers are not
+       gated
+   * - coefficient accesses, ``ARM``
+     - not defined, because the held address, data and responses of the
+       crossings load at every edge. The host must not issue them.
+   * - ``out_data``
+     - loads at every ``clk`` edge, does not hold while ``out_valid`` is 0,
+       and carries no defined value
+
+Control, valid and state registers are not gated, so ``out_valid`` and the
+bus responses keep their functional behaviour. To return to functional mode,
+``test_mode`` falls and both resets are applied. The coefficient SRAMs keep
+their contents through a capture cycle, since only a host access writes
+them. In shift, however, the SRAM selects and write enables are scan flops,
+so a shift can write any SRAM word, and the coefficients must be loaded again
+after a scan test. Neither SDC times the capture state.
+
+There are eight scan chains. Chains 0 to 6 hold the ``clk`` flops and
+chain 7 the ``hclk`` flops, so no chain crosses a domain and no lockup latch
+is needed. The chains are stitched by location after the first global
+placement. Until then ``scan_out`` is tied low.
 
 Clock gating
 ~~~~~~~~~~~~
 
 Every register bank with a load enable is clocked through ``rdt_clock_gate``,
 a wrapper of ``sky130_fd_sc_hd__sdlclkp`` whose test enable is
-``scan_en | test_mode``. This covers the host staging registers, the core's
+``scan_en | test_mode``. With the test enable at 1 the gate passes every
+clock edge. This covers the host staging registers, the core's
 pending copy of the delay model, the coefficient capture and distribution
 registers, and the datapath stage banks, which load only with a valid pair.
 
@@ -329,10 +367,10 @@ Tap ``t`` is bits ``12t + 11`` to ``12t``, a 12-bit two's-complement value
 [-32768, 32767]. A filter of unit DC gain has taps that add up to 2,048, so a
 full-scale sample gives about half of the 16-bit range.
 
-The coefficient store has port 0 of each macro read phase A and port 1 phase
-B in every cycle. Macro ``m`` holds bits ``32m + 31`` to ``32m`` of the word.
-A tap can straddle two macros, and unused top bits of the last macro are
-ignored.
+For each issued pair, port 0 of every coefficient macro reads phase A and
+port 1 reads phase B (see *SRAM ports*). Macro ``m`` holds bits ``32m + 31``
+to ``32m`` of the word. A tap can straddle two macros, and unused top bits of
+the last macro are ignored.
 
 NCO and mix
 ~~~~~~~~~~~
@@ -369,6 +407,38 @@ Egress
 Each issued pair leaves as one 64-bit beat, ``out_data = {Q1, I1, Q0, I0}``
 with instant 0 (instant a) the earlier, and ``out_valid`` high for one cycle.
 ``out_data`` holds its last value while ``out_valid`` is 0.
+
+SRAM ports
+~~~~~~~~~~
+
+Each SRAM has a read-write port 0 and a read-only port 1, and samples its
+select, write enable and address at the rising edge of ``clk``. A port is
+selected only at the edges in the table below. At every other edge it is
+deselected, and its read data are not defined. Edges are numbered as in
+*Pipeline and latency*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - port 0
+     - port 1
+   * - delay buffer
+     - writes at edge 1 of every beat that the core takes, at word
+       ``W[10:2]``, and never reads
+     - reads one word of the window at an edge at which the window reads
+       ahead (see *Window*), never the word that port 0 writes at that edge
+   * - coefficient macro ``m``
+     - reads phase A at edge 3 of every pair, or serves a host access to
+       macro ``m`` at the edge after the core takes it, writing only for a
+       host write
+     - reads phase B at edge 3 of every pair, and at no other edge
+
+The macro gives no defined port-1 data for a word that port 0 writes at the
+same edge, and these rules exclude that case. In the delay buffer the window
+skips the word being written. In a coefficient macro port 0 writes only for a
+host access, which the core takes only with its enable at 0 and no pair
+between issue and coefficient read, so port 1 is then deselected.
 
 Pipeline and latency
 --------------------
@@ -422,6 +492,47 @@ window at 0x4000, 32 bytes a phase and 4 bytes a macro. Accesses there wait
 for a handshake to the core and get ERROR while ``CONTROL.enable`` is 1 or
 the core is in reset, so the bus never waits on a domain that cannot answer.
 The register map and every response are in *Punata-RDT interface*.
+
+Coefficient access
+~~~~~~~~~~~~~~~~~~
+
+A coefficient access goes to port 0 of its macro. The fabric side answers
+ERROR at once, with no handshake, while ``CONTROL.enable`` is 1 (or is
+written to 1 in the data phase of the same cycle), while the core is seen in
+reset, and for a macro beyond the last. Any other access crosses to the core
+with the toggle handshake, and the bus waits for its answer.
+
+The core takes an access only when its own copy of the enable is 0 and no
+pair lies between issue and coefficient read, which is the two edges after
+an issue. It refuses any other access, and one to a macro beyond the last,
+with ERROR. With the specified clocks no sequence at the ports reaches this
+refusal, for these reasons.
+
+* No transfer is taken while an access waits, so ``CONTROL`` cannot change
+  during it. The enable last changes at the latest at the ``hclk`` edge that
+  ends the access's address phase (H0), and the request toggle changes one
+  ``hclk`` cycle later (H1).
+* The enable reaches the core through two ``clk`` stages. With c1 the first
+  ``clk`` edge after H0, the core's enable is 0 from c2, the last pair can
+  issue at c2, and its coefficient read ends at c4.
+* The request passes three ``clk`` stages from H1, and the core decides at
+  the edge after that, the fourth ``clk`` edge after H1. Since the ``hclk``
+  period (20 ns) is longer than the ``clk`` period (11.764 ns), the first
+  ``clk`` edge after H1 is c2 or later, so the decision comes at c5 or later,
+  after the last pair's read.
+* A first enable stage that resolves late needs c1 within its setup window
+  of H0. The first ``clk`` edge after H1 is then c3 or later, so the request
+  is one cycle later as well.
+* With 20 taps all eight macro codes exist, and with fewer macros the fabric
+  side refuses the missing codes first.
+
+The margin is the difference of the two periods (8.2 ns). A fabric clock as
+fast as the core clock or faster removes it, and in run R11 a simulation with
+``hclk`` at 8 ns reached the refusal in 31 of 32 phases of the stop and write
+sequence, against none of 80 phases at 20 ns. We keep the refusal because the
+ordering rests on that clock ratio and on the depths of the synchronizers,
+which the core cannot see. A refused access ends with ERROR, where it would
+otherwise meet a pair's coefficient read at port 0.
 
 Crossings
 ---------
