@@ -48,11 +48,15 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   // The macro gives no defined port-1 data for the word that port 0 writes
   // at the same edge. The kit's model only warns; here it is an error. The
   // pins at the first edge still hold the design's power-up state, so that
-  // edge is not checked.
+  // edge is not checked. A scan shift run turns the check off with
+  // +sram_shift, because the selects then take shifted data.
   bit started = 1'b0;
+  bit checking = 1'b1;
+
+  initial checking = !$test$plusargs("sram_shift");
 
   always @(posedge clk1) begin
-    if (started && !csb0 && !web0 && !csb1 && addr0 == addr1)
+    if (started && checking && !csb0 && !web0 && !csb1 && addr0 == addr1)
       $error("%m: port 1 reads word %0d while port 0 writes it", addr1);
     started <= 1'b1;
   end
