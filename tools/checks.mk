@@ -101,7 +101,8 @@ xcheck:
 # SCAN SHIFT
 # The routed netlist is used where it exists. Filler, decap and tap cells are
 # taken out of a copy, since they have no logic. Flops get a unit delay so
-# that the zero-delay clock buffers cannot race the shifted data.
+# that the zero-delay clock buffers cannot race the shifted data. The SRAM
+# model's read-against-write check is off, since the SRAM selects shift too.
 SCAN_DIR       := $(CHECKS_DIR)/scan
 SCAN_NETLIST   ?= $(firstword $(wildcard $(FINAL).v) $(BUILD)/3_global.v)
 SCAN_CHAINS    ?= $(BUILD)/scan_chains.txt
@@ -118,7 +119,7 @@ scan:
 	    $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.txt \
 	    || { cat $(SCAN_DIR)/lengths.txt; echo "CHECK FAIL scan: $(SCAN_CHAINS) cannot be read"; exit 1; }
 	/usr/bin/time -f 'simulation %e s' timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(SCAN_DIR)/files.f \
-	    -nospecify --top scan_shift_tb --seed 1 $$(cat $(SCAN_DIR)/lengths.txt) > $(SCAN_DIR)/run.log 2>&1 || true
+	    -nospecify --top scan_shift_tb --seed 1 +sram_shift $$(cat $(SCAN_DIR)/lengths.txt) > $(SCAN_DIR)/run.log 2>&1 || true
 	$(call sim_verdict,scan,$(SCAN_DIR)/run.log,SCAN PASS)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
