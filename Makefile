@@ -144,7 +144,7 @@ $(BUILD)/4_place.odb: $(BUILD)/keys/place $(BUILD)/3_global.odb
 cts: $(BUILD)/5_cts.odb
 
 $(BUILD)/keys/cts: FORCE $(BUILD)/4_place.odb | $(BUILD)/keys
-	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/4_place.odb $(FLOW_TCL) flow/cts.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/4_place.odb $(FLOW_TCL) flow/cts.tcl flow/clock_tree.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
 
 $(BUILD)/5_cts.odb: $(BUILD)/keys/cts $(BUILD)/4_place.odb
 	$(STAGE_ENV) $(call run_pnr,flow/cts.tcl,$(BUILD)/5_cts.log)

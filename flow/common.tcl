@@ -16,7 +16,7 @@ proc clock_nets {block} {
             set master [[$inst getMaster] getName]
             if {[[$inst getMaster] isBlock] || [string match sky130_fd_sc_hd__*df* $master]} {
                 set leaf 1
-            } elseif {[regexp {__(clk)?(buf|inv)|dlclkp} $master]} {
+            } elseif {[regexp {__(clk)?(buf|inv|dlybuf)|dlclkp} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend frontier [$output getNet] }
                 }

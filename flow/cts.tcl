@@ -7,8 +7,16 @@ set_placement_padding -masters [concat $padded_wide_masters $padded_other_master
 
 # CLOCK TREES
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none \
-    {*}[tool_options clock_tree_synthesis]
+source flow/clock_tree.tcl
+detailed_placement
+check_placement -verbose
+global_connect
+foreach name $tree_cells { set_dont_touch [get_cells $name] }
+set gates {}
+foreach inst [$block getInsts] {
+    if {[regexp $tree_gate_pattern [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
+}
+set_dont_touch [get_cells $gates]
 set_propagated_clock [all_clocks]
 
 # REPAIR

@@ -46,8 +46,30 @@ set constant_ports       {scan_en test_mode}
 set trunk_layers         {met3 met4}
 set trunk_spacing        0.60
 set trunk_width          0.30
-set cts_cluster_diameter 60.0       ;# um; smaller leaf clusters gave the shortest insertion delay
 set routed_skew_aim      0.40       ;# ns, below the specification's 0.6 ns for sign-off's extraction
+set tree_clock_ports     {clk hclk}
+set tree_gate_pattern    {__s?dlclkp_}
+set tree_gate_cell       sky130_fd_sc_hd__sdlclkp_4
+set tree_top_cell        sky130_fd_sc_hd__clkinv_16
+set tree_cell            sky130_fd_sc_hd__clkbuf_16
+set tree_leaf_cell       sky130_fd_sc_hd__clkbuf_16
+set tree_leaf_small_cell sky130_fd_sc_hd__clkbuf_8
+set tree_standin_cell    sky130_fd_sc_hd__clkbuf_4
+set tree_leaf_small      12         ;# sinks at most under the smaller leaf
+set tree_leaf_size       24         ;# sinks
+set tree_leaf_load       0.14       ;# pF
+set tree_fanout          8
+set tree_load            0.40       ;# pF, bank drivers
+set tree_top_load        0.30       ;# pF, inverters above the gates
+set tree_top_pin_cap     0.009      ;# pF, input of the top inverter
+set tree_wire_cap        0.000215   ;# pF/um, the clock layer's estimate
+set tree_free_bank       64         ;# free-running sinks under one stand-in
+set tree_free_load       0.50       ;# pF
+set tree_halo            8.0        ;# um kept from a macro
+set tree_skew_aim        0.15       ;# ns at placement, before delay cells
+set tree_balance_rounds  3
+set tree_pad_cells       {sky130_fd_sc_hd__clkbuf_2 0.25 sky130_fd_sc_hd__clkdlybuf4s15_1 0.50
+                          sky130_fd_sc_hd__clkdlybuf4s25_1 0.63 sky130_fd_sc_hd__clkdlybuf4s50_1 0.94}
 
 # ROUTING
 set antenna_diode        sky130_fd_sc_hd__diode_2

@@ -1,0 +1,325 @@
+
+proc tree_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "clock tree: no cell $name" }
+    return $master
+}
+
+proc pin_capacitance {iterm} {
+    set name [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![info exists ::tree_pin_caps($name)]} {
+        set ::tree_pin_caps($name) [get_property [lindex [get_lib_pins */$name] 0] capacitance]
+    }
+    return $::tree_pin_caps($name)
+}
+
+proc tree_item {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $iterm [expr {$x / $::dbu_per_um}] [expr {$y / $::dbu_per_um}] [pin_capacitance $iterm]]
+}
+
+# Items are {pin x y capacitance}. A group is split at the median of its
+# longer side until it holds at most size items and its load, pins and a star
+# of wires from its centroid, stays within budget (pF).
+proc group_load {items {at {}}} {
+    lassign [expr {[llength $at] ? $at : [centroid $items]}] x y
+    set load 0.0
+    foreach item $items {
+        lassign $item pin item_x item_y capacitance
+        set load [expr {$load + $capacitance + $::tree_wire_cap * (abs($item_x - $x) + abs($item_y - $y))}]
+    }
+    return $load
+}
+
+proc bisect_items {items size budget {at {}}} {
+    if {[llength $items] < 2 || ([llength $items] <= $size && [group_load $items $at] <= $budget)} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect_items [lrange $sorted 0 $half-1] $size $budget $at] \
+                   [bisect_items [lrange $sorted $half end] $size $budget $at]]
+}
+
+proc centroid {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# A point inside a macro or its halo goes to the nearest edge of the halo,
+# so that legalization does not carry the cell across the macro.
+proc clear_of_macros {x y} {
+    foreach box $::tree_macro_boxes {
+        lassign $box left bottom right top
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    lassign $::tree_core left bottom right top
+    set x [expr {min(max($x, $left), $right - 10.0)}]
+    set y [expr {min(max($y, $bottom), $top - 3.0)}]
+    return [list $x $y]
+}
+
+# One buffer at (x, y) that drives the given input pins from the net in.
+proc tree_buffer {master_name name x y in loads} {
+    set block [ord::get_db_block]
+    set master [tree_master $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} { error "clock tree: cannot create $name" }
+    lassign [clear_of_macros $x $y] x y
+    $inst setLocation [expr {round($x * $::dbu_per_um)}] [expr {round($y * $::dbu_per_um)}]
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    foreach iterm [$inst getITerms] {
+        set signal [$iterm getSigType]
+        if {$signal eq "POWER" || $signal eq "GROUND"} continue
+        if {[$iterm isInputSignal]} { $iterm connect $in } elseif {[$iterm isOutputSignal]} { $iterm connect $out }
+    }
+    lappend ::tree_cells $name
+    return $inst
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+}
+
+proc input_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} { return $iterm }
+    }
+}
+
+# Groups items of one bank, or free items, into buffers at one level. The
+# buffers take their input from the net that the items were on.
+proc tree_level {port level items size budget master net {at {}}} {
+    set groups [bisect_items $items $size $budget $at]
+    if {[llength $groups] == [llength $items] && [llength $items] > 1} {
+        # Items too far apart for the budget are joined all the same, so that
+        # the top of the tree still narrows to one cell.
+        set groups [bisect_items $items $size 1e9 $at]
+    }
+    set next {}
+    foreach group $groups {
+        lassign [expr {[llength $at] ? $at : [centroid $group]}] x y
+        set cell $master
+        if {$level == 0 && [llength $group] <= $::tree_leaf_small} { set cell $::tree_leaf_small_cell }
+        set name ${port}_L${level}_[incr ::tree_index]
+        set buffer [tree_buffer $cell $name $x $y $net [lmap item $group { lindex $item 0 }]]
+        lappend next [tree_item [input_pin $buffer]]
+    }
+    return $next
+}
+
+# Splits a region of items into parts by medians: eight, four or two, the
+# most whose star of wires from the region's centroid stays within budget.
+proc split_region {items} {
+    foreach count {8 4 2} {
+        set parts [list $items]
+        while {[llength $parts] < min($count, [llength $items])} {
+            set next {}
+            foreach part $parts {
+                if {[llength $part] < 2} { lappend next $part; continue }
+                set xs [lmap item $part { lindex $item 1 }]
+                set ys [lmap item $part { lindex $item 2 }]
+                set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+                set sorted [lsort -real -index $axis $part]
+                set half [expr {[llength $sorted] / 2}]
+                lappend next [lrange $sorted 0 $half-1] [lrange $sorted $half end]
+            }
+            set parts $next
+        }
+        set heads [lmap part $parts { list {} {*}[centroid $part] $::tree_top_pin_cap }]
+        if {$count == 2 || [group_load $heads] <= $::tree_top_load} { return $parts }
+    }
+}
+
+# Levels a region needs above its items, splitting until each part can be
+# driven by one cell.
+proc region_depth {items} {
+    if {[llength $items] <= $::tree_fanout && [group_load $items] <= $::tree_top_load} { return 0 }
+    set depth 0
+    foreach part [split_region $items] { set depth [expr {max($depth, [region_depth $part])}] }
+    return [expr {$depth + 1}]
+}
+
+# One inverter at the centroid of a region for each level, so that every
+# item lies exactly depth + 1 inverters below the region's input.
+proc build_region {port items depth net} {
+    lassign [centroid $items] x y
+    set name ${port}_top_[incr ::tree_index]
+    if {$depth == 0} {
+        set loads [lmap item $items { lindex $item 0 }]
+        return [tree_buffer $::tree_top_cell $name $x $y $net $loads]
+    }
+    set cell [tree_buffer $::tree_top_cell $name $x $y $net {}]
+    set out [[output_pin $cell] getNet]
+    set parts [expr {[llength $items] > 1 ? [split_region $items] : [list $items]}]
+    foreach part $parts { build_region $port $part [expr {$depth - 1}] $out }
+    return $cell
+}
+
+# Builds the tree of one clock. Below each clock gate, and below a stand-in
+# buffer for each group of free-running sinks, every bank has the same
+# number of buffer levels. Above them an inverter tree splits the block by
+# medians, with the same number of inverters to every gate.
+proc build_clock_tree {port} {
+    set block [ord::get_db_block]
+    set root_net [[$block findBTerm $port] getNet]
+    set ::tree_index 0
+
+    # BANKS
+    set banks [dict create]
+    set free {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp $::tree_gate_pattern [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            $inst swapMaster [tree_master $::tree_gate_cell]
+            dict set banks $inst {}
+        } else {
+            lappend free [tree_item $iterm]
+        }
+    }
+    set counts [dict create gates [dict size $banks] free [llength $free]]
+    set standins 0
+    foreach group [bisect_items $free $::tree_free_bank $::tree_free_load] {
+        lassign [centroid $group] x y
+        set standin [tree_buffer $::tree_standin_cell ${port}_free_[incr standins] $x $y $root_net \
+            [lmap item $group { lindex $item 0 }]]
+        dict set banks $standin {}
+    }
+    dict set counts standins $standins
+    dict for {head unused} $banks {
+        set output [output_pin $head]
+        set sinks {}
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend sinks [tree_item $load] }
+        }
+        dict set banks $head [list [$output getNet] $sinks]
+    }
+
+    # BANK LEVELS
+    # Leaves, then one level of bank drivers: a compact bank has a single
+    # driver beside its gate, a wide one a driver for each part of it. The
+    # gate itself then drives no more than a few short wires.
+    dict for {head bank} $banks {
+        lassign $bank net sinks
+        set leaves [tree_level $port 0 $sinks $::tree_leaf_size $::tree_leaf_load $::tree_leaf_cell $net]
+        set at [clear_of_macros {*}[centroid $leaves]]
+        dict set banks $head [list $net [tree_level $port 1 $leaves $::tree_fanout $::tree_load $::tree_cell $net $at]]
+    }
+
+    # GATES
+    set heads {}
+    dict for {head bank} $banks {
+        lassign $bank net items
+        lassign [clear_of_macros {*}[centroid $items]] x y
+        $head setLocation [expr {round($x * $::dbu_per_um)}] [expr {round($y * $::dbu_per_um)}]
+        set clock_pin [$head findITerm CLK]
+        lappend heads [tree_item [expr {$clock_pin eq "NULL" ? [input_pin $head] : $clock_pin}]]
+    }
+
+    # TOP
+    # The root at the pin is an inverter or a buffer, whichever makes the
+    # count of inversions to the gates even.
+    set depth [region_depth $heads]
+    set top [build_region $port $heads $depth $root_net]
+    set pin [lindex [[lindex [$root_net getBTerms] 0] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu_per_um}]
+    set y [expr {[lindex $::tree_core 1] + 2.0}]
+    set root_cell [expr {$depth % 2 ? $::tree_cell : $::tree_top_cell}]
+    tree_buffer $root_cell ${port}_root $x $y $root_net [list [input_pin $top]]
+    dict set counts top_levels [expr {$depth + 1}]
+    dict set counts cells [llength $::tree_cells]
+    return $counts
+}
+
+# Latest arrival at the sinks of each leaf of a clock.
+proc leaf_arrivals {port} {
+    set arrivals {}
+    foreach name $::tree_cells {
+        if {![string match ${port}_L0_* $name]} continue
+        set latest -1e9
+        foreach iterm [[[output_pin [[ord::get_db_block] findInst $name]] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+        lappend arrivals [list $name $latest]
+    }
+    return $arrivals
+}
+
+# A leaf that is early by more than the skew aim gets a delay cell ahead of
+# its input, the longest that does not overshoot. Far strips and wide banks
+# set the latest arrivals; the rest are brought within the aim of them.
+proc balance_tree {port} {
+    set pads 0
+    for {set round 0} {$round < $::tree_balance_rounds} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [leaf_arrivals $port]
+        set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 1 }]]
+        set added 0
+        foreach arrival $arrivals {
+            lassign $arrival name time
+            set need [expr {$latest - $::tree_skew_aim - $time}]
+            set cell {}
+            foreach {pad delay} $::tree_pad_cells {
+                if {$delay <= $need} { set cell $pad }
+            }
+            if {$cell eq {}} continue
+            set leaf [[ord::get_db_block] findInst $name]
+            set input [input_pin $leaf]
+            lassign [tree_item $input] pin x y
+            tree_buffer $cell ${port}_pad_[incr pads] $x $y [$input getNet] [list $input]
+            incr added
+        }
+        if {$added == 0} break
+    }
+    return $pads
+}
+
+# LEVELS
+set dbu_per_um [[ord::get_db_block] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set tree_core [list [expr {[$core xMin] / $dbu_per_um}] [expr {[$core yMin] / $dbu_per_um}] \
+                    [expr {[$core xMax] / $dbu_per_um}] [expr {[$core yMax] / $dbu_per_um}]]
+set tree_macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend tree_macro_boxes [list [expr {[$box xMin] / $dbu_per_um - $tree_halo}] [expr {[$box yMin] / $dbu_per_um - $tree_halo}] \
+                                   [expr {[$box xMax] / $dbu_per_um + $tree_halo}] [expr {[$box yMax] / $dbu_per_um + $tree_halo}]]
+}
+set tree_cells {}
+foreach port $tree_clock_ports {
+    puts "clock tree $port: [build_clock_tree $port]"
+}
+set_propagated_clock [all_clocks]
+foreach port $tree_clock_ports {
+    puts "clock tree $port: [balance_tree $port] delay cells"
+}
