@@ -1,13 +1,11 @@
 # Options of the placer's own, added to the OpenROAD commands of the flow.
 # -case_ports buffers the nets of scan_en and test_mode, which the constraints
 # hold by case analysis and which would else keep all their loads on one
-# driver. Without -max_skew the tree builder spends skew on the data paths,
-# and the insertion delay grows by a nanosecond and more. -few_cells keeps an
+# driver. -few_cells keeps an
 # ECO to the cells of failing paths. Extracted parasitics reach the timer
 # only with -for_timing.
 set ::tool_options {
     extract_parasitics {-for_timing}
     repair_design {-case_ports}
-    clock_tree_synthesis {-max_skew 0.25}
     eco_repair_timing {-few_cells}
 }
