@@ -156,29 +156,32 @@ proc split_region {items} {
     }
 }
 
-# Levels a region needs above its items, splitting until each part can be
-# driven by one cell.
-proc region_depth {items} {
-    if {[llength $items] <= $::tree_fanout && [group_load $items] <= $::tree_top_load} { return 0 }
-    set depth 0
-    foreach part [split_region $items] { set depth [expr {max($depth, [region_depth $part])}] }
-    return [expr {$depth + 1}]
-}
-
-# One inverter at the centroid of a region for each level, so that every
-# item lies exactly depth + 1 inverters below the region's input.
-proc build_region {port items depth net} {
+# One inverter at the centroid of a region, which drives its items once they
+# fit its budget and else the inverters of its parts. Inversions are counted
+# from the root; items are driven after an even number, so a region that
+# fits after an odd number gets a second inverter beside the first.
+proc build_region {port items net inversions} {
     lassign [centroid $items] x y
-    set name ${port}_top_[incr ::tree_index]
-    if {$depth == 0} {
-        set loads [lmap item $items { lindex $item 0 }]
-        return [tree_buffer $::tree_top_cell $name $x $y $net $loads]
+    set cell [tree_buffer $::tree_top_cell ${port}_top_[incr ::tree_index] $x $y $net {}]
+    incr inversions
+    set fits [expr {[llength $items] <= $::tree_fanout && [group_load $items] <= $::tree_top_load}]
+    if {$fits && $inversions % 2} {
+        set cell [tree_buffer $::tree_top_cell ${port}_top_[incr ::tree_index] $x $y [[output_pin $cell] getNet] {}]
+        incr inversions
     }
-    set cell [tree_buffer $::tree_top_cell $name $x $y $net {}]
     set out [[output_pin $cell] getNet]
-    set parts [expr {[llength $items] > 1 ? [split_region $items] : [list $items]}]
-    foreach part $parts { build_region $port $part [expr {$depth - 1}] $out }
-    return $cell
+    if {$fits || [llength $items] == 1} {
+        foreach item $items {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $out
+        }
+        return $inversions
+    }
+    set deepest 0
+    foreach part [split_region $items] {
+        set deepest [expr {max($deepest, [build_region $port $part $out $inversions])}]
+    }
+    return $deepest
 }
 
 # Builds the tree of one clock. Below each clock gate, and below a stand-in
@@ -243,17 +246,12 @@ proc build_clock_tree {port} {
     }
 
     # TOP
-    # The root at the pin is an inverter or a buffer, whichever makes the
-    # count of inversions to the gates even.
-    set depth [region_depth $heads]
-    set top [build_region $port $heads $depth $root_net]
     set pin [lindex [[lindex [$root_net getBTerms] 0] getBPins] 0]
     set box [lindex [$pin getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu_per_um}]
     set y [expr {[lindex $::tree_core 1] + 2.0}]
-    set root_cell [expr {$depth % 2 ? $::tree_cell : $::tree_top_cell}]
-    tree_buffer $root_cell ${port}_root $x $y $root_net [list [input_pin $top]]
-    dict set counts top_levels [expr {$depth + 1}]
+    set root [tree_buffer $::tree_top_cell ${port}_root $x $y $root_net {}]
+    dict set counts top_levels [build_region $port $heads [[output_pin $root] getNet] 1]
     dict set counts cells [llength $::tree_cells]
     return $counts
 }
