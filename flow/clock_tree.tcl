@@ -75,6 +75,33 @@ proc clear_of_macros {x y} {
     return [list $x $y]
 }
 
+# Rows of macros split the core into zones: the strips between and beside
+# the rows, and the channels between the macros of a row. Groups of sinks
+# never span two zones, so that no wire of a group crosses a macro.
+proc zone_of {x y} {
+    set row 0
+    foreach band $::tree_rows {
+        lassign $band bottom top
+        if {$y < $bottom} { return strip_$row }
+        if {$y <= $top} {
+            set channel 0
+            foreach box $::tree_macro_boxes {
+                lassign $box left low right high
+                if {$low <= $y && $y <= $high && $right < $x} { incr channel }
+            }
+            return row_${row}_$channel
+        }
+        incr row
+    }
+    return strip_$row
+}
+
+proc split_by_zone {items} {
+    set zones [dict create]
+    foreach item $items { dict lappend zones [zone_of [lindex $item 1] [lindex $item 2]] $item }
+    return [dict values $zones]
+}
+
 # One buffer at (x, y) that drives the given input pins from the net in.
 proc tree_buffer {master_name name x y in loads} {
     set block [ord::get_db_block]
@@ -114,7 +141,10 @@ proc input_pin {inst} {
 # Groups items of one bank, or free items, into buffers at one level. The
 # buffers take their input from the net that the items were on.
 proc tree_level {port level items size budget master net {at {}}} {
-    set groups [bisect_items $items $size $budget $at]
+    set groups {}
+    foreach zone [expr {$level == 0 ? [split_by_zone $items] : [list $items]}] {
+        set groups [concat $groups [bisect_items $zone $size $budget $at]]
+    }
     if {[llength $groups] == [llength $items] && [llength $items] > 1} {
         # Items too far apart for the budget are joined all the same, so that
         # the top of the tree still narrows to one cell.
@@ -208,7 +238,9 @@ proc build_clock_tree {port} {
     }
     set counts [dict create gates [dict size $banks] free [llength $free]]
     set standins 0
-    foreach group [bisect_items $free $::tree_free_bank $::tree_free_load] {
+    set groups {}
+    foreach zone [split_by_zone $free] { set groups [concat $groups [bisect_items $zone $::tree_free_bank $::tree_free_load]] }
+    foreach group $groups {
         lassign [centroid $group] x y
         set standin [tree_buffer $::tree_standin_cell ${port}_free_[incr standins] $x $y $root_net \
             [lmap item $group { lindex $item 0 }]]
@@ -273,14 +305,16 @@ proc leaf_arrivals {port} {
 }
 
 # A leaf that is early by more than the skew aim gets a delay cell ahead of
-# its input, the longest that does not overshoot. Far strips and wide banks
-# set the latest arrivals; the rest are brought within the aim of them.
+# its input, the longest that does not overshoot. The latest arrival before
+# any delay cell is the reference of every round, so that rounds cannot
+# push the insertion delay up.
 proc balance_tree {port} {
     set pads 0
+    set latest {}
     for {set round 0} {$round < $::tree_balance_rounds} {incr round} {
         estimate_parasitics -placement
         set arrivals [leaf_arrivals $port]
-        set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 1 }]]
+        if {$latest eq {}} { set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 1 }]] }
         set added 0
         foreach arrival $arrivals {
             lassign $arrival name time
@@ -312,6 +346,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     set box [$inst getBBox]
     lappend tree_macro_boxes [list [expr {[$box xMin] / $dbu_per_um - $tree_halo}] [expr {[$box yMin] / $dbu_per_um - $tree_halo}] \
                                    [expr {[$box xMax] / $dbu_per_um + $tree_halo}] [expr {[$box yMax] / $dbu_per_um + $tree_halo}]]
+}
+set tree_rows {}
+foreach box [lsort -real -index 1 $tree_macro_boxes] {
+    lassign $box left bottom right top
+    if {[llength $tree_rows] && $bottom <= [lindex $tree_rows end 1]} {
+        lset tree_rows end 1 [expr {max([lindex $tree_rows end 1], $top)}]
+    } else {
+        lappend tree_rows [list $bottom $top]
+    }
 }
 set tree_cells {}
 foreach port $tree_clock_ports {

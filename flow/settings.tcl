@@ -68,8 +68,8 @@ set tree_free_load       0.50       ;# pF
 set tree_halo            8.0        ;# um kept from a macro
 set tree_skew_aim        0.15       ;# ns at placement, before delay cells
 set tree_balance_rounds  3
-set tree_pad_cells       {sky130_fd_sc_hd__clkbuf_2 0.25 sky130_fd_sc_hd__clkdlybuf4s15_1 0.50
-                          sky130_fd_sc_hd__clkdlybuf4s25_1 0.63 sky130_fd_sc_hd__clkdlybuf4s50_1 0.94}
+set tree_pad_cells       {sky130_fd_sc_hd__clkbuf_2 0.32 sky130_fd_sc_hd__clkdlybuf4s15_1 0.58
+                          sky130_fd_sc_hd__clkdlybuf4s25_1 0.72 sky130_fd_sc_hd__clkdlybuf4s50_1 1.02}
 
 # ROUTING
 set antenna_diode        sky130_fd_sc_hd__diode_2
