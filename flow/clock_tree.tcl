@@ -102,7 +102,9 @@ proc split_by_zone {items} {
     return [dict values $zones]
 }
 
-# One buffer at (x, y) that drives the given input pins from the net in.
+# One buffer at (x, y) that drives the given input pins from the net in. Its
+# output net takes another name than the cell, since a parasitics file reads
+# NAME:NODE as a pin of the cell NAME.
 proc tree_buffer {master_name name x y in loads} {
     set block [ord::get_db_block]
     set master [tree_master $master_name]
@@ -111,7 +113,7 @@ proc tree_buffer {master_name name x y in loads} {
     lassign [clear_of_macros $x $y] x y
     $inst setLocation [expr {round($x * $::dbu_per_um)}] [expr {round($y * $::dbu_per_um)}]
     $inst setPlacementStatus PLACED
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
