@@ -483,15 +483,54 @@ def run_core_reset(s, phases):
     s.finish()
 
 
+FABRIC_RESET_CLAMPS = 14
+
+
 def run_fabric_reset(s, phases):
     s.start()
     s.coefficients(phases or [])
     s.enable()
     load = rm.Load(host(22.0), host(1.125), 0, 0, nco_freq=0x0080_0000, nco_phase=0)
     s.arm(load, "now")
-    s.stream(120)
+    s.stream(560)
     s.settle()
     s.sync()
+
+    # overruns from a load far behind the stopped write count
+    s.enable(False)
+    s.poll(STATUS, 0, CORE_ENABLE | MODEL_VALID)
+    s.enable()
+    s.poll(STATUS, CORE_ENABLE, CORE_ENABLE)
+    behind = rm.Load(host(s.core.written - 2100 + 0.25), host(1.375), 0, 0x1000,
+                     nco_freq=0x0080_0000, nco_phase=0)
+    s.core.exact_w = True
+    s.arm(behind, "now")
+    s.core.exact_w = False
+    s.sync(2000)
+
+    # clamps at the upper end until a load with a plain step takes over
+    d2 = 1 << 44
+    x, _, k = s.core.continued(20)
+    s.arm(rm.Load(x, rm.D1_LIMIT - (8 * d2 >> rm.EXTRA), d2, k, nco_freq=0x0080_0000), "pending")
+    s.stream(60)
+    s.settle()
+    s.sync()
+    x, _, k = s.core.continued(FABRIC_RESET_CLAMPS)
+    s.arm(rm.Load(x, host(1.125), 0, k, nco_freq=0x0080_0000, nco_phase=0x1000_0000), "pending")
+    s.stream(60)
+    s.settle()
+    s.sync()
+
+    # A fabric reset leaves the core's counts as they are. Counts that are
+    # multiples of four would hide a fabric side that restarts from zero.
+    overruns = s.core.overruns
+    clamps = s.core.clamps
+    if overruns % 4 == 0 or clamps % 4 == 0:
+        raise ValueError("fabric_reset: %d overruns and %d clamps, a multiple of four" % (overruns, clamps))
+    s.read(STATUS, CLAMP | OVERRUN, CLAMP | OVERRUN)
+    s.write(STATUS, STICKY)
+    s.read(STATUS, 0, STICKY)
+    s.read(OVERRUN_COUNT, overruns)
 
     # reset in mid-traffic; the core keeps counting samples
     s.stream(400)
@@ -502,21 +541,37 @@ def run_fabric_reset(s, phases):
     s.op(OP_RESET_WAIT)
     s.write(CONTROL, 1)
     s.wait_hclk(6)
+    s.read(STATUS, 0, STICKY)
     s.cut()
     s.read(CONTROL, 0)
     for n in range(10):
         s.read(X_LO + 4 * n, 0)
     s.poll(STATUS, 0, 0xFFFF)
+    s.read(OVERRUN_COUNT, overruns)
     s.op(OP_QUIET, 0, 200)
     s.enable()
     s.poll(STATUS, CORE_ENABLE, CORE_ENABLE)
     s.op(OP_QUIET, 0, 100)
     s.settle()
     s.sync()
+    s.read(STATUS, CORE_ENABLE, 0xFFFF)
     restart = rm.Load(host(s.core.written + 36.25), host(1.125), 0, 0x100,
                       nco_freq=0x0080_0000, nco_phase=0x2000_0000)
     s.arm(restart, "now")
     s.stream(150)
+    s.settle()
+    s.sync()
+    s.read(STATUS, 0, STICKY)
+
+    # a clamp after the reset is still flagged
+    x, _, k = s.core.continued(20)
+    s.arm(rm.Load(x, rm.D1_LIMIT - (8 * d2 >> rm.EXTRA), d2, k, nco_freq=0x0080_0000), "pending")
+    s.stream(40)
+    s.settle()
+    s.sync()
+    if s.core.clamps == clamps:
+        raise ValueError("fabric_reset: no clamp after the reset")
+    s.read(STATUS, CLAMP, STICKY)
     s.finish()
 
 
