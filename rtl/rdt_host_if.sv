@@ -111,6 +111,7 @@ module rdt_host_if #(
   logic [15:0] overrun_binary;
   logic [15:0] overrun_count;       // overrun_binary one cycle later
   logic [1:0]  clamp_previous;
+  logic [2:0]  count_settle;        // ones shift in after the fabric reset
   logic        clamp_change;
   logic        overrun_change;
   logic        status_late;
@@ -402,6 +403,16 @@ module rdt_host_if #(
 
   assign overrun_binary = gray_to_binary(overrun_seen);
 
+  // A fabric reset clears the synchronizer but not the core's counts. Until
+  // the synchronizer has delivered them, for its depth plus one edge, the
+  // previous counts are loaded and no change is flagged.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      count_settle <= '0;
+    else
+      count_settle <= {count_settle[1:0], 1'b1};
+  end
+
   // A count moves at most two steps between hclk edges, so its two low binary
   // bits always change with it. The change is registered once more before it
   // sets a status bit, because a core reset drops the counts to zero at once
@@ -415,6 +426,11 @@ module rdt_host_if #(
     end else if (core_in_reset) begin
       clamp_previous <= '0;
       overrun_count  <= '0;
+      clamp_change   <= 1'b0;
+      overrun_change <= 1'b0;
+    end else if (!count_settle[2]) begin
+      clamp_previous <= clamp_seen;
+      overrun_count  <= overrun_binary;
       clamp_change   <= 1'b0;
       overrun_change <= 1'b0;
     end else begin
