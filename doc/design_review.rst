@@ -152,8 +152,10 @@ Second review
 Found later
 -----------
 
-F1 was found while the specification fixed the delay model's formats, and F2
-by the first crossing check of the routed netlist.
+F1 was found while the specification fixed the delay model's formats, F2
+by the first crossing check of the routed netlist, and F3 by reading the
+interface notes against the frozen RTL, after which a probe and a bench run
+showed it.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +183,16 @@ by the first crossing check of the routed netlist.
      - minor
      - The status is registered in the core before it crosses.
      - the sign-off's crossing check
+   * - F3
+     - After a fabric reset alone, ``STATUS.clamp`` and ``STATUS.overrun``
+       came back set with no new event. The fabric's copies of the Gray
+       counts restarted at 0 while the core's kept their values, so the
+       first samples read as a change unless a count was a multiple of four.
+       A probe read ``STATUS`` as ``0000000c``, set at the sixth ``hclk``
+       edge after the release.
+     - serious
+     - Fixed in the RTL (run R15). For the synchronizer's depth plus one
+       edge after the fabric reset, the fabric loads the counts it sees as
+       its reference and flags no change.
+     - ``test=fabric_reset``, with 25 overruns and 73 clamps before the
+       reset and a clamp after it

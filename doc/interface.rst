@@ -717,15 +717,14 @@ When requests meet
      - ``test=reset_sweep`` and the start of each run, which do not check
        ``core_reset`` after both resets
    * - fabric reset alone after the core has counted clamps or overruns
-     - ``STATUS.clamp`` and ``STATUS.overrun`` can come up set, with no
-       event since the reset. The fabric's copies of the counts restart at
-       0 while the core's keep their values, and the first sample reads as a
-       change unless the count is a multiple of four. This departs from the
-       specification, *Resets*, which resets every fabric register. The host
-       should clear both bits once seven ``hclk`` cycles have passed after
-       ``hresetn`` rises, because they are set at the sixth edge
-     - not reached, since ``test=fabric_reset`` counts no clamp or overrun
-       before its reset
+     - ``clamp`` and ``overrun`` read 0 after the reset and are set only by
+       a new event. The fabric takes the core's counts as its reference at
+       the third ``hclk`` edge after ``hresetn`` rises, and ``OVERRUN_COUNT``
+       reads the core's count from then on. An event that the core counts
+       during the reset or within about one ``hclk`` cycle after it sets no
+       bit, although ``OVERRUN_COUNT`` includes it
+     - ``test=fabric_reset`` (25 overruns and 73 clamps before the reset,
+       a clamp after it)
    * - sticky clear in the same cycle as a new event
      - the event wins and the bit stays set
      - not checked
@@ -752,8 +751,9 @@ Testbench
      - a core reset in traffic, beats during and after it, responses during
        and right after it, no output until a new load
    * - ``test=fabric_reset``
-     - a fabric reset in traffic, transfers right after it, registers and
-       status afterwards, no output until a new load
+     - overruns and clamps counted before a fabric reset in traffic,
+       transfers right after it, registers and status afterwards, no output
+       until a new load, a clamp flagged after the reset
    * - ``test=reset_sweep``
      - random start, resets of minimum length over staging values, load
        transfers and coefficient writes, loads against the issuing pair

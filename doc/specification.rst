@@ -107,6 +107,11 @@ acknowledge.
      - every register of the fabric domain is reset; ``ahb_hreadyout`` is 1
        and no transfer is accepted while the reset lasts
 
+A fabric reset alone leaves the core's clamp and overrun counts as they are.
+The fabric side takes them as its reference once they have crossed, without
+flagging a change, so ``STATUS.clamp`` and ``STATUS.overrun`` stay 0 after
+the reset until the core counts a new event.
+
 Datapath registers have no reset. Only control, valid and state registers
 are reset.
 
