@@ -66,14 +66,14 @@ puts "antenna eco: wires of [free_changed_nets $block $before] nets taken up"
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/6_1_antenna.drc -verbose 0
+detailed_route -output_drc $build/6_1_antenna.drc -verbose 0 {*}[tool_options detailed_route]
 for {set round 1} {$round <= 2} {incr round} {
     set antennas [check_antennas]
     puts "antenna eco: $antennas antenna violations after route $round"
     if {$antennas == 0} break
     repair_antennas $antenna_diode -ratio_margin 30
     check_placement -verbose
-    detailed_route -output_drc $build/6_1_antenna.drc -verbose 0
+    detailed_route -output_drc $build/6_1_antenna.drc -verbose 0 {*}[tool_options detailed_route]
 }
 check_antennas -report_file $build/6_1_antenna.antenna.rpt
 

@@ -93,10 +93,10 @@ proc cure_antennas {rounds} {
         if {$antennas == 0} return
         repair_antennas $::antenna_diode -ratio_margin 30
         check_placement -verbose
-        detailed_route -output_drc $::build/6_route.drc -verbose 0
+        detailed_route -output_drc $::build/6_route.drc -verbose 0 {*}[tool_options detailed_route]
     }
 }
-detailed_route -output_drc $build/6_route.drc -verbose 0
+detailed_route -output_drc $build/6_route.drc -verbose 0 {*}[tool_options detailed_route]
 cure_antennas 3
 
 # ROUTED REPAIR
@@ -106,7 +106,7 @@ cure_antennas 3
 # hold and setup are repaired once more on the extracted wires, and the
 # changed nets are routed again.
 set extract_args [list -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]]
-set route_args [list -output_drc $build/6_route.drc -verbose 0]
+set route_args [list -output_drc $build/6_route.drc -verbose 0 {*}[tool_options detailed_route]]
 extract_parasitics {*}$extract_args
 report_clock_skew -corner slow
 
