@@ -120,6 +120,16 @@ something follows the table.
      - 0
      - 43,757 cells, 51.0%
      - ``r09_signoff.rst``, ``r10_handoff.rst``
+   * - R11
+     - RTL 4cd084c, bench f62847e
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 and 20 of 20 caught
+     - ``r11_mutants.rst``
    * - R12
      - layout of R10, flow ab9045a
      - timing correlation with sign-off, no layout change
@@ -140,3 +150,13 @@ something follows the table.
      - 0 (stage without cuts)
      -
      - ``r13_overflow.rst``
+   * - R15
+     - RTL a6af16d
+     - bench, coverage and mutants after the fabric-reset fix
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 and 20 of 20 caught
+     - ``r15_fabric_reset.rst``
