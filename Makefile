@@ -153,7 +153,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/keys/cts $(BUILD)/4_place.odb
 route: $(BUILD)/6_route.odb
 
 $(BUILD)/keys/route: FORCE $(BUILD)/5_cts.odb | $(BUILD)/keys
-	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/5_cts.odb $(FLOW_TCL) flow/route.tcl flow/common.tcl \
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/5_cts.odb $(FLOW_TCL) flow/route.tcl flow/clock_tree.tcl flow/common.tcl \
 	    $(CORNER_TIMING) $(SDC_FILES) $(PADDING_TCL)
 
 $(BUILD)/6_route.odb: $(BUILD)/keys/route $(BUILD)/5_cts.odb

@@ -147,9 +147,10 @@ proc tree_level {port level items size budget master net {at {}}} {
     foreach zone [expr {$level == 0 ? [split_by_zone $items] : [list $items]}] {
         set groups [concat $groups [bisect_items $zone $size $budget $at]]
     }
-    if {[llength $groups] == [llength $items] && [llength $items] > 1} {
+    if {$level > 0 && [llength $groups] == [llength $items] && [llength $items] > 1} {
         # Items too far apart for the budget are joined all the same, so that
-        # the top of the tree still narrows to one cell.
+        # the top of the tree still narrows to one cell. Leaves never join
+        # sinks of two zones: a sink alone in its zone gets a leaf of its own.
         set groups [bisect_items $items $size 1e9 $at]
     }
     set next {}
@@ -259,14 +260,18 @@ proc build_clock_tree {port} {
     }
 
     # BANK LEVELS
-    # Leaves, then one level of bank drivers: a compact bank has a single
-    # driver beside its gate, a wide one a driver for each part of it. The
-    # gate itself then drives no more than a few short wires.
+    # A compact bank's gate drives its leaves. A wide bank gets a level of
+    # bank drivers beside its gate, so that the gate itself drives no more
+    # than a few short wires; such banks are hoisted in the top tree later.
     dict for {head bank} $banks {
         lassign $bank net sinks
         set leaves [tree_level $port 0 $sinks $::tree_leaf_size $::tree_leaf_load $::tree_leaf_cell $net]
         set at [clear_of_macros {*}[centroid $leaves]]
-        dict set banks $head [list $net [tree_level $port 1 $leaves $::tree_fanout $::tree_load $::tree_cell $net $at]]
+        if {[llength $leaves] <= $::tree_gate_leaves && [group_load $leaves $at] <= $::tree_gate_load} {
+            dict set banks $head [list $net $leaves]
+        } else {
+            dict set banks $head [list $net [tree_level $port 1 $leaves $::tree_fanout $::tree_load $::tree_cell $net $at]]
+        }
     }
 
     # GATES
@@ -290,46 +295,68 @@ proc build_clock_tree {port} {
     return $counts
 }
 
-# Latest arrival at the sinks of each leaf of a clock.
+# Latest arrival at the sinks of each leaf of a clock, on the parasitics
+# that the timer holds.
 proc leaf_arrivals {port} {
     set arrivals {}
-    foreach name $::tree_cells {
-        if {![string match ${port}_L0_* $name]} continue
+    foreach leaf [[ord::get_db_block] getInsts] {
+        if {![string match ${port}_L0_* [$leaf getName]]} continue
         set latest -1e9
-        foreach iterm [[[output_pin [[ord::get_db_block] findInst $name]] getNet] getITerms] {
+        foreach iterm [[[output_pin $leaf] getNet] getITerms] {
             if {![$iterm isInputSignal]} continue
             set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
         }
-        lappend arrivals [list $name $latest]
+        lappend arrivals [list $leaf $latest]
     }
     return $arrivals
 }
 
-# A leaf that is early by more than the skew aim gets a delay cell ahead of
-# its input, the longest that does not overshoot. The latest arrival before
-# any delay cell is the reference of every round, so that rounds cannot
-# push the insertion delay up.
-proc balance_tree {port} {
+# A leaf that is early by more than the aim gets a delay cell ahead of its
+# input, the longest that does not overshoot. The latest arrival before any
+# delay cell is the reference of every round, so that rounds cannot push the
+# insertion delay up. The parasitics are updated by the given command.
+proc balance_tree {port prefix aim rounds update} {
     set pads 0
     set latest {}
-    for {set round 0} {$round < $::tree_balance_rounds} {incr round} {
-        estimate_parasitics -placement
+    for {set round 0} {$round < $rounds} {incr round} {
+        uplevel #0 $update
         set arrivals [leaf_arrivals $port]
         if {$latest eq {}} { set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 1 }]] }
         set added 0
         foreach arrival $arrivals {
-            lassign $arrival name time
-            set need [expr {$latest - $::tree_skew_aim - $time}]
+            lassign $arrival leaf time
+            set need [expr {$latest - $aim - $time}]
             set cell {}
             foreach {pad delay} $::tree_pad_cells {
                 if {$delay <= $need} { set cell $pad }
             }
-            if {$cell eq {}} continue
-            set leaf [[ord::get_db_block] findInst $name]
+            if {$cell eq {}} {
+                # Below the shortest delay cell, a smaller leaf is the step,
+                # only where the smaller cell still drives the leaf's load
+                # within the slew limit.
+                set master [[$leaf getMaster] getName]
+                set sinks {}
+                foreach iterm [[[output_pin $leaf] getNet] getITerms] {
+                    if {[$iterm isInputSignal]} { lappend sinks [tree_item $iterm] }
+                }
+                lassign [tree_item [output_pin $leaf]] pin leaf_x leaf_y
+                if {$need >= $::tree_trim_step && [dict exists $::tree_leaf_steps $master]
+                    && [group_load $sinks [list $leaf_x $leaf_y]] <= $::tree_step_load} {
+                    set held [get_cells [$leaf getName]]
+                    unset_dont_touch $held
+                    $leaf swapMaster [tree_master [dict get $::tree_leaf_steps $master]]
+                    set_dont_touch $held
+                    incr added
+                }
+                continue
+            }
             set input [input_pin $leaf]
             lassign [tree_item $input] pin x y
-            tree_buffer $cell ${port}_pad_[incr pads] $x $y [$input getNet] [list $input]
+            set held [get_cells [$leaf getName]]
+            unset_dont_touch $held
+            set_dont_touch [get_cells [[tree_buffer $cell ${port}_${prefix}_[incr pads] $x $y [$input getNet] [list $input]] getName]]
+            set_dont_touch $held
             incr added
         }
         if {$added == 0} break
@@ -337,32 +364,91 @@ proc balance_tree {port} {
     return $pads
 }
 
-# LEVELS
-set dbu_per_um [[ord::get_db_block] getDbUnitsPerMicron]
-set core [[ord::get_db_block] getCoreArea]
-set tree_core [list [expr {[$core xMin] / $dbu_per_um}] [expr {[$core yMin] / $dbu_per_um}] \
-                    [expr {[$core xMax] / $dbu_per_um}] [expr {[$core yMax] / $dbu_per_um}]]
-set tree_macro_boxes {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend tree_macro_boxes [list [expr {[$box xMin] / $dbu_per_um - $tree_halo}] [expr {[$box yMin] / $dbu_per_um - $tree_halo}] \
-                                   [expr {[$box xMax] / $dbu_per_um + $tree_halo}] [expr {[$box yMax] / $dbu_per_um + $tree_halo}]]
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
 }
-set tree_rows {}
-foreach box [lsort -real -index 1 $tree_macro_boxes] {
-    lassign $box left bottom right top
-    if {[llength $tree_rows] && $bottom <= [lindex $tree_rows end 1]} {
-        lset tree_rows end 1 [expr {max([lindex $tree_rows end 1], $top)}]
-    } else {
-        lappend tree_rows [list $bottom $top]
+
+# Removes cells of the top tree left without a load, upward from inst.
+proc prune_tree {inst} {
+    while {$inst ne "NULL" && [string match *_top_* [$inst getName]]} {
+        set out [[output_pin $inst] getNet]
+        set loads 0
+        foreach iterm [$out getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {$loads} return
+        set up [driver_of [[input_pin $inst] getNet]]
+        set ::tree_cells [lsearch -all -inline -not -exact $::tree_cells [$inst getName]]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        set inst $up
     }
 }
-set tree_cells {}
-foreach port $tree_clock_ports {
-    puts "clock tree $port: [build_clock_tree $port]"
+
+# The banks whose sinks arrive last, mostly wide banks behind far branches,
+# hang two inverters higher in the top tree, on the net of the same sense.
+# Each round hoists the banks within the window of the latest arrival.
+proc hoist_banks {port window rounds} {
+    set hoisted 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set heads [dict create]
+        foreach arrival [leaf_arrivals $port] {
+            lassign $arrival leaf time
+            set inst $leaf
+            while {$inst ne "NULL" && ![regexp "$::tree_gate_pattern|^${port}_free_" [[$inst getMaster] getName]/[$inst getName]]} {
+                set inst [driver_of [[input_pin $inst] getNet]]
+            }
+            if {$inst eq "NULL"} continue
+            if {![dict exists $heads $inst] || [dict get $heads $inst] < $time} { dict set heads $inst $time }
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $heads]]
+        set moved 0
+        dict for {head time} $heads {
+            if {$time < $latest - $window} continue
+            set pin [$head findITerm CLK]
+            if {$pin eq "NULL"} { set pin [input_pin $head] }
+            set parent [driver_of [$pin getNet]]
+            if {$parent eq "NULL" || ![string match ${port}_top_* [$parent getName]]} continue
+            set grandparent [driver_of [[input_pin $parent] getNet]]
+            if {$grandparent eq "NULL" || ![string match ${port}_top_* [$grandparent getName]]} continue
+            set net [[input_pin $grandparent] getNet]
+            if {[driver_of $net] eq "NULL"} continue
+            $pin disconnect
+            $pin connect $net
+            prune_tree $parent
+            incr moved
+        }
+        incr hoisted $moved
+        if {$moved == 0} break
+    }
+    return $hoisted
 }
-set_propagated_clock [all_clocks]
-foreach port $tree_clock_ports {
-    puts "clock tree $port: [balance_tree $port] delay cells"
+
+# Die, core and macro outlines that the tree keeps to.
+proc tree_outlines {} {
+    set block [ord::get_db_block]
+    set ::dbu_per_um [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set ::tree_core [list [expr {[$core xMin] / $::dbu_per_um}] [expr {[$core yMin] / $::dbu_per_um}] \
+                          [expr {[$core xMax] / $::dbu_per_um}] [expr {[$core yMax] / $::dbu_per_um}]]
+    set ::tree_macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend ::tree_macro_boxes [list [expr {[$box xMin] / $::dbu_per_um - $::tree_halo}] \
+            [expr {[$box yMin] / $::dbu_per_um - $::tree_halo}] [expr {[$box xMax] / $::dbu_per_um + $::tree_halo}] \
+            [expr {[$box yMax] / $::dbu_per_um + $::tree_halo}]]
+    }
+    set ::tree_rows {}
+    foreach box [lsort -real -index 1 $::tree_macro_boxes] {
+        lassign $box left bottom right top
+        if {[llength $::tree_rows] && $bottom <= [lindex $::tree_rows end 1]} {
+            lset ::tree_rows end 1 [expr {max([lindex $::tree_rows end 1], $top)}]
+        } else {
+            lappend ::tree_rows [list $bottom $top]
+        }
+    }
+    set ::tree_cells {}
 }

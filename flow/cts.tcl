@@ -6,8 +6,18 @@ set_placement_padding -masters [concat $padded_wide_masters $padded_other_master
     -left $padding_sites -right $padding_sites
 
 # CLOCK TREES
-estimate_parasitics -placement
+# Delay cells are set only roughly here, on estimated wires; the route stage
+# sets the rest on extracted ones.
 source flow/clock_tree.tcl
+tree_outlines
+foreach port $tree_clock_ports {
+    puts "clock tree $port: [build_clock_tree $port]"
+}
+set_propagated_clock [all_clocks]
+foreach port $tree_clock_ports {
+    puts "clock tree $port: [hoist_banks $port $tree_hoist_window $tree_hoist_rounds] banks hoisted"
+    puts "clock tree $port: [balance_tree $port pad $tree_skew_aim $tree_balance_rounds {estimate_parasitics -placement}] delay cells"
+}
 detailed_placement
 check_placement -verbose
 global_connect

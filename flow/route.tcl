@@ -110,6 +110,28 @@ set route_args [list -output_drc $build/6_route.drc -verbose 0 {*}[tool_options 
 extract_parasitics {*}$extract_args
 report_clock_skew -corner slow
 
+# CLOCK BALANCE
+# Leaves still early on the extracted wires get their delay cells now; those
+# of the tree stage were set on estimates, which the routes of some branches
+# outgrow. The new cells are placed beside their leaves and routed.
+source flow/clock_tree.tcl
+tree_outlines
+set before [cell_places $block]
+global_route -start_incremental
+foreach port $tree_clock_ports {
+    puts "route: [balance_tree $port trim $tree_routed_skew_aim 1 {}] delay cells on $port"
+}
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
+puts "route: wires of [free_changed_nets $block $before] nets taken up after the clock balance"
+hold_trunks $block
+detailed_route {*}$route_args
+cure_antennas 2
+extract_parasitics {*}$extract_args
+report_clock_skew -corner slow
+
 # Sign-off holds the nets of scan_en and test_mode to the slew limit, although
 # the modes keep them constant, and the timer leaves limits on constant nets
 # unchecked (SCE pins at 1.1 ns at sign-off, none here). Their case analysis

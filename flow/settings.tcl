@@ -54,20 +54,29 @@ set tree_top_cell        sky130_fd_sc_hd__clkinv_16
 set tree_cell            sky130_fd_sc_hd__clkbuf_16
 set tree_leaf_cell       sky130_fd_sc_hd__clkbuf_16
 set tree_leaf_small_cell sky130_fd_sc_hd__clkbuf_8
-set tree_standin_cell    sky130_fd_sc_hd__clkbuf_4
+set tree_standin_cell    sky130_fd_sc_hd__clkbuf_8
 set tree_leaf_small      12         ;# sinks at most under the smaller leaf
 set tree_leaf_size       24         ;# sinks
 set tree_leaf_load       0.14       ;# pF
 set tree_fanout          8
 set tree_load            0.40       ;# pF, bank drivers
+set tree_gate_leaves     4          ;# leaves that a gate drives without bank drivers
+set tree_gate_load       0.10       ;# pF, the same
 set tree_top_load        0.30       ;# pF, inverters above the gates
 set tree_top_pin_cap     0.009      ;# pF, input of the top inverter
 set tree_wire_cap        0.000215   ;# pF/um, the clock layer's estimate
 set tree_free_bank       64         ;# free-running sinks under one stand-in
 set tree_free_load       0.50       ;# pF
 set tree_halo            8.0        ;# um kept from a macro
-set tree_skew_aim        0.15       ;# ns at placement, before delay cells
+set tree_hoist_window    0.40       ;# ns below the latest arrival at placement
+set tree_hoist_rounds    1
+set tree_skew_aim        0.40       ;# ns at placement, before delay cells
 set tree_balance_rounds  3
+set tree_routed_skew_aim 0.10       ;# ns on the first extraction of the route stage
+set tree_trim_step       0.08       ;# ns, least lateness that a smaller leaf makes up
+set tree_step_load       0.08       ;# pF, most load on a leaf that is made smaller
+set tree_leaf_steps      {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+                          sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set tree_pad_cells       {sky130_fd_sc_hd__clkbuf_2 0.32 sky130_fd_sc_hd__clkdlybuf4s15_1 0.58
                           sky130_fd_sc_hd__clkdlybuf4s25_1 0.72 sky130_fd_sc_hd__clkdlybuf4s50_1 1.02}
 
