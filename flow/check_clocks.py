@@ -12,6 +12,8 @@ MACROS = re.compile(r"^macros (\S+) (\S+) (\S+) pins (\d+) max (\S+) min (\S+)$"
 SLACK = re.compile(r"^slack (\S+) (\S+) setup (\S+) hold (\S+)$")
 SLEW = re.compile(r"^slew (\S+) (\S+) nets (\d+) pins (\d+) worst (\S+) at (\S+)$")
 CLOCK_PATH_LIMIT = re.compile(r"^\s*set_max_transition\b(.*)-clock_path\b(.*)$")
+# A limit on the whole design holds at clock pins too, as sign-off reads it.
+DESIGN_LIMIT = re.compile(r"^\s*set_max_transition\s+([0-9.eE+-]+)\s+\[current_design\]\s*$")
 SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
 KIT_LIMIT = re.compile(r"^\s*default_max_transition\s*:\s*([0-9.eE+-]+)\s*;")
 
@@ -31,7 +33,9 @@ def pairs(values, what):
 
 
 def clock_path_limits(path, seen=None):
-    """set_max_transition -clock_path values of an SDC and the files it sources."""
+    """set_max_transition values of an SDC and the files it sources that hold
+    on the clock paths: those given with -clock_path and those on the whole
+    design."""
     seen = seen if seen is not None else set()
     if path in seen:
         return []
@@ -43,6 +47,10 @@ def clock_path_limits(path, seen=None):
             source = SOURCE.match(line)
             if source and not source.group(1).startswith("/"):
                 limits += clock_path_limits(source.group(1), seen)
+                continue
+            design = DESIGN_LIMIT.match(line)
+            if design:
+                limits.append(float(design.group(1)))
                 continue
             match = CLOCK_PATH_LIMIT.match(line)
             if match:
