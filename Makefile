@@ -73,7 +73,7 @@ STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                  $(foreach corner,$(TIMING_CORNERS),CORNER_LIB_$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib \
                      RC_RULES_$(corner)=$(RC_RULES_$(corner)))
 
-.PHONY: ci signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
+.PHONY: ci tree-budget signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
         power-sources handoff notes clean FORCE
 .DELETE_ON_ERROR:
 
@@ -274,6 +274,18 @@ handoff: $(FINAL).gds
 	cp $(BUILD)/audit.txt $(HANDOFF_DIR)/audit.txt
 	cd $(HANDOFF_DIR) && ls -l $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc audit.txt \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
+
+# CLOCK TREE BUDGET
+# The stages to the latest and the earliest register of clk at ss, on the
+# sign-off's parasitics, for the budget table of the specification.
+tree-budget: $(FINAL).def
+	@mkdir -p $(CHECKS_DIR)
+	env DEF_FILE=$(FINAL).def CELL_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_VIEW_LIB) SDC_FILE=$(FUNC_SDC) \
+	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	    SPEF_FILE=$(CLOCK_SPEF_DIR)/ss_100C_1v60.spef OUT_FILE=$(CHECKS_DIR)/tree_budget.txt \
+	    openroad -no_init -no_splash -exit flow/tree_budget.tcl > $(CHECKS_DIR)/tree_budget.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/tree_budget.log; exit 1; }
+	cat $(CHECKS_DIR)/tree_budget.txt
 
 # INTEGRATION NOTES
 # The tables of the integration notes that follow the layout are rewritten
