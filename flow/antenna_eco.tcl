@@ -53,6 +53,45 @@ foreach pin_name $eco_pins {
     puts "antenna eco: $pin_name behind [lindex $buffers end] at $location"
 }
 
+# SLEW ECO
+# An input that the route stage left over its slew limit gets a buffer
+# midway between its driver and itself, and both halves are routed again.
+# In run R19 the one such pin sat at the end of a two-pin net that the router
+# had led round the crowded opening west of coefficient column 0: 2,292 um of
+# wire for 530 um between the pins.
+set slew_buffer sky130_fd_sc_hd__buf_8
+set slew_pins {}
+set limits [open $build/6_route.limits.txt]
+set section {}
+foreach line [split [read $limits] "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} { set section $kind; continue }
+    if {$section eq "slew" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        lappend slew_pins $pin_name
+    }
+}
+close $limits
+foreach pin_name $slew_pins {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        puts "antenna eco: slew pin $pin_name is no input; left to the report"
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "antenna eco: slew pin $pin_name is on the clock tree; left to the report"
+        continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} { lassign [$driver getAvgXY] found driver_x driver_y }
+    }
+    set location [list [expr {($pin_x + $driver_x) / 2.0 / $dbu}] [expr {($pin_y + $driver_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $slew_buffer -load_pins $pin -location $location \
+        -buffer_name slew_eco_buf -net_name slew_eco_net
+    puts "antenna eco: $pin_name over its slew limit after the route stage, a buffer at $location"
+}
+
 # Only the new cells move in legalization.
 set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
     -left $padding_sites -right $padding_sites
