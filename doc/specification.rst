@@ -634,6 +634,108 @@ edge, and the x origin puts both strips between reserved tracks.
   resets and test on the south edge, ``clk`` near the centre of the south
   edge and ``hclk`` in the south-west.
 
+Clock tree
+~~~~~~~~~~
+
+Both clock trees are built by a script of the flow from the placed netlist.
+It finds every clock gate and every clock sink of a port by query and builds
+the same structure for ``clk`` and ``hclk``, from the sinks up:
+
+* Leaves are ``clkbuf_16`` (``clkbuf_8`` for 12 sinks or fewer) with at most
+  24 sinks and 0.14 pF. The sinks of a leaf lie in one zone. The rows of
+  SRAMs cut the core into zones (the strips and channels between and beside
+  them, and the pocket west of coefficient column 0 below the delay buffer),
+  so no leaf wire crosses an SRAM. A sink alone in its zone, such as the
+  far port's clock pin of an SRAM or the one register of a bank on the other
+  side of a row, gets a leaf of its own beside it.
+* Each clock gate is an ``sdlclkp_4`` at the centroid of its bank. A compact
+  bank (at most four leaves and 0.10 pF from the gate) is driven by its gate
+  directly. A wider bank gets bank drivers (``clkbuf_16``, 0.40 pF each)
+  beside its gate, so that the gate drives only short wires. A bank across
+  two zones gets drivers in each, and only the gate's net crosses.
+* Free-running registers and the SRAM clock pins form banks of up to 64
+  sinks in one zone, each under a ``clkbuf_8`` that stands in for a gate.
+  The far port's clock pins of each SRAM row are sinks in the outer strip.
+* Above the gates, a tree of ``clkinv_16`` splits the gates and stand-ins by
+  medians of their positions into two, four or eight parts, the most whose
+  star of wires stays within 0.30 pF, each inverter at the centroid of its
+  part. Near the top the branches are long and the splits binary. A part
+  ends where one inverter can drive it, and an inverter that would drive
+  gates after an odd number of inversions gets a second one beside it, so
+  every gate sees the true clock.
+* The root is a ``clkinv_16`` or ``clkbuf_16``, whichever keeps the count of
+  inversions even, on the core edge above the pin. For ``clk`` that is the
+  centre of the south edge, and a spine of about 1,000 um runs north from it
+  to the first branch point in the central band. The distribution then
+  reaches the central band, the channels between the SRAM columns, the outer
+  strips beyond both rows and the west and east strips, with 5 to 8
+  inverters from the root to a gate.
+* The banks whose sinks arrive within 0.40 ns of the latest at placement,
+  mostly wide banks behind far branches, hang two inverters higher, on the
+  net of the same sense.
+* Leaves more than 0.40 ns early at placement get a delay cell
+  (``clkbuf_2``, ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` or
+  ``clkdlybuf4s50_1``) ahead of their input. After the first detailed route
+  the leaves more than 0.10 ns early on the extracted wires get theirs, and
+  the new cells are routed. A leaf early by less than the shortest delay
+  cell, and by 0.08 ns or more, is made one size smaller instead, but only
+  if it drives 0.08 pF or less, so that its slew stays well inside the
+  0.75 ns limit.
+
+Every cell of the tree and every gate is held against resizing and removal
+by the later repairs.
+
+Budget at ss. The table gives each level's share of the insertion delay of
+``clk`` on the path to the latest register, and the budget that the level
+is held to. The figures are those of ``make tree-budget`` on run R20's
+routed layout and its ss parasitics (stage delay with the wire that leads to
+it); the latest register is behind a hoisted wide bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - run R20, ns
+     - budget, ns
+   * - port and spine to the root's output
+     - ``clkinv_16``
+     - 0.352
+     - 0.36
+   * - top inverters, 5 on this path (0.28 to 0.47 each)
+     - ``clkinv_16``
+     - 1.773
+     - 1.78
+   * - clock gate or stand-in
+     - ``sdlclkp_4`` or ``clkbuf_8``
+     - 0.352
+     - 0.36
+   * - bank driver
+     - ``clkbuf_16``
+     - 0.478
+     - 0.48
+   * - leaf, and its wire to the register
+     - ``clkbuf_8``
+     - 0.527
+     - 0.52
+   * - total
+     -
+     - 3.485
+     - 3.50
+
+The budgets sum to the 3.5 ns limit; the leaf takes 0.007 ns over its share,
+which the other levels leave. They do not reach the aim of 3.2 ns, which
+would keep 0.3 ns of margin to the limit: at ss each stage costs 0.3 to 0.5
+ns, and the 2.7 mm from the south pin to the far banks at the west and east
+edges needs five to seven inverters above a gate. Two-level paths (gate,
+bank driver, leaf) spend 1.35 ns below the top tree. The measured insertion
+delay meets the limit by 0.015 ns only. Skew is held to 0.6 ns, and run R20
+gives 0.556 ns at ss, against an aim of 0.5 ns.
+
+``hclk`` has the same structure, with four top levels. Its skew budget is
+0.5 ns at ss; run R20 gives an insertion delay of 2.258 ns and a skew of
+0.488 ns at ss, and 0.837 ns and 0.151 ns at ff.
+
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -642,7 +744,15 @@ Manufacturability rules
   straps sit between reserved tracks.
 * The ``clk`` and ``hclk`` nets from the port to the inputs of the last
   buffer level route on met3 and met4 at double spacing (0.6 um), through a
-  non-default rule and layer limits. Leaf nets are free.
+  non-default rule and layer limits. Leaf nets are free. The trunks are
+  routed ahead of the signals, so that the signals route round their
+  spacing.
+* A trunk shape within 1.5 um of a pin of its own net is pin access. Only
+  there may a trunk leave met3 and met4 or come closer than 0.6 um to
+  another net. The cells' clock pins are on li1 and met1 at the site pitch,
+  and the via stack from such a pin up to met3, with its landing pads, fits
+  in 1.5 um of it. Beyond that a trunk has no reason to leave its layers
+  or its spacing, so the audit counts every other shape.
 * A script reads the installed kit's Liberty at build time, lists every cell
   with five or more input pins (clock, reset and scan pins count), and pads
   each instance of those cells by one site on both sides before every
