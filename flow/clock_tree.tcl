@@ -157,7 +157,10 @@ proc tree_level {port level items size budget master net {at {}}} {
     foreach group $groups {
         lassign [expr {[llength $at] ? $at : [centroid $group]}] x y
         set cell $master
-        if {$level == 0 && [llength $group] <= $::tree_leaf_small} { set cell $::tree_leaf_small_cell }
+        if {$level == 0 && [llength $group] <= $::tree_leaf_small
+            && [group_load $group [list $x $y]] <= [dict get $::tree_sharp_load $::tree_leaf_small_cell]} {
+            set cell $::tree_leaf_small_cell
+        }
         set name ${port}_L${level}_[incr ::tree_index]
         set buffer [tree_buffer $cell $name $x $y $net [lmap item $group { lindex $item 0 }]]
         lappend next [tree_item [input_pin $buffer]]
@@ -333,8 +336,8 @@ proc balance_tree {port prefix aim rounds update} {
             }
             if {$cell eq {}} {
                 # Below the shortest delay cell, a smaller leaf is the step,
-                # only where the smaller cell still drives the leaf's load
-                # within the slew limit.
+                # only where the smaller cell still gives its registers sharp
+                # edges.
                 set master [[$leaf getMaster] getName]
                 set sinks {}
                 foreach iterm [[[output_pin $leaf] getNet] getITerms] {
@@ -342,7 +345,8 @@ proc balance_tree {port prefix aim rounds update} {
                 }
                 lassign [tree_item [output_pin $leaf]] pin leaf_x leaf_y
                 if {$need >= $::tree_trim_step && [dict exists $::tree_leaf_steps $master]
-                    && [group_load $sinks [list $leaf_x $leaf_y]] <= $::tree_step_load} {
+                    && [group_load $sinks [list $leaf_x $leaf_y]]
+                       <= [dict get $::tree_sharp_load [dict get $::tree_leaf_steps $master]]} {
                     set held [get_cells [$leaf getName]]
                     unset_dont_touch $held
                     $leaf swapMaster [tree_master [dict get $::tree_leaf_steps $master]]

@@ -74,7 +74,10 @@ set tree_skew_aim        0.40       ;# ns at placement, before delay cells
 set tree_balance_rounds  3
 set tree_routed_skew_aim 0.10       ;# ns on the first extraction of the route stage
 set tree_trim_step       0.08       ;# ns, least lateness that a smaller leaf makes up
-set tree_step_load       0.08       ;# pF, most load on a leaf that is made smaller
+# Most load (pF) on a leaf of the smaller cells, so that its registers see
+# sharp edges: at most 0.15 ns of slew at tt, as sign-off asks. A clkbuf_4
+# with 0.045 pF gave 0.146 ns and a clkbuf_8 with 0.08 pF 0.15 ns (run R20).
+set tree_sharp_load      {sky130_fd_sc_hd__clkbuf_8 0.055 sky130_fd_sc_hd__clkbuf_4 0.030}
 set tree_leaf_steps      {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
                           sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set tree_pad_cells       {sky130_fd_sc_hd__clkbuf_2 0.32 sky130_fd_sc_hd__clkdlybuf4s15_1 0.58
