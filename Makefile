@@ -324,6 +324,9 @@ ci-flow: check-floorplan equiv early
 
 # PROJECT TARGETS
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# Extra options of the sign-off run, such as --record for a run whose figures
+# become the new reference (make signoff SIGNOFF_ARGS=--record).
+SIGNOFF_ARGS   ?=
 
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
@@ -339,7 +342,7 @@ ci:
 # The whole sign-off on a layout rebuilt from the sources, then the checks
 # of the targets that sign-off does not measure.
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 clean:
