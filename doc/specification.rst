@@ -641,13 +641,13 @@ Both clock trees are built by a script of the flow from the placed netlist.
 It finds every clock gate and every clock sink of a port by query and builds
 the same structure for ``clk`` and ``hclk``, from the sinks up:
 
-* Leaves are ``clkbuf_16`` (``clkbuf_8`` for 12 sinks or fewer) with at most
-  24 sinks and 0.14 pF. The sinks of a leaf lie in one zone. The rows of
-  SRAMs cut the core into zones (the strips and channels between and beside
-  them, and the pocket west of coefficient column 0 below the delay buffer),
-  so no leaf wire crosses an SRAM. A sink alone in its zone, such as the
-  far port's clock pin of an SRAM or the one register of a bank on the other
-  side of a row, gets a leaf of its own beside it.
+* Leaves are ``clkbuf_16`` (``clkbuf_8`` for 12 sinks or fewer within 0.055
+  pF) with at most 24 sinks and 0.14 pF. The sinks of a leaf lie in one
+  zone. The rows of SRAMs cut the core into zones (the strips and channels
+  between and beside them, and the pocket west of coefficient column 0 below
+  the delay buffer), so no leaf wire crosses an SRAM. A sink alone in its
+  zone, such as the far port's clock pin of an SRAM or the one register of a
+  bank on the other side of a row, gets a leaf of its own beside it.
 * Each clock gate is an ``sdlclkp_4`` at the centroid of its bank. A compact
   bank (at most four leaves and 0.10 pF from the gate) is driven by its gate
   directly. A wider bank gets bank drivers (``clkbuf_16``, 0.40 pF each)
@@ -679,62 +679,63 @@ the same structure for ``clk`` and ``hclk``, from the sinks up:
   the leaves more than 0.10 ns early on the extracted wires get theirs, and
   the new cells are routed. A leaf early by less than the shortest delay
   cell, and by 0.08 ns or more, is made one size smaller instead, but only
-  if it drives 0.08 pF or less, so that its slew stays well inside the
-  0.75 ns limit.
+  where the smaller cell keeps the registers' edges sharp (at most 0.15 ns
+  of slew at tt): 0.055 pF at most on a ``clkbuf_8`` and 0.030 pF on a
+  ``clkbuf_4``.
 
 Every cell of the tree and every gate is held against resizing and removal
 by the later repairs.
 
 Budget at ss. The table gives each level's share of the insertion delay of
 ``clk`` on the path to the latest register, and the budget that the level
-is held to. The figures are those of ``make tree-budget`` on run R20's
+is held to. The figures are those of ``make tree-budget`` on run R21's
 routed layout and its ss parasitics (stage delay with the wire that leads to
-it); the latest register is behind a hoisted wide bank.
+it); the latest register is in a free-running bank at the east end of the
+central band.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - cell
-     - run R20, ns
+     - run R21, ns
      - budget, ns
    * - port and spine to the root's output
      - ``clkinv_16``
-     - 0.352
+     - 0.353
      - 0.36
-   * - top inverters, 5 on this path (0.28 to 0.47 each)
+   * - top inverters, 7 on this path (0.13 to 0.39 each)
      - ``clkinv_16``
-     - 1.773
-     - 1.78
+     - 1.754
+     - 1.80
    * - clock gate or stand-in
      - ``sdlclkp_4`` or ``clkbuf_8``
-     - 0.352
+     - 0.311
      - 0.36
    * - bank driver
      - ``clkbuf_16``
-     - 0.478
-     - 0.48
+     - 0.497
+     - 0.50
    * - leaf, and its wire to the register
-     - ``clkbuf_8``
-     - 0.527
-     - 0.52
+     - ``clkbuf_16``
+     - 0.470
+     - 0.48
    * - total
      -
-     - 3.485
+     - 3.385
      - 3.50
 
-The budgets sum to the 3.5 ns limit; the leaf takes 0.007 ns over its share,
-which the other levels leave. They do not reach the aim of 3.2 ns, which
-would keep 0.3 ns of margin to the limit: at ss each stage costs 0.3 to 0.5
-ns, and the 2.7 mm from the south pin to the far banks at the west and east
-edges needs five to seven inverters above a gate. Two-level paths (gate,
-bank driver, leaf) spend 1.35 ns below the top tree. The measured insertion
-delay meets the limit by 0.015 ns only. Skew is held to 0.6 ns, and run R20
-gives 0.556 ns at ss, against an aim of 0.5 ns.
+The budgets sum to the 3.5 ns limit. They do not reach the aim of 3.2 ns,
+which would keep 0.3 ns of margin to the limit: at ss each stage costs 0.3
+to 0.5 ns, and the 2.7 mm from the south pin to the far banks at the west
+and east edges needs five to seven inverters above a gate. Paths through a
+gate, a bank driver and a leaf spend 1.3 ns below the top tree. The measured
+insertion delay meets the limit by 0.115 ns. Skew is held to 0.6 ns, and run
+R21 gives 0.538 ns at ss, against an aim of 0.5 ns.
 
 ``hclk`` has the same structure, with four top levels. Its skew budget is
-0.5 ns at ss; run R20 gives an insertion delay of 2.258 ns and a skew of
-0.488 ns at ss, and 0.837 ns and 0.151 ns at ff.
+0.5 ns at ss; run R21 gives an insertion delay of 2.274 ns and a skew of
+0.465 ns at ss, and 0.846 ns and 0.146 ns at ff.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
