@@ -150,6 +150,16 @@ something follows the table.
      - 0 (stage without cuts)
      -
      - ``r13_overflow.rst``
+   * - R14
+     - RTL 4cd084c, scripted clock tree
+     - detailed route
+     - +0.790
+     - 0
+     - +0.113
+     - 32 and 176 tracks (global route)
+     - 0
+     -
+     - ``r14_clock_tree.rst``
    * - R15
      - RTL a6af16d
      - bench, coverage and mutants after the fabric-reset fix
@@ -160,3 +170,75 @@ something follows the table.
      -
      - 27 of 30 and 20 of 20 caught
      - ``r15_fabric_reset.rst``
+   * - R16
+     - RTL a6af16d, trunks routed first
+     - detailed route
+     - +0.850
+     - 0
+     - +0.030
+     - 237 and 242 tracks (global route)
+     - 0
+     -
+     - ``r14_clock_tree.rst``
+   * - R17
+     - RTL a6af16d, balance on the routed tree
+     - detailed route
+     - +0.409
+     - 0
+     -
+     -
+     - 0
+     -
+     - ``r14_clock_tree.rst``
+   * - R18
+     - RTL a6af16d, flow c8ff2b1 with the tree script of f420325 before its
+       leaf rules
+     - detailed route; sign-off electrical (13 slew misses) and slack
+     - +0.273
+     - 0
+     - +0.111
+     -
+     - 0
+     -
+     - ``r14_clock_tree.rst``
+   * - R19
+     - RTL a6af16d, flow f420325 with the routed repair's layer moves off
+     - detailed route, 1 slew miss
+     - +0.180
+     - 0
+     - +0.052
+     -
+     - 0
+     -
+     - ``r14_clock_tree.rst``
+   * - R20
+     - RTL a6af16d, flow 381f500
+     - detailed route; sign-off electrical, slack and clocks (11 clock pins
+       over 150 ps at tt)
+     - +0.180
+     - 0
+     - +0.052
+     -
+     - 0
+     -
+     - ``r14_clock_tree.rst``
+   * - R21
+     - RTL a6af16d, flow e5db69d
+     - detailed route; sign-off electrical, slack and clocks pass
+     - +0.382
+     - 0
+     - +0.115
+     - 17 tracks (first global route)
+     - 0
+     -
+     - ``r14_clock_tree.rst``
+   * - R22
+     - RTL a6af16d, flow 19a952f, clean clone
+     - whole sign-off, SIGNOFF PASS; hand-off views
+     - +0.382
+     - 0
+     - +0.115
+     - 17 tracks (first global route)
+     - 0
+     - 30,477 cells, 51.0%
+     - ``r22_closing.rst``

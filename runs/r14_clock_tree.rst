@@ -98,11 +98,12 @@ Runs
        its clocks check fails on 11 register pins over 150 ps of slew at tt
    * - R21
      - smaller leaves only where they give sharp edges
-     - see below
-     -
-     -
-     -
-     -
+     - 3.384
+     - 0.538
+     - +0.382
+     - +0.115
+     - sign-off's electrical, slack and clocks checks pass; 0 slew misses
+       after the route; audit 915 trunk faults
 
 R16 to R18: insertion delay
 ---------------------------
@@ -208,5 +209,14 @@ spacing. The global router drops the rule of 52 nets in R18 and of 343 in
 R19 and R20 (283 of them clock nets, some more than once). Routing the
 trunks first (R16), without timing (trial above), and skipping the repair's
 layer moves (R19) did not change this, and raising the delay buffer (trial
-above) made it worse. The audit's row stays open; see the run table for the
-figure of the closing run.
+above) made it worse.
+
+In R21 the global router dropped the rule on 11 nets only, and the audit
+still found 894 shapes closer than 0.6 um in 23 nets. Of the 771 fault
+lines of the full listing, 401 are in nets that kept their rule, and two
+thirds lie at 0.300 to 0.315 um from the other net, the plain spacing: the detailed router narrows a trunk to the default
+rule where it runs short of room, and writes such wire as taper (DRT-9922,
+1,253 um in R19). On R21's tree one more trial routed the trunks first and
+without timing: 866 faults (21 off their layers, 845 close, in 22 nets),
+setup +0.707, hold +0.065, and 18 slew misses after the route. That is no
+cure, and the closing run keeps R21's flow. The audit's row stays open.
