@@ -4,9 +4,9 @@ Punata-RDT integration notes
 ``rdt`` is one hardened block with nine SRAMs (``TAPS`` = 20). The station
 processor carries eight of them, one for each polarization stream. The
 behaviour at the ports is in *Punata-RDT interface*. Figures here come from
-the final layout of run R10 (*Runs*). The tables that name a run are written
-by ``make notes RUN=Rnn`` from the build, and will be refreshed from the
-release run.
+the final layout of run R22, the closing run (*Runs*), unless they name
+another run. The tables that name a run are written by ``make notes
+RUN=Rnn`` from the build.
 
 Hand-off views
 --------------
@@ -23,7 +23,7 @@ sign-off run on that layout.
      - check
    * - layout
      - ``rdt.gds``
-     - the sign-off's DRC and LVS (run R10), not repeated here
+     - the sign-off's DRC and LVS (run R22), not repeated here
    * - abstract
      - ``rdt.lef``
      - ``flow/check_abstract.py``
@@ -51,7 +51,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R10, written by ``flow/integration_tables.py``.
+Run R22, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ Pins
 
 .. generated: pins
 
-Run R10, written by ``flow/integration_tables.py``.
+Run R22, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ Run R10, written by ``flow/integration_tables.py``.
    * - west
      - ``in_data[31:0]``
      - met3
-     - 1,058.42 to 1,126.42
+     - 1,057.06 to 1,126.42
    * - west
      - ``in_valid``
      - met3
@@ -101,7 +101,7 @@ Run R10, written by ``flow/integration_tables.py``.
    * - south
      - ``ahb_htrans[1:0]``
      - met2
-     - 22.77 to 396.29
+     - 22.77 to 410.09
    * - south
      - ``hclk``
      - met4
@@ -121,23 +121,23 @@ Run R10, written by ``flow/integration_tables.py``.
    * - south
      - ``ahb_hwdata[31:0]``
      - met2
-     - 388.93 to 423.89
+     - 388.93 to 422.05
    * - south
      - ``ahb_haddr[15:0]``
      - met2
      - 390.77 to 467.13
    * - south
-     - ``ahb_hsel``
+     - ``ahb_hready``
      - met2
-     - 397.21
+     - 411.01
    * - south
      - ``ahb_hreadyout``
      - met2
-     - 398.13
+     - 422.97
    * - south
-     - ``ahb_hready``
+     - ``ahb_hsel``
      - met2
-     - 399.05
+     - 423.89
    * - south
      - ``ahb_hresp``
      - met2
@@ -169,15 +169,15 @@ Run R10, written by ``flow/integration_tables.py``.
    * - south
      - ``scan_out[7:0]``
      - met2
-     - 1,684.29 to 1,691.65
+     - 1,552.73 to 1,561.01
    * - east
      - ``out_data[63:0]``
      - met3
-     - 869.38 to 1,018.98
+     - 839.46 to 1,017.62
    * - east
      - ``out_valid``
      - met3
-     - 983.62
+     - 967.30
 
 .. end of generated: pins
 
@@ -191,9 +191,9 @@ Every signal pin of the abstract carries the gate area (``ANTENNAGATEAREA``)
 and the diffusion area (``ANTENNADIFFAREA``) of the cells and diodes that its
 net reaches inside the block, with the metal area of the block's own part of
 the net, so that the chip's router can check antennas on the nets that reach
-them. On run R10 every input port but the unread ``ahb_htrans[0]`` drives a
-single buffer, delay cell or inverter, ``clk`` has a diode as well, and
-every output port is driven by a single buffer.
+them. On run R22 every input port but the unread ``ahb_htrans[0]`` and
+``scan_en`` drives a single cell, ``scan_en`` drives six (buffers and one
+scan flop), and every output port is driven by a single cell.
 
 Reserved tracks and the abstract
 --------------------------------
@@ -208,7 +208,7 @@ these bands:
 
 .. generated: bands
 
-Run R10, written by ``flow/integration_tables.py``.
+Run R22, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ within spacing of, on any shape of the block on met1 to met4 (wire, via,
 supply, port, cell or SRAM) that no obstruction or pin covers, on a met4
 shape of the block closer to an open track than its own width allows, and
 on a pin whose antenna areas differ from the cells that its net reaches. On
-run R10 it finds 207 tracks open and every one of 2.02 million shapes
+run R22 it finds 207 tracks open and every one of 2.01 million shapes
 covered. The abstract that covered the whole of met4 fails it with all 207
 tracks obstructed.
 
@@ -269,7 +269,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R10, written by ``flow/integration_tables.py``.
+Run R22, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -280,11 +280,11 @@ Run R10, written by ``flow/integration_tables.py``.
      - in the netlist
    * - fill
      - ``fill_1``, ``fill_2``
-     - 25,864
+     - 24,737
      - 0
    * - decap
      - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
-     - 229,748
+     - 229,406
      - 0
    * - tap
      - ``tapvpwrvgnd_1``
@@ -292,17 +292,17 @@ Run R10, written by ``flow/integration_tables.py``.
      - 0
    * - antenna diode
      - ``diode_2``
-     - 353
-     - 353
+     - 327
+     - 327
    * - tie
      - ``conb_1``
-     - 40
-     - 40
+     - 39
+     - 39
 
 .. end of generated: cells
 
 The diodes are kept because they load their nets and appear in the
-parasitics. The sign-off's LVS of the block passed on run R10 with the SRAMs
+parasitics. The sign-off's LVS of the block passed on run R22 with the SRAMs
 as black boxes.
 
 Timing views and constraints
@@ -411,7 +411,7 @@ replaced by the release run's.
 
 .. generated: clocks
 
-Run R10, written by ``flow/integration_tables.py``.
+Run R22, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -425,39 +425,39 @@ Run R10, written by ``flow/integration_tables.py``.
    * - ss_100C_1v60
      - ``clk``
      - 4,577
-     - 4.725
-     - 4.299
-     - 0.425
+     - 3.385
+     - 2.847
+     - 0.538
    * - ss_100C_1v60
      - ``hclk``
-     - 421
-     - 2.109
-     - 2.045
-     - 0.064
+     - 424
+     - 2.274
+     - 1.809
+     - 0.465
    * - tt_025C_1v80
      - ``clk``
      - 4,577
-     - 2.603
-     - 2.313
-     - 0.289
+     - 1.962
+     - 1.612
+     - 0.350
    * - tt_025C_1v80
      - ``hclk``
-     - 421
-     - 1.178
-     - 1.130
-     - 0.048
+     - 424
+     - 1.277
+     - 1.032
+     - 0.245
    * - ff_n40C_1v95
      - ``clk``
      - 4,577
-     - 1.711
-     - 1.512
-     - 0.199
+     - 1.347
+     - 1.100
+     - 0.247
    * - ff_n40C_1v95
      - ``hclk``
-     - 421
-     - 0.803
-     - 0.765
-     - 0.038
+     - 424
+     - 0.846
+     - 0.700
+     - 0.146
 
 .. end of generated: clocks
 
@@ -492,7 +492,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R10, written by ``flow/integration_tables.py``.
+Run R22, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -509,36 +509,36 @@ Run R10, written by ``flow/integration_tables.py``.
      - ``scan_out[0]``
      - ``clk``
      - 653
-     - ``u_delay_model.count[25]$_DFFE_PP0P_``
-     - ``u_delay_model.head_freq[6]$_DFF_P_``
+     - ``u_delay_model.lead[26]$_DFF_P_``
+     - ``u_delay_model.count[27]$_DFFE_PP0P_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
      - 654
      - ``u_coef_store.coef_macro[4].address1[7]$_DFF_P_``
-     - ``u_coef_store.coef_macro[4].address1[2]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].address0[2]$_DFF_P_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
      - 654
-     - ``u_coef_store.coef_macro[4].address1[5]$_DFF_P_``
-     - ``u_coef_store.coef_macro[4].enable1$_DFF_PP0_``
+     - ``u_coef_store.coef_macro[4].address1[4]$_DFF_P_``
+     - ``u_coef_store.coef_macro[5].address1[6]$_DFF_P_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
      - 654
      - ``u_coef_store.coef_macro[5].address1[5]$_DFF_P_``
-     - ``u_interpolator.filter_lane[0].tap[17].product_sum[13]$_DFF_P_``
+     - ``u_delay_model.head_freq[23]$_DFF_P_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
      - 654
      - ``u_coef_store.coef_macro[5].enable1$_DFF_PP0_``
-     - ``u_coef_store.coef_macro[6].address1[5]$_DFF_P_``
+     - ``u_coef_store.coef_macro[6].address1[6]$_DFF_P_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
@@ -557,9 +557,9 @@ Run R10, written by ``flow/integration_tables.py``.
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``hclk``
-     - 421
-     - ``u_fabric_reset.second$_DFF_PN0_``
-     - ``u_host_if.staging[6].value[23]$_DFF_PP0_``
+     - 424
+     - ``u_fabric_reset.first$_DFF_PN0_``
+     - ``u_host_if.access_write_data[21]$_DFF_P_``
 
 .. end of generated: scan
 
@@ -572,7 +572,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R10, written by ``flow/integration_tables.py``.
+Run R22, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +596,7 @@ Run R10, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R10 is 1.90% (34.2 mV) at 169.4 mW.
+The sign-off's static drop of run R22 is 1.90% (34.3 mV) at 172.0 mW.
 
 .. end of generated: supply
 
