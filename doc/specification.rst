@@ -690,7 +690,8 @@ Budget at ss. The table gives each level's share of the insertion delay of
 ``clk`` on the path to the latest register, and the budget that the level
 is held to. The figures are those of ``make tree-budget`` on run R21's
 routed layout and its ss parasitics (stage delay with the wire that leads to
-it); the latest register is in a free-running bank at the east end of the
+it); the closing run R22 gives the same on the sign-off's parasitics. The
+latest register is in a free-running bank at the east end of the
 central band.
 
 .. list-table::
