@@ -406,8 +406,8 @@ Clocks and resets
 
 ``clk`` (85 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
 insertion delay and skew of each tree, from ``make clocks`` on the
-sign-off's parasitics, are given for the chip's balancing. They will be
-replaced by the release run's.
+sign-off's parasitics, are given for the chip's balancing. They come from
+the closing run R22, whose layout the release run rebuilds (*Runs*).
 
 .. generated: clocks
 

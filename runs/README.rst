@@ -242,3 +242,13 @@ something follows the table.
      - 0
      - 30,477 cells, 51.0%
      - ``r22_closing.rst``
+   * - R23
+     - release 1.0, commit 42c069d, clean clone
+     - whole sign-off and release run, SIGNOFF PASS; hand-off views
+     - +0.382
+     - 0
+     - +0.115
+     - 17 tracks (first global route)
+     - 0
+     - 30,477 cells, 51.0%
+     - ``r23_release.rst``

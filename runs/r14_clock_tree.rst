@@ -219,4 +219,18 @@ rule where it runs short of room, and writes such wire as taper (DRT-9922,
 1,253 um in R19). On R21's tree one more trial routed the trunks first and
 without timing: 866 faults (21 off their layers, 845 close, in 22 nets),
 setup +0.707, hold +0.065, and 18 slew misses after the route. That is no
-cure, and the closing run keeps R21's flow. The audit's row stays open.
+cure, and the closing run keeps R21's flow.
+
+A last trial, on the flow of the release commit 42c069d, went to the cause:
+a soft placement blockage over the opening (x 468.6 to 553.5 um, y 603.2 to
+799.1 um) kept logic and its pins out of it. A hard blockage stopped the
+placement, because 188 taps lie under it (DPL-0033). With the soft one the
+global router dropped no rule at all (0 GRT-0273 against 11), and the audit
+fell to 206 faults (39 shapes off the layers in 23 nets, 167 closer than
+0.6 um in 14 nets). But the tree's far branches then detour round the
+opening: the clk insertion delay rose to 3.711 ns and the skew to 0.626 ns at
+ss, both over their limits, and the global routes overflowed by 274 and 490
+tracks. Setup was +0.612 and hold +0.114. The trial was not taken into the
+release; it shows that the faults follow the crowding of the opening, and a
+tree that is built round the blockage is the next step. The audit's row
+stays open.
