@@ -706,11 +706,14 @@ def clock_trunks(design, macros, settings, layers, report):
     routing_layers = {name for name, layer in layers.items() if layer.kind == "ROUTING"}
 
     kinds, others = clock_nets(design, macros)
-    trunks = [name for name, sinks in kinds.items() if not (sinks["register"] or sinks["gate"] or sinks["macro"])]
+    # A leaf net drives a register or SRAM clock pin. A net that drives only
+    # clock gates lies above the bank drivers or leaves that follow every
+    # gate, so it is a trunk too.
+    trunks = [name for name, sinks in kinds.items() if not (sinks["register"] or sinks["macro"])]
     leaves = len(kinds) - len(trunks)
     gate_only = [name for name, sinks in kinds.items() if sinks["gate"] and not (sinks["register"] or sinks["macro"])]
-    report.append(f"clock trunks: {len(kinds)} clock nets from clk and hclk, {len(trunks)} trunks, {leaves} leaf nets "
-                  f"({len(gate_only)} of them drive clock gates and no register or SRAM)")
+    report.append(f"clock trunks: {len(kinds)} clock nets from clk and hclk, {len(trunks)} trunks "
+                  f"({len(gate_only)} of them drive only clock gates), {leaves} leaf nets")
     if others:
         report.append(f"clock trunks: {len(others)} clock sinks that are no buffer, gate, register or SRAM, "
                       f"for example {others[0][1]}/{others[0][2]}")
