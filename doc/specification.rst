@@ -745,10 +745,15 @@ Manufacturability rules
   carries a routing blockage over the whole die outside the SRAMs. Met4 power
   straps sit between reserved tracks.
 * The ``clk`` and ``hclk`` nets from the port to the inputs of the last
-  buffer level route on met3 and met4 at double spacing (0.6 um), through a
-  non-default rule and layer limits. Leaf nets are free. The trunks are
-  routed ahead of the signals, so that the signals route round their
-  spacing.
+  buffer level are trunks: every clock net from a port down to the inputs of
+  the leaf buffers, clock-gate inputs and gate outputs included. A net that
+  drives only clock gates is a trunk, because bank drivers or leaves follow
+  every gate; a leaf net is one that drives a register or SRAM clock pin.
+  Trunks route on met3 and met4 at double spacing (0.6 um) from every other
+  net, supply shapes included, through a non-default rule and layer limits.
+  Leaf nets are free. The trunks are routed and fixed ahead of the signals
+  (section *Clock trunks by construction*), so that the signals route round
+  their spacing.
 * A trunk shape within 1.5 um of a pin of its own net is pin access. Only
   there may a trunk leave met3 and met4 or come closer than 0.6 um to
   another net. The cells' clock pins are on li1 and met1 at the site pitch,
