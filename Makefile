@@ -73,7 +73,7 @@ STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                  $(foreach corner,$(TIMING_CORNERS),CORNER_LIB_$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib \
                      RC_RULES_$(corner)=$(RC_RULES_$(corner)))
 
-.PHONY: ci tree-budget signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
+.PHONY: ci tree-budget tree-budget-placed clock signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
         power-sources handoff notes clean FORCE
 .DELETE_ON_ERROR:
 
@@ -149,14 +149,25 @@ $(BUILD)/keys/cts: FORCE $(BUILD)/4_place.odb | $(BUILD)/keys
 $(BUILD)/5_cts.odb: $(BUILD)/keys/cts $(BUILD)/4_place.odb
 	$(STAGE_ENV) $(call run_pnr,flow/cts.tcl,$(BUILD)/5_cts.log)
 
+# CLOCK ROUTE
+# The clock nets are routed, balanced and fixed before any signal.
+clock: $(BUILD)/6_0_clock.odb
+
+$(BUILD)/keys/clock: FORCE $(BUILD)/5_cts.odb | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/5_cts.odb $(FLOW_TCL) flow/clock_route.tcl flow/clock_tree.tcl \
+	    flow/common.tcl flow/trunk_guards.py flow/audit.py $(SDC_FILES) $(PADDING_TCL)
+
+$(BUILD)/6_0_clock.odb: $(BUILD)/keys/clock $(BUILD)/5_cts.odb
+	$(STAGE_ENV) $(call run_pnr,flow/clock_route.tcl,$(BUILD)/6_0_clock.log)
+
 # ROUTING
 route: $(BUILD)/6_route.odb
 
-$(BUILD)/keys/route: FORCE $(BUILD)/5_cts.odb | $(BUILD)/keys
-	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/5_cts.odb $(FLOW_TCL) flow/route.tcl flow/clock_tree.tcl flow/common.tcl \
-	    $(CORNER_TIMING) $(SDC_FILES) $(PADDING_TCL)
+$(BUILD)/keys/route: FORCE $(BUILD)/6_0_clock.odb | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/6_0_clock.odb $(FLOW_TCL) flow/route.tcl flow/clock_tree.tcl flow/common.tcl \
+	    flow/trunk_guards.py flow/audit.py $(CORNER_TIMING) $(SDC_FILES) $(PADDING_TCL)
 
-$(BUILD)/6_route.odb: $(BUILD)/keys/route $(BUILD)/5_cts.odb
+$(BUILD)/6_route.odb: $(BUILD)/keys/route $(BUILD)/6_0_clock.odb
 	$(STAGE_ENV) $(call run_pnr,flow/route.tcl,$(BUILD)/6_route.log)
 
 # ECO
@@ -286,6 +297,17 @@ tree-budget: $(FINAL).def
 	    openroad -no_init -no_splash -exit flow/tree_budget.tcl > $(CHECKS_DIR)/tree_budget.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/tree_budget.log; exit 1; }
 	cat $(CHECKS_DIR)/tree_budget.txt
+
+# The same at placement, on the placed tree and estimated wires, to judge a
+# floorplan before routing.
+tree-budget-placed: $(BUILD)/5_cts.odb
+	@mkdir -p $(CHECKS_DIR)
+	env DEF_FILE=$(BUILD)/5_cts.def CELL_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_VIEW_LIB) SDC_FILE=$(FUNC_SDC) \
+	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) RC_FILE=$(RC_FILE) \
+	    SPEF_FILE=placement OUT_FILE=$(CHECKS_DIR)/tree_budget_placed.txt \
+	    openroad -no_init -no_splash -exit flow/tree_budget.tcl > $(CHECKS_DIR)/tree_budget_placed.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/tree_budget_placed.log; exit 1; }
+	cat $(CHECKS_DIR)/tree_budget_placed.txt
 
 # INTEGRATION NOTES
 # The tables of the integration notes that follow the layout are rewritten

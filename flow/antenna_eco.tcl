@@ -16,8 +16,9 @@ foreach inst [$block getInsts] {
     if {[string match FILLER_* [$inst getName]]} { odb::dbInst_destroy $inst }
 }
 set before [cell_places $block]
+set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend held $inst }
 }
 
 # Every coefficient SRAM's write enable gets a buffer at its pin. The sign-off
@@ -96,9 +97,7 @@ foreach pin_name $slew_pins {
 set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
     -left $padding_sites -right $padding_sites
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 puts "antenna eco: wires of [free_changed_nets $block $before] nets taken up"
@@ -132,6 +131,21 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
+
+# GUARDS
+# The guards round the trunks served the routes only: every obstruction on
+# the trunk layers that is thinner than a reserved track leaves the
+# database before it is written.
+set reserved_size [expr {round($reserved_width * $dbu)}]
+set guards 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ni $trunk_layers} continue
+    if {min([$box getDX], [$box getDY]) >= $reserved_size} continue
+    odb::dbObstruction_destroy $obstruction
+    incr guards
+}
+puts "antenna eco: $guards guards taken away"
 
 write_db $build/6_1_antenna.odb
 write_def $build/6_1_antenna.def

@@ -92,8 +92,17 @@ def sram_layout(design, settings, die_tcl, boxes):
     for row, gap in ((north, lambda box: cy1 - box[3]), (south, lambda box: box[1] - cy0)):
         for box in row:
             check(14.0 <= gap(box) <= 60.0, f"the SRAM at x {box[0]:.2f} leaves {gap(box):.1f} um to the core edge, not a strip of about {settings['row_strip']} um")
-        for left, right in zip(row, row[1:]):
-            check(right[0] - left[2] >= 60.0, f"the channel at x {left[2]:.2f} is {right[0] - left[2]:.1f} um wide")
+        widths = [right[0] - left[2] for left, right in zip(row, row[1:])]
+        for left, width in zip(row, widths):
+            check(width >= 60.0, f"the channel at x {left[2]:.2f} is {width:.1f} um wide")
+        # The columns move only by whole steps that keep every SRAM's two
+        # alignments, so the channels keep one width to within a reserved period.
+        if widths:
+            check(max(widths) - min(widths) <= float(settings["reserved_pitch"]) + 0.01,
+                  f"the channels are {min(widths):.1f} to {max(widths):.1f} um wide, not of one width")
+    step = float(settings["column_shift_step"])
+    check(near_multiple(step, float(settings["reserved_pitch"])) and near_multiple(step, 0.34),
+          f"the column shift step {step} um is no common multiple of the reserved period and the met1 pitch")
     print(f"srams: {len(names)} placed, north row {len(north)}, south row {len(south)}")
 
 
@@ -200,9 +209,9 @@ def port_sides(design, settings, boxes):
     channels = [(left[2], right[0]) for left, right in zip(south, south[1:])]
     if check("clk" in side_of and channels, "no clk port or no channel in the south row"):
         x = side_of["clk"][1]
-        centre = (dx0 + dx1) / 2
-        nearest = min(channels, key=lambda channel: abs((channel[0] + channel[1]) / 2 - centre))
-        check(nearest[0] < x < nearest[1], f"clk at x {x:.2f} um is not in the south channel nearest the middle")
+        middle = channels[len(channels) // 2]
+        check(middle[0] < x < middle[1], f"clk at x {x:.2f} um is not in the south row's middle channel "
+              f"({middle[0]:.2f} to {middle[1]:.2f} um)")
     buffers = [box for name, box in boxes.items() if "buffer" in name.lower()]
     if check("hclk" in side_of and buffers, "no hclk port or no delay buffer"):
         check(side_of["hclk"][1] < buffers[0][2] + 50, "hclk is not under the host logic in the south-west")

@@ -319,13 +319,14 @@ proc leaf_arrivals {port} {
 # input, the longest that does not overshoot. The latest arrival before any
 # delay cell is the reference of every round, so that rounds cannot push the
 # insertion delay up. The parasitics are updated by the given command.
-proc balance_tree {port prefix aim rounds update} {
+proc balance_tree {port prefix aim rounds update {reference {}}} {
     set pads 0
-    set latest {}
+    set latest $reference
     for {set round 0} {$round < $rounds} {incr round} {
         uplevel #0 $update
         set arrivals [leaf_arrivals $port]
         if {$latest eq {}} { set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 1 }]] }
+        set ::balance_reference($port) $latest
         set added 0
         foreach arrival $arrivals {
             lassign $arrival leaf time
@@ -368,6 +369,25 @@ proc balance_tree {port prefix aim rounds update} {
     return $pads
 }
 
+# Leaves within the window of the latest arrival take the largest leaf
+# cell: a smaller leaf chosen for a light load (or by an earlier balance)
+# there only adds to the insertion delay. Returns the count resized.
+proc speed_late_leaves {port window} {
+    set arrivals [leaf_arrivals $port]
+    set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 1 }]]
+    set resized 0
+    foreach arrival $arrivals {
+        lassign $arrival leaf time
+        if {$time < $latest - $window || [[$leaf getMaster] getName] eq $::tree_leaf_cell} continue
+        set held [$leaf isDoNotTouch]
+        if {$held} { $leaf setDoNotTouch 0 }
+        $leaf swapMaster [tree_master $::tree_leaf_cell]
+        if {$held} { $leaf setDoNotTouch 1 }
+        incr resized
+    }
+    return $resized
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -384,19 +404,40 @@ proc prune_tree {inst} {
         if {$loads} return
         set up [driver_of [[input_pin $inst] getNet]]
         set ::tree_cells [lsearch -all -inline -not -exact $::tree_cells [$inst getName]]
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $out
         set inst $up
     }
 }
 
+# Star load of a net from its driver, with one more pin if given.
+proc net_load {net {extra {}}} {
+    set items {}
+    set at {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set at [lrange [tree_item $iterm] 1 2]
+        } elseif {[$iterm isInputSignal]} {
+            lappend items [tree_item $iterm]
+        }
+    }
+    if {[llength $extra]} { lappend items [tree_item $extra] }
+    if {![llength $at]} { set at [centroid $items] }
+    return [group_load $items $at]
+}
+
 # The banks whose sinks arrive last, mostly wide banks behind far branches,
 # hang two inverters higher in the top tree, on the net of the same sense.
-# Each round hoists the banks within the window of the latest arrival.
-proc hoist_banks {port window rounds} {
+# Each round hoists the banks within the window of the latest arrival, the
+# latest first, and only while the net that takes a bank stays within the
+# top inverters' load: a bank that would overload it slows every branch
+# below that inverter, the others of the window among them.
+proc hoist_banks {port window rounds {update {estimate_parasitics -placement}}} {
     set hoisted 0
+    set ::tree_hoists_refused 0
     for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
+        uplevel #0 $update
         set heads [dict create]
         foreach arrival [leaf_arrivals $port] {
             lassign $arrival leaf time
@@ -409,7 +450,8 @@ proc hoist_banks {port window rounds} {
         }
         set latest [tcl::mathfunc::max {*}[dict values $heads]]
         set moved 0
-        dict for {head time} $heads {
+        set ordered [lsort -real -decreasing -stride 2 -index 1 $heads]
+        foreach {head time} $ordered {
             if {$time < $latest - $window} continue
             set pin [$head findITerm CLK]
             if {$pin eq "NULL"} { set pin [input_pin $head] }
@@ -419,8 +461,16 @@ proc hoist_banks {port window rounds} {
             if {$grandparent eq "NULL" || ![string match ${port}_top_* [$grandparent getName]]} continue
             set net [[input_pin $grandparent] getNet]
             if {[driver_of $net] eq "NULL"} continue
+            if {[net_load $net $pin] > $::tree_top_load} {
+                incr ::tree_hoists_refused
+                continue
+            }
+            # After the tree stage the gates and tree cells are held.
+            set held [$head isDoNotTouch]
+            if {$held} { $head setDoNotTouch 0 }
             $pin disconnect
             $pin connect $net
+            if {$held} { $head setDoNotTouch 1 }
             prune_tree $parent
             incr moved
         }

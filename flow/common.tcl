@@ -65,3 +65,29 @@ proc hold_trunks {block} {
     flow_hook trunk_routing
     return [llength $::trunk_nets]
 }
+
+# GUARDS
+# Guards (flow/trunk_guards.py) are computed from the database as it stands,
+# written as DEF; remove_guards takes a list of them away again.
+proc make_guards {kind list {nets {}}} {
+    set def $::build/6_guards_$kind.def
+    write_def $def
+    set args [list --def $def --lef $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF) \
+        --settings flow/settings.tcl --kind $kind --tcl $::build/6_guards_$kind.tcl --list $list]
+    if {[llength $nets]} {
+        set handle [open $::build/6_guards_$kind.nets w]
+        puts $handle [join $nets \n]
+        close $handle
+        lappend args --nets $::build/6_guards_$kind.nets
+    }
+    puts [exec $::env(PYTHON) flow/trunk_guards.py {*}$args]
+    source $::build/6_guards_$kind.tcl
+    file delete $def
+    puts "route: [llength [set ::$list]] $kind guards"
+}
+proc remove_guards {list} {
+    foreach obstruction [set ::$list] { odb::dbObstruction_destroy $obstruction }
+    puts "route: [llength [set ::$list]] guards taken away"
+    set ::$list {}
+}
+

@@ -15,7 +15,7 @@ foreach port $tree_clock_ports {
 }
 set_propagated_clock [all_clocks]
 foreach port $tree_clock_ports {
-    puts "clock tree $port: [hoist_banks $port $tree_hoist_window $tree_hoist_rounds] banks hoisted"
+    puts "clock tree $port: [hoist_banks $port $tree_hoist_window $tree_hoist_rounds] banks hoisted, $::tree_hoists_refused refused for load"
     puts "clock tree $port: [balance_tree $port pad $tree_skew_aim $tree_balance_rounds {estimate_parasitics -placement}] delay cells"
 }
 detailed_placement
@@ -60,3 +60,4 @@ report_checks -path_delay max -digits 3 > $build/5_cts.paths.txt
 report_checks -path_delay min -digits 3 >> $build/5_cts.paths.txt
 
 write_db $build/5_cts.odb
+write_def $build/5_cts.def

@@ -151,10 +151,12 @@ set channel [expr {100.0 * $scale}]
 # Port 0 of an R90 SRAM faces south and port 1 north; R270 is the reverse.
 set north_y [expr {$core_y1 - $row_strip - $sram_h}]
 set south_y [expr {$core_y0 + $row_strip}]
+set column_shift [expr {$column_shift_steps * $column_shift_step}]
 set column_x {}
 for {set column 0} {$column < $columns} {incr column} {
-    lappend column_x [expr {$core_x0 + $west_strip + $channel + $column * ($sram_w + $channel)}]
+    lappend column_x [expr {$core_x0 + $west_strip + $channel + $column_shift + $column * ($sram_w + $channel)}]
 }
+puts [format "floorplan: coefficient columns %.1f um east of the first-cut plan" $column_shift]
 foreach inst $coef_srams index [lsearch -all $coef_srams *] {
     if {$index < $columns} {
         place_sram $inst R90 [lindex $column_x $index] $north_y 1
@@ -231,14 +233,9 @@ set_io_pin_constraint -pin_names [ports {in_valid in_data*}] -region left:[expr 
 set_io_pin_constraint -pin_names [ports {out_valid out_data*}] -region right:[expr {$mid_y - 200}]-[expr {$mid_y + 200}]
 set_io_pin_constraint -pin_names [ports {ahb_* hresetn}] -region bottom:$south_x0-$south_x1
 
-# clk enters at the south channel nearest the middle of the die, hclk under
-# the host registers at the west end of the south edge.
-set middle [expr {($die_x0 + $die_x1) / 2}]
-set clk_x [lindex $column_x 0]
-foreach x $column_x {
-    set gap_x [expr {$x - $channel / 2}]
-    if {abs($gap_x - $middle) < abs($clk_x - $middle)} { set clk_x $gap_x }
-}
+# clk enters at the middle channel of the south row, between columns 1 and
+# 2, hclk under the host registers at the west end of the south edge.
+set clk_x [expr {[lindex $column_x [expr {$columns / 2}]] - $channel / 2}]
 # The clock pins are on met4, the vertical trunk layer, so that the port
 # nets leave them on the trunk layers. Each sits on the second met4 track
 # past a reserved one (1.84 um, two met4 pitches), between two reserved tracks.
@@ -334,6 +331,52 @@ dict for {side flops} $strips {
     incr made
 }
 puts "floorplan: $held flops held beside the SRAM pins in $made strips"
+
+# HOST POCKET
+# The host interface and the hclk registers lie in the pocket south of the
+# delay buffer and west of where the first-cut plan put coefficient column 0,
+# so that the hclk trunks stay there and do not cross into the central band.
+# It ends below the strip at the buffer's south pins, since the legalizer
+# fails on cells of two regions that overlap.
+set buffer_box [$buffer getBBox]
+set pocket [list [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round(($core_x0 + $west_strip + $channel - $macro_halo) * $dbu)}] [expr {[$buffer_box yMin] - $halo - $depth}]]
+set hclk_net [[$block findBTerm hclk] getNet]
+set pocket_cells {}
+set frontier [list $hclk_net]
+set seen {}
+while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[regexp $tree_gate_pattern [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend frontier [$output getNet] }
+            }
+        }
+        dict set pocket_cells $inst 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match u_host_if* [$inst getName]] && ![[$inst getMaster] isBlock]} { dict set pocket_cells $inst 1 }
+}
+set region [odb::dbRegion_create $block host_pocket]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$pocket
+set group [odb::dbGroup_create $region host_pocket]
+set pocketed 0
+foreach inst [dict keys $pocket_cells] {
+    if {[$inst getGroup] ne "NULL"} continue
+    $group addInst $inst
+    incr pocketed
+}
+puts [format "floorplan: %d host and hclk cells held in the pocket (%.1f, %.1f) to (%.1f, %.1f)" $pocketed \
+    {*}[lmap value $pocket {expr {$value / double($dbu)}}]]
 
 # POWER GRID
 source flow/pdn.tcl

@@ -1,15 +1,12 @@
 set ::clock_tree_built 1
 set stage 6_route
-set stage_input $::env(BUILD)/5_cts.odb
+set stage_input $::env(BUILD)/6_0_clock.odb
 source flow/setup.tcl
 source $::env(PADDING_TCL)
 set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
     -left $padding_sites -right $padding_sites
-
-# TRUNK RULE
-# Repair may have added buffers to the trees since the rule was given, and
-# the global router drops the rule on nets where it runs short of room.
 source flow/common.tcl
+source flow/clock_tree.tcl
 proc report_trunks {} {
     set lost {}
     dict for {net leaf} [clock_nets [ord::get_db_block]] {
@@ -20,37 +17,56 @@ proc report_trunks {} {
 }
 report_trunks
 puts "route: [hold_trunks $block] clock trunks under clock_trunk"
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set extract_args [list -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]]
 
-# SRAM INPUT DIODES
-# The router's antenna check leaves out the gates of the SRAM inputs, so a
-# long net into one passed it and broke the rule at sign-off (an SRAM web0 on
-# met3). A diode goes beside each SRAM input on a net that spans far, also
-# where one driver serves the web0 pins of two SRAMs.
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set span 0
-        foreach other [$net getITerms] {
-            lassign [$other getAvgXY] found other_x other_y
-            set span [expr {max($span, abs($other_x - $pin_x) + abs($other_y - $pin_y))}]
-        }
-        if {$span <= $sram_diode_reach * $dbu} continue
-        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
-        [$diode findITerm DIODE] connect $net
-        $diode setLocation $pin_x $pin_y
-        $diode setPlacementStatus PLACED
-        incr diodes
-    }
+# SIGNALS AROUND THE FIXED TREE
+# The clock stage routed, balanced and fixed the tree. Guards round the
+# trunks keep the signals at the trunk spacing; the trunks and the tree cells
+# must come out of this stage as they went in.
+set clock_set [clock_nets $block]
+set tree_names {}
+dict for {net leaf} $clock_set {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} { dict set tree_names [$driver getName] 1 }
 }
-puts "route: $diodes diodes beside SRAM inputs"
-detailed_placement
-check_placement -verbose
-global_connect
+foreach inst [$block getInsts] {
+    if {[regexp $tree_gate_pattern [[$inst getMaster] getName]]} { dict set tree_names [$inst getName] 1 }
+}
+set fixed_trunks {}
+dict for {net leaf} $clock_set {
+    if {$leaf} continue
+    if {[$net getWire] eq "NULL"} { error "route: the trunk [$net getName] has no wire after the clock stage" }
+    lappend fixed_trunks [$net getName]
+}
+proc trunk_signature {names} {
+    set signature {}
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        set wire [$net getWire]
+        lappend signature [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    }
+    return $signature
+}
+set trunk_wires [trunk_signature $fixed_trunks]
+# The trunks' wires are marked fixed: the detailed router routes round them
+# and keeps them as they are, while the timer still sees them (a held net
+# alone was rerouted: 38 trunks in run R27).
+foreach name $fixed_trunks { [$block findNet $name] setWireType FIXED }
+# Trunks whose wire changed since the tree was fixed, by name.
+proc changed_trunks {label} {
+    set changed {}
+    foreach name $::fixed_trunks now [trunk_signature $::fixed_trunks] then $::trunk_wires {
+        if {$now != $then} { lappend changed "$name ($then to $now)" }
+    }
+    puts "route: [llength $changed] trunks changed $label: [lrange $changed 0 5]"
+    return [llength $changed]
+}
+set tree_places [dict filter [cell_places $block] script {name place} {
+    dict exists $tree_names $name
+}]
+puts "route: [dict size $tree_names] tree cells, [llength $fixed_trunks] trunks held"
+make_guards trunks trunk_guards $fixed_trunks
 
 # GLOBAL ROUTE
 # The router stops once every gcell edge fits its whole tracks, and reports
@@ -63,8 +79,9 @@ global_connect
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2-met4 0
-global_route -congestion_iterations 50 -congestion_report_file $build/6_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $build/6_congestion_1.rpt
 report_trunks
+changed_trunks "after the first global route"
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -74,9 +91,10 @@ detailed_placement
 check_placement -verbose
 global_connect
 hold_trunks $block
-global_route -congestion_iterations 50 -congestion_report_file $build/6_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $build/6_congestion_2.rpt
 report_trunks
 
+changed_trunks "after the repair on global routes"
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin 30
 check_placement -verbose
@@ -96,39 +114,19 @@ proc cure_antennas {rounds} {
         detailed_route -output_drc $::build/6_route.drc -verbose 0 {*}[tool_options detailed_route]
     }
 }
-detailed_route -output_drc $build/6_route.drc -verbose 0 {*}[tool_options detailed_route]
+# The clock stage left the trunks' layer range set in the design; the
+# signals take the whole signal range again.
+set layer_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]]
+detailed_route -output_drc $build/6_route.drc -verbose 0 {*}$layer_args {*}[tool_options detailed_route]
 cure_antennas 3
+changed_trunks "after the signal route"
 
 # ROUTED REPAIR
 # The antenna cures load and split nets after the last repair on global
-# routes, and the routed tree spreads wider at the slow corner than its
-# estimate (1.0 ns against 0.2 ns). The tree is balanced and slews, loads,
-# hold and setup are repaired once more on the extracted wires, and the
-# changed nets are routed again.
-set extract_args [list -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]]
-set route_args [list -output_drc $build/6_route.drc -verbose 0 {*}[tool_options detailed_route]]
-extract_parasitics {*}$extract_args
-report_clock_skew -corner slow
-
-# CLOCK BALANCE
-# Leaves still early on the extracted wires get their delay cells now; those
-# of the tree stage were set on estimates, which the routes of some branches
-# outgrow. The new cells are placed beside their leaves and routed.
-source flow/clock_tree.tcl
-tree_outlines
-set before [cell_places $block]
-global_route -start_incremental
-foreach port $tree_clock_ports {
-    puts "route: [balance_tree $port trim $tree_routed_skew_aim 1 {}] delay cells on $port"
-}
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -end_incremental
-puts "route: wires of [free_changed_nets $block $before] nets taken up after the clock balance"
-hold_trunks $block
-detailed_route {*}$route_args
-cure_antennas 2
+# routes. Slews, loads, hold and setup are repaired once more on the
+# extracted wires, and the changed nets are routed again. The tree was
+# balanced before the signals were routed and stays as it is.
+set route_args [list -output_drc $build/6_route.drc -verbose 0 {*}$layer_args {*}[tool_options detailed_route]]
 extract_parasitics {*}$extract_args
 report_clock_skew -corner slow
 
@@ -165,6 +163,16 @@ if {![flow_hook routed_repair]} {
 }
 check_antennas -report_file $build/6_antenna.rpt
 puts "route: [ant::antenna_violation_count] antenna violations at the end"
+
+# The tree and the trunks are the same as when they were fixed.
+set moved_cells 0
+set places_now [cell_places $block]
+dict for {name place} $tree_places {
+    if {![dict exists $places_now $name] || [dict get $places_now $name] ne $place} { incr moved_cells }
+}
+set changed_trunks [changed_trunks "since the tree was fixed"]
+puts "route: $moved_cells tree cells changed since the tree was fixed"
+if {$moved_cells} { error "route: cells of the fixed tree changed after the signals were routed" }
 
 # FILLER
 # Padding keeps logic cells apart; filler and decap cells may take the padded

@@ -11,6 +11,12 @@ set sram_grid_offset     0.8        ;# top edge above a multiple of sram_grid
 set sram_track_phase     0.15       ;# coefficient SRAM x origin above a met1 track
 set sram_phase_tolerance 0.04
 set sram_shift_limit     10.0       ;# um; channels under about 80 um overflowed at the SRAM pins
+# The coefficient columns move east together, away from the delay buffer, by
+# whole steps of 78.2 um: the least common multiple of the reserved period
+# (4.6 um) and the met1 pitch (0.34 um), so that each SRAM keeps both
+# alignments and every channel its width.
+set column_shift_step    78.2
+set column_shift_steps   1
 
 # RESERVED TRACKS
 set reserved_layer       met4
@@ -46,6 +52,11 @@ set constant_ports       {scan_en test_mode}
 set trunk_layers         {met3 met4}
 set trunk_spacing        0.60
 set trunk_width          0.30
+# Guards: thin routing obstructions round the trunks (for the signals) and
+# round the supply shapes and SRAMs (for the trunks), at the layer spacing,
+# so that a wire beyond one keeps at least 0.61 um from what it guards.
+set guard_gap            0.30
+set guard_width          0.01
 set routed_skew_aim      0.40       ;# ns, below the specification's 0.6 ns for sign-off's extraction
 set tree_clock_ports     {clk hclk}
 set tree_gate_pattern    {__s?dlclkp_}
@@ -71,8 +82,12 @@ set tree_halo            8.0        ;# um kept from a macro
 set tree_hoist_window    0.40       ;# ns below the latest arrival at placement
 set tree_hoist_rounds    1
 set tree_skew_aim        0.40       ;# ns at placement, before delay cells
-set tree_balance_rounds  3
-set tree_routed_skew_aim 0.10       ;# ns on the first extraction of the route stage
+# No delay cell is set on placement estimates: in run R27 the latest register
+# sat behind two delay cells that the placement estimate had called early.
+# The clock stage sets them all on the routed clock wires instead.
+set tree_balance_rounds  0
+set tree_routed_skew_aim 0.10       ;# ns on the clock stage's extracted clock wires
+set tree_routed_rounds   3
 set tree_trim_step       0.08       ;# ns, least lateness that a smaller leaf makes up
 # Most load (pF) on a leaf of the smaller cells, so that its registers see
 # sharp edges: at most 0.15 ns of slew at tt, as sign-off asks. A clkbuf_4

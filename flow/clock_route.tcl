@@ -1,0 +1,267 @@
+set ::clock_tree_built 1
+set stage 6_0_clock
+set stage_input $::env(BUILD)/5_cts.odb
+source flow/setup.tcl
+source $::env(PADDING_TCL)
+set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
+    -left $padding_sites -right $padding_sites
+
+# TRUNK RULE
+# Repair may have added buffers to the trees since the rule was given, and
+# the global router drops the rule on nets where it runs short of room.
+source flow/common.tcl
+proc report_trunks {} {
+    set lost {}
+    dict for {net leaf} [clock_nets [ord::get_db_block]] {
+        if {!$leaf && [$net getNonDefaultRule] eq "NULL"} { lappend lost [$net getName] }
+    }
+    puts "clock route: [llength $lost] clock trunks without the clock_trunk rule: [lrange $lost 0 9]"
+    return $lost
+}
+report_trunks
+puts "clock route: [hold_trunks $block] clock trunks under clock_trunk"
+
+# SRAM INPUT DIODES
+# The router's antenna check leaves out the gates of the SRAM inputs, so a
+# long net into one passed it and broke the rule at sign-off (an SRAM web0 on
+# met3). A diode goes beside each SRAM input on a net that spans far, also
+# where one driver serves the web0 pins of two SRAMs.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set span 0
+        foreach other [$net getITerms] {
+            lassign [$other getAvgXY] found other_x other_y
+            set span [expr {max($span, abs($other_x - $pin_x) + abs($other_y - $pin_y))}]
+        }
+        if {$span <= $sram_diode_reach * $dbu} continue
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation $pin_x $pin_y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+}
+puts "clock route: $diodes diodes beside SRAM inputs"
+detailed_placement
+check_placement -verbose
+global_connect
+
+# CLOCK NETS FIRST
+# The double spacing of the trunks holds by construction, not by the
+# router's rule alone, which the global router drops in crowded gcells and
+# the detailed router narrows where it runs short of room. The clock nets,
+# trunks and leaves, are routed while every other net waits: the trunks
+# under their rule and inside guards round the supply shapes and SRAMs, so
+# that they keep the spacing from those too. Their antennas are cured, the
+# tree is balanced on their extracted wires and the changed nets are routed
+# again. Then every tree cell is fixed, the trunks are held, guards round
+# them keep the signals at the spacing, and only then are the signals
+# routed.
+source flow/clock_tree.tcl
+tree_outlines
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2-met4 0
+
+make_guards supply supply_guards
+set waiting {}
+set clock_set [clock_nets $block]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $clock_set $net]} continue
+    $net setSpecial
+    lappend waiting $net
+}
+puts "clock route: [dict size $clock_set] clock nets routed first, [llength $waiting] signal nets wait"
+
+# Nets of one kind wait (special) while the others route.
+proc clock_kind {leaf_wanted} {
+    set nets {}
+    dict for {net leaf} [clock_nets [ord::get_db_block]] {
+        if {$leaf == $leaf_wanted} { lappend nets $net }
+    }
+    return $nets
+}
+proc set_waiting {nets on} {
+    foreach net $nets { if {$on} { $net setSpecial } else { $net clearSpecial } }
+}
+proc cure_clock_antennas {rounds route_args} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        check_antennas
+        set antennas [ant::antenna_violation_count]
+        puts "clock route: $antennas antenna violations before cure $round"
+        if {$antennas == 0} return
+        repair_antennas $::antenna_diode -ratio_margin 30
+        check_placement -verbose
+        detailed_route {*}$route_args
+    }
+}
+# Trunks keep to met3 and met4 apart from the ways into their pins, which
+# the router's range enforces; leaves take any signal layer.
+set trunk_route_args [list -output_drc $build/6_0_clock.drc -verbose 0 -no_timing \
+    -bottom_routing_layer [lindex $trunk_layers 0] -top_routing_layer [lindex $trunk_layers end] \
+    {*}[tool_options detailed_route]]
+set leaf_route_args [list -output_drc $build/6_0_clock.drc -verbose 0 -no_timing \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    {*}[tool_options detailed_route]]
+proc route_trunks {} {
+    set leaves [clock_kind 1]
+    set_waiting $leaves 1
+    detailed_route {*}$::trunk_route_args
+    cure_clock_antennas 3 $::trunk_route_args
+    set_waiting $leaves 0
+}
+
+# Leaves route while the trunks wait, inside guards round the trunks, so
+# that they keep the trunk spacing from them (run R29: a leaf 0.365 um from
+# a trunk that it passed).
+proc route_leaves {} {
+    set trunks [clock_kind 0]
+    make_guards trunks leaf_guards [lmap net $trunks { $net getName }]
+    set_waiting $trunks 1
+    detailed_route {*}$::leaf_route_args
+    cure_clock_antennas 3 $::leaf_route_args
+    set_waiting $trunks 0
+    remove_guards leaf_guards
+}
+
+# TRUNKS, THEN LEAVES
+set leaves [clock_kind 1]
+set_waiting $leaves 1
+global_route -congestion_iterations 50 -congestion_report_file $build/6_0_clock_congestion.rpt
+set_waiting $leaves 0
+route_trunks
+set trunks [clock_kind 0]
+set_waiting $trunks 1
+global_route -congestion_iterations 50 -congestion_report_file $build/6_0_clock_congestion.rpt
+set_waiting $trunks 0
+route_leaves
+
+# HOISTING ON ROUTED WIRES
+# The banks latest on the extracted clock wires hang two inverters higher,
+# as far as the load of the net that takes them allows; the placement
+# estimate had ranked the banks otherwise (run R28: the window's snapshot
+# bank was latest once routed). The changed trunks are routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+set before [cell_places $block]
+global_route -start_incremental
+foreach port $tree_clock_ports {
+    puts "clock route: [hoist_banks $port $tree_hoist_window 1 {}] banks of $port hoisted, $::tree_hoists_refused refused for load"
+}
+global_route -end_incremental
+puts "clock route: wires of [free_changed_nets $block $before] nets taken up after hoisting"
+puts "clock route: [hold_trunks $block] clock trunks under clock_trunk"
+route_trunks
+
+# LATE LEAVES
+# Leaves within the trim step of the latest arrival take the largest leaf
+# cell (run R29: the latest register hung on a lone clkbuf_8 leaf).
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+foreach port $tree_clock_ports {
+    puts "clock route: [speed_late_leaves $port $tree_trim_step] late leaves of $port made larger"
+}
+
+# CLOCK BALANCE
+# Leaves still early on the extracted clock wires get their delay cells now,
+# in rounds, each on the wires that the last one left; the latest arrival of
+# the first round is the reference of all, so no round pushes it up. The
+# changed trunks are routed again before any signal.
+set extract_args [list -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]]
+for {set round 1} {$round <= $tree_routed_rounds} {incr round} {
+    extract_parasitics {*}$extract_args
+    set before [cell_places $block]
+    global_route -start_incremental
+    set added 0
+    foreach port $tree_clock_ports {
+        set reference [expr {[info exists ::balance_reference($port)] ? $::balance_reference($port) : {}}]
+        set pads [balance_tree $port trim$round $tree_routed_skew_aim 1 {} $reference]
+        puts "clock route: round $round, $pads delay cells on $port"
+        incr added $pads
+    }
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental
+    puts "clock route: wires of [free_changed_nets $block $before] nets taken up after round $round"
+    # A delay cell stands beside its leaf, whose wires would shut in the
+    # cell's pins while the trunks route; the leaf's own net is taken up and
+    # routed again after them.
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] || ![string match *_trim${round}_* [$inst getName]]} continue
+        set load ""
+        foreach iterm [[[output_pin $inst] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { set load [$iterm getInst]; break }
+        }
+        if {$load eq ""} continue
+        set net [[output_pin $load] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr freed }
+    }
+    puts "clock route: wires of $freed leaf nets taken up beside new delay cells"
+    puts "clock route: [hold_trunks $block] clock trunks under clock_trunk"
+    route_trunks
+    route_leaves
+    if {$added == 0} break
+}
+# FINAL TRUNK ROUTE
+# The trunks that the rounds changed were routed beside the others, and the
+# router narrowed the rule between old and new at some places (25 audit
+# faults in run R28). Every trunk is taken up and routed again in one pass.
+set taken 0
+foreach net [clock_kind 0] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr taken }
+}
+puts "clock route: wires of $taken trunks taken up for the final trunk route"
+route_trunks
+extract_parasitics {*}$extract_args
+report_clock_skew -corner slow
+
+# FIXING THE TREE
+# Every cell of the tree and every clock gate is locked in place, and the
+# trunks are held as routed (dont_touch, kept in the database).
+set clock_set [clock_nets $block]
+set tree_names {}
+dict for {net leaf} $clock_set {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} { dict set tree_names [$driver getName] 1 }
+}
+foreach inst [$block getInsts] {
+    if {[regexp $tree_gate_pattern [[$inst getMaster] getName]]} { dict set tree_names [$inst getName] 1 }
+}
+foreach name [dict keys $tree_names] { [$block findInst $name] setPlacementStatus LOCKED }
+set held 0
+dict for {net leaf} $clock_set {
+    if {$leaf} continue
+    if {[$net getWire] eq "NULL"} { error "clock route: the trunk [$net getName] has no wire" }
+    set_dont_touch [get_nets [$net getName]]
+    incr held
+}
+puts "clock route: [dict size $tree_names] tree cells and clock gates locked, $held trunks held"
+remove_guards supply_guards
+foreach net $waiting { $net clearSpecial }
+
+# CLOCK ARRIVALS
+# Latest and earliest arrival at the registers of each clock at the slow
+# corner, on the extracted clock wires alone: the judge of a tree before any
+# signal is routed.
+foreach port $tree_clock_ports {
+    set latest -1e9
+    set earliest 1e9
+    foreach pin [all_registers -rise_clock $port -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+        set late [get_property $pin arrival_max_rise]
+        set latest [expr {max($latest, $late)}]
+        set earliest [expr {min($earliest, $late)}]
+    }
+    puts [format "clock route: %s at the slow corner on the clock wires: latest %.3f ns, earliest %.3f ns, skew %.3f ns" \
+        $port $latest $earliest [expr {$latest - $earliest}]]
+}
+
+write_db $build/6_0_clock.odb
+write_def $build/6_0_clock.def
