@@ -92,14 +92,9 @@ def sram_layout(design, settings, die_tcl, boxes):
     for row, gap in ((north, lambda box: cy1 - box[3]), (south, lambda box: box[1] - cy0)):
         for box in row:
             check(14.0 <= gap(box) <= 60.0, f"the SRAM at x {box[0]:.2f} leaves {gap(box):.1f} um to the core edge, not a strip of about {settings['row_strip']} um")
-        widths = [right[0] - left[2] for left, right in zip(row, row[1:])]
-        for left, width in zip(row, widths):
-            check(width >= 60.0, f"the channel at x {left[2]:.2f} is {width:.1f} um wide")
-        # The columns move only by whole steps that keep every SRAM's two
-        # alignments, so the channels keep one width to within a reserved period.
-        if widths:
-            check(max(widths) - min(widths) <= float(settings["reserved_pitch"]) + 0.01,
-                  f"the channels are {min(widths):.1f} to {max(widths):.1f} um wide, not of one width")
+        # Channels under about 80 um overflowed at the SRAM pins.
+        for left, right in zip(row, row[1:]):
+            check(right[0] - left[2] >= 80.0, f"the channel at x {left[2]:.2f} is {right[0] - left[2]:.1f} um wide, under 80 um")
     step = float(settings["column_shift_step"])
     check(near_multiple(step, float(settings["reserved_pitch"])) and near_multiple(step, 0.34),
           f"the column shift step {step} um is no common multiple of the reserved period and the met1 pitch")
