@@ -373,6 +373,28 @@ def padding(design, settings, cells, padding_tcl):
     print(f"padding: {padded} instances checked")
 
 
+def pocket(design, path):
+    """Every cell of the host pocket's group lies in its region."""
+    text = open(path).read()
+    region = re.search(r"^\s*-\s+host_pocket\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", 
+                       re.search(r"^REGIONS\s+\d+\s*;(.*?)^END REGIONS", text, re.M | re.S).group(1)
+                       if re.search(r"^REGIONS", text, re.M) else "", re.M)
+    groups = re.search(r"^GROUPS\s+\d+\s*;(.*?)^END GROUPS", text, re.M | re.S)
+    group = re.search(r"-\s+host_pocket\s+(.*?)\+\s+REGION\s+host_pocket", groups.group(1), re.S) if groups else None
+    if not check(region is not None and group is not None, "no host_pocket region or group in the DEF"):
+        return
+    x0, y0, x1, y1 = (int(value) for value in region.groups())
+    members = group.group(1).split()
+    outside = []
+    for name in members:
+        master, status, x, y, orient = design.components.get(name, (None, "UNPLACED", None, None, None))
+        if x is None or not (x0 <= x <= x1 and y0 <= y <= y1):
+            outside.append(name)
+    check(not outside, f"{len(outside)} of {len(members)} host pocket cells lie outside it, "
+                       f"first {outside[0] if outside else ''}")
+    print(f"pocket: {len(members)} host and hclk cells, {len(outside)} outside the region")
+
+
 def read_die_tcl(path):
     text = open(path).read()
     box = lambda name: [float(value) for value in re.search(r"set %s \{([^}]*)\}" % name, text).group(1).split()]
@@ -405,6 +427,7 @@ def main():
     chains(design, settings, cells, args.chains)
     if args.padding:
         padding(design, settings, cells, args.padding)
+        pocket(design, args.def_file)
 
     for failure in failures:
         print(f"FAIL {failure}", flush=True)
