@@ -131,15 +131,17 @@ proc route_leaves {} {
 }
 
 # TRUNKS, THEN LEAVES
-set leaves [clock_kind 1]
-set_waiting $leaves 1
+# The clock nets take their guides from a global route of all nets, so that
+# the trunks keep out of the gcells that the signals will crowd: on guides
+# of their own they took the horizontal tracks at the delay buffer's
+# south-east corner, and the signals' first global route overflowed by 411
+# tracks (run R30) against 227 with these guides (trial on R31's flow).
+set_waiting $waiting 0
 global_route -congestion_iterations 50 -congestion_report_file $build/6_0_clock_congestion.rpt
-set_waiting $leaves 0
+set_waiting $waiting 1
+report_trunks
+puts "clock route: [hold_trunks $block] clock trunks under clock_trunk"
 route_trunks
-set trunks [clock_kind 0]
-set_waiting $trunks 1
-global_route -congestion_iterations 50 -congestion_report_file $build/6_0_clock_congestion.rpt
-set_waiting $trunks 0
 route_leaves
 
 # HOISTING ON ROUTED WIRES
@@ -218,6 +220,44 @@ foreach net [clock_kind 0] {
 }
 puts "clock route: wires of $taken trunks taken up for the final trunk route"
 route_trunks
+# TRUNKS TOO CLOSE
+# Where the router still narrowed the rule between two clock nets (58 audit
+# faults in run R30, trunk against trunk), the trunks concerned are taken up
+# and routed again inside guards round every other trunk, in up to three
+# passes; the fourth count is reported.
+proc close_trunks {} {
+    set def $::build/6_close.def
+    write_def $def
+    set trunks [open $::build/6_close.trunks w]
+    set clock [open $::build/6_close.clock w]
+    dict for {net leaf} [clock_nets [ord::get_db_block]] {
+        puts $clock [$net getName]
+        if {!$leaf} { puts $trunks [$net getName] }
+    }
+    close $trunks
+    close $clock
+    puts [exec $::env(PYTHON) flow/trunk_guards.py --def $def --lef $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF) \
+        --settings flow/settings.tcl --kind close --nets $::build/6_close.trunks --clock-nets $::build/6_close.clock \
+        --list-file $::build/6_close.list --tcl $::build/6_close.tcl]
+    file delete $def
+    set handle [open $::build/6_close.list]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    return [lsearch -all -inline -not -exact $names {}]
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set close [close_trunks]
+    puts "clock route: pass $pass, [llength $close] trunks closer than the trunk spacing to another clock net"
+    if {![llength $close] || $pass == 4} break
+    foreach name $close {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    make_guards trunks repair_guards [lmap net [clock_kind 0] { $net getName }] --skip-unrouted
+    route_trunks
+    remove_guards repair_guards
+}
+
 extract_parasitics {*}$extract_args
 report_clock_skew -corner slow
 

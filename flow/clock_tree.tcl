@@ -198,11 +198,13 @@ proc split_region {items} {
 # fits after an odd number gets a second inverter beside the first.
 proc build_region {port items net inversions} {
     lassign [centroid $items] x y
-    set cell [tree_buffer $::tree_top_cell ${port}_top_[incr ::tree_index] $x $y $net {}]
-    incr inversions
     set fits [expr {[llength $items] <= $::tree_fanout && [group_load $items] <= $::tree_top_load}]
-    if {$fits && $inversions % 2} {
-        set cell [tree_buffer $::tree_top_cell ${port}_top_[incr ::tree_index] $x $y [[output_pin $cell] getNet] {}]
+    if {$fits && $inversions % 2 == 0} {
+        # Items reached after an even number of inversions would need an
+        # inverter pair; one buffer keeps the sense with one stage less.
+        set cell [tree_buffer $::tree_cell ${port}_top_[incr ::tree_index] $x $y $net {}]
+    } else {
+        set cell [tree_buffer $::tree_top_cell ${port}_top_[incr ::tree_index] $x $y $net {}]
         incr inversions
     }
     set out [[output_pin $cell] getNet]
@@ -455,10 +457,14 @@ proc hoist_banks {port window rounds {update {estimate_parasitics -placement}}} 
             if {$time < $latest - $window} continue
             set pin [$head findITerm CLK]
             if {$pin eq "NULL"} { set pin [input_pin $head] }
+            # Only a pair of inverters can be passed over without turning
+            # the clock's sense.
             set parent [driver_of [$pin getNet]]
-            if {$parent eq "NULL" || ![string match ${port}_top_* [$parent getName]]} continue
+            if {$parent eq "NULL" || ![string match ${port}_top_* [$parent getName]]
+                || [[$parent getMaster] getName] ne $::tree_top_cell} continue
             set grandparent [driver_of [[input_pin $parent] getNet]]
-            if {$grandparent eq "NULL" || ![string match ${port}_top_* [$grandparent getName]]} continue
+            if {$grandparent eq "NULL" || ![string match ${port}_top_* [$grandparent getName]]
+                || [[$grandparent getMaster] getName] ne $::tree_top_cell} continue
             set net [[input_pin $grandparent] getNet]
             if {[driver_of $net] eq "NULL"} continue
             if {[net_load $net $pin] > $::tree_top_load} {

@@ -69,11 +69,11 @@ proc hold_trunks {block} {
 # GUARDS
 # Guards (flow/trunk_guards.py) are computed from the database as it stands,
 # written as DEF; remove_guards takes a list of them away again.
-proc make_guards {kind list {nets {}}} {
+proc make_guards {kind list {nets {}} {extra {}}} {
     set def $::build/6_guards_$kind.def
     write_def $def
     set args [list --def $def --lef $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF) \
-        --settings flow/settings.tcl --kind $kind --tcl $::build/6_guards_$kind.tcl --list $list]
+        --settings flow/settings.tcl --kind $kind --tcl $::build/6_guards_$kind.tcl --list $list {*}$extra]
     if {[llength $nets]} {
         set handle [open $::build/6_guards_$kind.nets w]
         puts $handle [join $nets \n]

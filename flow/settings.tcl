@@ -73,7 +73,7 @@ set tree_fanout          8
 set tree_load            0.40       ;# pF, bank drivers
 set tree_gate_leaves     4          ;# leaves that a gate drives without bank drivers
 set tree_gate_load       0.10       ;# pF, the same
-set tree_top_load        0.30       ;# pF, inverters above the gates
+set tree_top_load        0.40       ;# pF, inverters above the gates; 0.30 gave 8 levels and 3.144 ns on the clock wires (run R30's flow), 0.40 6 levels and 3.101 ns
 set tree_top_pin_cap     0.009      ;# pF, input of the top inverter
 set tree_wire_cap        0.000215   ;# pF/um, the clock layer's estimate
 set tree_free_bank       64         ;# free-running sinks under one stand-in

@@ -12,6 +12,9 @@ construction and not by the router's rule alone.
             neighbours are only 0.38 um apart, the guard blocks the
             neighbouring track; on met4 (0.62 um apart) it blocks only beside
             jogs and via pads.
+    close:  no guards; writes the names of the trunks (--nets) that lie
+            closer than the trunk spacing to another clock net beyond the
+            ways into their pins, as the audit counts them, to --list-file.
     supply: every supply shape (straps, via pads) on those layers, so that
             trunks routed while it stands keep the trunk spacing from them
             as well. SRAM outlines get none: a ring there cut the leaves off
@@ -25,7 +28,7 @@ import sys
 
 import klayout.db as kdb
 
-from audit import read_def, read_lef, read_settings
+from audit import Grid, gap, inside, net_pin_boxes, read_def, read_lef, read_settings
 
 
 def region_of(boxes):
@@ -51,15 +54,46 @@ def rectangles(region):
     return boxes
 
 
+def close_trunks(design, macros, args, trunk_layers, gap_limit):
+    trunks = [line.strip() for line in open(args.nets) if line.strip()]
+    clock = [line.strip() for line in open(args.clock_nets) if line.strip()]
+    reach = int(round(1.5 * design.units))
+    index = Grid(int(round(10 * design.units)))
+    for name in clock:
+        net = design.nets.get(name)
+        if net is None:
+            continue
+        for shape in net.shapes:
+            if shape[0] in trunk_layers:
+                index.add(shape[1:5], (name, shape))
+    close = set()
+    for name in trunks:
+        net = design.nets[name]
+        zones = [(box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
+                 for box in net_pin_boxes(design, macros, net)]
+        for shape in net.shapes:
+            if shape[0] not in trunk_layers or any(inside(shape[1:5], zone) for zone in zones):
+                continue
+            for other, other_shape in index.near(shape[1:5], gap_limit):
+                if other != name and other_shape[0] == shape[0] and gap(other_shape[1:5], shape[1:5]) < gap_limit:
+                    close.add(name)
+    with open(args.list_file, "w") as out:
+        out.write("".join(f"{name}\n" for name in sorted(close)))
+    print(f"trunk guards: {len(close)} trunks closer than the trunk spacing to another clock net")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--kind", choices=("trunks", "supply"), required=True)
+    parser.add_argument("--kind", choices=("trunks", "supply", "close"), required=True)
+    parser.add_argument("--clock-nets", help="file with one clock net name a line (kind close)")
+    parser.add_argument("--list-file", help="file for the names of close trunks (kind close)")
     parser.add_argument("--nets", help="file with one trunk net name a line (kind trunks)")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--list", default="guards", help="global Tcl list that gets the obstructions")
+    parser.add_argument("--skip-unrouted", action="store_true", help="guard only the named nets that have wire")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -70,6 +104,10 @@ def main():
     gap = int(round(float(settings["guard_gap"]) * scale))
     width = int(round(float(settings["guard_width"]) * scale))
 
+    if args.kind == "close":
+        close_trunks(design, macros, args, trunk_layers, gap_limit=int(round(float(settings["trunk_spacing"]) * scale)))
+        return
+
     shapes = {layer: [] for layer in trunk_layers}
     if args.kind == "trunks":
         if not args.nets:
@@ -79,8 +117,10 @@ def main():
         if missing:
             sys.exit(f"trunk guards: {len(missing)} trunk nets are not in the DEF, first {missing[0]}")
         unrouted = [name for name in names if not design.nets[name].shapes]
-        if unrouted:
+        if unrouted and not args.skip_unrouted:
             sys.exit(f"trunk guards: {len(unrouted)} trunk nets have no wire, first {unrouted[0]}")
+        waiting = [name for name in names if not design.nets[name].shapes]
+        names = [name for name in names if design.nets[name].shapes]
         for name in names:
             for shape in design.nets[name].shapes:
                 if shape[0] in shapes:
@@ -91,6 +131,13 @@ def main():
             for shape in pin["shapes"]:
                 if shape[0] in keep_out:
                     keep_out[shape[0]].append(shape[1:5])
+        # Nor round the pins of the trunks that wait to be routed, within the
+        # reach that the audit gives pin access.
+        reach = int(round(1.5 * scale))
+        for name in waiting:
+            for box in net_pin_boxes(design, macros, design.nets[name]):
+                for layer in trunk_layers:
+                    keep_out[layer].append((box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach))
     else:
         for net in design.special_nets.values():
             for shape in net.shapes:
