@@ -634,6 +634,39 @@ edge, and the x origin puts both strips between reserved tracks.
   resets and test on the south edge, ``clk`` near the centre of the south
   edge and ``hclk`` in the south-west.
 
+Floorplan revision after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first-cut floorplan left an opening of 84 um (x 469 to 553 um) between
+the rotated delay buffer, 683.1 um tall at mid height, and coefficient column
+0 of the south row, which reaches 76 um above the buffer's lower edge. Every
+route between the south-west pocket (host interface, delay model, fabric
+reset) and the central band passes it: 226 nets crossed it at y = 704 um in
+the release 1.0 layout, twenty of them clock trunks.
+
+The four coefficient columns move east together by whole steps of 78.2 um,
+the least common multiple of the 4.6 um reserved period and the 0.34 um met1
+pitch, so that each SRAM keeps both of its alignments and every channel its
+width. The vertical tracks free in the opening are met2 (pitch 0.46 um, 2.17
+a um) and met4 (pitch 0.92 um, 1.09 a um, less every fifth track and the
+tracks beside the 1.6 um straps every 55.2 um, about 0.82 a um): about 2.99
+tracks a um, so 226 nets need about 76 um of opening. One step gives an
+opening of 162 um; it is the smallest shift, since every um moves the far
+banks away from the ``clk`` pin.
+
+* Columns: one step (``column_shift_steps`` in the flow's settings),
+  column 0 at x 631.69 um; the east strip narrows to about 458 um. The
+  floorplan check holds the step to a common multiple of the two pitches and
+  the channels to one width.
+* ``clk`` stays in the south row's middle channel, between columns 1 and 2;
+  ``hclk`` stays under the host registers.
+* A placement region holds the host interface and every ``hclk`` register
+  in the pocket from the core's south-west corner to 6 um west of where the
+  first-cut plan put column 0, and up to the strip at the delay buffer's
+  south pins (x 12.4 to 549.4 um, y 13.6 to 627.2 um), so that the ``hclk``
+  trunks stay there. It ends below that strip, because the legalizer fails on
+  cells of two regions that overlap.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -658,11 +691,11 @@ the same structure for ``clk`` and ``hclk``, from the sinks up:
   The far port's clock pins of each SRAM row are sinks in the outer strip.
 * Above the gates, a tree of ``clkinv_16`` splits the gates and stand-ins by
   medians of their positions into two, four or eight parts, the most whose
-  star of wires stays within 0.30 pF, each inverter at the centroid of its
+  star of wires stays within 0.40 pF, each inverter at the centroid of its
   part. Near the top the branches are long and the splits binary. A part
-  ends where one inverter can drive it, and an inverter that would drive
-  gates after an odd number of inversions gets a second one beside it, so
-  every gate sees the true clock.
+  ends where one cell can drive it. A part reached after an even number of
+  inversions ends in a ``clkbuf_16`` in place of an inverter pair, so every
+  gate sees the true clock with one stage less on those branches.
 * The root is a ``clkinv_16`` or ``clkbuf_16``, whichever keeps the count of
   inversions even, on the core edge above the pin. For ``clk`` that is the
   centre of the south edge, and a spine of about 1,000 um runs north from it
@@ -670,21 +703,59 @@ the same structure for ``clk`` and ``hclk``, from the sinks up:
   reaches the central band, the channels between the SRAM columns, the outer
   strips beyond both rows and the west and east strips, with 5 to 8
   inverters from the root to a gate.
-* The banks whose sinks arrive within 0.40 ns of the latest at placement,
-  mostly wide banks behind far branches, hang two inverters higher, on the
-  net of the same sense.
-* Leaves more than 0.40 ns early at placement get a delay cell
-  (``clkbuf_2``, ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` or
-  ``clkdlybuf4s50_1``) ahead of their input. After the first detailed route
-  the leaves more than 0.10 ns early on the extracted wires get theirs, and
-  the new cells are routed. A leaf early by less than the shortest delay
-  cell, and by 0.08 ns or more, is made one size smaller instead, but only
-  where the smaller cell keeps the registers' edges sharp (at most 0.15 ns
-  of slew at tt): 0.055 pF at most on a ``clkbuf_8`` and 0.030 pF on a
-  ``clkbuf_4``.
+* The banks whose sinks arrive within 0.40 ns of the latest, at placement
+  and again on the routed clock wires, hang two inverters higher, on the
+  net of the same sense, the latest first and only while that net stays
+  within the top load (0.40 pF): unbounded, the hoisting of run R24 loaded
+  one inverter with eight branches and slowed every bank below it.
+* No delay cell is set at placement. The clock stage (below) routes the
+  clock nets before any signal; on their extracted wires the leaves within
+  0.08 ns of the latest take ``clkbuf_16``, and in up to three rounds the
+  leaves more than 0.10 ns early get a delay cell (``clkbuf_2``,
+  ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` or ``clkdlybuf4s50_1``) ahead of
+  their input, the longest that does not pass the first round's latest
+  arrival. A leaf early by less than the shortest delay cell, and by 0.08 ns
+  or more, is made one size smaller instead, but only where the smaller
+  cell keeps the registers' edges sharp (at most 0.15 ns of slew at tt):
+  0.055 pF at most on a ``clkbuf_8`` and 0.030 pF on a ``clkbuf_4``.
 
 Every cell of the tree and every gate is held against resizing and removal
 by the later repairs.
+
+Clock trunks by construction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunks' double spacing holds by construction, not by the router's rule
+alone, which the global router drops in crowded gcells (GRT-0273) and the
+detailed router narrows where it runs short of room. The flow's clock stage
+works while every signal net waits:
+
+#. Guards go round every supply shape on met3 and met4 (straps and the pads
+   of the strap-to-rail vias): thin routing obstructions at the layer's
+   spacing (0.30 to 0.31 um from the shape), so that a wire beyond one keeps
+   at least 0.61 um from it.
+#. The trunks are routed on met3 and met4 alone (the router's layer range;
+   only the ways into pins go lower) under their 0.6 um rule, and their
+   antennas cured. Then the leaves are routed on any signal layer, inside
+   guards round the trunks.
+#. The banks latest on the extracted clock wires are hoisted, the late
+   leaves enlarged and the early ones delayed in up to three rounds (above);
+   after each round the changed trunks and the leaves beside new delay cells
+   are routed again.
+#. Every trunk is taken up and routed again in one pass, and trunks that
+   still come closer than 0.6 um to another clock net are routed once more
+   inside guards round all the others.
+#. Every tree cell and clock gate is locked in place and every trunk held.
+
+The route stage then marks the trunks' wires fixed, which the detailed
+router routes round and never moves, and puts guards round them on met3 and
+met4 at the same 0.30 um: on met3, where on-grid neighbours are 0.38 um
+apart, that blocks the neighbouring track; on met4 (0.62 um apart) it leaves
+on-grid neighbours free and acts only beside jogs and via pads. The signals
+are routed, repaired and routed again round them. The tree is not changed
+after the clock stage; the route stage checks that no tree cell moved or
+changed and reports any trunk whose wire changed. The guards leave the
+database at the end of the antenna stage.
 
 Budget at ss. The table gives each level's share of the insertion delay of
 ``clk`` on the path to the latest register, and the budget that the level
