@@ -147,6 +147,24 @@ foreach obstruction [$block getObstructions] {
 }
 puts "antenna eco: $guards guards taken away"
 
+# Violations that the guards left (run R30 ended with 9, three of them
+# shorts at the delay buffer's south-east corner) are routed away once more
+# without them; the trunks stay fixed.
+proc count_violations {file} {
+    set handle [open $file]
+    set count [regexp -all {violation type} [read $handle]]
+    close $handle
+    return $count
+}
+detailed_route -check_only -output_drc $build/6_1_antenna.check.drc
+set left [count_violations $build/6_1_antenna.check.drc]
+puts "antenna eco: $left violations without the guards"
+if {$left} {
+    detailed_route -output_drc $build/6_1_antenna.drc -verbose 0 {*}[tool_options detailed_route]
+    detailed_route -check_only -output_drc $build/6_1_antenna.check.drc
+    puts "antenna eco: [count_violations $build/6_1_antenna.check.drc] violations after the last route"
+}
+
 write_db $build/6_1_antenna.odb
 write_def $build/6_1_antenna.def
 write_verilog $build/6_1_antenna.v
