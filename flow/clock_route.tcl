@@ -131,17 +131,19 @@ proc route_leaves {} {
 }
 
 # TRUNKS, THEN LEAVES
-# The clock nets take their guides from a global route of all nets, so that
-# the trunks keep out of the gcells that the signals will crowd: on guides
-# of their own they took the horizontal tracks at the delay buffer's
-# south-east corner, and the signals' first global route overflowed by 411
-# tracks (run R30) against 227 with these guides (trial on R31's flow).
-set_waiting $waiting 0
+# The clock nets take guides of their own. Guides from a global route of
+# all nets cut the signals' overflow (250 tracks against 411) but led the
+# trunks through the gcells that the signals crowd, and the routed tree
+# came out 0.11 ns later with 0.74 ns of skew at ss (run R32).
+set leaves [clock_kind 1]
+set_waiting $leaves 1
 global_route -congestion_iterations 50 -congestion_report_file $build/6_0_clock_congestion.rpt
-set_waiting $waiting 1
-report_trunks
-puts "clock route: [hold_trunks $block] clock trunks under clock_trunk"
+set_waiting $leaves 0
 route_trunks
+set trunks [clock_kind 0]
+set_waiting $trunks 1
+global_route -congestion_iterations 50 -congestion_report_file $build/6_0_clock_congestion.rpt
+set_waiting $trunks 0
 route_leaves
 
 # HOISTING ON ROUTED WIRES
