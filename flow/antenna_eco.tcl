@@ -109,9 +109,11 @@ for {set round 1} {$round <= 2} {incr round} {
     set antennas [check_antennas]
     puts "antenna eco: $antennas antenna violations after route $round"
     if {$antennas == 0} break
+    set freed [free_port_nets $block]
     repair_antennas $antenna_diode -ratio_margin 30
     check_placement -verbose
     detailed_route -output_drc $build/6_1_antenna.drc -verbose 0 {*}[tool_options detailed_route]
+    hold_port_nets $freed
 }
 check_antennas -report_file $build/6_1_antenna.antenna.rpt
 

@@ -91,3 +91,26 @@ proc remove_guards {list} {
     set ::$list {}
 }
 
+
+# PORT NETS AND ANTENNAS
+# A port net that holds only its buffer is held (dont_touch), and the router
+# leaves the antenna violations of held nets as they are, apart from bridges
+# (ANT-9406); 13 such nets failed sign-off's antenna check in run R32, with
+# up to 150 um of met4 to a buffer that legalization had moved away from its
+# pin. The hold is lifted from the signal port nets while antennas are
+# repaired, so that they can take a diode, and put back after; the clock
+# ports' nets, which are fixed trunks, stay held.
+proc free_port_nets {block} {
+    set clock [clock_nets $block]
+    set freed {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [dict exists $clock $net] || ![$net isDoNotTouch]} continue
+        $net setDoNotTouch 0
+        lappend freed $net
+    }
+    return $freed
+}
+proc hold_port_nets {nets} {
+    foreach net $nets { $net setDoNotTouch 1 }
+}

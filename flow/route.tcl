@@ -109,9 +109,11 @@ proc cure_antennas {rounds} {
         set antennas [ant::antenna_violation_count]
         puts "route: $antennas antenna violations before cure $round"
         if {$antennas == 0} return
+        set freed [free_port_nets $::block]
         repair_antennas $::antenna_diode -ratio_margin 30
         check_placement -verbose
         detailed_route -output_drc $::build/6_route.drc -verbose 0 {*}[tool_options detailed_route]
+        hold_port_nets $freed
     }
 }
 # The clock stage left the trunks' layer range set in the design; the
