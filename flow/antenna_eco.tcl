@@ -105,10 +105,10 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/6_1_antenna.drc -verbose 0 {*}[tool_options detailed_route]
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     set antennas [check_antennas]
     puts "antenna eco: $antennas antenna violations after route $round"
-    if {$antennas == 0} break
+    if {$antennas == 0 || $round == 4} break
     set freed [free_port_nets $block]
     repair_antennas $antenna_diode -ratio_margin 30
     check_placement -verbose
@@ -165,6 +165,7 @@ if {$left} {
     detailed_route -output_drc $build/6_1_antenna.drc -verbose 0 {*}[tool_options detailed_route]
     detailed_route -check_only -output_drc $build/6_1_antenna.check.drc
     puts "antenna eco: [count_violations $build/6_1_antenna.check.drc] violations after the last route"
+    puts "antenna eco: [check_antennas] antenna violations after the last route"
 }
 
 write_db $build/6_1_antenna.odb
