@@ -41,7 +41,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 
 # FINAL LAYOUT
 # The antenna ECO on the routed database gives the layout that is handed off.
-FINAL         := $(BUILD)/6_1_antenna
+FINAL         := $(BUILD)/6_2_final
 AUDIT_DEF     := $(FINAL).def
 
 include tools/tools.mk
@@ -73,7 +73,7 @@ STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                  $(foreach corner,$(TIMING_CORNERS),CORNER_LIB_$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib \
                      RC_RULES_$(corner)=$(RC_RULES_$(corner)))
 
-.PHONY: ci tree-budget tree-budget-placed clock signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
+.PHONY: ci tree-budget tree-budget-placed clock final signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
         power-sources handoff notes clean FORCE
 .DELETE_ON_ERROR:
 
@@ -186,18 +186,30 @@ $(BUILD)/7_eco.odb: $(BUILD)/keys/eco
 # ANTENNA ECO
 # SRAM inputs on long nets get a buffer beside the pin, and only the changed
 # nets are routed again.
-antenna: $(FINAL).odb
+antenna: $(BUILD)/6_1_antenna.odb
 
 $(BUILD)/keys/antenna: FORCE $(BUILD)/6_route.odb | $(BUILD)/keys
 	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/6_route.odb $(FLOW_TCL) \
 	    flow/antenna_scan.tcl flow/antenna_eco.tcl flow/common.tcl $(CORNER_TIMING) $(SDC_FILES) $(PADDING_TCL)
 
-$(FINAL).odb: $(BUILD)/keys/antenna $(BUILD)/6_route.odb
+$(BUILD)/6_1_antenna.odb: $(BUILD)/keys/antenna $(BUILD)/6_route.odb
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SCAN_DEF=$(BUILD)/6_final.def \
 	    SCAN_REPORT=$(BUILD)/6_route.antenna_scan.rpt SCAN_PINS=$(BUILD)/6_route.antenna_pins.txt \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/antenna_scan.tcl > $(BUILD)/6_route.antenna_scan.log 2>&1 \
 	    || { tail -20 $(BUILD)/6_route.antenna_scan.log; exit 1; }
-	$(STAGE_ENV) SCAN_PINS=$(BUILD)/6_route.antenna_pins.txt $(call run_pnr,flow/antenna_eco.tcl,$(FINAL).log)
+	$(STAGE_ENV) SCAN_PINS=$(BUILD)/6_route.antenna_pins.txt $(call run_pnr,flow/antenna_eco.tcl,$(BUILD)/6_1_antenna.log)
+
+# TRUNK ANTENNAS
+# Trunks that still break an antenna rule get a diode, freed from their hold
+# for the repair.
+final: $(FINAL).odb
+
+$(BUILD)/keys/final: FORCE $(BUILD)/6_1_antenna.odb | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/6_1_antenna.odb $(FLOW_TCL) \
+	    flow/trunk_antenna.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
+
+$(FINAL).odb: $(BUILD)/keys/final $(BUILD)/6_1_antenna.odb
+	$(STAGE_ENV) $(call run_pnr,flow/trunk_antenna.tcl,$(FINAL).log)
 
 # GDS AND PICTURE
 finish: $(FINAL).gds $(FINAL).png

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/rdt/synth/synth.v"
-def = "build/rdt/6_1_antenna.def"
-gds = "build/rdt/6_1_antenna.gds"
+def = "build/rdt/6_2_final.def"
+gds = "build/rdt/6_2_final.gds"
 
 # MODES
 [[mode]]
