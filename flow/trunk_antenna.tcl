@@ -6,7 +6,7 @@ source flow/common.tcl
 source $::env(PADDING_TCL)
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 
-# TRUNK ANTENNAS
+# TRUNK ANTENNAS AND CONSTANT NETS
 # The trunks are fixed wire and held, and the router's antenna cure leaves
 # such nets as they are (ANT-9406): three trunks kept their violations to
 # the end of the antenna stage in run R34, each ending on a small leaf or a
@@ -34,33 +34,92 @@ foreach name $names {
 }
 set ports [free_port_nets $block]
 
-if {[llength $names]} {
-    # Fillers leave the rows so that the diodes find sites; only new cells
-    # move in legalization.
-    foreach inst [$block getInsts] {
-        if {[string match FILLER_* [$inst getName]]} { odb::dbInst_destroy $inst }
-    }
-    set before [cell_places $block]
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend held $inst }
-    }
-    set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
-        -left $padding_sites -right $padding_sites
-    repair_antennas $antenna_diode -ratio_margin 30
-    detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
-    check_placement -verbose
-    global_connect
-    detailed_route -output_drc $build/6_2_final.drc -verbose 0 \
-        -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-        {*}[tool_options detailed_route]
-    set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] -left 0 -right 0
-    filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
-        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-    global_connect
-    check_placement -verbose
+# Fillers leave the rows so that diodes and buffers find sites; only new
+# cells move in legalization.
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} { odb::dbInst_destroy $inst }
 }
+set before [cell_places $block]
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend held $inst }
+}
+set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
+    -left $padding_sites -right $padding_sites
+global_route -start_incremental
+
+# CONSTANT NETS
+# Sign-off holds scan_en and test_mode to the slew limit, and one clock
+# gate's SCE pin read 0.787 ns against 0.75 at ss on run R34's layout,
+# which the earlier stages, timing those nets as constants there, did not
+# see. Their case analysis is lifted for one more repair on the extracted
+# wires, with the margin of the routed repairs.
+# A repair of the whole design there added a buffer that broke another
+# pin's limit (a trial on R34's database), so only the inputs on those nets
+# that the timer finds over the limit get a buffer midway from their driver,
+# as the antenna stage does for other inputs. The nets are those of the two
+# ports' forward cone up to registers and clock gates.
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+unset_case_analysis [get_ports $constant_ports]
+set constant_nets {}
+set frontier [lmap port $constant_ports { [$block findBTerm $port] getNet }]
+while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL" || [dict exists $constant_nets $net]} continue
+    dict set constant_nets $net 1
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [regexp {__(s?df|s?dlclkp|dl|s?edf)} [$master getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} { lappend frontier [$output getNet] }
+        }
+    }
+}
+set slew_limit 0.75
+set slow_pins {}
+dict for {net unused} $constant_nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        if {[get_property $pin slew_max] > $slew_limit} { lappend slow_pins [list $iterm $pin] }
+    }
+}
+puts "trunk antenna: [dict size $constant_nets] nets under scan_en and test_mode, [llength $slow_pins] inputs over $slew_limit ns"
+foreach item $slow_pins {
+    lassign $item iterm pin
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} { lassign [$driver getAvgXY] found driver_x driver_y }
+    }
+    set location [list [expr {($pin_x + $driver_x) / 2.0 / $dbu}] [expr {($pin_y + $driver_y) / 2.0 / $dbu}]]
+    # The load may be a held clock gate; its data pin's net is not the tree.
+    set load [$iterm getInst]
+    set touch [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin -location $location \
+        -buffer_name constant_slew_buf -net_name constant_slew_net
+    $load setDoNotTouch $touch
+    puts "trunk antenna: [get_full_name $pin] over its slew limit, a buffer at $location"
+}
+read_sdc $::env(FUNC_SDC)
+
+if {[llength $names]} { repair_antennas $antenna_diode -ratio_margin 30 }
+detailed_placement
+foreach inst $held { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+check_placement -verbose
+global_connect
+global_route -end_incremental
+puts "trunk antenna: wires of [free_changed_nets $block $before] nets taken up"
+detailed_route -output_drc $build/6_2_final.drc -verbose 0 \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    {*}[tool_options detailed_route]
+set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] -left 0 -right 0
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
 hold_port_nets $ports
 foreach item $freed {
     lassign $item net type touch
@@ -73,6 +132,12 @@ detailed_route -check_only -output_drc $build/6_2_final.check.drc
 set handle [open $build/6_2_final.check.drc]
 puts "trunk antenna: [regexp -all {violation type} [read $handle]] routing violations at the end"
 close $handle
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+unset_case_analysis [get_ports $constant_ports]
+report_check_types -max_slew -max_capacitance -violators > $build/6_2_final.limits.txt
+puts "trunk antenna: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations with scan_en and test_mode free"
+read_sdc $::env(FUNC_SDC)
 
 write_db $build/6_2_final.odb
 write_def $build/6_2_final.def
