@@ -149,6 +149,84 @@ Second review
        being that of instant ``K``.
      - ``test=loads``
 
+Review of the floorplan revision
+--------------------------------
+
+The plan's section on the floorplan revision after release 1.0 was read
+against the figures of runs R13, R14 and R22, working its widths, routes and
+clock distances. Runs R24 to R34 are recorded in ``runs/r24_floorplan.rst``
+and ``runs/r32_release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V1
+     - A 300 um column shift moves the south channel nearest the die centre
+       to x 1,314 um, so ``clk`` moves 202 um west and the far banks move
+       0.5 mm further from it, 0.16 to 0.39 ns against 0.115 ns of margin;
+       226 crossing nets need only about 76 um of free vertical tracks.
+     - serious
+     - One step of 78.2 um; ``clk`` stays in the middle south channel.
+       Two steps were tried and rejected (more overflow, later clock).
+     - global routes of R24 to R34 (overflow not cleared, open); tree
+       budget at placement (R25, 3.889 ns on the placement estimate);
+       ``make clocks`` in R34
+   * - V2
+     - A met4 trunk on the track beside a 1.6 um strap lies 0.43 um from
+       it; signal guards do not keep supply shapes away.
+     - serious
+     - The clock stage routes the trunks inside guards round every supply
+       shape on met3 and met4, the strap-to-rail via pads included.
+     - ``make audit`` counts supply shapes as other nets: 0 faults against
+       a supply shape in R28 to R34
+   * - V3
+     - The route stage balanced the tree after the first detailed route, so
+       new delay cells split trunks among finished signals, and later
+       legalization could move tree cells.
+     - serious
+     - Clock stage of its own before any signal: trunks, leaves, balance,
+       changed trunks again, tree cells locked; the route stage keeps the
+       trunks as fixed wire and checks that no tree cell changed.
+     - clock-stage and route-stage logs of R28 to R34 (0 trunks and 0 tree
+       cells changed after the clock stage); ``make audit`` on R34
+   * - V4
+     - The fallback of the delay buffer in the north row puts the ingress
+       bank about 2.9 mm of wire from ``clk``.
+     - serious
+     - No fallback was needed: one step was kept, and no other arrangement
+       was laid out.
+     - tree budget at placement of the chosen floorplan (R25)
+   * - V5
+     - An unrounded shift leaves a channel at 71 um; channels under about
+       80 um overflowed at the SRAM pins.
+     - minor
+     - Whole steps of 78.2 um; the floorplan check holds the step to a
+       common multiple of the two pitches and every channel to 80 um.
+     - floorplan check in CI (channels 80.3 to 94.1 um); seen to fail on a
+       step of 70 um
+   * - V6
+     - A guard of 0.6 um beside every met4 trunk pushes on-grid signals to
+       0.9 um, three tracks a trunk.
+     - minor
+     - Guards are thin obstructions at the layer spacing (0.30 to 0.31 um):
+       on met3 they block the neighbouring track, on met4 they leave
+       on-grid neighbours free and act only beside jogs and via pads.
+     - signal global routes and ``make audit`` of R28 to R34
+   * - V7
+     - Host cells spanned y 544 to 908 um and ``hclk_L1_17_net`` ran to
+       y 676 um, so the ``hclk`` trunks did not stay in the pocket.
+     - minor
+     - A placement region holds the host interface and every ``hclk``
+       register in the pocket.
+     - placement check (``make check-place``: 786 cells, 0 outside; seen
+       to fail with the region cut short); ``make audit`` on R34
+
 Found later
 -----------
 

@@ -4,9 +4,30 @@ Punata-RDT integration notes
 ``rdt`` is one hardened block with nine SRAMs (``TAPS`` = 20). The station
 processor carries eight of them, one for each polarization stream. The
 behaviour at the ports is in *Punata-RDT interface*. Figures here come from
-the final layout of run R22, the closing run (*Runs*), unless they name
-another run. The tables that name a run are written by ``make notes
+the final layout of run R32, the release run of release 1.1 (*Runs*),
+unless they name another run. The tables that name a run are written by ``make notes
 RUN=Rnn`` from the build.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 keeps the outline, the RTL and the port list of release 1.0.
+
+* The four coefficient columns moved 78.2 um east together. The bands where
+  the chip's bus is covered are now 631.69 to 1,048.23 um (column 0),
+  1,128.49 to 1,545.03 um (column 1), 1,639.09 to 2,055.63 um (column 2)
+  and 2,135.89 to 2,552.43 um (column 3); the delay buffer's band (52.09 to
+  468.63 um) stays. The table under *Reserved tracks and the abstract* gives
+  them as built.
+* ``clk`` moved 78.2 um east, to x 1,598.5 um, still in the south row's
+  middle channel, and ``rst_n``, ``scan_en`` and ``test_mode`` with it.
+  ``hclk`` stays at its place. Within the ranges of their edges, which did
+  not change, the pin placer put 62 ``out_data``, 10 ``in_data``, 14 scan
+  and 12 AHB pins on other tracks; the pin table lists every pin as built.
+* The clock trees are routed and fixed before the signals, and every clock
+  trunk keeps 0.6 um from every other net, supply shapes included. The
+  clock tree's insertion delays in the timing views change accordingly
+  (*Clocks and resets*).
 
 Hand-off views
 --------------
@@ -23,7 +44,7 @@ sign-off run on that layout.
      - check
    * - layout
      - ``rdt.gds``
-     - the sign-off's DRC and LVS (run R22), not repeated here
+     - the sign-off's DRC and LVS (run R34), not repeated here
    * - abstract
      - ``rdt.lef``
      - ``flow/check_abstract.py``
@@ -51,7 +72,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R22, written by ``flow/integration_tables.py``.
+Run R34, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +102,7 @@ Pins
 
 .. generated: pins
 
-Run R22, written by ``flow/integration_tables.py``.
+Run R34, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +122,7 @@ Run R22, written by ``flow/integration_tables.py``.
    * - south
      - ``ahb_htrans[1:0]``
      - met2
-     - 22.77 to 410.09
+     - 22.77 to 406.41
    * - south
      - ``hclk``
      - met4
@@ -121,7 +142,7 @@ Run R22, written by ``flow/integration_tables.py``.
    * - south
      - ``ahb_hwdata[31:0]``
      - met2
-     - 388.93 to 422.05
+     - 388.93 to 423.89
    * - south
      - ``ahb_haddr[15:0]``
      - met2
@@ -129,15 +150,15 @@ Run R22, written by ``flow/integration_tables.py``.
    * - south
      - ``ahb_hready``
      - met2
-     - 411.01
+     - 407.33
    * - south
      - ``ahb_hreadyout``
      - met2
-     - 422.97
+     - 421.13
    * - south
      - ``ahb_hsel``
      - met2
-     - 423.89
+     - 422.05
    * - south
      - ``ahb_hresp``
      - met2
@@ -149,31 +170,31 @@ Run R22, written by ``flow/integration_tables.py``.
    * - south
      - ``clk``
      - met4
-     - 1,520.30
+     - 1,598.50
    * - south
      - ``rst_n``
      - met2
-     - 1,540.77
+     - 1,618.97
    * - south
      - ``scan_en``
      - met2
-     - 1,541.69
+     - 1,619.89
    * - south
      - ``test_mode``
      - met2
-     - 1,542.61
-   * - south
-     - ``scan_in[7:0]``
-     - met2
-     - 1,543.53 to 2,998.97
+     - 1,620.81
    * - south
      - ``scan_out[7:0]``
      - met2
-     - 1,552.73 to 1,561.01
+     - 1,907.85 to 1,915.21
+   * - south
+     - ``scan_in[7:0]``
+     - met2
+     - 2,990.69 to 2,998.97
    * - east
      - ``out_data[63:0]``
      - met3
-     - 839.46 to 1,017.62
+     - 836.74 to 1,020.34
    * - east
      - ``out_valid``
      - met3
@@ -191,9 +212,10 @@ Every signal pin of the abstract carries the gate area (``ANTENNAGATEAREA``)
 and the diffusion area (``ANTENNADIFFAREA``) of the cells and diodes that its
 net reaches inside the block, with the metal area of the block's own part of
 the net, so that the chip's router can check antennas on the nets that reach
-them. On run R22 every input port but the unread ``ahb_htrans[0]`` and
-``scan_en`` drives a single cell, ``scan_en`` drives six (buffers and one
-scan flop), and every output port is driven by a single cell.
+them. On run R34 every input port but the unread ``ahb_htrans[0]`` drives a
+single cell, twelve of them (ten ``in_data`` and two ``ahb_hwdata`` pins)
+with an antenna diode beside it, and every output port is driven by a single
+cell.
 
 Reserved tracks and the abstract
 --------------------------------
@@ -208,7 +230,7 @@ these bands:
 
 .. generated: bands
 
-Run R22, written by ``flow/integration_tables.py``.
+Run R34, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -223,20 +245,20 @@ Run R22, written by ``flow/integration_tables.py``.
      - 468.63
    * - coefficient column 0
      - 2
-     - 553.49
-     - 970.03
+     - 631.69
+     - 1,048.23
    * - coefficient column 1
      - 2
-     - 1,050.29
-     - 1,466.83
+     - 1,128.49
+     - 1,545.03
    * - coefficient column 2
      - 2
-     - 1,560.89
-     - 1,977.43
+     - 1,639.09
+     - 2,055.63
    * - coefficient column 3
      - 2
-     - 2,057.69
-     - 2,474.23
+     - 2,135.89
+     - 2,552.43
 
 .. end of generated: bands
 
@@ -255,7 +277,7 @@ within spacing of, on any shape of the block on met1 to met4 (wire, via,
 supply, port, cell or SRAM) that no obstruction or pin covers, on a met4
 shape of the block closer to an open track than its own width allows, and
 on a pin whose antenna areas differ from the cells that its net reaches. On
-run R22 it finds 207 tracks open and every one of 2.01 million shapes
+run R34 it finds 207 tracks open and every one of 2.09 million shapes
 covered. The abstract that covered the whole of met4 fails it with all 207
 tracks obstructed.
 
@@ -269,7 +291,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R22, written by ``flow/integration_tables.py``.
+Run R34, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -280,20 +302,20 @@ Run R22, written by ``flow/integration_tables.py``.
      - in the netlist
    * - fill
      - ``fill_1``, ``fill_2``
-     - 24,737
+     - 24,645
      - 0
    * - decap
      - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
-     - 229,406
+     - 229,007
      - 0
    * - tap
      - ``tapvpwrvgnd_1``
-     - 43,117
+     - 43,094
      - 0
    * - antenna diode
      - ``diode_2``
-     - 327
-     - 327
+     - 443
+     - 443
    * - tie
      - ``conb_1``
      - 39
@@ -302,7 +324,7 @@ Run R22, written by ``flow/integration_tables.py``.
 .. end of generated: cells
 
 The diodes are kept because they load their nets and appear in the
-parasitics. The sign-off's LVS of the block passed on run R22 with the SRAMs
+parasitics. The sign-off's LVS of the block passed on run R34 with the SRAMs
 as black boxes.
 
 Timing views and constraints
@@ -407,11 +429,11 @@ Clocks and resets
 ``clk`` (85 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
 insertion delay and skew of each tree, from ``make clocks`` on the
 sign-off's parasitics, are given for the chip's balancing. They come from
-the closing run R22, whose layout the release run rebuilds (*Runs*).
+the release run R34 (*Runs*).
 
 .. generated: clocks
 
-Run R22, written by ``flow/integration_tables.py``.
+Run R34, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -425,39 +447,39 @@ Run R22, written by ``flow/integration_tables.py``.
    * - ss_100C_1v60
      - ``clk``
      - 4,577
-     - 3.385
-     - 2.847
-     - 0.538
+     - 3.600
+     - 2.989
+     - 0.611
    * - ss_100C_1v60
      - ``hclk``
      - 424
-     - 2.274
-     - 1.809
-     - 0.465
+     - 2.611
+     - 2.059
+     - 0.551
    * - tt_025C_1v80
      - ``clk``
      - 4,577
-     - 1.962
-     - 1.612
-     - 0.350
+     - 2.038
+     - 1.672
+     - 0.366
    * - tt_025C_1v80
      - ``hclk``
      - 424
-     - 1.277
-     - 1.032
-     - 0.245
+     - 1.454
+     - 1.158
+     - 0.296
    * - ff_n40C_1v95
      - ``clk``
      - 4,577
-     - 1.347
-     - 1.100
-     - 0.247
+     - 1.384
+     - 1.125
+     - 0.258
    * - ff_n40C_1v95
      - ``hclk``
      - 424
-     - 0.846
-     - 0.700
-     - 0.146
+     - 0.967
+     - 0.766
+     - 0.201
 
 .. end of generated: clocks
 
@@ -492,7 +514,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R22, written by ``flow/integration_tables.py``.
+Run R34, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -509,57 +531,57 @@ Run R22, written by ``flow/integration_tables.py``.
      - ``scan_out[0]``
      - ``clk``
      - 653
-     - ``u_delay_model.lead[26]$_DFF_P_``
-     - ``u_delay_model.count[27]$_DFFE_PP0P_``
+     - ``u_host_if.u_fabric_reset_sync.stage[0]$_DFF_PP1_``
+     - ``u_delay_model.head_freq[7]$_DFF_P_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
      - 654
-     - ``u_coef_store.coef_macro[4].address1[7]$_DFF_P_``
-     - ``u_coef_store.coef_macro[4].address0[2]$_DFF_P_``
+     - ``u_delay_model.head_phase[13]$_DFF_P_``
+     - ``u_freq_shift.accumulator[14]$_DFF_P_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
      - 654
-     - ``u_coef_store.coef_macro[4].address1[4]$_DFF_P_``
-     - ``u_coef_store.coef_macro[5].address1[6]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].address1[5]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].enable1$_DFF_PP0_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
      - 654
-     - ``u_coef_store.coef_macro[5].address1[5]$_DFF_P_``
-     - ``u_delay_model.head_freq[23]$_DFF_P_``
+     - ``u_coef_store.coef_macro[5].address1[4]$_DFF_P_``
+     - ``u_coef_store.coef_macro[5].address0[8]$_DFF_P_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
      - 654
+     - ``u_interpolator.filter_lane[0].tap[19].product_sum[13]$_DFF_P_``
      - ``u_coef_store.coef_macro[5].enable1$_DFF_PP0_``
-     - ``u_coef_store.coef_macro[6].address1[6]$_DFF_P_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
      - 654
-     - ``u_coef_store.coef_macro[6].address1[2]$_DFF_P_``
-     - ``u_coef_store.coef_macro[6].enable1$_DFF_PP0_``
+     - ``u_coef_store.coef_macro[6].address1[5]$_DFF_P_``
+     - ``u_coef_store.coef_macro[6].address1[1]$_DFF_P_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
      - 654
-     - ``u_coef_store.coef_macro[7].address1[6]$_DFF_P_``
+     - ``u_coef_store.coef_macro[7].address1[5]$_DFF_P_``
      - ``u_coef_store.coef_macro[7].address1[0]$_DFF_P_``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``hclk``
      - 424
-     - ``u_fabric_reset.first$_DFF_PN0_``
-     - ``u_host_if.access_write_data[21]$_DFF_P_``
+     - ``u_host_if.access_write_data[31]$_DFF_P_``
+     - ``u_host_if.staging[9].value[15]$_DFF_PP0_``
 
 .. end of generated: scan
 
@@ -572,7 +594,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R22, written by ``flow/integration_tables.py``.
+Run R34, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +618,7 @@ Run R22, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R22 is 1.90% (34.3 mV) at 172.0 mW.
+The sign-off's static drop of run R34 is 2.09% (37.6 mV) at 173.2 mW.
 
 .. end of generated: supply
 

@@ -759,55 +759,63 @@ database at the end of the antenna stage.
 
 Budget at ss. The table gives each level's share of the insertion delay of
 ``clk`` on the path to the latest register, and the budget that the level
-is held to. The figures are those of ``make tree-budget`` on run R21's
-routed layout and its ss parasitics (stage delay with the wire that leads to
-it); the closing run R22 gives the same on the sign-off's parasitics. The
-latest register is in a free-running bank at the east end of the
-central band.
+is held to. The figures are those of ``make tree-budget`` on the release
+run R34's layout and the sign-off's ss parasitics (stage delay with the wire
+that leads to it). The latest register is in the host interface's response
+bank, behind a clock gate; release 1.0's latest path (run R21) is given for
+comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - cell
+     - run R34, ns
      - run R21, ns
      - budget, ns
    * - port and spine to the root's output
      - ``clkinv_16``
+     - 0.366
      - 0.353
      - 0.36
-   * - top inverters, 7 on this path (0.13 to 0.39 each)
+   * - top inverters (5 on R34's path, 7 on R21's)
      - ``clkinv_16``
+     - 1.841
      - 1.754
      - 1.80
    * - clock gate or stand-in
      - ``sdlclkp_4`` or ``clkbuf_8``
+     - 0.526
      - 0.311
      - 0.36
    * - bank driver
      - ``clkbuf_16``
+     - 0.446
      - 0.497
      - 0.50
    * - leaf, and its wire to the register
      - ``clkbuf_16``
+     - 0.420
      - 0.470
      - 0.48
    * - total
      -
+     - 3.600
      - 3.385
      - 3.50
 
-The budgets sum to the 3.5 ns limit. They do not reach the aim of 3.2 ns,
-which would keep 0.3 ns of margin to the limit: at ss each stage costs 0.3
-to 0.5 ns, and the 2.7 mm from the south pin to the far banks at the west
-and east edges needs five to seven inverters above a gate. Paths through a
-gate, a bank driver and a leaf spend 1.3 ns below the top tree. The measured
-insertion delay meets the limit by 0.115 ns. Skew is held to 0.6 ns, and run
-R21 gives 0.538 ns at ss, against an aim of 0.5 ns.
+The budgets sum to the 3.5 ns limit, and R34 misses it by 0.100 ns: its top
+inverters and, above all, the clock gate of a wide bank take more than their
+shares. The skew is 0.611 ns at ss against 0.6. On the routed clock wires
+alone, before any signal, the clock stage read the same tree at 3.097 ns
+and 0.420 ns of skew; the signals routed over and under the trunks slow
+every stage by 10 to 20%, which the guards on the trunks' own layers do not
+prevent, and unevenly, so the balance made on the clock wires alone falls
+short. The trials on the tree are in ``runs/r24_floorplan.rst``.
 
-``hclk`` has the same structure, with four top levels. Its skew budget is
-0.5 ns at ss; run R21 gives an insertion delay of 2.274 ns and a skew of
-0.465 ns at ss, and 0.846 ns and 0.146 ns at ff.
+``hclk`` has the same structure. R34 gives an insertion delay of 2.611 ns
+and a skew of 0.551 ns at ss (budget 0.5 ns), and 0.967 ns and 0.201 ns at
+ff.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~

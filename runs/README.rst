@@ -252,3 +252,103 @@ something follows the table.
      - 0
      - 30,477 cells, 51.0%
      - ``r23_release.rst``
+   * - R24
+     - flow of release 1.0, columns one step east, pocket region
+     - layout, audit
+     - +0.720
+     - 0
+     - +0.044
+     - 94 tracks (first global route)
+     - 0 (router)
+     - -
+     - ``r24_floorplan.rst``
+   * - R25
+     - R24, hoisting bounded by load
+     - layout, audit
+     - +0.620
+     - 0
+     - +0.037
+     - 102 tracks
+     - 0 (router)
+     - -
+     - ``r24_floorplan.rst``
+   * - R26
+     - clock nets routed first, trunks held
+     - stopped by the route stage's trunk check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r24_floorplan.rst``
+   * - R27
+     - R26 with the check as a report
+     - layout, audit
+     - +0.692
+     - 0
+     - +0.046
+     - 309 tracks
+     - 0 (router)
+     - -
+     - ``r24_floorplan.rst``
+   * - R28
+     - clock stage, fixed trunks, no placement delay cells
+     - layout, audit
+     - +0.784
+     - 0
+     - +0.060
+     - 404 tracks
+     - 0 (router)
+     - -
+     - ``r24_floorplan.rst``
+   * - R29
+     - R28, final trunk route
+     - layout, audit
+     - +0.439
+     - 0
+     - +0.043
+     - 417 tracks
+     - 2 (router)
+     - -
+     - ``r24_floorplan.rst``
+   * - R30
+     - R29, leaves inside trunk guards, late leaves enlarged
+     - layout, audit
+     - +0.433
+     - 0
+     - +0.055
+     - 411 tracks
+     - 9 (router)
+     - -
+     - ``r24_floorplan.rst``
+   * - R32
+     - flow 141f7f7, clean clone
+     - whole sign-off: SIGNOFF FAIL (antenna, 13 port nets); own checks
+     - +0.744
+     - 0
+     - +0.065
+     - 250 tracks
+     - 0
+     - 30,477 cells, 50.2%
+     - ``r32_release.rst``
+   * - R33
+     - flow d231207, clean clone
+     - stopped in the route stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r32_release.rst``
+   * - R34
+     - flow 9f8b76e, clean clone; final stage of 711e058 in the same clone
+     - whole sign-off, SIGNOFF PASS with own checks failing (audit, clocks); release run; hand-off views
+     - +0.639
+     - 0
+     - +0.063
+     - 363 tracks
+     - 0
+     - 30,477 cells, 50.2%
+     - ``r32_release.rst``
