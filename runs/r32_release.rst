@@ -165,4 +165,10 @@ RUN=R34`` wrote the integration notes' tables.
 
 Release run, ``signoff run signoff/rdt.toml --release --out
 build/signoff_release`` in the same clone, after ``make signoff``:
-(in progress when this record was written; its result follows in the next commit)
+::
+
+    PASS  lvs          10 of 10 items passed, 678 s
+    PASS  drc          3 of 3 items passed, 1265 s
+    SIGNOFF PASS rdt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with exit status 0.
