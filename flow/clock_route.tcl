@@ -155,8 +155,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_pa
 set before [cell_places $block]
 global_route -start_incremental
 foreach port $tree_clock_ports {
-    puts "clock route: [hoist_banks $port $tree_hoist_window 1 {}] banks of $port hoisted, $::tree_hoists_refused refused for load"
+    puts "clock route: [hoist_banks $port $tree_hoist_window 1 {} $tree_bypass] banks of $port hoisted, $::tree_bypasses of them by a bypass, $::tree_hoists_refused refused for load"
 }
+detailed_placement
+check_placement -verbose
+global_connect
 global_route -end_incremental
 puts "clock route: wires of [free_changed_nets $block $before] nets taken up after hoisting"
 puts "clock route: [hold_trunks $block] clock trunks under clock_trunk"

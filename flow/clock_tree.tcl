@@ -192,13 +192,14 @@ proc split_region {items} {
     }
 }
 
-# One inverter at the centroid of a region, which drives its items once they
-# fit its budget and else the inverters of its parts. Inversions are counted
-# from the root; items are driven after an even number, so a region that
-# fits after an odd number gets a second inverter beside the first.
-proc build_region {port items net inversions} {
-    lassign [centroid $items] x y
-    set fits [expr {[llength $items] <= $::tree_fanout && [group_load $items] <= $::tree_top_load}]
+# One inverter at the centroid of a region (or at the given point), which
+# drives its items once they fit its budget and else the inverters of its
+# parts. Inversions are counted from the root; items are driven after an
+# even number, so a region that fits after an odd number gets a second
+# inverter beside the first.
+proc build_region {port items net inversions {at {}}} {
+    lassign [expr {[llength $at] ? $at : [centroid $items]}] x y
+    set fits [expr {[llength $items] <= $::tree_fanout && [group_load $items [list $x $y]] <= $::tree_top_load}]
     if {$fits && $inversions % 2 == 0} {
         # Items reached after an even number of inversions would need an
         # inverter pair; one buffer keeps the sense with one stage less.
@@ -295,7 +296,14 @@ proc build_clock_tree {port} {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu_per_um}]
     set y [expr {[lindex $::tree_core 1] + 2.0}]
     set root [tree_buffer $::tree_top_cell ${port}_root $x $y $root_net {}]
-    dict set counts top_levels [build_region $port $heads [[output_pin $root] getNet] 1]
+    # For the ports named in tree_spine_ports the spine runs straight from
+    # the root to the height of the heads' centroid, and the first inverter
+    # stands there, above the pin: at the centroid itself (307 um west of the
+    # pin in run R34) the spine of clk ran slantwise and the branches of the
+    # far half came back across it.
+    set first {}
+    if {$port in $::tree_spine_ports} { set first [list $x [lindex [centroid $heads] 1]] }
+    dict set counts top_levels [build_region $port $heads [[output_pin $root] getNet] 1 $first]
     dict set counts cells [llength $::tree_cells]
     return $counts
 }
@@ -434,10 +442,18 @@ proc net_load {net {extra {}}} {
 # Each round hoists the banks within the window of the latest arrival, the
 # latest first, and only while the net that takes a bank stays within the
 # top inverters' load: a bank that would overload it slows every branch
-# below that inverter, the others of the window among them.
-proc hoist_banks {port window rounds {update {estimate_parasitics -placement}}} {
+# below that inverter, the others of the window among them. Where the load
+# forbids it, or where a parity buffer stands between the bank and the
+# inverter pair, a bank may instead take a bypass: one buffer beside the
+# upper inverter of the pair, on that inverter's input net, that drives the
+# bank alone, in place of the two or three cells and all that they drive.
+# The net gains one input pin beside one that it has, not the wire to the
+# bank.
+proc hoist_banks {port window rounds {update {estimate_parasitics -placement}} {bypass 0}} {
     set hoisted 0
     set ::tree_hoists_refused 0
+    set ::tree_bypasses 0
+    set bypassed [dict create]
     for {set round 0} {$round < $rounds} {incr round} {
         uplevel #0 $update
         set heads [dict create]
@@ -458,26 +474,49 @@ proc hoist_banks {port window rounds {update {estimate_parasitics -placement}}} 
             set pin [$head findITerm CLK]
             if {$pin eq "NULL"} { set pin [input_pin $head] }
             # Only a pair of inverters can be passed over without turning
-            # the clock's sense.
+            # the clock's sense; a bypass passes over the pair, or over a
+            # parity buffer and the pair above it.
             set parent [driver_of [$pin getNet]]
-            if {$parent eq "NULL" || ![string match ${port}_top_* [$parent getName]]
-                || [[$parent getMaster] getName] ne $::tree_top_cell} continue
+            if {$parent eq "NULL" || ![string match ${port}_top_* [$parent getName]]} continue
+            set passed [list $parent]
+            if {[[$parent getMaster] getName] eq $::tree_cell} {
+                if {!$bypass} continue
+                set parent [driver_of [[input_pin $parent] getNet]]
+                if {$parent eq "NULL" || ![string match ${port}_top_* [$parent getName]]} continue
+                lappend passed $parent
+            }
+            if {[[$parent getMaster] getName] ne $::tree_top_cell} continue
             set grandparent [driver_of [[input_pin $parent] getNet]]
             if {$grandparent eq "NULL" || ![string match ${port}_top_* [$grandparent getName]]
                 || [[$grandparent getMaster] getName] ne $::tree_top_cell} continue
             set net [[input_pin $grandparent] getNet]
             if {[driver_of $net] eq "NULL"} continue
-            if {[net_load $net $pin] > $::tree_top_load} {
-                incr ::tree_hoists_refused
-                continue
+            set through [expr {[llength $passed] > 1}]
+            if {$through || [net_load $net $pin] > $::tree_top_load} {
+                if {!$bypass || ([dict exists $bypassed $net] && [dict get $bypassed $net] >= $::tree_bypass_per_net)} {
+                    incr ::tree_hoists_refused
+                    continue
+                }
+                set through 1
             }
             # After the tree stage the gates and tree cells are held.
             set held [$head isDoNotTouch]
             if {$held} { $head setDoNotTouch 0 }
-            $pin disconnect
-            $pin connect $net
+            if {$through} {
+                lassign [$grandparent getLocation] grand_x grand_y
+                # Names go on from the bypasses of an earlier stage.
+                while {[[ord::get_db_block] findInst ${port}_top_bypass_[incr ::tree_bypass_index]] ne "NULL"} {}
+                set buffer [tree_buffer $::tree_cell ${port}_top_bypass_$::tree_bypass_index \
+                    [expr {$grand_x / $::dbu_per_um}] [expr {$grand_y / $::dbu_per_um}] $net [list $pin]]
+                if {$held} { $buffer setDoNotTouch 1 }
+                dict incr bypassed $net
+                incr ::tree_bypasses
+            } else {
+                $pin disconnect
+                $pin connect $net
+            }
             if {$held} { $head setDoNotTouch 1 }
-            prune_tree $parent
+            prune_tree [lindex $passed 0]
             incr moved
         }
         incr hoisted $moved
@@ -511,4 +550,5 @@ proc tree_outlines {} {
         }
     }
     set ::tree_cells {}
+    if {![info exists ::tree_bypass_index]} { set ::tree_bypass_index 0 }
 }

@@ -15,7 +15,7 @@ foreach port $tree_clock_ports {
 }
 set_propagated_clock [all_clocks]
 foreach port $tree_clock_ports {
-    puts "clock tree $port: [hoist_banks $port $tree_hoist_window $tree_hoist_rounds] banks hoisted, $::tree_hoists_refused refused for load"
+    puts "clock tree $port: [hoist_banks $port $tree_hoist_window $tree_hoist_rounds {estimate_parasitics -placement} $tree_bypass] banks hoisted, $::tree_bypasses of them by a bypass, $::tree_hoists_refused refused for load"
     puts "clock tree $port: [balance_tree $port pad $tree_skew_aim $tree_balance_rounds {estimate_parasitics -placement}] delay cells"
 }
 detailed_placement

@@ -57,6 +57,11 @@ set trunk_width          0.30
 # so that a wire beyond one keeps at least 0.61 um from what it guards.
 set guard_gap            0.30
 set guard_width          0.01
+# A signal's via pad reaches up to 0.385 um beyond an SRAM pin (run R34: the
+# pads under the north row's pins, 0.365 um from trunks along its edge), so
+# the guards round those pins stand this much further out while the trunks
+# route.
+set guard_pin_reach      0.40
 set routed_skew_aim      0.40       ;# ns, below the specification's 0.6 ns for sign-off's extraction
 set tree_clock_ports     {clk hclk}
 set tree_gate_pattern    {__s?dlclkp_}
@@ -74,6 +79,11 @@ set tree_load            0.40       ;# pF, bank drivers
 set tree_gate_leaves     4          ;# leaves that a gate drives without bank drivers
 set tree_gate_load       0.10       ;# pF, the same
 set tree_top_load        0.40       ;# pF, inverters above the gates; 0.30 gave 8 levels and 3.144 ns on the clock wires (run R30's flow), 0.40 6 levels and 3.101 ns
+# The first inverter of these ports' trees stands above the pin, at the
+# height of the gates' centroid (flow/clock_tree.tcl). On the clock wires of
+# a trial from run R35's placement: clk 3.052 ns against 3.097; hclk, whose
+# pin lies below its gates, 2.385 ns against 2.322, so it keeps the centroid.
+set tree_spine_ports     {clk}
 set tree_top_pin_cap     0.009      ;# pF, input of the top inverter
 set tree_wire_cap        0.000215   ;# pF/um, the clock layer's estimate
 set tree_free_bank       64         ;# free-running sinks under one stand-in
@@ -81,6 +91,13 @@ set tree_free_load       0.50       ;# pF
 set tree_halo            8.0        ;# um kept from a macro
 set tree_hoist_window    0.40       ;# ns below the latest arrival at placement
 set tree_hoist_rounds    1
+# A late bank that the load keeps from hanging higher, or that sits below a
+# parity buffer, takes a bypass buffer instead (flow/clock_tree.tcl), at most
+# this many on one net. In a trial from run R35's placement, with the spine
+# above: latest register 3.513 ns at ss on placement estimates against
+# 3.808, and 2.850 ns against 3.097 on the clock stage's wires.
+set tree_bypass          1
+set tree_bypass_per_net  2
 set tree_skew_aim        0.40       ;# ns at placement, before delay cells
 # No delay cell is set on placement estimates: in run R27 the latest register
 # sat behind two delay cells that the placement estimate had called early.
