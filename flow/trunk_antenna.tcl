@@ -105,6 +105,38 @@ foreach item $slow_pins {
 }
 read_sdc $::env(FUNC_SDC)
 
+# OUTPUT PORTS
+# The port buffers are held, so no repair resizes them, and the antenna
+# stage's slew ECO buffers inputs only: run R36 ended the antenna stage with
+# ahb_hresp at 0.77 ns against 0.75 at ss, behind a buf_1 136 um from its
+# pin. An output port within the margin below of the limit gets its buffer
+# one step larger (with the limit alone, ahb_hrdata[19] read 0.75 ns at the
+# end of the stage, after the reroute).
+set port_slew_margin 0.05
+set port_steps {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
+                sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set slew [get_property [get_ports [$bterm getName]] slew_max]
+    if {$slew <= $slew_limit - $port_slew_margin} continue
+    set driver {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set master [expr {$driver eq {} ? {} : [[$driver getMaster] getName]}]
+    if {![dict exists $port_steps $master]} {
+        puts "trunk antenna: output [$bterm getName] at [format %.3f $slew] ns, its driver $master has no larger step"
+        continue
+    }
+    set touch [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    $driver swapMaster [[ord::get_db] findMaster [dict get $port_steps $master]]
+    $driver setDoNotTouch $touch
+    # Legalization places the larger cell; its nets are routed again.
+    $driver setPlacementStatus PLACED
+    puts "trunk antenna: output [$bterm getName] at [format %.3f $slew] ns, [$driver getName] from $master to [dict get $port_steps $master]"
+}
+
 if {[llength $names]} { repair_antennas $antenna_diode -ratio_margin 30 }
 detailed_placement
 foreach inst $held { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
