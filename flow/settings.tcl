@@ -62,6 +62,12 @@ set guard_width          0.01
 # the guards round those pins stand this much further out while the trunks
 # route.
 set guard_pin_reach      0.40
+# The SRAMs' obstructions get guards on met3 while the trunks route, so that
+# trunk vias keep the spacing from them (run R36: 31 via pads 0.54 to 0.565
+# um from an SRAM's obstruction). On met4 such a guard closed the corridor
+# along an SRAM's side by which a leaf reached its clock pin, and the leaf
+# crossed a reserved track instead (a trial on R36's placed tree).
+set guard_obstruction_layers met3
 set routed_skew_aim      0.40       ;# ns, below the specification's 0.6 ns for sign-off's extraction
 set tree_clock_ports     {clk hclk}
 set tree_gate_pattern    {__s?dlclkp_}

@@ -13,14 +13,18 @@ construction and not by the router's rule alone.
             neighbouring track; on met4 (0.62 um apart) it blocks only beside
             jogs and via pads.
     close:  no guards; writes the names of the trunks (--nets) that lie
-            closer than the trunk spacing to another clock net beyond the
-            ways into their pins, as the audit counts them, to --list-file.
+            closer than the trunk spacing to another clock net, or have wire
+            off the trunk layers, beyond the ways into their pins, as the
+            audit counts them, to --list-file.
     supply: every supply shape (straps, via pads) on those layers, so that
             trunks routed while it stands keep the trunk spacing from them
             as well. SRAM outlines get none: a ring there cut the leaves off
             the SRAM clock pins. The SRAMs' signal pins on those layers get
             a ring of their own, further out by the reach of a signal's via
-            pad beyond its pin, since the signals land on them only later.
+            pad beyond its pin, since the signals land on them only later,
+            and their obstructions on the layers named in the settings one
+            at the layer's spacing, open for the reach of pin access round
+            each SRAM clock pin.
 
 The output is a Tcl file that creates the obstructions and appends each to a
 global list, so that the flow can take them away again.
@@ -56,7 +60,7 @@ def rectangles(region):
     return boxes
 
 
-def close_trunks(design, macros, args, trunk_layers, gap_limit):
+def close_trunks(design, macros, args, trunk_layers, gap_limit, routing_layers):
     trunks = [line.strip() for line in open(args.nets) if line.strip()]
     clock = [line.strip() for line in open(args.clock_nets) if line.strip()]
     reach = int(round(1.5 * design.units))
@@ -69,19 +73,24 @@ def close_trunks(design, macros, args, trunk_layers, gap_limit):
             if shape[0] in trunk_layers:
                 index.add(shape[1:5], (name, shape))
     close = set()
+    off_layer = set()
     for name in trunks:
         net = design.nets[name]
         zones = [(box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
                  for box in net_pin_boxes(design, macros, net)]
         for shape in net.shapes:
-            if shape[0] not in trunk_layers or any(inside(shape[1:5], zone) for zone in zones):
+            if shape[0] not in routing_layers or any(inside(shape[1:5], zone) for zone in zones):
+                continue
+            if shape[0] not in trunk_layers:
+                off_layer.add(name)
                 continue
             for other, other_shape in index.near(shape[1:5], gap_limit):
                 if other != name and other_shape[0] == shape[0] and gap(other_shape[1:5], shape[1:5]) < gap_limit:
                     close.add(name)
     with open(args.list_file, "w") as out:
-        out.write("".join(f"{name}\n" for name in sorted(close)))
-    print(f"trunk guards: {len(close)} trunks closer than the trunk spacing to another clock net")
+        out.write("".join(f"{name}\n" for name in sorted(close | off_layer)))
+    print(f"trunk guards: {len(close)} trunks closer than the trunk spacing to another clock net, "
+          f"{len(off_layer)} with wire off {' and '.join(trunk_layers)} beyond the ways into their pins")
 
 
 def main():
@@ -107,11 +116,14 @@ def main():
     width = int(round(float(settings["guard_width"]) * scale))
 
     if args.kind == "close":
-        close_trunks(design, macros, args, trunk_layers, gap_limit=int(round(float(settings["trunk_spacing"]) * scale)))
+        close_trunks(design, macros, args, trunk_layers, gap_limit=int(round(float(settings["trunk_spacing"]) * scale)),
+                     routing_layers={name for name, layer in layers.items() if layer.kind == "ROUTING"})
         return
 
     shapes = {layer: [] for layer in trunk_layers}
     pin_shapes = {layer: [] for layer in trunk_layers}
+    obstruction_shapes = {layer: [] for layer in trunk_layers}
+    obstruction_keep_out = {layer: [] for layer in trunk_layers}
     pin_gap = gap + int(round(float(settings["guard_pin_reach"]) * scale))
     if args.kind == "trunks":
         if not args.nets:
@@ -162,18 +174,36 @@ def main():
                 for shape in pin["shapes"]:
                     if shape[0] in pin_shapes:
                         pin_shapes[shape[0]].append(place_box(shape[1:], macro.size, (x, y), orient))
+            for shape in macro.obstructions:
+                if shape[0] in obstruction_shapes and shape[0] in settings["guard_obstruction_layers"].split():
+                    obstruction_shapes[shape[0]].append(place_box(shape[1:], macro.size, (x, y), orient))
+            reach = int(round(1.5 * scale))
+            for pin_name, pin in macro.pins.items():
+                if (name, pin_name) not in clock_pins:
+                    continue
+                for shape in pin["shapes"]:
+                    if shape[0] in obstruction_keep_out:
+                        box = place_box(shape[1:], macro.size, (x, y), orient)
+                        obstruction_keep_out[shape[0]].append((box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach))
 
     total = 0
     with open(args.tcl, "w") as out:
         out.write(f"# generated by flow/trunk_guards.py ({args.kind}) from {args.def_file}\n")
         out.write(f"set ::{args.list} {{}}\n")
         for layer in trunk_layers:
-            if not shapes[layer] and not pin_shapes[layer]:
+            if not shapes[layer] and not pin_shapes[layer] and not obstruction_shapes[layer]:
                 continue
             band = ring(region_of(shapes[layer]), gap, width)
             if pin_shapes[layer]:
                 band = (band + ring(region_of(pin_shapes[layer]), pin_gap, width)).merged()
                 print(f"trunk guards: {args.kind}, {len(pin_shapes[layer])} SRAM signal pins on {layer}")
+            if obstruction_shapes[layer]:
+                around = ring(region_of(obstruction_shapes[layer]), gap, width)
+                if obstruction_keep_out[layer]:
+                    around -= region_of(obstruction_keep_out[layer])
+                band = (band + around).merged()
+                print(f"trunk guards: {args.kind}, {len(obstruction_shapes[layer])} SRAM obstructions on {layer}, "
+                      f"open round {len(obstruction_keep_out[layer])} SRAM clock pin shapes")
             if keep_out[layer]:
                 band -= region_of(keep_out[layer]).sized(gap)
             boxes = rectangles(band)
