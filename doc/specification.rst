@@ -698,16 +698,29 @@ the same structure for ``clk`` and ``hclk``, from the sinks up:
   gate sees the true clock with one stage less on those branches.
 * The root is a ``clkinv_16`` or ``clkbuf_16``, whichever keeps the count of
   inversions even, on the core edge above the pin. For ``clk`` that is the
-  centre of the south edge, and a spine of about 1,000 um runs north from it
-  to the first branch point in the central band. The distribution then
-  reaches the central band, the channels between the SRAM columns, the outer
-  strips beyond both rows and the west and east strips, with 5 to 8
-  inverters from the root to a gate.
+  centre of the south edge, and a spine of about 970 um runs straight north
+  from it to the first inverter, which stands above the pin at the height
+  of the gates' centroid in the central band. (In run R34 that inverter
+  stood at the centroid itself, 307 um west of the pin, so the spine ran
+  slantwise and the branches of the east half came back across it.)
+  ``hclk``'s first inverter stays at its gates' centroid: above its pin it
+  made the tree 0.06 ns later on the clock wires in a trial on run R35's
+  placement. The distribution then reaches the central band, the channels
+  between the SRAM columns, the outer strips beyond both rows and the west
+  and east strips, with 5 to 8 inverters from the root to a gate.
 * The banks whose sinks arrive within 0.40 ns of the latest, at placement
   and again on the routed clock wires, hang two inverters higher, on the
   net of the same sense, the latest first and only while that net stays
   within the top load (0.40 pF): unbounded, the hoisting of run R24 loaded
-  one inverter with eight branches and slowed every bank below it.
+  one inverter with eight branches and slowed every bank below it. A bank
+  of that window that the load keeps from hanging higher, or that hangs
+  below a parity buffer, takes a bypass instead: one ``clkbuf_16`` beside
+  the upper inverter of the pair, on that inverter's input net, drives the
+  bank alone in place of the two or three cells above it and all that they
+  drive, at most two bypasses on one net. The net gains an input pin beside
+  one that it has, not the wire to the bank. Run R38 has 8 bypasses from
+  placement and 10 more from the routed clock wires (two of the first
+  replaced by a higher one), 16 in the layout.
 * No delay cell is set at placement. The clock stage (below) routes the
   clock nets before any signal; on their extracted wires the leaves within
   0.08 ns of the latest take ``clkbuf_16``, and in up to three rounds the
@@ -733,18 +746,30 @@ works while every signal net waits:
 #. Guards go round every supply shape on met3 and met4 (straps and the pads
    of the strap-to-rail vias): thin routing obstructions at the layer's
    spacing (0.30 to 0.31 um from the shape), so that a wire beyond one keeps
-   at least 0.61 um from it.
+   at least 0.61 um from it. The SRAMs' signal pins on those layers get
+   guards 0.40 um further out (0.70 to 0.71 um from the pin), since the
+   signals reach them only later, with via pads up to 0.385 um beyond the
+   pin: in run R34 such pads under the north row's pins lay 0.365 um from
+   trunks that ran along the row's lower edge. The SRAMs' obstructions get
+   guards on met3 at the layer's spacing, open within 1.5 um of each SRAM
+   clock pin (run R36: 31 trunk via pads 0.54 to 0.565 um from an SRAM's
+   obstruction). On met4 such a guard closed the corridor along an SRAM's
+   side by which a leaf reached its clock pin, and the leaf crossed a
+   reserved track instead, so met4 has none.
 #. The trunks are routed on met3 and met4 alone (the router's layer range;
    only the ways into pins go lower) under their 0.6 um rule, and their
    antennas cured. Then the leaves are routed on any signal layer, inside
    guards round the trunks.
-#. The banks latest on the extracted clock wires are hoisted, the late
-   leaves enlarged and the early ones delayed in up to three rounds (above);
+#. The banks latest on the extracted clock wires are hoisted or take a
+   bypass (the new bypass buffers are legalized), the late leaves enlarged
+   and the early ones delayed in up to three rounds (above);
    after each round the changed trunks and the leaves beside new delay cells
    are routed again.
 #. Every trunk is taken up and routed again in one pass, and trunks that
-   still come closer than 0.6 um to another clock net are routed once more
-   inside guards round all the others.
+   still come closer than 0.6 um to another clock net, or leave met3 and
+   met4 away from their pins (the router's one-track jogs through met2: 10
+   audit faults in two trunks in run R36), are routed once more inside
+   guards round all the others, in up to three passes.
 #. Every tree cell and clock gate is locked in place and every trunk held.
 
 The route stage then marks the trunks' wires fixed, which the detailed
@@ -760,61 +785,70 @@ database at the end of the antenna stage.
 Budget at ss. The table gives each level's share of the insertion delay of
 ``clk`` on the path to the latest register, and the budget that the level
 is held to. The figures are those of ``make tree-budget`` on the release
-run R34's layout and the sign-off's ss parasitics (stage delay with the wire
-that leads to it). The latest register is in the host interface's response
-bank, behind a clock gate; release 1.0's latest path (run R21) is given for
-comparison.
+run R38's layout and the sign-off's ss parasitics (stage delay with the wire
+that leads to it). R38's latest register is in coefficient column 1's north
+enable bank, behind a stand-in; run R34 (release 1.1's first release run,
+latest register behind the host response bank's clock gate) and release
+1.0's latest path (run R21) are given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - cell
+     - run R38, ns
      - run R34, ns
      - run R21, ns
      - budget, ns
    * - port and spine to the root's output
      - ``clkinv_16``
+     - 0.335
      - 0.366
      - 0.353
      - 0.36
-   * - top inverters (5 on R34's path, 7 on R21's)
+   * - top inverters (5 on R38's and R34's paths, 7 on R21's)
      - ``clkinv_16``
+     - 1.754
      - 1.841
      - 1.754
      - 1.80
    * - clock gate or stand-in
      - ``sdlclkp_4`` or ``clkbuf_8``
+     - 0.367
      - 0.526
      - 0.311
      - 0.36
    * - bank driver
      - ``clkbuf_16``
+     - 0.486
      - 0.446
      - 0.497
      - 0.50
    * - leaf, and its wire to the register
      - ``clkbuf_16``
+     - 0.362
      - 0.420
      - 0.470
      - 0.48
    * - total
      -
+     - 3.303
      - 3.600
      - 3.385
      - 3.50
 
-The budgets sum to the 3.5 ns limit, and R34 misses it by 0.100 ns: its top
-inverters and, above all, the clock gate of a wide bank take more than their
-shares. The skew is 0.611 ns at ss against 0.6. On the routed clock wires
-alone, before any signal, the clock stage read the same tree at 3.097 ns
-and 0.420 ns of skew; the signals routed over and under the trunks slow
-every stage by 10 to 20%, which the guards on the trunks' own layers do not
-prevent, and unevenly, so the balance made on the clock wires alone falls
-short. The trials on the tree are in ``runs/r24_floorplan.rst``.
+R38 meets the 3.5 ns limit with 0.197 ns to spare, close to the aim of 3.3
+ns; its stand-in takes 0.007 ns more than its share. The skew is 0.562 ns
+at ss against the limit of 0.6 (aim 0.5). On the routed clock wires alone,
+before any signal, the clock stage read the same tree at 2.856 ns and 0.428
+ns of skew; the signals routed over and under the trunks slow every stage,
+by 10 to 20% in R34's figures, which the guards on the trunks' own layers
+do not prevent, and unevenly, so the balance made on the clock wires alone
+falls short of the skew's aim. The trials on the tree are in
+``runs/r24_floorplan.rst`` and ``runs/r35_release.rst``.
 
-``hclk`` has the same structure. R34 gives an insertion delay of 2.611 ns
-and a skew of 0.551 ns at ss (budget 0.5 ns), and 0.967 ns and 0.201 ns at
+``hclk`` has the same structure. R38 gives an insertion delay of 2.584 ns
+and a skew of 0.525 ns at ss (budget 0.5 ns), and 0.961 ns and 0.200 ns at
 ff.
 
 Manufacturability rules

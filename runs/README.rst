@@ -352,3 +352,43 @@ something follows the table.
      - 0
      - 30,477 cells, 50.2%
      - ``r32_release.rst``
+   * - R35
+     - flow 797c780, clean clone
+     - layout; final DEF identical to R34's; sign-off stopped
+     - -
+     - -
+     - -
+     - 363 tracks
+     - 0
+     - 30,477 cells, 50.2%
+     - ``r35_release.rst``
+   * - R36
+     - flow ce6e6e4, clean clone; final stage of e4b7e90 in the same clone
+     - whole sign-off, SIGNOFF PASS with the audit failing (41)
+     - +0.720
+     - 0
+     - +0.045
+     - 335 tracks
+     - 0
+     - 30,477 cells, 50.2%
+     - ``r35_release.rst``
+   * - R37
+     - flow e4b7e90, clean clone
+     - layout; antenna and final DEFs identical to R36's
+     - -
+     - -
+     - -
+     - 335 tracks
+     - 0
+     - -
+     - ``r35_release.rst``
+   * - R38
+     - flow e05ff34, clean clone
+     - whole sign-off, SIGNOFF PASS with the audit failing (10); release run; hand-off views
+     - +0.967
+     - 0
+     - +0.050
+     - 353 tracks
+     - 0
+     - 30,477 cells, 50.2%
+     - ``r35_release.rst``
