@@ -217,6 +217,22 @@ build/signoff_release`` in the same clone, after ``make signoff``::
 
 with exit status 0.
 
+Trials on R38's placed tree
+---------------------------
+
+Two changes to the close passes, each judged by the trunk pairs closer than
+0.6 um at the end of the clock stage (trunks are fixed wire from there on,
+so such a pair reaches the final layout; R38 had one, the pair above):
+
+* Of two trunks close to each other, only one taken up: the clock stage's
+  DEF came out identical to R38's, since the pair's other trunk is close
+  only at its own pin access and was never taken up.
+* The guards round other trunks left open only 0.8 um round the pins of a
+  trunk that waits to be routed, in place of 1.5 um: R38's pair went, but
+  another came (``clk_trim1_71_net`` against ``clk_L1_373_net``, one shape),
+  with 50 close shapes in 9 nets in all. Not kept; no layout was built
+  from it.
+
 .. figure:: r38_congestion_first.png
    :width: 600
 
