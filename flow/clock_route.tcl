@@ -226,11 +226,11 @@ foreach net [clock_kind 0] {
 puts "clock route: wires of $taken trunks taken up for the final trunk route"
 route_trunks
 # TRUNKS TOO CLOSE
-# Where the router still narrowed the rule between two clock nets (58 audit
-# faults in run R30, trunk against trunk), or jogged down to met2 away from
-# a pin (10 audit faults in two trunks in run R36), the trunks concerned
-# are taken up and routed again inside guards round every other trunk, in
-# up to three passes; the fourth count is reported.
+# Where the router still narrowed the rule between two trunks (58 audit
+# faults in run R30; 10 in one pair in run R38), or jogged down to met2 away
+# from a pin (10 audit faults in two trunks in run R36), the trunks
+# concerned are taken up and routed again inside guards round every other
+# trunk, in up to five passes; the sixth count is reported.
 proc close_trunks {} {
     set def $::build/6_close.def
     write_def $def
@@ -251,10 +251,10 @@ proc close_trunks {} {
     close $handle
     return [lsearch -all -inline -not -exact $names {}]
 }
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 6} {incr pass} {
     set close [close_trunks]
-    puts "clock route: pass $pass, [llength $close] trunks closer than the trunk spacing to another clock net or off the trunk layers"
-    if {![llength $close] || $pass == 4} break
+    puts "clock route: pass $pass, [llength $close] trunks closer than the trunk spacing to another trunk or off the trunk layers"
+    if {![llength $close] || $pass == 6} break
     foreach name $close {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

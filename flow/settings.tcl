@@ -68,6 +68,9 @@ set guard_pin_reach      0.40
 # along an SRAM's side by which a leaf reached its clock pin, and the leaf
 # crossed a reserved track instead (a trial on R36's placed tree).
 set guard_obstruction_layers met3
+# Guards round other trunks stand open this far round the pins of a trunk
+# that waits to be routed (flow/trunk_guards.py).
+set guard_open_reach     0.80
 set routed_skew_aim      0.40       ;# ns, below the specification's 0.6 ns for sign-off's extraction
 set tree_clock_ports     {clk hclk}
 set tree_gate_pattern    {__s?dlclkp_}

@@ -13,9 +13,9 @@ construction and not by the router's rule alone.
             neighbouring track; on met4 (0.62 um apart) it blocks only beside
             jogs and via pads.
     close:  no guards; writes the names of the trunks (--nets) that lie
-            closer than the trunk spacing to another clock net, or have wire
-            off the trunk layers, beyond the ways into their pins, as the
-            audit counts them, to --list-file.
+            closer than the trunk spacing to another trunk, or have wire off
+            the trunk layers, beyond the ways into their pins, as the audit
+            counts them, to --list-file.
     supply: every supply shape (straps, via pads) on those layers, so that
             trunks routed while it stands keep the trunk spacing from them
             as well. SRAM outlines get none: a ring there cut the leaves off
@@ -72,8 +72,9 @@ def close_trunks(design, macros, args, trunk_layers, gap_limit, routing_layers):
         for shape in net.shapes:
             if shape[0] in trunk_layers:
                 index.add(shape[1:5], (name, shape))
-    close = set()
+    pairs = set()
     off_layer = set()
+    trunk_set = set(trunks)
     for name in trunks:
         net = design.nets[name]
         zones = [(box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
@@ -85,11 +86,18 @@ def close_trunks(design, macros, args, trunk_layers, gap_limit, routing_layers):
                 off_layer.add(name)
                 continue
             for other, other_shape in index.near(shape[1:5], gap_limit):
-                if other != name and other_shape[0] == shape[0] and gap(other_shape[1:5], shape[1:5]) < gap_limit:
-                    close.add(name)
+                if (other != name and other in trunk_set and other_shape[0] == shape[0]
+                        and gap(other_shape[1:5], shape[1:5]) < gap_limit):
+                    pairs.add((name, other))
+    # Only pairs of trunks count: a leaf close to a trunk is taken up and
+    # routed again by the route stage, inside the guards round the fixed
+    # trunks (run R38: 55 close shapes in 10 nets after the clock stage, one
+    # pair of trunks in the final layout). Of two trunks close to each other
+    # only one is taken up, so that the other keeps its wire and its guards.
+    close = {name for name, other in pairs if (other, name) not in pairs or other < name}
     with open(args.list_file, "w") as out:
         out.write("".join(f"{name}\n" for name in sorted(close | off_layer)))
-    print(f"trunk guards: {len(close)} trunks closer than the trunk spacing to another clock net, "
+    print(f"trunk guards: {len(close)} trunks closer than the trunk spacing to another trunk, "
           f"{len(off_layer)} with wire off {' and '.join(trunk_layers)} beyond the ways into their pins")
 
 
@@ -148,8 +156,11 @@ def main():
                 if shape[0] in keep_out:
                     keep_out[shape[0]].append(shape[1:5])
         # Nor round the pins of the trunks that wait to be routed, within the
-        # reach that the audit gives pin access.
-        reach = int(round(1.5 * scale))
+        # reach of the setting, less than the 1.5 um that the audit gives pin
+        # access: with that reach the guard round another trunk's via at its
+        # own pin stood open, and a trunk was routed 0.365 um from that via,
+        # beyond the reach of its own pins (run R38).
+        reach = int(round(float(settings["guard_open_reach"]) * scale))
         for name in waiting:
             for box in net_pin_boxes(design, macros, design.nets[name]):
                 for layer in trunk_layers:
