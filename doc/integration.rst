@@ -29,12 +29,12 @@ Release 1.1 keeps the outline, the RTL and the port list of release 1.0.
   clock tree's insertion delays in the timing views change accordingly
   (*Clocks and resets*). Since release 1.1's first release run (R34) the
   ``clk`` tree's first inverter stands above the pin and late banks have
-  bypass buffers: ``clk`` insertion delay 3.303 ns at ss (R34: 3.600;
+  bypass buffers: ``clk`` insertion delay 3.296 ns at ss (R34: 3.600;
   release 1.0: 3.385).
-* The output ports ``ahb_hrdata[5]``, ``ahb_hrdata[7]``, ``ahb_hrdata[19]``
-  and ``ahb_hresp`` are driven by a ``buf_2`` in place of a ``buf_1`` on
-  run R38, since their slew came within 0.05 ns of the 0.75 ns limit at ss
-  with the constraints' output load of 0.010 pF.
+* The output ports ``ahb_hrdata[19]`` and ``ahb_hresp`` are driven by a
+  ``buf_2`` in place of a ``buf_1`` on run R39, since their slew came
+  within 0.05 ns of the 0.75 ns limit at ss with the constraints' output
+  load of 0.010 pF (R38 also took ``ahb_hrdata[5]`` and ``ahb_hrdata[7]``).
 
 Hand-off views
 --------------
@@ -51,7 +51,7 @@ sign-off run on that layout.
      - check
    * - layout
      - ``rdt.gds``
-     - the sign-off's DRC and LVS (run R38), not repeated here
+     - the sign-off's DRC and LVS (run R39), not repeated here
    * - abstract
      - ``rdt.lef``
      - ``flow/check_abstract.py``
@@ -79,7 +79,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R38, written by ``flow/integration_tables.py``.
+Run R39, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ Pins
 
 .. generated: pins
 
-Run R38, written by ``flow/integration_tables.py``.
+Run R39, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ these bands:
 
 .. generated: bands
 
-Run R38, written by ``flow/integration_tables.py``.
+Run R39, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ within spacing of, on any shape of the block on met1 to met4 (wire, via,
 supply, port, cell or SRAM) that no obstruction or pin covers, on a met4
 shape of the block closer to an open track than its own width allows, and
 on a pin whose antenna areas differ from the cells that its net reaches. On
-run R38 it finds 207 tracks open and every one of 2.10 million shapes
+run R39 it finds 207 tracks open and every one of 2.10 million shapes
 covered. The abstract that covered the whole of met4 fails it with all 207
 tracks obstructed.
 
@@ -298,7 +298,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R38, written by ``flow/integration_tables.py``.
+Run R39, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -309,11 +309,11 @@ Run R38, written by ``flow/integration_tables.py``.
      - in the netlist
    * - fill
      - ``fill_1``, ``fill_2``
-     - 24,679
+     - 24,620
      - 0
    * - decap
      - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
-     - 228,998
+     - 229,051
      - 0
    * - tap
      - ``tapvpwrvgnd_1``
@@ -321,8 +321,8 @@ Run R38, written by ``flow/integration_tables.py``.
      - 0
    * - antenna diode
      - ``diode_2``
-     - 425
-     - 425
+     - 333
+     - 333
    * - tie
      - ``conb_1``
      - 39
@@ -331,7 +331,7 @@ Run R38, written by ``flow/integration_tables.py``.
 .. end of generated: cells
 
 The diodes are kept because they load their nets and appear in the
-parasitics. The sign-off's LVS of the block passed on run R38 with the SRAMs
+parasitics. The sign-off's LVS of the block passed on run R39 with the SRAMs
 as black boxes.
 
 Timing views and constraints
@@ -436,11 +436,11 @@ Clocks and resets
 ``clk`` (85 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
 insertion delay and skew of each tree, from ``make clocks`` on the
 sign-off's parasitics, are given for the chip's balancing. They come from
-the release run R38 (*Runs*).
+the release run R39 (*Runs*).
 
 .. generated: clocks
 
-Run R38, written by ``flow/integration_tables.py``.
+Run R39, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -454,39 +454,39 @@ Run R38, written by ``flow/integration_tables.py``.
    * - ss_100C_1v60
      - ``clk``
      - 4,577
-     - 3.303
-     - 2.741
-     - 0.562
+     - 3.296
+     - 2.728
+     - 0.568
    * - ss_100C_1v60
      - ``hclk``
      - 424
-     - 2.584
-     - 2.059
-     - 0.525
+     - 2.559
+     - 2.051
+     - 0.508
    * - tt_025C_1v80
      - ``clk``
      - 4,577
-     - 1.914
-     - 1.520
-     - 0.394
+     - 1.916
+     - 1.512
+     - 0.404
    * - tt_025C_1v80
      - ``hclk``
      - 424
-     - 1.438
-     - 1.149
-     - 0.289
+     - 1.425
+     - 1.151
+     - 0.273
    * - ff_n40C_1v95
      - ``clk``
      - 4,577
      - 1.306
-     - 1.015
-     - 0.291
+     - 1.010
+     - 0.296
    * - ff_n40C_1v95
      - ``hclk``
      - 424
-     - 0.961
-     - 0.761
-     - 0.200
+     - 0.953
+     - 0.762
+     - 0.190
 
 .. end of generated: clocks
 
@@ -521,7 +521,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R38, written by ``flow/integration_tables.py``.
+Run R39, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +601,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R38, written by ``flow/integration_tables.py``.
+Run R39, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +625,7 @@ Run R38, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R38 is 2.09% (37.6 mV) at 173.0 mW.
+The sign-off's static drop of run R39 is 2.09% (37.6 mV) at 172.9 mW.
 
 .. end of generated: supply
 

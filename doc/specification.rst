@@ -718,7 +718,7 @@ the same structure for ``clk`` and ``hclk``, from the sinks up:
   the upper inverter of the pair, on that inverter's input net, drives the
   bank alone in place of the two or three cells above it and all that they
   drive, at most two bypasses on one net. The net gains an input pin beside
-  one that it has, not the wire to the bank. Run R38 has 8 bypasses from
+  one that it has, not the wire to the bank. Run R39 has 8 bypasses from
   placement and 10 more from the routed clock wires (two of the first
   replaced by a higher one), 16 in the layout.
 * No delay cell is set at placement. The clock stage (below) routes the
@@ -766,10 +766,15 @@ works while every signal net waits:
    after each round the changed trunks and the leaves beside new delay cells
    are routed again.
 #. Every trunk is taken up and routed again in one pass, and trunks that
-   still come closer than 0.6 um to another clock net, or leave met3 and
-   met4 away from their pins (the router's one-track jogs through met2: 10
-   audit faults in two trunks in run R36), are routed once more inside
-   guards round all the others, in up to three passes.
+   still come closer than 0.6 um to another trunk (one of each pair), or
+   leave met3 and met4 away from their pins (the router's one-track jogs
+   through met2: 10 audit faults in two trunks in run R36), are routed once
+   more inside guards round all the others, in up to five passes. While a
+   trunk waits to be routed, the guards stand open 0.8 um round its pins,
+   enough for the via stack from a cell pin to met3; with the 1.5 um of
+   pin access they let a trunk pass 0.365 um from another trunk's via (run
+   R38). A leaf close to a trunk is left to the route stage, which takes it
+   up again inside the guards round the fixed trunks.
 #. Every tree cell and clock gate is locked in place and every trunk held.
 
 The route stage then marks the trunks' wires fixed, which the detailed
@@ -785,18 +790,18 @@ database at the end of the antenna stage.
 Budget at ss. The table gives each level's share of the insertion delay of
 ``clk`` on the path to the latest register, and the budget that the level
 is held to. The figures are those of ``make tree-budget`` on the release
-run R38's layout and the sign-off's ss parasitics (stage delay with the wire
-that leads to it). R38's latest register is in coefficient column 1's north
-enable bank, behind a stand-in; run R34 (release 1.1's first release run,
-latest register behind the host response bank's clock gate) and release
-1.0's latest path (run R21) are given for comparison.
+run R39's layout and the sign-off's ss parasitics (stage delay with the wire
+that leads to it). R39's latest register is in the window's read word,
+behind a stand-in west of column 0; run R34 (release 1.1's first release
+run, latest register behind the host response bank's clock gate) and
+release 1.0's latest path (run R21) are given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - cell
-     - run R38, ns
+     - run R39, ns
      - run R34, ns
      - run R21, ns
      - budget, ns
@@ -806,49 +811,49 @@ latest register behind the host response bank's clock gate) and release
      - 0.366
      - 0.353
      - 0.36
-   * - top inverters (5 on R38's and R34's paths, 7 on R21's)
+   * - top inverters (5 on R39's and R34's paths, 7 on R21's)
      - ``clkinv_16``
-     - 1.754
+     - 1.766
      - 1.841
      - 1.754
      - 1.80
    * - clock gate or stand-in
      - ``sdlclkp_4`` or ``clkbuf_8``
-     - 0.367
+     - 0.256
      - 0.526
      - 0.311
      - 0.36
    * - bank driver
      - ``clkbuf_16``
-     - 0.486
+     - 0.438
      - 0.446
      - 0.497
      - 0.50
    * - leaf, and its wire to the register
      - ``clkbuf_16``
-     - 0.362
+     - 0.500
      - 0.420
      - 0.470
      - 0.48
    * - total
      -
-     - 3.303
+     - 3.296
      - 3.600
      - 3.385
      - 3.50
 
-R38 meets the 3.5 ns limit with 0.197 ns to spare, close to the aim of 3.3
-ns; its stand-in takes 0.007 ns more than its share. The skew is 0.562 ns
-at ss against the limit of 0.6 (aim 0.5). On the routed clock wires alone,
-before any signal, the clock stage read the same tree at 2.856 ns and 0.428
-ns of skew; the signals routed over and under the trunks slow every stage,
+R39 meets the 3.5 ns limit with 0.204 ns to spare, within the aim of 3.3
+ns; its leaf takes 0.020 ns more than its share. The skew is 0.568 ns at ss
+against the limit of 0.6 (aim 0.5). On the routed clock wires alone, before
+any signal, the clock stage read the same tree at 2.856 ns and 0.427 ns of
+skew; the signals routed over and under the trunks slow every stage,
 by 10 to 20% in R34's figures, which the guards on the trunks' own layers
 do not prevent, and unevenly, so the balance made on the clock wires alone
 falls short of the skew's aim. The trials on the tree are in
 ``runs/r24_floorplan.rst`` and ``runs/r35_release.rst``.
 
-``hclk`` has the same structure. R38 gives an insertion delay of 2.584 ns
-and a skew of 0.525 ns at ss (budget 0.5 ns), and 0.961 ns and 0.200 ns at
+``hclk`` has the same structure. R39 gives an insertion delay of 2.559 ns
+and a skew of 0.508 ns at ss (budget 0.5 ns), and 0.953 ns and 0.190 ns at
 ff.
 
 Manufacturability rules

@@ -392,3 +392,13 @@ something follows the table.
      - 0
      - 30,477 cells, 50.2%
      - ``r35_release.rst``
+   * - R39
+     - flow 273fcf8, clean clone
+     - whole sign-off, SIGNOFF PASS with every own check passing (audit 0); release run; hand-off views
+     - +0.959
+     - 0
+     - +0.045
+     - 341 tracks
+     - 0
+     - 30,477 cells, 50.2%
+     - ``r35_release.rst``

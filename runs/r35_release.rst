@@ -1,4 +1,4 @@
-Runs R35 to R38: the clock tree's spine and bypasses, guards at the SRAMs
+Runs R35 to R39: the clock tree's spine and bypasses, guards at the SRAMs
 ==========================================================================
 
 Each run is a clean clone of the commit named, with an empty ``build/``
@@ -134,13 +134,14 @@ guards on met3 only: 0 off the layers, 0 reserved-track uses, 55 close
 pairs at the end of the clock stage (mostly trunks against leaves, which
 the route stage takes up again), clk 2.856 / 0.428 ns. Commit e05ff34.
 
-R38: commit e05ff34, the release run
-------------------------------------
+R38: commit e05ff34
+-------------------
 
 Built from an empty ``build/`` by ``make finish``, then ``make signoff
 SIGNOFF_ARGS=--record``, ``signoff run signoff/rdt.toml --release --out
 build/signoff_release`` and ``make handoff`` in the same clone, with no
-change to the flow in the clone.
+change to the flow in the clone. It was release 1.1's release run until
+R39.
 
 Layout figures (stage logs):
 
@@ -237,4 +238,92 @@ so such a pair reaches the final layout; R38 had one, the pair above):
    :width: 600
 
    Overflow of R38's first global route per gcell (yellow 1 track, red 10
+   or more) over the nine SRAMs, drawn by ``flow/congestion_map.py``.
+
+R39: commit 273fcf8, the release run
+------------------------------------
+
+The flow of R38 with the close passes of the second trial above changed:
+only trunks close to another trunk count (one of each pair), or trunks off
+met3 and met4, in up to five passes, and the guards round other trunks
+stand open 0.8 um round a waiting trunk's pins in place of 1.5 um. On R38's
+placed tree (trial, 4 threads) the clock stage ended with no pair of
+trunks closer than 0.6 um and 106 close shapes against leaves only.
+
+Built from an empty ``build/`` by ``make finish``, then ``make signoff
+SIGNOFF_ARGS=--record``, ``signoff run signoff/rdt.toml --release --out
+build/signoff_release`` and ``make handoff`` in the same clone, with no
+change to the flow in the clone.
+
+Layout figures (stage logs):
+
+* Clock tree: as R38 up to the final trunk route (8 bypasses from
+  placement, 10 from the routed clock wires, 16 in the layout; 157 delay
+  cells on clk and 21 on hclk). The first count after the final trunk
+  route found no trunk close to another trunk and none off the layers, so
+  no pass ran. On the clock wires: clk 2.856 ns latest, 2.429 earliest
+  (0.427 skew); hclk 2.290 / 1.893 (0.397).
+* Global route (GRT-9010): first 341 tracks over on 213 edges, second 261
+  on 135, routed repair 17 on 17; no rule dropped (no GRT-0273). 318 of the
+  first route's 341 tracks lie in x 380 to 640 um, y 560 to 760 um, at the
+  delay buffer's south-east corner (``r39_congestion_first.png``).
+* 0 trunks and 0 tree cells changed after the clock stage; antenna stage 0
+  violations after its first route and 0 without the guards; final stage:
+  ``ahb_hrdata[19]`` and ``ahb_hresp`` from ``buf_1`` to ``buf_2``, 0
+  antenna, 0 routing and 0 slew violations.
+* Audit: 0 faults. 29,318 trunk shapes, 0 off met3 and met4 beyond 1.5 um
+  of a pin, 0 of the 14,427 outside pin access closer than 0.6 um to
+  another net, 0 reserved-track uses, 0 padding faults.
+
+``make signoff SIGNOFF_ARGS=--record``::
+
+    PASS  lvs          10 of 10 items passed, 643 s
+    PASS  drc          3 of 3 items passed, 1239 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS rdt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    CHECK PASS audit
+    CHECK PASS utilization: 47.9% at the start, 50.2% at the end
+    CHECK PASS clocks
+    CHECK PASS latency: 11 cycles in all 11 runs
+    CHECK PASS xcheck
+    CHECK PASS scan
+
+Recorded figures (``runs/signoff.csv``): setup +0.959 ns, hold +0.045 ns,
+172.9 mW, 428,366 um2 of cells, 3.49 m of wire; 30,467 cells by the size
+check (30,477 in synthesis). The ir check gives 2.09% (37.6 mV) on VDD and
+1.90% on VSS; the clocks check's sharp edges 128.7 ps at tt (at most 150).
+``make clocks``: ``clk`` 3.296 / 2.728 ns (skew 0.568) at ss, 1.916 / 1.512
+(0.404) at tt, 1.306 / 1.010 (0.296) at ff; ``hclk`` 2.559 / 2.051 (0.508)
+at ss, 0.953 / 0.763 (0.190) at ff; worst tree slew 0.407 ns at ss. Scan:
+eight chains (653, 654 x 6 and 424 flops), all three patterns pass.
+
+``make tree-budget`` (sign-off's ss parasitics) puts the latest register in
+the window's read word, behind a stand-in west of column 0: root 0.335 ns,
+five top inverters 1.766, the stand-in 0.256, a bank driver 0.438, the leaf
+and its wire 0.500.
+
+``make handoff`` (exit 0): rdt.gds 100,431,360 bytes, rdt.lef 123,024,
+rdt.v 5,695,910, rdt_func.sdc 90,491, rdt_shift.sdc 90,591, Liberty ss
+509,852 / tt 572,674 / ff 588,316, SPEF ss 71,990,647 / tt 70,554,507 / ff
+69,286,130, audit.txt 861. Checks: parasitics, abstract (207 reserved
+tracks open, 0 obstructed, 2.10 million shapes covered, antenna areas equal
+on 212 pins), SDC, the timing views at each corner and the audit pass.
+``make notes RUN=R39`` wrote the integration notes' tables.
+
+Release run, ``signoff run signoff/rdt.toml --release --out
+build/signoff_release`` in the same clone, after ``make signoff``::
+
+    PASS  antenna      1 of 1 items passed, 88 s
+    PASS  electrical   19 of 19 items passed, 105 s
+    PASS  lvs          10 of 10 items passed, 687 s
+    PASS  drc          3 of 3 items passed, 1236 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rdt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with exit status 0.
+
+.. figure:: r39_congestion_first.png
+   :width: 600
+
+   Overflow of R39's first global route per gcell (yellow 1 track, red 10
    or more) over the nine SRAMs, drawn by ``flow/congestion_map.py``.
