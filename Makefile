@@ -135,7 +135,7 @@ $(BUILD)/3_global.odb: $(BUILD)/keys/global $(BUILD)/2_floorplan.odb
 place: $(BUILD)/4_place.odb
 
 $(BUILD)/keys/place: FORCE $(BUILD)/3_global.odb | $(BUILD)/keys
-	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/3_global.odb $(FLOW_TCL) flow/place.tcl $(SDC_FILES) $(PADDING_TCL)
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/3_global.odb $(FLOW_TCL) flow/place.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
 
 $(BUILD)/4_place.odb: $(BUILD)/keys/place $(BUILD)/3_global.odb
 	$(STAGE_ENV) $(call run_pnr,flow/place.tcl,$(BUILD)/4_place.log)

@@ -96,7 +96,7 @@ foreach pin_name $slew_pins {
 # Only the new cells move in legalization.
 set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
     -left $padding_sites -right $padding_sites
-detailed_placement
+legalize
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect

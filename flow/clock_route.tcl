@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock route: $diodes diodes beside SRAM inputs"
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 
@@ -157,7 +157,7 @@ global_route -start_incremental
 foreach port $tree_clock_ports {
     puts "clock route: [hoist_banks $port $tree_hoist_window 1 {} $tree_bypass] banks of $port hoisted, $::tree_bypasses of them by a bypass, $::tree_hoists_refused refused for load"
 }
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 global_route -end_incremental
@@ -190,7 +190,7 @@ for {set round 1} {$round <= $tree_routed_rounds} {incr round} {
         puts "clock route: round $round, $pads delay cells on $port"
         incr added $pads
     }
-    detailed_placement
+    legalize
     check_placement -verbose
     global_connect
     global_route -end_incremental

@@ -114,3 +114,48 @@ proc free_port_nets {block} {
 proc hold_port_nets {nets} {
     foreach net $nets { $net setDoNotTouch 1 }
 }
+
+
+# REGIONS
+# The placers keep a cell of no group out of every region, as a fence, so the
+# cells that the repairs and the tree builder put inside a region were moved
+# out to its edges. In run R39, 607 such cells stood in bands along the host
+# pocket's north and east edges after the clock stage and none inside it:
+# every cell of the hclk tree was among them, its leaves up to 160 um from
+# their registers, and its trunks met at the pocket's north-east corner,
+# where 318 of the first global route's 341 tracks of overflow lay. Before
+# each legalization, a movable cell of no group that stands inside a region
+# joins that region's group, so that it is legalized where it was put.
+proc adopt_region_cells {block} {
+    set boxes {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+        }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 group
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                $group addInst $inst
+                incr adopted
+                break
+            }
+        }
+    }
+    return $adopted
+}
+
+# Legalization, after the cells that stand in a region have joined it.
+proc legalize {args} {
+    puts "legalize: [adopt_region_cells [ord::get_db_block]] cells joined the group of the region they stand in"
+    detailed_placement {*}$args
+}

@@ -2,6 +2,7 @@ set stage 5_cts
 set stage_input $::env(BUILD)/4_place.odb
 source flow/setup.tcl
 source $::env(PADDING_TCL)
+source flow/common.tcl
 set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
     -left $padding_sites -right $padding_sites
 
@@ -18,7 +19,7 @@ foreach port $tree_clock_ports {
     puts "clock tree $port: [hoist_banks $port $tree_hoist_window $tree_hoist_rounds {estimate_parasitics -placement} $tree_bypass] banks hoisted, $::tree_bypasses of them by a bypass, $::tree_hoists_refused refused for load"
     puts "clock tree $port: [balance_tree $port pad $tree_skew_aim $tree_balance_rounds {estimate_parasitics -placement}] delay cells"
 }
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 foreach name $tree_cells { set_dont_touch [get_cells $name] }
@@ -35,7 +36,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 
@@ -46,7 +47,6 @@ global_connect
 set trunk_range [lindex $trunk_layers 0]:[lindex $trunk_layers end]
 create_ndr -name clock_trunk -spacing [list $trunk_range $trunk_spacing] -width [list $trunk_range $trunk_width]
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
-source flow/common.tcl
 puts "cts: [hold_trunks $block] clock trunks under clock_trunk"
 
 # TIMING

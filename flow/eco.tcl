@@ -29,7 +29,7 @@ set_placement_padding -masters [concat $padded_wide_masters $padded_other_master
     -left $padding_sites -right $padding_sites
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin {*}[tool_options eco_repair_timing]
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 global_route -end_incremental

@@ -2,6 +2,7 @@ set stage 4_place
 set stage_input $::env(BUILD)/3_global.odb
 source flow/setup.tcl
 source $::env(PADDING_TCL)
+source flow/common.tcl
 set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
     -left $padding_sites -right $padding_sites
 
@@ -27,7 +28,7 @@ repair_design -slew_margin 20 -cap_margin 20 {*}[tool_options repair_design]
 global_connect
 
 # LEGALIZATION
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

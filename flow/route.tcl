@@ -69,6 +69,25 @@ puts "route: [dict size $tree_names] tree cells, [llength $fixed_trunks] trunks 
 make_guards trunks trunk_guards $fixed_trunks
 
 # GLOBAL ROUTE
+# The router writes each later route's congestion report to the file named
+# last, so each report of a global route or incremental session that the
+# stage judges is kept under its own number as soon as it is written: 1 and
+# 2 for the two global routes, 3 for the session after the repair of limits
+# on the routed wires. The routed repair's sessions start from routes read
+# off the detailed wires, which the met1 cut makes overfull (GRT-1276); the
+# router warns of any overflow that they add (GRT-1288).
+proc keep_congestion_report {index} {
+    set live $::build/6_congestion_later.rpt
+    set kept $::build/6_congestion_$index.rpt
+    if {[file exists $live]} {
+        file rename -force $live $kept
+    } else {
+        set handle [open $kept w]
+        puts $handle "route: the router wrote no congestion report in this route"
+        close $handle
+    }
+}
+file delete -force $build/6_congestion_later.rpt
 # The router stops once every gcell edge fits its whole tracks, and reports
 # what the route takes of a layer's cut as overflow, so a cut is no margin.
 # Detailed routing fills met2 to its last track beside the SRAMs, and the
@@ -87,11 +106,12 @@ changed_trunks "after the first global route"
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 30
 repair_timing -setup -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 hold_trunks $block
-global_route -congestion_iterations 50 -congestion_report_file $build/6_congestion_2.rpt
+global_route -congestion_iterations 50 -congestion_report_file $build/6_congestion_later.rpt
+keep_congestion_report 2
 report_trunks
 
 changed_trunks "after the repair on global routes"
@@ -141,10 +161,11 @@ unset_case_analysis [get_ports $constant_ports]
 global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin {*}[tool_options repair_design]
 read_sdc $::env(FUNC_SDC)
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 global_route -end_incremental
+keep_congestion_report 3
 puts "route: wires of [free_changed_nets $block $before] nets taken up after the repair of limits"
 detailed_route {*}$route_args
 cure_antennas 2
@@ -155,7 +176,7 @@ if {![flow_hook routed_repair]} {
     global_route -start_incremental
     repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
     repair_timing -setup -hold -hold_margin $hold_margin
-    detailed_placement
+    legalize
     check_placement -verbose
     global_connect
     global_route -end_incremental

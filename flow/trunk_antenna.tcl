@@ -138,7 +138,7 @@ foreach bterm [$block getBTerms] {
 }
 
 if {[llength $names]} { repair_antennas $antenna_diode -ratio_margin 30 }
-detailed_placement
+legalize
 foreach inst $held { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 check_placement -verbose
 global_connect
