@@ -230,8 +230,12 @@ route_trunks
 # faults in run R30; 10 in one pair in run R38), or jogged down to met2 away
 # from a pin (10 audit faults in two trunks in run R36), the trunks
 # concerned are taken up and routed again inside guards round every other
-# trunk, in up to five passes; the sixth count is reported.
-proc close_trunks {} {
+# trunk, in up to five passes; the sixth count is reported. A trunk that is
+# close again after the pass that took it up hands its turn to the trunks
+# beside it (a trial on run R39's flow with the region fix: a stand-in's
+# wire ended 0.43 um from the via at the output of the delay cell whose
+# input it drives, in four passes alike).
+proc close_trunks {taken} {
     set def $::build/6_close.def
     write_def $def
     set trunks [open $::build/6_close.trunks w]
@@ -244,22 +248,35 @@ proc close_trunks {} {
     close $clock
     puts [exec $::env(PYTHON) flow/trunk_guards.py --def $def --lef $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF) \
         --settings flow/settings.tcl --kind close --nets $::build/6_close.trunks --clock-nets $::build/6_close.clock \
-        --list-file $::build/6_close.list --tcl $::build/6_close.tcl]
+        --list-file $::build/6_close.list --tcl $::build/6_close.tcl \
+        {*}[expr {[file exists $taken] ? [list --taken $taken] : {}}] --partners-file $::build/6_close.partners]
     file delete $def
     set handle [open $::build/6_close.list]
     set names [split [string trim [read $handle]] "\n"]
     close $handle
     return [lsearch -all -inline -not -exact $names {}]
 }
+set taken_file $build/6_close.taken
+file delete -force $taken_file
 for {set pass 1} {$pass <= 6} {incr pass} {
-    set close [close_trunks]
+    set close [close_trunks $taken_file]
     puts "clock route: pass $pass, [llength $close] trunks closer than the trunk spacing to another trunk or off the trunk layers"
     if {![llength $close] || $pass == 6} break
     foreach name $close {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    make_guards trunks repair_guards [lmap net [clock_kind 0] { $net getName }] --skip-unrouted
+    set handle [open $taken_file w]
+    puts $handle [join $close \n]
+    close $handle
+    # A trunk that takes a turn handed to it routes with the guards of the
+    # others closed round its pins, so that its via keeps off the wire that
+    # ends at the next pin.
+    set narrow {}
+    if {[file size $build/6_close.partners] > 0} {
+        set narrow [list --narrow-nets $build/6_close.partners --narrow-reach $guard_narrow_reach]
+    }
+    make_guards trunks repair_guards [lmap net [clock_kind 0] { $net getName }] [list --skip-unrouted {*}$narrow]
     route_trunks
     remove_guards repair_guards
 }

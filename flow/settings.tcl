@@ -71,6 +71,9 @@ set guard_obstruction_layers met3
 # Guards round other trunks stand open this far round the pins of a trunk
 # that waits to be routed (flow/trunk_guards.py).
 set guard_open_reach     0.80
+# Round the pins of a trunk that takes a turn handed to it by a close trunk,
+# the guards stand open only this far (flow/clock_route.tcl).
+set guard_narrow_reach   0.0
 set routed_skew_aim      0.40       ;# ns, below the specification's 0.6 ns for sign-off's extraction
 set tree_clock_ports     {clk hclk}
 set tree_gate_pattern    {__s?dlclkp_}

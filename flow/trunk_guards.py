@@ -95,10 +95,26 @@ def close_trunks(design, macros, args, trunk_layers, gap_limit, routing_layers):
     # pair of trunks in the final layout). Of two trunks close to each other
     # only one is taken up, so that the other keeps its wire and its guards.
     close = {name for name, other in pairs if (other, name) not in pairs or other < name}
+    # A trunk that was taken up in the last pass and is close again hands
+    # its turn to the trunks that it is close to (--taken): the whole wire
+    # of a trunk that ends at its own pin counts, and the neighbour's via at
+    # the next pin of the same cell (a delay cell's input and output) stays
+    # where it is however often the first trunk is routed again.
+    handed = set()
+    if args.taken:
+        taken = {line.strip() for line in open(args.taken) if line.strip()}
+        for name, other in pairs:
+            if name in close and name in taken and other not in taken:
+                handed.add(name)
+        close = (close - handed) | {other for name, other in pairs if name in handed}
     with open(args.list_file, "w") as out:
         out.write("".join(f"{name}\n" for name in sorted(close | off_layer)))
+    if args.partners_file:
+        with open(args.partners_file, "w") as out:
+            out.write("".join(f"{other}\n" for name, other in sorted(pairs) if name in handed))
     print(f"trunk guards: {len(close)} trunks closer than the trunk spacing to another trunk, "
-          f"{len(off_layer)} with wire off {' and '.join(trunk_layers)} beyond the ways into their pins")
+          f"{len(off_layer)} with wire off {' and '.join(trunk_layers)} beyond the ways into their pins, "
+          f"{len(handed)} handing their turn to the trunks beside them")
 
 
 def main():
@@ -113,6 +129,11 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--list", default="guards", help="global Tcl list that gets the obstructions")
     parser.add_argument("--skip-unrouted", action="store_true", help="guard only the named nets that have wire")
+    parser.add_argument("--taken", help="file with the trunks taken up in the last pass (kind close)")
+    parser.add_argument("--partners-file", help="file for the trunks that take a turn handed to them (kind close)")
+    parser.add_argument("--narrow-nets", help="file with waiting trunks whose pins get the narrow opening (kind trunks)")
+    parser.add_argument("--narrow-reach", type=float, default=0.0,
+                        help="um that guards stand open round the pins of the --narrow-nets")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -160,8 +181,11 @@ def main():
         # access: with that reach the guard round another trunk's via at its
         # own pin stood open, and a trunk was routed 0.365 um from that via,
         # beyond the reach of its own pins (run R38).
-        reach = int(round(float(settings["guard_open_reach"]) * scale))
+        narrow = set()
+        if args.narrow_nets:
+            narrow = {line.strip() for line in open(args.narrow_nets) if line.strip()}
         for name in waiting:
+            reach = int(round((args.narrow_reach if name in narrow else float(settings["guard_open_reach"])) * scale))
             for box in net_pin_boxes(design, macros, design.nets[name]):
                 for layer in trunk_layers:
                     keep_out[layer].append((box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach))
