@@ -223,9 +223,15 @@ and ``runs/r32_release.rst``.
        y 676 um, so the ``hclk`` trunks did not stay in the pocket.
      - minor
      - A placement region holds the host interface and every ``hclk``
-       register in the pocket.
-     - placement check (``make check-place``: 786 cells, 0 outside; seen
-       to fail with the region cut short); ``make audit`` on R34
+       register in the pocket. Since R40 the cells that the repairs and the
+       tree builder put inside it join its group before each legalization:
+       the placers fence a region for other cells, and up to R39 every
+       ``hclk`` tree cell stood at the pocket's edges, its trunks meeting
+       at its north-east corner.
+     - placement check (``make check-place``: 786 cells on R34, 923 on
+       R40, 0 outside; seen to fail with the region cut short); ``make
+       audit`` on R34 and R40; ``hclk`` leaves within 11 um of their
+       registers' centroid on R40 (up to 160 um on R39)
 
 Found later
 -----------

@@ -29,12 +29,16 @@ Release 1.1 keeps the outline, the RTL and the port list of release 1.0.
   clock tree's insertion delays in the timing views change accordingly
   (*Clocks and resets*). Since release 1.1's first release run (R34) the
   ``clk`` tree's first inverter stands above the pin and late banks have
-  bypass buffers: ``clk`` insertion delay 3.296 ns at ss (R34: 3.600;
-  release 1.0: 3.385).
-* The output ports ``ahb_hrdata[19]`` and ``ahb_hresp`` are driven by a
-  ``buf_2`` in place of a ``buf_1`` on run R39, since their slew came
+  bypass buffers: ``clk`` insertion delay 3.282 ns at ss on run R40
+  (R39: 3.296; R34: 3.600; release 1.0: 3.385). Since R40 the ``hclk``
+  tree stands inside the host pocket with its registers: 1.952 ns at ss
+  (R39: 2.559).
+* The final stage enlarges the buffer of an output port whose slew comes
   within 0.05 ns of the 0.75 ns limit at ss with the constraints' output
-  load of 0.010 pF (R38 also took ``ahb_hrdata[5]`` and ``ahb_hrdata[7]``).
+  load of 0.010 pF: on run R39 it made ``ahb_hrdata[19]`` and ``ahb_hresp``
+  ``buf_2`` in place of ``buf_1`` (R38 also ``ahb_hrdata[5]`` and
+  ``ahb_hrdata[7]``); on run R40 no port came that near and it changed
+  none. The netlist gives each port's buffer as built.
 
 Hand-off views
 --------------
@@ -51,7 +55,7 @@ sign-off run on that layout.
      - check
    * - layout
      - ``rdt.gds``
-     - the sign-off's DRC and LVS (run R39), not repeated here
+     - the sign-off's DRC and LVS (run R40), not repeated here
    * - abstract
      - ``rdt.lef``
      - ``flow/check_abstract.py``
@@ -79,7 +83,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R39, written by ``flow/integration_tables.py``.
+Run R40, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +113,7 @@ Pins
 
 .. generated: pins
 
-Run R39, written by ``flow/integration_tables.py``.
+Run R40, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +241,7 @@ these bands:
 
 .. generated: bands
 
-Run R39, written by ``flow/integration_tables.py``.
+Run R40, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +288,7 @@ within spacing of, on any shape of the block on met1 to met4 (wire, via,
 supply, port, cell or SRAM) that no obstruction or pin covers, on a met4
 shape of the block closer to an open track than its own width allows, and
 on a pin whose antenna areas differ from the cells that its net reaches. On
-run R39 it finds 207 tracks open and every one of 2.10 million shapes
+run R40 it finds 207 tracks open and every one of 2.12 million shapes
 covered. The abstract that covered the whole of met4 fails it with all 207
 tracks obstructed.
 
@@ -298,7 +302,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R39, written by ``flow/integration_tables.py``.
+Run R40, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -309,11 +313,11 @@ Run R39, written by ``flow/integration_tables.py``.
      - in the netlist
    * - fill
      - ``fill_1``, ``fill_2``
-     - 24,620
+     - 25,076
      - 0
    * - decap
      - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
-     - 229,051
+     - 229,029
      - 0
    * - tap
      - ``tapvpwrvgnd_1``
@@ -321,8 +325,8 @@ Run R39, written by ``flow/integration_tables.py``.
      - 0
    * - antenna diode
      - ``diode_2``
-     - 333
-     - 333
+     - 375
+     - 375
    * - tie
      - ``conb_1``
      - 39
@@ -331,7 +335,7 @@ Run R39, written by ``flow/integration_tables.py``.
 .. end of generated: cells
 
 The diodes are kept because they load their nets and appear in the
-parasitics. The sign-off's LVS of the block passed on run R39 with the SRAMs
+parasitics. The sign-off's LVS of the block passed on run R40 with the SRAMs
 as black boxes.
 
 Timing views and constraints
@@ -436,11 +440,11 @@ Clocks and resets
 ``clk`` (85 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
 insertion delay and skew of each tree, from ``make clocks`` on the
 sign-off's parasitics, are given for the chip's balancing. They come from
-the release run R39 (*Runs*).
+the release run R40 (*Runs*).
 
 .. generated: clocks
 
-Run R39, written by ``flow/integration_tables.py``.
+Run R40, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -454,39 +458,39 @@ Run R39, written by ``flow/integration_tables.py``.
    * - ss_100C_1v60
      - ``clk``
      - 4,577
-     - 3.296
-     - 2.728
-     - 0.568
+     - 3.282
+     - 2.701
+     - 0.581
    * - ss_100C_1v60
      - ``hclk``
      - 424
-     - 2.559
-     - 2.051
-     - 0.508
+     - 1.952
+     - 1.574
+     - 0.378
    * - tt_025C_1v80
      - ``clk``
      - 4,577
-     - 1.916
-     - 1.512
-     - 0.404
+     - 1.905
+     - 1.498
+     - 0.407
    * - tt_025C_1v80
      - ``hclk``
      - 424
-     - 1.425
-     - 1.151
-     - 0.273
+     - 1.081
+     - 0.863
+     - 0.219
    * - ff_n40C_1v95
      - ``clk``
      - 4,577
-     - 1.306
-     - 1.010
-     - 0.296
+     - 1.304
+     - 1.004
+     - 0.300
    * - ff_n40C_1v95
      - ``hclk``
      - 424
-     - 0.953
-     - 0.762
-     - 0.190
+     - 0.732
+     - 0.580
+     - 0.151
 
 .. end of generated: clocks
 
@@ -521,7 +525,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R39, written by ``flow/integration_tables.py``.
+Run R40, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +605,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R39, written by ``flow/integration_tables.py``.
+Run R40, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +629,7 @@ Run R39, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R39 is 2.09% (37.6 mV) at 172.9 mW.
+The sign-off's static drop of run R40 is 2.09% (37.6 mV) at 172.6 mW.
 
 .. end of generated: supply
 

@@ -666,6 +666,15 @@ banks away from the ``clk`` pin.
   south pins (x 12.4 to 549.4 um, y 13.6 to 627.2 um), so that the ``hclk``
   trunks stay there. It ends below that strip, because the legalizer fails on
   cells of two regions that overlap.
+* The placers keep every cell of no group out of a region, as a fence. A
+  cell that the repairs or the tree builder put inside a region (the pocket
+  or a strip at an SRAM's pins) therefore joins that region's group before
+  each legalization and is legalized where it was put. Without that, in
+  run R39, no ``hclk`` tree cell stood inside the pocket and 607 cells of no
+  group stood in bands along its north and east edges, the ``hclk`` leaves
+  up to 160 um from their registers, and the ``hclk`` trunks met at the
+  pocket's north-east corner below the delay buffer, where 318 of the first
+  global route's 341 tracks of overflow lay.
 
 Clock tree
 ~~~~~~~~~~
@@ -718,9 +727,9 @@ the same structure for ``clk`` and ``hclk``, from the sinks up:
   the upper inverter of the pair, on that inverter's input net, drives the
   bank alone in place of the two or three cells above it and all that they
   drive, at most two bypasses on one net. The net gains an input pin beside
-  one that it has, not the wire to the bank. Run R39 has 8 bypasses from
-  placement and 10 more from the routed clock wires (two of the first
-  replaced by a higher one), 16 in the layout.
+  one that it has, not the wire to the bank. Runs R39 and R40 have 8
+  bypasses from placement and 10 more from the routed clock wires (two of
+  the first replaced by a higher one), 16 in the layout.
 * No delay cell is set at placement. The clock stage (below) routes the
   clock nets before any signal; on their extracted wires the leaves within
   0.08 ns of the latest take ``clkbuf_16``, and in up to three rounds the
@@ -773,8 +782,14 @@ works while every signal net waits:
    trunk waits to be routed, the guards stand open 0.8 um round its pins,
    enough for the via stack from a cell pin to met3; with the 1.5 um of
    pin access they let a trunk pass 0.365 um from another trunk's via (run
-   R38). A leaf close to a trunk is left to the route stage, which takes it
-   up again inside the guards round the fixed trunks.
+   R38). A trunk that is close again after the pass that took it up hands
+   its turn to the trunks that it is close to, which are routed with the
+   guards of the others closed round their pins: a trunk whose wire ends
+   at its own pin counts whole, so a stand-in's wire that ended 0.43 um
+   from the via at the output of the delay cell that it drives stayed so in
+   four passes alike, and routing the delay cell's output net instead
+   cleared it. A leaf close to a trunk is left to the route stage, which
+   takes it up again inside the guards round the fixed trunks.
 #. Every tree cell and clock gate is locked in place and every trunk held.
 
 The route stage then marks the trunks' wires fixed, which the detailed
@@ -790,71 +805,73 @@ database at the end of the antenna stage.
 Budget at ss. The table gives each level's share of the insertion delay of
 ``clk`` on the path to the latest register, and the budget that the level
 is held to. The figures are those of ``make tree-budget`` on the release
-run R39's layout and the sign-off's ss parasitics (stage delay with the wire
-that leads to it). R39's latest register is in the window's read word,
-behind a stand-in west of column 0; run R34 (release 1.1's first release
-run, latest register behind the host response bank's clock gate) and
-release 1.0's latest path (run R21) are given for comparison.
+run R40's layout and the sign-off's ss parasitics (stage delay with the wire
+that leads to it). R40's latest register is in the window's read word,
+behind a stand-in west of column 0, as R39's was; run R34 (release 1.1's
+first release run, latest register behind the host response bank's clock
+gate) and release 1.0's latest path (run R21) are given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - cell
-     - run R39, ns
+     - run R40, ns
      - run R34, ns
      - run R21, ns
      - budget, ns
    * - port and spine to the root's output
      - ``clkinv_16``
-     - 0.335
+     - 0.332
      - 0.366
      - 0.353
      - 0.36
-   * - top inverters (5 on R39's and R34's paths, 7 on R21's)
+   * - top inverters (5 on R40's and R34's paths, 7 on R21's)
      - ``clkinv_16``
-     - 1.766
+     - 1.806
      - 1.841
      - 1.754
      - 1.80
    * - clock gate or stand-in
      - ``sdlclkp_4`` or ``clkbuf_8``
-     - 0.256
+     - 0.268
      - 0.526
      - 0.311
      - 0.36
    * - bank driver
      - ``clkbuf_16``
-     - 0.438
+     - 0.417
      - 0.446
      - 0.497
      - 0.50
    * - leaf, and its wire to the register
      - ``clkbuf_16``
-     - 0.500
+     - 0.461
      - 0.420
      - 0.470
      - 0.48
    * - total
      -
-     - 3.296
+     - 3.282
      - 3.600
      - 3.385
      - 3.50
 
-R39 meets the 3.5 ns limit with 0.204 ns to spare, within the aim of 3.3
-ns; its leaf takes 0.020 ns more than its share. The skew is 0.568 ns at ss
-against the limit of 0.6 (aim 0.5). On the routed clock wires alone, before
-any signal, the clock stage read the same tree at 2.856 ns and 0.427 ns of
-skew; the signals routed over and under the trunks slow every stage,
+R40 meets the 3.5 ns limit with 0.218 ns to spare, within the aim of 3.3
+ns; its top inverters take 0.006 ns more than their share (R39: 3.296 ns,
+its leaf 0.020 ns over). The skew is 0.581 ns at ss against the limit of
+0.6 (aim 0.5). On the routed clock wires alone, before any signal, the clock
+stage read the same tree at 2.833 ns and 0.415 ns of skew; the signals routed over and under the trunks slow every stage,
 by 10 to 20% in R34's figures, which the guards on the trunks' own layers
 do not prevent, and unevenly, so the balance made on the clock wires alone
 falls short of the skew's aim. The trials on the tree are in
 ``runs/r24_floorplan.rst`` and ``runs/r35_release.rst``.
 
-``hclk`` has the same structure. R39 gives an insertion delay of 2.559 ns
-and a skew of 0.508 ns at ss (budget 0.5 ns), and 0.953 ns and 0.190 ns at
-ff.
+``hclk`` has the same structure. R40 gives an insertion delay of 1.952 ns
+and a skew of 0.378 ns at ss (budget 0.5 ns), and 0.732 ns and 0.151 ns at
+ff. R39 gave 2.559 ns and 0.508 ns at ss: its tree stood outside the host
+pocket, along the pocket's edges, with leaves up to 160 um from their
+registers (*Floorplan revision after release 1.0*).
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -402,3 +402,13 @@ something follows the table.
      - 0
      - 30,477 cells, 50.2%
      - ``r35_release.rst``
+   * - R40
+     - flow 8574372, clean clone
+     - whole sign-off, SIGNOFF PASS with every own check passing (audit 0); release run; hand-off views
+     - +0.942
+     - 0
+     - +0.066
+     - 21 tracks
+     - 0
+     - 30,477 cells, 50.2%
+     - ``r40_release.rst``

@@ -1,16 +1,16 @@
 name,figure,value
 rdt,bench_latency_cycles,11
 rdt,bench_samples_per_cycle,2
-rdt,cell_area_um2,428366
+rdt,cell_area_um2,431645
 rdt,core_area_um2,5.95971e+06
 rdt,die_area_um2,6.08913e+06
 rdt,excepted_endpoints,1792
 rdt,exceptions,12
-rdt,hold_slack_ns,0.044982
+rdt,hold_slack_ns,0.066138
 rdt,max_delays_ns,11.764
 rdt,period_ns,11.764
-rdt,power_mw,172.935
-rdt,setup_slack_ns,0.959171
+rdt,power_mw,172.551
+rdt,setup_slack_ns,0.942159
 rdt,synth_cells,30477
 rdt,timed_endpoints,21894
-rdt,wire_length_um,3.4946e+06
+rdt,wire_length_um,3.48535e+06
