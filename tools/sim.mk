@@ -28,10 +28,11 @@ bench: bench-verilator bench-poppy
 # Each run must exit 0 and end in BENCH PASS. Lines that start with a dash
 # are the simulator's own closing report. The simulator keeps running after
 # an $error and prints its message to the log, so only the exit code shows it.
+# $(call bench_verdict,DIR,RUNS)
 define bench_verdict
-	@fail=0; for run in $(BENCH_RUNS); do \
-	    log=$(BENCH_DIR)/$(1)/$$run.log; \
-	    if [ "$$(cat $(BENCH_DIR)/$(1)/$$run.rc 2>/dev/null)" = 0 ] && \
+	@fail=0; for run in $(2); do \
+	    log=$(1)/$$run.log; \
+	    if [ "$$(cat $(1)/$$run.rc 2>/dev/null)" = 0 ] && \
 	       grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 	        echo "pass  $$run  $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	    else \
@@ -40,31 +41,48 @@ define bench_verdict
 	done; exit $$fail
 endef
 
-bench-poppy:
-	@mkdir -p $(BENCH_DIR)/poppy
-	@printf '%s\n' $(BENCH_DEFINES) $(BENCH_SOURCES) > $(BENCH_DIR)/poppy/files.f
-	@for run in $(BENCH_RUNS); do \
-	    rm -f $(BENCH_DIR)/poppy/$$run.rc; \
-	    $(POPPY) sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
-	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy/$$run.log \
-	        2> $(BENCH_DIR)/poppy/$$run.err && status=0 || status=$$?; \
-	    echo $$status > $(BENCH_DIR)/poppy/$$run.rc; \
+# $(call poppy_bench,DIR,SOURCES,RUNS)
+define poppy_bench
+	@mkdir -p $(1)
+	@printf '%s\n' $(BENCH_DEFINES) $(2) > $(1)/files.f
+	@for run in $(3); do \
+	    rm -f $(1)/$$run.rc; \
+	    $(POPPY) sim -f $(1)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(1)/$$run.log \
+	        2> $(1)/$$run.err && status=0 || status=$$?; \
+	    echo $$status > $(1)/$$run.rc; \
 	done
-	$(call bench_verdict,poppy)
+	$(call bench_verdict,$(1),$(3))
+endef
+
+# $(call verilator_bench,DIR,SOURCES,RUNS)
+define verilator_bench
+	@mkdir -p $(1)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+	    $(BENCH_DEFINES) --top-module $(BENCH_TOP) -Mdir $(abspath $(1))/obj \
+	    $(2) > $(1)/build.log 2>&1 \
+	    || { tail -30 $(1)/build.log; exit 1; }
+	@for run in $(3); do \
+	    rm -f $(1)/$$run.rc; \
+	    $(1)/obj/V$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD) \
+	        > $(1)/$$run.log 2>&1 && status=0 || status=$$?; \
+	    echo $$status > $(1)/$$run.rc; \
+	done
+	$(call bench_verdict,$(1),$(3))
+endef
+
+# Both simulators, in the order of make bench.
+# $(call bench_runs,DIR,SOURCES,RUNS)
+define bench_runs
+	$(call verilator_bench,$(1)/verilator,$(2),$(3))
+	$(call poppy_bench,$(1)/poppy,$(2),$(3))
+endef
+
+bench-poppy:
+	$(call poppy_bench,$(BENCH_DIR)/poppy,$(BENCH_SOURCES),$(BENCH_RUNS))
 
 bench-verilator:
-	@mkdir -p $(BENCH_DIR)/verilator
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
-	    $(BENCH_DEFINES) --top-module $(BENCH_TOP) -Mdir $(abspath $(BENCH_DIR))/verilator/obj \
-	    $(BENCH_SOURCES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
-	    || { tail -30 $(BENCH_DIR)/verilator/build.log; exit 1; }
-	@for run in $(BENCH_RUNS); do \
-	    rm -f $(BENCH_DIR)/verilator/$$run.rc; \
-	    $(BENCH_DIR)/verilator/obj/V$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD) \
-	        > $(BENCH_DIR)/verilator/$$run.log 2>&1 && status=0 || status=$$?; \
-	    echo $$status > $(BENCH_DIR)/verilator/$$run.rc; \
-	done
-	$(call bench_verdict,verilator)
+	$(call verilator_bench,$(BENCH_DIR)/verilator,$(BENCH_SOURCES),$(BENCH_RUNS))
 
 cases:
 	$(PYTHON) model/gen_cases.py --summary
@@ -75,3 +93,21 @@ model-test:
 	rm -rf $(BENCH_DIR)/cases
 	$(PYTHON) model/gen_cases.py --out $(BENCH_DIR)/cases
 	diff -r -q tests/cases $(BENCH_DIR)/cases
+
+# The patch's full-rate jump run on release 1.1's RTL, where it must fail
+# with pairs off the steady schedule.
+ECO_BASE_BENCH_DIR = $(ECO_BENCH_DIR)/on_base
+
+eco-jump-on-base: eco-copy
+	@mkdir -p $(ECO_BASE_BENCH_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+	    $(BENCH_DEFINES) --top-module $(BENCH_TOP) -Mdir $(abspath $(ECO_BASE_BENCH_DIR))/obj \
+	    $(ECO_BASE_BENCH_SOURCES) > $(ECO_BASE_BENCH_DIR)/build.log 2>&1 \
+	    || { tail -30 $(ECO_BASE_BENCH_DIR)/build.log; exit 1; }
+	$(ECO_BASE_BENCH_DIR)/obj/V$(BENCH_TOP) +test=jump_full +period_ns=$(BENCH_PERIOD) \
+	    > $(ECO_BASE_BENCH_DIR)/jump_full.log 2>&1 || true
+	@grep -e 'off the steady schedule' -e '^BENCH' $(ECO_BASE_BENCH_DIR)/jump_full.log
+	@if grep -qx 'BENCH FAIL' $(ECO_BASE_BENCH_DIR)/jump_full.log && \
+	    grep -q 'pairs off the steady schedule' $(ECO_BASE_BENCH_DIR)/jump_full.log; then \
+	    echo "CHECK PASS eco-jump-on-base: jump_full fails on release 1.1's RTL"; \
+	 else echo "CHECK FAIL eco-jump-on-base: jump_full did not fail on release 1.1's RTL"; exit 1; fi
