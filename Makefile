@@ -366,18 +366,136 @@ function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 # The landing check: the function group, the model's own test, and the flow
-# through global placement with its checks.
+# through global placement with its checks, then the function group and the
+# model's test of release 1.2 on the patched copy.
 ci:
 	$(MAKE) function-checks
 	$(MAKE) model-test
 	$(MAKE) ci-flow
-	@echo "ci: 3 passed, 0 failed"
+	$(MAKE) eco-function-checks
+	$(MAKE) eco-model-test
+	$(MAKE) eco-jump-on-base
+	@echo "ci: 6 passed, 0 failed"
 
 # The whole sign-off on a layout rebuilt from the sources, then the checks
 # of the targets that sign-off does not measure.
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
+
+# ECO COPY
+# Release 1.2 is a patch over the locked sources of release 1.1. make applies
+# it to a copy of rtl/, tb/, model/ and design.json in build/eco, whose own
+# generator then writes the copy's cases. The copy's bench runs from here,
+# with the base runs and the runs of the patch.
+ECO_DIR          := build/eco
+ECO_PATCHES       = $(sort $(wildcard eco/*.patch))
+ECO_INPUTS        = $(sort $(wildcard rtl/* tb/*.sv tb/models/* model/*.py)) design.json
+ECO_RTL           = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_BENCH_DIR    := $(ECO_DIR)/bench
+ECO_BENCH_RUNS   := $(BENCH_RUNS) jump_full jump_series jump_lead jump_phase jump_400 jump_queue \
+                    jump_catchup jump_short jump_abort jump_overrun
+ECO_BENCH_SOURCES = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(ECO_DIR)/$(SRAM_VERILOG) \
+                    $(ECO_RTL) $(ECO_DIR)/tb/rdt_tb.sv $(ECO_DIR)/$(BENCH_CHECKS)
+
+.PHONY: eco-copy eco-bench eco-model-test eco-function-checks eco-jump-on-base
+
+eco-copy: $(ECO_DIR)/copied
+
+$(ECO_DIR)/keys/copy: FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "eco-copy: no patch in eco/"; exit 1; }
+	$(STAMP) $@ $(ECO_PATCHES) $(ECO_INPUTS)
+
+$(ECO_DIR)/copied: $(ECO_DIR)/keys/copy
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests $(ECO_DIR)/design.json
+	mkdir -p $(ECO_DIR)/model
+	cp -r rtl tb design.json $(ECO_DIR)/
+	cp model/*.py $(ECO_DIR)/model/
+	for file in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) -i $(abspath $$file); done
+	$(PYTHON) $(ECO_DIR)/model/gen_cases.py --out $(ECO_DIR)/tests/cases --summary
+	touch $@
+
+eco-bench: eco-copy
+	$(call bench_runs,$(ECO_BENCH_DIR),$(ECO_BENCH_SOURCES),$(ECO_BENCH_RUNS))
+
+eco-model-test: eco-copy
+	$(PYTHON) $(ECO_DIR)/model/test_model.py
+
+# Release 1.1's RTL with the patched bench, for the run that must fail there.
+ECO_BASE_BENCH_SOURCES = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(ECO_DIR)/$(SRAM_VERILOG) \
+                         $(RTL_FILES) $(ECO_DIR)/tb/rdt_tb.sv $(ECO_DIR)/$(BENCH_CHECKS)
+
+# The function group of the ECO's own configuration, on the patched copy.
+ECO_CONFIG       := signoff/$(DESIGN)_eco.toml
+
+eco-function-checks: eco-copy
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco_function
+
+# ECO NETLIST
+# A functional change made on the routed database. The patched copy of the
+# sources (make eco-copy) is synthesized with the base settings, its changed
+# cones are mapped onto the routed netlist, and the edited netlist is proved
+# equal to the patched RTL before any layout work.
+ECO_BUILD        := build/$(DESIGN)_eco
+ECO_SYNTH_DIR    := $(ECO_BUILD)/synth
+ECO_BASE_NETLIST := $(SYNTH_DIR)/synth.v
+# The copy's own file list, whose paths start from here, read in the sorted
+# order of the base synthesis.
+ECO_RTL_FILES     = $(sort $(shell $(PYTHON) -c \
+                    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DIR)/design.json 2>/dev/null))
+ECO_EDITS        ?= $(ECO_BUILD)/eco_edits.json
+ECO_NETLIST      ?= $(ECO_BUILD)/eco_netlist.v
+ECO_EQUIV_DIR     = $(realpath $(ECO_BUILD))/equiv
+ECO_LIBERTY      := --liberty $(SLOW_LIB) --macro-liberty $(SRAM_VIEW_LIB)
+# Endpoints whose cone differs in form only are taken as unchanged where
+# the routed cone simulates alike (simulated), or only where the
+# form agrees (structural).
+ECO_MATCH        ?= simulated
+# Hand-written leaf substitutions keep a routed cone whose leaves the patch
+# only selects between. ECO_SUBSTITUTIONS= copies such cones from the
+# patched synthesis instead.
+ECO_SUBSTITUTIONS ?= eco/leaf_substitutions.json
+
+.PHONY: eco-synth eco-edits eco-netlist-check
+
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+$(ECO_BUILD)/keys/synth: FORCE $(ECO_DIR)/copied $(SRAM_VIEW_LIB)
+	@test -n "$(ECO_RTL_FILES)" || { echo "eco-synth: no patched copy in $(ECO_DIR) (make eco-copy)"; exit 1; }
+	$(STAMP) $@ --set "tools=$(SYNTH_VERSION)" --set "dont_use=$(DONT_USE)" \
+	    $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SRAM_VIEW_LIB) $(SLOW_LIB)
+
+$(ECO_SYNTH_DIR)/synth.v: private SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/synth.v: private RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_BUILD)/keys/synth $(SRAM_VIEW_LIB)
+	rm -rf $(SYNTH_DIR)/stages
+	$(run_synth)
+
+eco-edits: $(ECO_BUILD)/eco_edits.json
+
+$(ECO_BUILD)/keys/edits: FORCE $(ECO_SYNTH_DIR)/synth.v $(FINAL).odb
+	$(STAMP) $@ --set "match=$(ECO_MATCH)" --set "substitutions=$(ECO_SUBSTITUTIONS)" flow/eco_netlist.py flow/liberty.py \
+	    $(ECO_BASE_NETLIST) $(ECO_SYNTH_DIR)/synth.v $(FINAL).v $(SLOW_LIB) $(SRAM_VIEW_LIB) $(ECO_SUBSTITUTIONS)
+
+$(ECO_BUILD)/eco_edits.json: $(ECO_BUILD)/keys/edits
+	$(PYTHON) flow/eco_netlist.py edits --base $(ECO_BASE_NETLIST) --patched $(ECO_SYNTH_DIR)/synth.v \
+	    --routed $(FINAL).v $(ECO_LIBERTY) --match $(ECO_MATCH) --scan-port scan_out \
+	    $(if $(ECO_SUBSTITUTIONS),--substitutions $(ECO_SUBSTITUTIONS)) --out $@ --figures $(ECO_BUILD)/eco_figures.txt | tee $(ECO_BUILD)/eco_edits.log
+
+# The edits go onto a copy of the routed netlist, with each new clock tied
+# to its source logically, and the copy is proved against the patched RTL.
+# A simulation of every endpoint screens the copy first (ECO_SCREEN= leaves
+# it out). ECO_EDITS names another set of edits for a trial.
+ECO_SCREEN       ?= --patched $(ECO_SYNTH_DIR)/synth.v --scan-port scan_out
+
+eco-netlist-check: private SYNTH_DIR = $(ECO_SYNTH_DIR)
+eco-netlist-check: private RTL_FILES = $(ECO_RTL_FILES)
+eco-netlist-check: private EQUIV_DIR = $(ECO_EQUIV_DIR)
+eco-netlist-check: $(ECO_EDITS) $(ECO_SYNTH_DIR)/synth.v
+	$(PYTHON) flow/eco_netlist.py apply --routed $(FINAL).v --edits $(ECO_EDITS) $(ECO_LIBERTY) \
+	    $(ECO_SCREEN) --out $(ECO_NETLIST)
+	test -d "$(realpath $(ECO_BUILD))"
+	$(call run_equiv,$(ECO_NETLIST))
 
 clean:
 	rm -rf $(BUILD)
