@@ -113,11 +113,15 @@ Second review
      - serious
      - A pair waits for a refill only when its first word is no longer held
        or lies beyond the next word to read. A load that continues the
-       running curve causes no stall. A real jump still refills, and at the
-       full input rate its backlog is never recovered. Prefetching the new
-       window before ``K`` was not built, and the host is told not to jump
-       at full rate.
-     - ``test=loads`` (load at ``K`` at full rate, constant latency)
+       running curve causes no stall. In release 1.1 a real jump still
+       refills, its backlog at the full input rate is never recovered, and
+       the host is told not to jump at full rate. Release 1.2 removes the
+       finding with a prefetch ring that fills the new window before ``K``,
+       so a load decided with the least lead takes effect with no stall at
+       any rate (specification, *Prefetch ring*).
+     - ``test=loads`` (load at ``K`` at full rate, constant latency);
+       release 1.2: ``test=jump_full`` (must fail on release 1.1's RTL),
+       ``test=jump_series``, ``test=jump_short``, ``test=jump_overrun``
    * - S2
      - Stopping the datapath for coefficient writes left a position that,
        after 370 us, aliased 65,536 samples off, with no flag.
@@ -280,3 +284,111 @@ showed it.
        its reference and flags no change.
      - ``test=fabric_reset``, with 25 overruns and 73 clamps before the
        reset and a clamp after it
+
+Review of the functional ECO after release 1.1
+----------------------------------------------
+
+The plan's section on the functional ECO after release 1.1 (release 1.2)
+was read with release 1.1's window unit, delay model and this
+specification, and cycles were traced by hand. The runs named for E1 to E6
+belong to release 1.2's bench and pass in both simulators on the patched
+copy. Those for E7 to E9 are checks on the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - A load armed 85,000 cycles (1 ms) ahead at the full rate, with a
+       delay of 1,000 samples. At acceptance ``W`` is 1,072 modulo
+       2\ :sup:`16` and the 14-bit word distance to the new first word is
+       6,902, so the word counts as written and the prefetch reads one
+       about 170,000 samples from the one wanted. About 30 outputs after
+       the hand-over use stale samples, and no overrun is counted.
+       Continuing 10 ms loads fail the same way.
+     - serious
+     - The prefetch starts only when ``N`` reaches ``K - 2P``, not at
+       acceptance.
+     - ``test=jump_lead``
+   * - E2
+     - Full rate, ``d1`` = 1.0, a continuing load whose pair ``K`` ends in
+       sample 0 or 1 of beat m. The running ring, with priority, reads word
+       m as it arrives, and the prefetch, which needs it too, is refused, so
+       ``K`` and every later pair issue one cycle late, at about half of all
+       loads.
+     - serious
+     - A read of a word that lies in both windows is captured into both
+       rings.
+     - ``test=jump_phase``
+   * - E3
+     - A backward jump of 400 samples at the full rate. Three pairs lie
+       between issue and snapshot, so one ring select switched at the issue
+       of ``K`` gives ``K - 2`` the new ring, and one switched at the
+       snapshot of ``K`` sends the captures of the next words into the old
+       ring. The enable at 0 just after the switch corrupts ``K``.
+     - serious
+     - A ring bit travels with each pair through the issue and select
+       copies. A separate read-side select steers the captures and the
+       held check. Neither is cleared while a pair is in flight.
+     - ``test=jump_400``, also with ``K - 2`` starting in the word before
+       that of ``K``; ``test=jump_abort`` (enable at 0 one edge after ``K``
+       issues)
+   * - E4
+     - A forward jump at the full rate with the next load queued. Load 1 is
+       applied at the issue of ``K - 2``, and load 2 is accepted two edges
+       later and starts its prefetch while pair ``K`` still waits about 300
+       cycles for its last sample and its window still fills the one
+       prefetch ring.
+     - serious
+     - A queued load's prefetch waits until the first pair of the load
+       before it has issued.
+     - ``test=jump_queue``, also with a four-cycle ingress gap at ``K``
+   * - E5
+     - At 160 Msps with ``d1`` = 1.45, a backward jump of 500 samples
+       starts a catch-up of about 490 cycles at a pair a cycle. The running
+       ring takes 0.725 words a cycle and the prefetch 0.275, so eight
+       words take 29 cycles (32 as ``d1`` nears 1.5), and a second jump at
+       a lead sized for 16 cycles stalls 4 to 8 cycles.
+     - serious
+     - ``P`` is derived from the worst case, a quarter of the reads (32
+       cycles for eight words), plus the decision edges.
+     - ``test=jump_catchup`` (pair ``K`` one cycle after the pair before
+       it); ``test=jump_short`` (one instant less refills and stalls)
+   * - E6
+     - Several hundred backward jumps at the full rate with no overrun are
+       possible only with jumps of at most about 6 samples, since each adds
+       its size to the lag.
+     - minor
+     - The long run alternates backward and forward jumps.
+     - ``test=jump_series``
+   * - E7
+     - R40's skew is 0.581 ns against 0.6, and its latest register
+       (3.282 ns) is the window's read word, in the unit that changes. The
+       plan gave no arrival window for new sinks.
+     - minor
+     - New sinks arrive within 2.682 to 3.301 ns at ss, and nothing new goes
+       on the latest register's bank driver or leaf.
+     - ``make clocks`` on the ECO's layout (skew at most 0.6 ns, insertion
+       at most 3.5 ns)
+   * - E8
+     - The frozen check's clock tree item keeps each tree cell's sinks, so
+       new gates or flops on tree cells outside the changed unit fail it if
+       only the unit's cells are excepted.
+     - minor
+     - Those tree cells are listed as well, each with its reason.
+     - the frozen check of the ECO's sign-off configuration
+   * - E9
+     - The new five-input scan flops need one site of padding, and the
+       ECO's steps had no padding before its legalization. About 280 new
+       flops in the nearest chains unbalance chains of 653 and 654 flops.
+     - minor
+     - Padding before every legalization of the ECO. The new flops are
+       spread over the ``clk`` chains so that the longest grows only by its
+       share.
+     - ``make audit`` (padding) and ``make scan`` (chain lengths) on the
+       ECO's layout

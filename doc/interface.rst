@@ -197,13 +197,16 @@ There is no backpressure on either side.
   from the arrival of a pair's last sample to the edge that launches its
   beat, must equal the specification's. Each pair must then leave at exactly
   that latency, or one cycle after the pair before it where that is later.
-  Two kinds of pair may leave later but not earlier: the first pair after a
-  jump (specification, *Window*) and a pair whose samples came in beats on
-  consecutive cycles.
+  Two kinds of pair may leave later but not earlier: a pair whose samples
+  came in beats on consecutive cycles, and the first pair after a jump
+  (specification, *Window*). In release 1.2 the second kind is only the
+  first pair of a load decided with less than the least lead, or of a first
+  load on an invalid model (see *Jumps*).
 
 Every run checks the data and the latency. ``test=rate160`` adds beats on
 consecutive cycles, ``test=behind`` a jump, and ``test=workload`` reports the
-input rate over 1,600 cycles at one beat every other cycle.
+input rate over 1,600 cycles at one beat every other cycle. The runs of
+release 1.2's bench are listed under *Testbench*.
 
 Host bus
 --------
@@ -554,6 +557,36 @@ core reset.
 behind a pending one, and the order in which the two take effect.
 ``test=clamp``, ``test=restart`` and ``test=ahb`` add further loads.
 
+Jumps
+~~~~~
+
+A load that moves the position is a jump. In release 1.1 the first pair of
+a jump waits about four cycles while the window is refilled, and at the full
+input rate each backward jump adds that stall to the latency of every later
+pair (design review, S1). The host of release 1.1 must therefore not jump
+while the input runs at the full rate.
+
+Release 1.2 removes that rule. A load decided with at least the least lead
+(specification, *Loads* and *Prefetch ring*), counted as ``K - N`` at the
+edge at which the core decides it, takes effect with no stall at any input
+rate, jump or not. The host cannot read ``N``, but a load armed well ahead
+of ``K``, as the 10 ms updates are, has a lead far above the least one. A
+long lead does no harm, since the prefetch starts only near ``K``.
+
+* A load decided with less than the least lead is taken as pending, or at
+  once on an invalid model, and ``STATUS`` shows the same outcome as for any
+  other load. No bit marks the refill. Its first pair waits for the refill
+  as in release 1.1, and at the full input rate the stall stays in the
+  latency of every later pair.
+* A load whose ``K`` has passed is refused as late, as in release 1.1.
+* A load armed while another is pending waits behind it as in release 1.1.
+  It is prefetched when its own decision finds ``K - N`` of at least the
+  least lead, and its prefetch starts no earlier than the issue of the first
+  pair of the load before it (*When requests meet*). It is decided zero to
+  two pairs after the load before it takes effect, so a host that queues
+  loads keeps their ``K`` at least 84 instants apart to be sure of the
+  prefetch.
+
 Coefficients
 ------------
 
@@ -728,6 +761,45 @@ When requests meet
    * - sticky clear in the same cycle as a new event
      - the event wins and the bit stays set
      - not checked
+   * - ``ARM`` while a load is pending and its prefetch runs, or while the
+       first pair of a forward jump waits for its samples (release 1.2)
+     - taken with OKAY, and the load waits behind the pending one as in
+       release 1.1, with ``load_busy`` at 1 until it is decided. Its
+       prefetch starts no earlier than the issue of the first pair of the
+       load before it, and it takes effect with no stall when its own
+       decision found at least the least lead
+     - ``test=jump_queue``
+   * - ``rst_n`` while a prefetch is under way (release 1.2)
+     - the pending load and its prefetch are lost with the model, as for
+       any core reset. ``STATUS`` shows ``core_reset``, and ``model_valid``
+       and ``load_pending`` at 0, and ``CONTROL``, ``ARM`` and coefficient
+       accesses get ERROR while ``core_in_reset`` is 1 (*Resets*). The first
+       load after the enable is set again takes effect at once on the
+       invalid model and refills the window
+     - ``test=jump_abort``
+   * - ``hresetn`` while a prefetch is under way (release 1.2)
+     - the core enable falls, and the pending load and its prefetch are
+       dropped with the model (*Resets*). The first transfer after the reset
+       is taken as under *Resets*, and ``model_valid`` and ``load_pending``
+       read 0. A new load needs the enable set again, and takes effect at
+       once, with a refill
+     - ``test=jump_abort``
+   * - ``CONTROL.enable`` cleared while a prefetch is under way, also when
+       the core sees it one ``clk`` edge after the first pair of the load
+       has issued (release 1.2)
+     - the pending load and its prefetch are dropped at the edge at which
+       the core sees the enable at 0, with no sticky bit, and
+       ``model_valid`` and ``load_pending`` fall as under *Status timing*.
+       Pairs issued before that edge leave with the model's data, the
+       load's first pair among them where it has issued. The first load
+       after the enable is set again takes effect at once, with a refill
+     - ``test=jump_abort``
+   * - coefficient access while a prefetch is under way (release 1.2)
+     - ``CONTROL.enable`` is then 1, so the access gets ERROR at once, as
+       under *Host bus*, and the prefetch and the pending load go on. The
+       host's stop and write sequence clears the enable first, which drops
+       them as in the row above, and its accesses are then served
+     - ``test=jump_abort``
 
 Testbench
 ---------
@@ -766,3 +838,43 @@ Testbench
      - stop and coefficient write back to back, coefficient rewrite, a load
        at the wrap of the output count, loads dropped by the enable,
        overruns and their count
+
+Release 1.2's bench, which the ECO's patch adds to a copy, has these runs
+as well. Each checks the data and the latency as every run does (*Samples in
+and out*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it adds to the checks of all runs
+   * - ``test=jump_full``
+     - backward jumps at the full input rate, ``d1`` = 1.0, at the least
+       lead. It must fail on release 1.1's RTL
+   * - ``test=jump_series``
+     - several hundred loads at the full input rate that alternate backward
+       and forward jumps, with no overrun and no change of latency
+   * - ``test=jump_lead``
+     - a continuing load and a jump, each armed about 85,000 cycles ahead,
+       and at leads of 200 and 400 us
+   * - ``test=jump_phase``
+     - a continuing load at the full input rate with ``x_K`` in each of the
+       four sample phases of a beat
+   * - ``test=jump_400``
+     - pairs ``K - 4`` to ``K + 8`` of a backward jump of 400 samples
+   * - ``test=jump_queue``
+     - a second load queued behind a forward jump past the write count, and
+       a continuing load with a four-cycle ingress gap at ``K``
+   * - ``test=jump_catchup``
+     - ``d1`` = 1.45 at 160 Msps, and a second backward jump at the least
+       lead while the evaluator catches up
+   * - ``test=jump_short``
+     - a jump decided one instant below the least lead, which refills and
+       stalls
+   * - ``test=jump_abort``
+     - a core reset, a fabric reset, the enable at 0 (also one edge after
+       the first pair of the load issues) and a coefficient access while a
+       prefetch is under way, and the first access after each
+   * - ``test=jump_overrun``
+     - a jump whose window is overwritten before ``K``, issued in overrun

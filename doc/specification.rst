@@ -14,6 +14,10 @@ module ``rdt``.
 This document is the specification. The port and register behaviour that a
 testbench checks is in *Punata-RDT interface*, and the floorplan and supply
 details that chip integration needs are in *Punata-RDT integration notes*.
+Release 1.2 adds a prefetch ring to the window so that a jump of the delay
+model causes no stall (*Prefetch ring*). It is built as an ECO on release
+1.1's layout (*ECO for release 1.2*). Where the two releases differ, the text
+says so.
 
 Parameters
 ----------
@@ -282,7 +286,8 @@ these hold:
 * the last sample of instant b, ``floor(xb) + TAPS/2``, is below ``A``, the
   difference taken as a signed 16-bit number;
 * its window is held in the window register or is being read into it at this
-  edge (see *Window*).
+  edge (see *Window*). In release 1.2 that is the ring that the read-side
+  select names (*Prefetch ring*).
 
 At most one pair issues in each cycle, and nothing after the issue stalls.
 
@@ -336,6 +341,18 @@ load, which sets ``N``. This prevents a restart from a stale position after
 the datapath was stopped for coefficient writes, because ``W`` runs on while
 ``x`` stands still and the 16-bit positions alias after 65,536 samples.
 
+In release 1.2 a pending load's first window is prefetched into the second
+ring of the window (*Prefetch ring*), so that the load takes effect with no
+stall, jump or not. This needs the least lead of *Prefetch ring*, counted
+as ``K - N`` at the edge at which the load is decided. A load decided with a
+smaller lead, and a first load on an invalid model, are applied as in
+release 1.1, and a load that moves the position then refills the window and
+stalls the issue (*Window*). A load whose ``K`` has passed is still refused
+as late. A load that waits behind a pending one is decided only once that
+load has taken effect, as above, with its lead counted at its own decision,
+and its prefetch cannot start before the first pair of that load has
+issued.
+
 Window
 ~~~~~~
 
@@ -347,14 +364,110 @@ the one holding the pair's first sample is in the window register, and the
 word holding its last sample is held or is read at the issue edge.
 
 When a pair's first word is no longer held, or lies beyond the next word to
-be read, the window is refilled from that word before the pair issues. This
-happens after a load that moves the position (a jump), and after the first
-load on an invalid model. A load that continues the running curve, as the
-10 ms updates do, finds its window held and causes no stall. After a jump the
-evaluator catches up at one pair a cycle. A backward jump at the full input
-rate leaves a backlog that the block cannot recover, because at ``d1`` of 1.0
-the pairs consume exactly what arrives; the host should not jump while the
-input runs at full rate.
+be read, the window is refilled from that word before the pair issues, and
+the issue waits about four cycles. In release 1.1 this happens after every
+load that moves the position (a jump), and after the first load on an
+invalid model. A load that continues the running curve, as the 10 ms updates
+do, finds its window held and causes no stall. After a jump the evaluator
+catches up at one pair a cycle. A backward jump at the full input rate
+leaves a backlog that release 1.1 cannot recover, because at ``d1`` of 1.0
+the pairs consume exactly what arrives. Release 1.1 therefore keeps design
+review finding S1 with a rule for the host, which must not jump while the
+input runs at full rate. Release 1.2 removes the finding and the rule. It
+refills only for a load decided with less than the least lead and for the
+first load on an invalid model (*Loads*).
+
+Prefetch ring
+~~~~~~~~~~~~~
+
+Release 1.2 gives ``rdt_window`` a second ring of eight 32-bit words, each
+word loaded through its own clock gate as in the first ring, and a second
+read pointer with its own count of held words. One ring runs and serves the
+pairs of the running model. The other is free, and takes the first window of
+the pending load ahead of ``K``. In either ring a word goes to the slot
+given by its address modulo 8. The rings swap roles at each hand-over, so
+no word is ever copied from one to the other.
+
+A load is prefetched when it is decided with ``K - N`` of at least 2P
+instants. Its prefetch starts at the first edge at which ``N`` is at or
+above ``K - 2P`` and the head pair is not the first pair of a load, and
+never when the load is accepted.
+A load is armed milliseconds ahead, but at the full input rate its first
+window is written only about 1,020 cycles before ``K``. The window's
+compares take 14-bit word distances on the 16-bit sample count, which
+cannot tell a word from the same word of an earlier 65,536-sample lap. A
+prefetch started at acceptance would therefore find its first word "written"
+and read one of an earlier lap, and the pairs after the hand-over would use
+stale samples with no overrun counted (design review, E1).
+
+From the start, the second pointer reads the load's first window through
+port 1, from the word that holds sample ``floor(x_K) - TAPS/2 + 1`` on. The
+running ring keeps priority on port 1. A word that lies in both windows is
+read once and captured into both rings, by one data bus and two slot
+enables, so the newest word, which the running ring reads as it arrives, is
+never read twice. A forward jump can need words beyond the write count.
+Those are read as they arrive, as in the running ring, since pair ``K``
+waits for its last sample in any case and no backlog follows.
+
+The least lead follows from the prefetch's worst share of port 1. While a
+pair issues in every cycle, the running ring takes ``d1/2`` words a cycle,
+since a pair advances ``2 d1`` samples and a word holds four. A pair a cycle
+is the steady state at the full input rate with ``d1`` of 1.0, and the rate
+at which the evaluator catches up after a jump at any input rate. With
+``d1`` up to 1.5 the prefetch can therefore get as little as a quarter of
+the reads, four cycles a word.
+
+* Pair ``K``'s window spans at most TAPS + 2 = 22 samples, so at most seven
+  words. The ring reads eight.
+* From the start edge the pairs up to ``K - 2`` issue at most one an edge
+  before the hand-over, so the prefetch has at least ``P - 2`` edges. The
+  decision, the start and the first read take the two edges.
+* After a refill the running ring can lie three words below its room and
+  takes every read for up to about 12 cycles before it settles at 0.75 words
+  a cycle.
+* Six words at low priority then need 12 + 4 x 6 = 36 cycles, and the
+  seventh is read at pair ``K``'s issue edge, where the new running ring has
+  priority.
+
+We take ``P`` = 40 pairs, so the least lead is 2P = 80 instants of ``K - N``
+at the edge at which the load is decided. That leaves two cycles on the
+worst case above. Since ``K - N`` is even, ``test=jump_short`` decides its
+jump at 78 instants, the nearest lead below.
+
+Each pair carries a ring bit, taken from the read-side select at its issue,
+through the issue and select copies, and its snapshot reads the ring that
+the bit names. This matters because pairs of both windows are in flight at
+once. At the full input rate three pairs lie between issue and snapshot, so
+one select switched at the issue of ``K`` would give pair ``K - 2`` the new
+ring, and one switched at the snapshot of ``K`` would send the captures of
+the next words into the old ring. The read-side select (``running_ring``) is a register of its
+own. It names the ring that the held check reads, and it changes to the
+prefetched ring at the edge that applies the load, the issue edge of pair
+``K - 2``, when the running pointer also takes the prefetch pointer's values.
+Each capture carries the ring and slot of its read, so a word read for the
+old ring at that edge still lands in the old ring. Neither bit is cleared by the enable or the
+load logic while a pair is in flight. The one-cycle loop of the delay model
+gains only the read-side select.
+
+Only one prefetch runs at a time, since there is one free ring. A load that
+waits behind a pending one starts its prefetch no earlier than the issue of
+the first pair of the load before it, which after a forward jump past the
+write count can be some hundreds of cycles after that load was applied.
+Because the rings swap at the apply edge, the old ring is free two edges
+later, so this wait costs nothing in lead. A queued load is decided zero to
+two pairs after the load before it is applied, so hosts that queue loads
+keep their ``K`` at least 84 instants apart to be sure of the prefetch.
+
+The prefetch ring holds words only for a pending load, and is emptied at
+the edge at which the pending load is dropped: a core reset, and the core
+enable at 0, which a fabric reset and the host's stop for a coefficient
+access both cause. A refused load never becomes pending and starts no
+prefetch. Pairs already issued keep their ring bits and leave with their own
+samples, the first pair of the load included.
+
+A prefetched word can be overwritten before ``K``, when the new window lies
+more than 2,040 samples behind ``W`` by then. Pair ``K`` is then issued in
+overrun under the rule of *Pair issue*, and no other rule is added.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -432,7 +545,9 @@ deselected, and its read data are not defined. Edges are numbered as in
      - writes at edge 1 of every beat that the core takes, at word
        ``W[10:2]``, and never reads
      - reads one word of the window at an edge at which the window reads
-       ahead (see *Window*), never the word that port 0 writes at that edge
+       ahead (see *Window*), never the word that port 0 writes at that edge.
+       In release 1.2 the word is the running ring's or the prefetch's
+       (*Prefetch ring*)
    * - coefficient macro ``m``
      - reads phase A at edge 3 of every pair, or serves a host access to
        macro ``m`` at the edge after the core takes it, writing only for a
@@ -455,6 +570,17 @@ later throughout. With ``d1`` of 1.0 or more each half-beat completes at most
 one pair, so every pair sees the same latency unless the evaluator is
 catching up after a jump. The requirement is a constant latency of at most
 13 cycles, so two stages are held in reserve for timing.
+
+In release 1.2 the latency stays constant through every load decided with at
+least the least lead (*Loads*), jumps included, at any input rate. Every
+pair leaves at the latency above, or one cycle after the pair before it
+where that is later, and the first pair of a jump is no exception. A load
+decided with less than the least lead, and a first load on an invalid model,
+still refill the window and stall the issue as in release 1.1, so the first
+pair of such a jump can leave later, and at the full input rate the stall
+stays in the latency of every later pair. A load whose ``K`` has passed is
+refused as late, and the running model goes on. In release 1.1 every jump
+stalls in this way (design review, S1).
 
 .. list-table::
    :header-rows: 1
@@ -903,6 +1029,108 @@ Manufacturability rules
 * An audit of the routed database reports reserved-track use, trunk wire off
   met3 and met4 beyond pin access or below double spacing, and padding on
   each listed instance, and fails on any.
+
+ECO for release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is built as an ECO on release 1.1's final layout, because the
+rest of the block is signed off and must stay as it is. Release 1.1's RTL,
+flow scripts and layout are frozen, and make rebuilds that layout from the
+committed files. The change is a patch in ``eco/`` (RTL, model and
+testbench) that make applies to a copy. The copy is synthesized, and the
+sign-off's equivalence check proves the ECO's final netlist equal to that
+synthesis.
+
+The patch adds 256 ring flops behind eight new clock gates, 26 flops on
+``clk`` for the second pointer, its count and the ring bits, one ring bit in
+each of the issue and select copies, a two-way select ahead of the snapshot,
+and the second pointer's compare and its port 1 address mux. The patched
+copy synthesizes to 31,074 cells against release 1.1's 30,477.
+
+Synthesis is flat and restructures logic far from the change, so the ECO
+does not take the patched netlist as it stands. A script compares each
+endpoint's fan-in cone (register inputs, clock gate enables, SRAM inputs and
+output ports) in the two syntheses and on the routed netlist:
+
+* A cone of the same form in both syntheses is unchanged (3,362 endpoints).
+* A cone whose form differs but whose routed cone gives the same values over
+  the same registers and ports in a random simulation is taken as
+  restructured and kept (2,664). This screen is no proof; the equivalence
+  check of the edited netlist is.
+* The snapshot's 320 register inputs keep their routed rotator. Its ring
+  inputs move behind 256 new two-way selects (``mux2_1``), a substitution
+  written in ``eco/`` and checked by the same simulation before it is taken.
+* The other 37 changed and 323 new endpoints get their cones from the
+  patched synthesis.
+
+The edits add 1,491 cells (284 flops, 8 clock gates and 1,199 gates, 256 of
+them the selects) and remove 110, move 532 pins of 313 kept cells, and give
+2,245 nets a new or a lost pin. ``make eco-netlist-check`` applies them to a
+copy of the routed netlist and proves it equal to the patched RTL before any
+layout work.
+
+The ECO script works on the routed database:
+
+#. It removes the cells whose logic changed and places the
+   patch's cells near the unit's present cells, with every unchanged cell
+   locked. The new cells with five or more inputs are padded before every
+   legalization, as in the flow.
+#. It hangs the new gates and registers on the ``clk`` tree. New trunk wire
+   goes on met3 and met4 by construction, with the signals in the gcells
+   that it touches ripped up first (*Clock trunks by construction*).
+#. It stitches the new scan flops into the chains.
+#. It repairs setup and hold incrementally, routes and fills.
+
+Clock budget. In R40 the ``clk`` tree spans 2.701 to 3.282 ns at ss, so a
+new sink must arrive between 3.282 - 0.6 = 2.682 ns and 2.701 + 0.6 = 3.301
+ns to keep the skew within 0.6 ns, which also keeps the insertion within
+3.5 ns. R40's latest register is the window's read word, in the unit that
+changes, and no new load goes on its bank driver or its leaf (``clk_L0_552``
+in R40).
+
+Scan. The chains stay eight. Every new flop is on ``clk``, so the new flops
+join chains 0 to 6, spread by location so that each chain takes its share.
+With 284 new flops that is at most 41 a chain, and the longest chain grows
+from 654 to at most 695 flops.
+
+The ECO has its own sign-off configuration. It includes the same locked
+limits, and its ``[frozen]`` table starts from release 1.1's final layout
+and keeps the ports, pins, pin order and outline, and the placement and the
+clock tree except for listed cells, each with its reason. The clock tree
+item compares each tree cell's sinks, so the tree cells outside the window
+unit that gain a new gate or flop as a sink are listed as well. The project's
+own checks hold on the ECO's layout as on release 1.1's: the audit with 0
+faults, clocks, utilization, latency, the four-state check and scan through
+all eight chains. ``make signoff`` rebuilds and signs off release 1.1 and
+the ECO from a clean checkout, and the hand-off views of release 1.2 come
+from the ECO's layout with release 1.1's pins and abstract.
+
+The ECO's own targets are goals on the sign-off's figures of the frozen
+check, derived from the edits above before the layout was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_added``
+     - at most 1,900
+     - the 1,491 added cells and about 24 new tree cells (a bank driver and
+       leaves for each new gate), with a quarter more for the buffers of the
+       incremental repair
+   * - ``cells_removed``
+     - at most 140
+     - the 110 removed cells, with a quarter more for repair buffers on their
+       nets
+   * - ``cells_moved``
+     - at most 0
+     - every unchanged cell is locked through each legalization
+   * - ``nets_rerouted``
+     - at most 5,600
+     - the 2,245 nets with a new or a lost pin, and about 3,100 signal nets
+       taken up in the gcells that new trunk wire crosses (a trial of the
+       stage on edits of the same size), with 5% more
 
 Power
 -----

@@ -412,3 +412,23 @@ something follows the table.
      - 0
      - 30,477 cells, 50.2%
      - ``r40_release.rst``
+   * - R41
+     - release 1.2's patch on RTL a6af16d
+     - patched bench in both simulators, function checks; the full-rate jump run on release 1.1's RTL fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r41_eco_function.rst``
+   * - R42
+     - release 1.2's patch, R40's routed netlist
+     - netlist edits proved equal to the patched RTL
+     -
+     -
+     -
+     -
+     -
+     - 1,491 cells added, 110 removed
+     - ``r41_eco_function.rst``
