@@ -44,6 +44,13 @@ SIGNOFF_SDC_DIR := /opt/signoff
 FINAL         := $(BUILD)/6_2_final
 AUDIT_DEF     := $(FINAL).def
 
+# RELEASE 1.2
+# Release 1.2 is an ECO on that layout, in a build folder of its own.
+ECO_NAME      := $(DESIGN)-eco
+ECO_BUILD     := build/$(DESIGN)_eco
+ECO_FINAL     := $(ECO_BUILD)/8_final
+ECO_CONFIG    := signoff/$(DESIGN)_eco.toml
+
 include tools/tools.mk
 include tools/checks.mk
 
@@ -233,12 +240,21 @@ $(FINAL).png: $(BUILD)/keys/finish
 # written from the functional constraints without the driving cells of the
 # ports, which name a cell of the slow library and would be counted into
 # every arc.
+# Release 1.2's layout is handed off, with its own sign-off run. Release
+# 1.1's are named by HANDOFF_LAYOUT=build/rdt/6_2_final HANDOFF_SIGNOFF=build/signoff/rdt
+# HANDOFF_CHAINS=build/rdt/scan_chains.txt HANDOFF_CLOCKS=build/checks/clocks
+# HANDOFF_CONFIG=signoff/rdt.toml.
+HANDOFF_LAYOUT   ?= $(ECO_FINAL)
+HANDOFF_SIGNOFF  ?= build/signoff/$(ECO_NAME)
+HANDOFF_CHAINS   ?= $(ECO_BUILD)/scan_chains.txt
+HANDOFF_CLOCKS   ?= build/checks_eco/clocks
+HANDOFF_CONFIG   ?= $(ECO_CONFIG)
 HANDOFF_DIR      := build/handoff
 HANDOFF_WORK     := $(BUILD)/handoff
 HANDOFF_CORNERS  := $(TIMING_CORNERS)
-SIGNOFF_SPEF_DIR := build/signoff/$(DESIGN)/parasitics
+SIGNOFF_SPEF_DIR := $(HANDOFF_SIGNOFF)/parasitics
 SLOW_CORNER      := $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
-HANDOFF_ENV       = $(STAGE_ENV) HANDOFF_ODB=$(FINAL).odb
+HANDOFF_ENV       = $(STAGE_ENV) HANDOFF_ODB=$(HANDOFF_LAYOUT).odb
 
 # $(call handoff_view,CORNER,SDC,VIEW)
 define handoff_view
@@ -273,15 +289,24 @@ define handoff_mode
 	! grep -n set_driving_cell $(HANDOFF_WORK)/$(1).sdc
 endef
 
-handoff: $(FINAL).gds
+handoff: $(HANDOFF_LAYOUT).gds
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@# The parasitics are the sign-off's own, from its whole run on this layout.
-	$(PYTHON) flow/check_parasitics.py --report $(dir $(SIGNOFF_SPEF_DIR))report.json --def $(FINAL).def \
+	$(PYTHON) flow/check_parasitics.py --report $(dir $(SIGNOFF_SPEF_DIR))report.json --def $(HANDOFF_LAYOUT).def \
 	    --spef $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
 	$(HANDOFF_ENV) HANDOFF_STEP=design HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
 	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/design.log)
-	$(PYTHON) flow/check_abstract.py --abstract $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL).def \
+	$(PYTHON) flow/check_abstract.py --abstract $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_LAYOUT).def \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --settings flow/settings.tcl | tee $(HANDOFF_WORK)/abstract.txt
+	@# An ECO keeps the abstract's outline and pins: release 1.1's abstract is written beside it and compared.
+	$(if $(filter-out $(FINAL),$(HANDOFF_LAYOUT)), \
+	    $(STAGE_ENV) HANDOFF_ODB=$(FINAL).odb HANDOFF_STEP=design HANDOFF_LEF=$(HANDOFF_WORK)/start.lef \
+	        HANDOFF_NETLIST=$(HANDOFF_WORK)/start.v $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/start.log) && \
+	    $(PYTHON) flow/check_abstract.py --abstract $(HANDOFF_WORK)/start.lef --def $(FINAL).def \
+	        --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --settings flow/settings.tcl > $(HANDOFF_WORK)/start_abstract.txt && \
+	    $(PYTHON) flow/compare_abstracts.py --start $(HANDOFF_WORK)/start.lef --final $(HANDOFF_DIR)/$(DESIGN).lef \
+	        --start-check $(HANDOFF_WORK)/start_abstract.txt --final-check $(HANDOFF_WORK)/abstract.txt \
+	        | tee $(HANDOFF_WORK)/compare.txt)
 	$(call handoff_mode,func,$(FUNC_SDC))
 	$(call handoff_mode,shift,$(SHIFT_SDC))
 	$(PYTHON) flow/check_sdc.py --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
@@ -291,10 +316,10 @@ handoff: $(FINAL).gds
 	$(call handoff_corner,ss_100C_1v60)
 	$(call handoff_corner,tt_025C_1v80)
 	$(call handoff_corner,ff_n40C_1v95)
-	cp $(FINAL).gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_LAYOUT).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	@# The audit report goes with the views whether or not it passes; its verdict is in the report.
-	-$(MAKE) --no-print-directory audit
-	cp $(BUILD)/audit.txt $(HANDOFF_DIR)/audit.txt
+	-$(MAKE) --no-print-directory audit AUDIT_DEF=$(HANDOFF_LAYOUT).def AUDIT_REPORT=$(HANDOFF_WORK)/audit.txt
+	cp $(HANDOFF_WORK)/audit.txt $(HANDOFF_DIR)/audit.txt
 	cd $(HANDOFF_DIR) && ls -l $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc audit.txt \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
 
@@ -328,10 +353,10 @@ tree-budget-placed: $(BUILD)/5_cts.odb
 notes:
 	@test -n "$(RUN)" || { echo "notes: name the run, as make notes RUN=R10"; exit 1; }
 	$(PYTHON) flow/integration_tables.py --run $(RUN) --doc doc/integration.rst \
-	    --abstract $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v --def $(FINAL).def \
+	    --abstract $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v --def $(HANDOFF_LAYOUT).def \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
-	    --chains $(BUILD)/scan_chains.txt --clocks $(CHECKS_DIR)/clocks --corners $(HANDOFF_CORNERS) \
-	    --config $(SIGNOFF_CONFIG) --report $(dir $(SIGNOFF_SPEF_DIR))report.json
+	    --chains $(HANDOFF_CHAINS) --clocks $(HANDOFF_CLOCKS) --corners $(HANDOFF_CORNERS) \
+	    --config $(HANDOFF_CONFIG) --report $(dir $(SIGNOFF_SPEF_DIR))report.json
 
 # CHECKS
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --die $(BUILD)/die.tcl \
@@ -378,10 +403,22 @@ ci:
 	@echo "ci: 6 passed, 0 failed"
 
 # The whole sign-off on a layout rebuilt from the sources, then the checks
-# of the targets that sign-off does not measure.
-signoff: finish
+# of the targets that sign-off does not measure: release 1.1, and then the
+# ECO of release 1.2, whose layout can be built meanwhile (make -j2 signoff).
+# The two runs never overlap, since each may rewrite runs/signoff.csv.
+.PHONY: signoff-base signoff-eco
+
+signoff: signoff-base signoff-eco
+
+signoff-base: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
+
+# The ECO's own checks run whatever the sign-off's verdict, and the target
+# fails if either fails.
+signoff-eco: eco-finish eco-frozen-check | signoff-base
+	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
+	    $(MAKE) eco-own-checks || status=1; exit $$status
 
 # ECO COPY
 # Release 1.2 is a patch over the locked sources of release 1.1. make applies
@@ -426,7 +463,6 @@ ECO_BASE_BENCH_SOURCES = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc
                          $(RTL_FILES) $(ECO_DIR)/tb/rdt_tb.sv $(ECO_DIR)/$(BENCH_CHECKS)
 
 # The function group of the ECO's own configuration, on the patched copy.
-ECO_CONFIG       := signoff/$(DESIGN)_eco.toml
 
 eco-function-checks: eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco_function
@@ -436,7 +472,6 @@ eco-function-checks: eco-copy
 # sources (make eco-copy) is synthesized with the base settings, its changed
 # cones are mapped onto the routed netlist, and the edited netlist is proved
 # equal to the patched RTL before any layout work.
-ECO_BUILD        := build/$(DESIGN)_eco
 ECO_SYNTH_DIR    := $(ECO_BUILD)/synth
 ECO_BASE_NETLIST := $(SYNTH_DIR)/synth.v
 # The copy's own file list, whose paths start from here, read in the sorted
@@ -497,7 +532,96 @@ eco-netlist-check: $(ECO_EDITS) $(ECO_SYNTH_DIR)/synth.v
 	test -d "$(realpath $(ECO_BUILD))"
 	$(call run_equiv,$(ECO_NETLIST))
 
+# ECO LAYOUT
+# Release 1.2's functional change, made on release 1.1's routed database:
+# the cells that the netlist edits name are removed and added, the new
+# gates and registers hang on the fixed clock tree under the trunk rule,
+# the new flops join the eight chains, and only the changed nets are routed
+# again (flow/eco_layout.tcl).
+ECO_CHECKS_DIR := build/checks_eco
+ECO_SPEF_DIR   ?=
+ECO_ENV         = $(STAGE_ENV) BUILD=$(ECO_BUILD) ECO_START=$(FINAL).odb ECO_START_DEF=$(FINAL).def \
+                  ECO_EDITS_TCL=$(ECO_BUILD)/eco_edits.tcl ECO_CHAINS=$(BUILD)/scan_chains.txt
+
+.PHONY: eco-layout eco-finish eco-frozen-table eco-frozen-check eco-audit eco-clocks eco-tree-budget
+
+eco-layout: $(ECO_FINAL).odb
+
+eco-finish: $(ECO_FINAL).gds $(ECO_FINAL).png
+
+$(ECO_BUILD)/keys:
+	mkdir -p $@
+
+$(ECO_BUILD)/keys/layout: FORCE $(FINAL).odb $(ECO_EDITS) | $(ECO_BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(ECO_ENV)" $(FINAL).odb $(FINAL).def $(ECO_EDITS) \
+	    $(BUILD)/scan_chains.txt $(FLOW_TCL) flow/eco_layout.tcl flow/eco_settings.tcl flow/eco_clock.tcl flow/eco_scan.tcl \
+	    flow/eco_edits.py flow/common.tcl flow/clock_tree.tcl flow/trunk_guards.py $(CORNER_TIMING) \
+	    $(SDC_FILES) $(PADDING_TCL)
+
+$(ECO_FINAL).odb: $(ECO_BUILD)/keys/layout $(ECO_EDITS) $(FINAL).odb
+	$(PYTHON) flow/eco_edits.py --edits $(ECO_EDITS) --tcl $(ECO_BUILD)/eco_edits.tcl
+	$(ECO_ENV) $(call run_pnr,flow/eco_layout.tcl,$(ECO_FINAL).log)
+	$(call check_dropped_rules,$(ECO_FINAL).log)
+
+$(ECO_BUILD)/keys/finish: FORCE $(ECO_FINAL).odb | $(ECO_BUILD)/keys
+	$(STAMP) $@ $(ECO_FINAL).def flow/gds_merge.py flow/image.tcl $(SRAM_GDS) $(CELL_GDS)
+
+$(ECO_FINAL).gds: $(ECO_BUILD)/keys/finish
+	$(PYTHON) flow/gds_merge.py --def $(ECO_FINAL).def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --out $@
+
+$(ECO_FINAL).png: $(ECO_BUILD)/keys/finish
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	    IMAGE_DEF=$(ECO_FINAL).def IMAGE_FILE=$@ IMAGE_RESOLUTION=4 \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl > $(ECO_FINAL).image.log 2>&1
+
+# The project's own checks of the ECO's layout. They rebuild nothing: the
+# clock check runs in a make of its own with the ECO's layout and folder
+# named on its command line, and the clocks are extracted anew unless
+# sign-off's parasitics are named (ECO_SPEF_DIR).
+eco-audit:
+	$(PYTHON) flow/audit.py --def $(ECO_FINAL).def --lef $(CHECK_LEFS) --settings flow/settings.tcl \
+	    --padding $(PADDING_TCL) --report $(ECO_BUILD)/audit.txt
+
+eco-clocks:
+	$(MAKE) --no-print-directory clocks FINAL=$(ECO_FINAL) CHECKS_DIR=$(ECO_CHECKS_DIR) CLOCK_SPEF_DIR=$(ECO_SPEF_DIR)
+
+eco-tree-budget:
+	$(MAKE) --no-print-directory tree-budget FINAL=$(ECO_FINAL) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	    CLOCK_SPEF_DIR=$(ECO_BUILD)/8_final.corners
+
+# FROZEN TABLE
+# The ECO configuration's [frozen] table is generated from the stage's list
+# and committed. The ECO's sign-off first checks that it is current.
+ECO_FROZEN_TABLE := signoff/$(DESIGN)_eco_frozen.toml
+
+eco-frozen-table: $(ECO_FINAL).odb
+	$(PYTHON) flow/frozen_table.py --except-list $(ECO_BUILD)/frozen_except.txt --start $(FINAL).def --out $(ECO_FROZEN_TABLE)
+
+eco-frozen-check: $(ECO_FINAL).odb
+	$(PYTHON) flow/frozen_table.py --except-list $(ECO_BUILD)/frozen_except.txt --start $(FINAL).def --out $(ECO_BUILD)/frozen_table.toml
+	diff -q $(ECO_FROZEN_TABLE) $(ECO_BUILD)/frozen_table.toml \
+	    || { echo "eco-frozen-check: $(ECO_FROZEN_TABLE) is not the stage's list (make eco-frozen-table)"; exit 1; }
+
+# ECO OWN CHECKS
+# The project's checks on the ECO's layout, as on release 1.1's. Latency reads
+# the sign-off's logs of the base runs and the copy's own bench logs of the
+# jump runs, which the sign-off runs only in its coverage and mutants.
+ECO_JUMP_RUNS    := $(filter jump_%,$(ECO_BENCH_RUNS))
+ECO_LATENCY_LOGS  = $(BENCH_RUNS:%=build/signoff/$(ECO_NAME)/bench/run.test=%.log) \
+                    $(ECO_JUMP_RUNS:%=$(ECO_BENCH_DIR)/verilator/%.log)
+
+.PHONY: eco-own-checks
+
+eco-own-checks: eco-bench
+	$(MAKE) --no-print-directory own-checks FINAL=$(ECO_FINAL) AUDIT_REPORT=$(ECO_BUILD)/audit.txt \
+	    UTILIZATION_NETLIST=$(ECO_SYNTH_DIR)/synth.v UTILIZATION_START=$(BUILD) CHECKS_DIR=build/checks_eco \
+	    CLOCK_SPEF_DIR=build/signoff/$(ECO_NAME)/parasitics LATENCY_LOGS="$(ECO_LATENCY_LOGS)" \
+	    XCHECK_SOURCES="$(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_VERILOG) $(ECO_RTL_FILES) $(ECO_DIR)/tb/xcheck_tb.sv" \
+	    SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO_DIR)
 
 FORCE:
+

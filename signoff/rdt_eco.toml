@@ -1,4 +1,4 @@
-include = ["signoff/rdt.limits.toml", "signoff/rdt_common.toml"]
+include = ["signoff/rdt.limits.toml", "signoff/rdt_common.toml", "signoff/rdt_eco_frozen.toml"]
 name = "rdt-eco"
 design = "build/eco/design.json"
 
