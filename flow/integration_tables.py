@@ -219,9 +219,23 @@ def clock_rows(folder, mode, corners):
     return rows
 
 
-def supply_rows(config):
+def power_sources(config):
+    """The [power] sources of a configuration or of the files it includes."""
     with open(config, "rb") as handle:
-        sources = tomllib.load(handle)["power"]["sources"]
+        data = tomllib.load(handle)
+    if "power" in data and "sources" in data["power"]:
+        return data["power"]["sources"]
+    included = data.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        try:
+            return power_sources(path)
+        except TableError:
+            continue
+    raise TableError(f"{config}: no [power] sources, nor in the files it includes")
+
+
+def supply_rows(config):
+    sources = power_sources(config)
     rows = []
     for net, points in sources.items():
         layers = sorted({point[0] for point in points})
