@@ -373,15 +373,22 @@ copy. Those for E7 to E9 are checks on the ECO's layout.
      - minor
      - New sinks arrive within 2.682 to 3.301 ns at ss, and nothing new goes
        on the latest register's bank driver or leaf.
-     - ``make clocks`` on the ECO's layout (skew at most 0.6 ns, insertion
-       at most 3.5 ns)
+     - ``make eco-own-checks`` (clocks) on the ECO's layout, run R44: the
+       new sinks arrive at 2.909 to 3.255 ns and none hangs on that bank
+       driver or leaf, insertion 3.403 ns, but the skew is 0.702 ns against
+       0.6 because a kept register arrives later (open, ``signoff/pending``)
    * - E8
      - The frozen check's clock tree item keeps each tree cell's sinks, so
        new gates or flops on tree cells outside the changed unit fail it if
        only the unit's cells are excepted.
      - minor
-     - Those tree cells are listed as well, each with its reason.
-     - the frozen check of the ECO's sign-off configuration
+     - Those tree cells are listed as well, each with its reason. The check
+       as built counts the new sinks themselves under its clock tree item and
+       finds no change on the driving cells, so the generated table lists the
+       332 new tree cells and registers and the stage's own list names the 12
+       driving cells.
+     - the frozen check of the ECO's sign-off configuration, run R44: pass,
+       0 unlisted changes
    * - E9
      - The new five-input scan flops need one site of padding, and the
        ECO's steps had no padding before its legalization. About 280 new
@@ -390,5 +397,6 @@ copy. Those for E7 to E9 are checks on the ECO's layout.
      - Padding before every legalization of the ECO. The new flops are
        spread over the ``clk`` chains so that the longest grows only by its
        share.
-     - ``make audit`` (padding) and ``make scan`` (chain lengths) on the
-       ECO's layout
+     - ``make eco-own-checks`` on the ECO's layout, run R44: the audit finds
+       0 padding faults on 1,217 padded cells, and the chains hold 693 to
+       695 and 424 flops and shift all patterns

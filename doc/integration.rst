@@ -3,10 +3,41 @@ Punata-RDT integration notes
 
 ``rdt`` is one hardened block with nine SRAMs (``TAPS`` = 20). The station
 processor carries eight of them, one for each polarization stream. The
-behaviour at the ports is in *Punata-RDT interface*. Figures here come from
-the final layout of run R32, the release run of release 1.1 (*Runs*),
-unless they name another run. The tables that name a run are written by ``make notes
-RUN=Rnn`` from the build.
+behaviour at the ports is in *Punata-RDT interface*. The views handed off
+come from release 1.2's layout of run R44, which is not signed off
+(*Changes from release 1.1*). The tables that name a run are written by
+``make notes RUN=Rnn`` from the build, and other figures name their run.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 is an ECO on release 1.1's final layout and keeps its outline,
+its 212 pins with their shapes and order, the reserved tracks, the macros
+and the supply. ``make handoff`` writes release 1.1's abstract beside the
+handed-off one and compares them: the pins and the line of reserved tracks
+(207 of 657 open) are the same, and the antenna areas differ on seven input
+pins (``ahb_hwdata[18]``, ``[30]``, ``[31]``, ``in_data[9]``, ``[10]``,
+``[27]``, ``[28]``) whose nets the ECO routed again.
+
+* The host rule of release 1.1 is removed. A load that moves the position
+  may be armed at any input rate and takes effect with no stall when the
+  core decides it with ``K - N`` of at least 80 instants (specification,
+  *Prefetch ring*). A load with less lead, and the first load on an invalid
+  model, still refill and stall as in release 1.1. A host that queues loads
+  keeps their ``K`` at least 84 instants apart.
+* The timing views, netlist and parasitics come from release 1.2's layout
+  and its own sign-off run. That layout is not signed off: setup misses by
+  3.124 ns at ss on 53 paths into the window's read pointer, the ``clk``
+  skew is 0.702 ns (insertion 3.403 ns at ss), and routing, DRC and LVS
+  fail in the window's ring strip (run R44, ``signoff/pending``). The views
+  and the GDS are therefore estimates of a block that does not yet meet its
+  limits. Release 1.1's views, from run R40 or R44 (the same layout), are
+  the signed-off ones and are rebuilt by ``make handoff
+  HANDOFF_LAYOUT=build/rdt/6_2_final HANDOFF_SIGNOFF=build/signoff/rdt
+  HANDOFF_CHAINS=build/rdt/scan_chains.txt HANDOFF_CLOCKS=build/checks/clocks
+  HANDOFF_CONFIG=signoff/rdt.toml``.
+* The scan chains 0 to 6 hold 693 to 695 flops (653 and 654 before), with
+  the 284 new flops spread over them by location; chain 7 keeps its 424.
 
 Changes from release 1.0
 ------------------------
@@ -83,7 +114,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R40, written by ``flow/integration_tables.py``.
+Run R44, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +144,7 @@ Pins
 
 .. generated: pins
 
-Run R40, written by ``flow/integration_tables.py``.
+Run R44, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +272,7 @@ these bands:
 
 .. generated: bands
 
-Run R40, written by ``flow/integration_tables.py``.
+Run R44, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +333,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R40, written by ``flow/integration_tables.py``.
+Run R44, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -313,11 +344,11 @@ Run R40, written by ``flow/integration_tables.py``.
      - in the netlist
    * - fill
      - ``fill_1``, ``fill_2``
-     - 25,076
+     - 25,448
      - 0
    * - decap
      - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
-     - 229,029
+     - 227,406
      - 0
    * - tap
      - ``tapvpwrvgnd_1``
@@ -325,8 +356,8 @@ Run R40, written by ``flow/integration_tables.py``.
      - 0
    * - antenna diode
      - ``diode_2``
-     - 375
-     - 375
+     - 610
+     - 610
    * - tie
      - ``conb_1``
      - 39
@@ -444,7 +475,7 @@ the release run R40 (*Runs*).
 
 .. generated: clocks
 
-Run R40, written by ``flow/integration_tables.py``.
+Run R44, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -457,40 +488,40 @@ Run R40, written by ``flow/integration_tables.py``.
      - skew (ns)
    * - ss_100C_1v60
      - ``clk``
-     - 4,577
-     - 3.282
-     - 2.701
-     - 0.581
+     - 4,861
+     - 3.403
+     - 2.700
+     - 0.702
    * - ss_100C_1v60
      - ``hclk``
      - 424
-     - 1.952
-     - 1.574
-     - 0.378
+     - 1.953
+     - 1.576
+     - 0.377
    * - tt_025C_1v80
      - ``clk``
-     - 4,577
-     - 1.905
+     - 4,861
+     - 1.978
      - 1.498
-     - 0.407
+     - 0.480
    * - tt_025C_1v80
      - ``hclk``
      - 424
-     - 1.081
-     - 0.863
+     - 1.083
+     - 0.864
      - 0.219
    * - ff_n40C_1v95
      - ``clk``
-     - 4,577
-     - 1.304
+     - 4,861
+     - 1.347
      - 1.004
-     - 0.300
+     - 0.343
    * - ff_n40C_1v95
      - ``hclk``
      - 424
-     - 0.732
-     - 0.580
-     - 0.151
+     - 0.733
+     - 0.581
+     - 0.152
 
 .. end of generated: clocks
 
@@ -525,7 +556,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R40, written by ``flow/integration_tables.py``.
+Run R44, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -541,49 +572,49 @@ Run R40, written by ``flow/integration_tables.py``.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 653
+     - 693
      - ``u_host_if.u_fabric_reset_sync.stage[0]$_DFF_PP1_``
      - ``u_delay_model.head_freq[7]$_DFF_P_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 654
+     - 695
      - ``u_delay_model.head_phase[13]$_DFF_P_``
      - ``u_freq_shift.accumulator[14]$_DFF_P_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 654
+     - 694
      - ``u_coef_store.coef_macro[4].address1[5]$_DFF_P_``
      - ``u_coef_store.coef_macro[4].enable1$_DFF_PP0_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
-     - 654
+     - 695
      - ``u_coef_store.coef_macro[5].address1[4]$_DFF_P_``
      - ``u_coef_store.coef_macro[5].address0[8]$_DFF_P_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 654
+     - 694
      - ``u_interpolator.filter_lane[0].tap[19].product_sum[13]$_DFF_P_``
      - ``u_coef_store.coef_macro[5].enable1$_DFF_PP0_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 654
+     - 695
      - ``u_coef_store.coef_macro[6].address1[5]$_DFF_P_``
      - ``u_coef_store.coef_macro[6].address1[1]$_DFF_P_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
-     - 654
+     - 695
      - ``u_coef_store.coef_macro[7].address1[5]$_DFF_P_``
      - ``u_coef_store.coef_macro[7].address1[0]$_DFF_P_``
    * - 7
@@ -605,7 +636,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R40, written by ``flow/integration_tables.py``.
+Run R44, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +660,7 @@ Run R40, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R40 is 2.09% (37.6 mV) at 172.6 mW.
+The sign-off's static drop of run R44 is 2.09% (37.6 mV) at 173.5 mW.
 
 .. end of generated: supply
 

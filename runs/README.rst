@@ -432,3 +432,23 @@ something follows the table.
      -
      - 1,491 cells added, 110 removed
      - ``r41_eco_function.rst``
+   * - R43
+     - release 1.2's ECO stage, trial builds
+     - ECO layout in three attempts; whole sign-off of run 14's layout, SIGNOFF FAIL with 22 passed
+     - -2.592 (run 14), -3.126 (run 17)
+     -
+     - +0.067
+     - 1,339 tracks (run 17)
+     - 5,467 (run 17)
+     - 2,144 cells added, 102 removed (run 14)
+     - ``r43_eco_layout.rst``
+   * - R44
+     - commit 6cea493, clean clone
+     - release 1.1: SIGNOFF PASS with 29 and every own check, R40's layout byte for byte; release 1.2: SIGNOFF OPEN with 22 passed, clocks own check fails (skew 0.702 ns); hand-off views from release 1.2
+     - -3.124 (release 1.2)
+     - 
+     - +0.067
+     - 1,339 tracks
+     - 9,827 router faults, 1,117 DRC
+     - 31,064 cells, 50.6%; 2,114 added, 102 removed
+     - ``r44_release.rst``
