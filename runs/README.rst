@@ -444,7 +444,7 @@ something follows the table.
      - ``r43_eco_layout.rst``
    * - R44
      - commit 6cea493, clean clone
-     - release 1.1: SIGNOFF PASS with 29 and every own check, R40's layout byte for byte; release 1.2: SIGNOFF OPEN with 22 passed, clocks own check fails (skew 0.702 ns); hand-off views from release 1.2
+     - release 1.1: SIGNOFF PASS with 29 and every own check, R40's layout byte for byte; release 1.2: SIGNOFF OPEN with 22 passed, clocks own check fails (skew 0.702 ns), release run SIGNOFF FAIL with 23 passed; hand-off views from release 1.2
      - -3.124 (release 1.2)
      - 
      - +0.067

@@ -44,7 +44,15 @@ configuration's run and the own checks gave:
     CHECK PASS scan
 
 ``make signoff`` therefore ended with exit 2. Every open item has its row in
-``signoff/pending``.
+``signoff/pending``. The release run of the ECO configuration, where nothing
+may be open, failed on the same items, with the record check passing on the
+figures that the run above had recorded:
+
+.. code-block:: text
+
+    SIGNOFF FAIL rdt-eco (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, goals; not applicable: rebuilt, levels, faults
+
+It took from 04:13 to 04:35, beside ``make handoff``.
 
 .. list-table::
    :header-rows: 1
