@@ -3,9 +3,16 @@ Punata-RDT integration notes
 
 ``rdt`` is one hardened block with nine SRAMs (``TAPS`` = 20). The station
 processor carries eight of them, one for each polarization stream. The
-behaviour at the ports is in *Punata-RDT interface*. The views handed off
-come from release 1.2's layout of run R44, which is not signed off
-(*Changes from release 1.1*). The tables that name a run are written by
+behaviour at the ports is in *Punata-RDT interface*.
+
+The signed-off hand-off is release 1.1, project commit 21f650d (release
+run R40). Its views are rebuilt from that commit in a clone of their own
+by ``git checkout 21f650d``, then ``make signoff`` and ``make handoff``,
+which write them into ``build/handoff/``. The views that ``make handoff``
+writes at release 1.2's commits (6cea493 to 3ba57f5) come from release
+1.2's ECO layout of run R44, which is not signed off (*Changes from release
+1.1*), and must not be used for the chip. The tables below and the figures
+of *Changes from release 1.1* describe that layout. The tables that name a run are written by
 ``make notes RUN=Rnn`` from the build, and other figures name their run.
 
 Changes from release 1.1
