@@ -44,13 +44,6 @@ SIGNOFF_SDC_DIR := /opt/signoff
 FINAL         := $(BUILD)/6_2_final
 AUDIT_DEF     := $(FINAL).def
 
-# RELEASE 1.2
-# Release 1.2 is an ECO on that layout, in a build folder of its own.
-ECO_NAME      := $(DESIGN)-eco
-ECO_BUILD     := build/$(DESIGN)_eco
-ECO_FINAL     := $(ECO_BUILD)/8_final
-ECO_CONFIG    := signoff/$(DESIGN)_eco.toml
-
 include tools/tools.mk
 include tools/checks.mk
 
@@ -240,15 +233,11 @@ $(FINAL).png: $(BUILD)/keys/finish
 # written from the functional constraints without the driving cells of the
 # ports, which name a cell of the slow library and would be counted into
 # every arc.
-# Release 1.2's layout is handed off, with its own sign-off run. Release
-# 1.1's are named by HANDOFF_LAYOUT=build/rdt/6_2_final HANDOFF_SIGNOFF=build/signoff/rdt
-# HANDOFF_CHAINS=build/rdt/scan_chains.txt HANDOFF_CLOCKS=build/checks/clocks
-# HANDOFF_CONFIG=signoff/rdt.toml.
-HANDOFF_LAYOUT   ?= $(ECO_FINAL)
-HANDOFF_SIGNOFF  ?= build/signoff/$(ECO_NAME)
-HANDOFF_CHAINS   ?= $(ECO_BUILD)/scan_chains.txt
-HANDOFF_CLOCKS   ?= build/checks_eco/clocks
-HANDOFF_CONFIG   ?= $(ECO_CONFIG)
+HANDOFF_LAYOUT   ?= $(FINAL)
+HANDOFF_SIGNOFF  ?= build/signoff/$(DESIGN)
+HANDOFF_CHAINS   ?= $(BUILD)/scan_chains.txt
+HANDOFF_CLOCKS   ?= $(CHECKS_DIR)/clocks
+HANDOFF_CONFIG   ?= $(SIGNOFF_CONFIG)
 HANDOFF_DIR      := build/handoff
 HANDOFF_WORK     := $(BUILD)/handoff
 HANDOFF_CORNERS  := $(TIMING_CORNERS)
@@ -403,22 +392,10 @@ ci:
 	@echo "ci: 6 passed, 0 failed"
 
 # The whole sign-off on a layout rebuilt from the sources, then the checks
-# of the targets that sign-off does not measure: release 1.1, and then the
-# ECO of release 1.2, whose layout can be built meanwhile (make -j2 signoff).
-# The two runs never overlap, since each may rewrite runs/signoff.csv.
-.PHONY: signoff-base signoff-eco
-
-signoff: signoff-base signoff-eco
-
-signoff-base: finish
+# of the targets that sign-off does not measure.
+signoff: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
-
-# The ECO's own checks run whatever the sign-off's verdict, and the target
-# fails if either fails.
-signoff-eco: eco-finish eco-frozen-check | signoff-base
-	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
-	    $(MAKE) eco-own-checks || status=1; exit $$status
 
 # ECO COPY
 # Release 1.2 is a patch over the locked sources of release 1.1. make applies
@@ -426,6 +403,7 @@ signoff-eco: eco-finish eco-frozen-check | signoff-base
 # generator then writes the copy's cases. The copy's bench runs from here,
 # with the base runs and the runs of the patch.
 ECO_DIR          := build/eco
+ECO_CONFIG       := signoff/$(DESIGN)_eco.toml
 ECO_PATCHES       = $(sort $(wildcard eco/*.patch))
 ECO_INPUTS        = $(sort $(wildcard rtl/* tb/*.sv tb/models/* model/*.py)) design.json
 ECO_RTL           = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
@@ -462,166 +440,12 @@ eco-model-test: eco-copy
 ECO_BASE_BENCH_SOURCES = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(ECO_DIR)/$(SRAM_VERILOG) \
                          $(RTL_FILES) $(ECO_DIR)/tb/rdt_tb.sv $(ECO_DIR)/$(BENCH_CHECKS)
 
-# The function group of the ECO's own configuration, on the patched copy.
-
+# The function group of the copy's own configuration.
 eco-function-checks: eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco_function
 
-# ECO NETLIST
-# A functional change made on the routed database. The patched copy of the
-# sources (make eco-copy) is synthesized with the base settings, its changed
-# cones are mapped onto the routed netlist, and the edited netlist is proved
-# equal to the patched RTL before any layout work.
-ECO_SYNTH_DIR    := $(ECO_BUILD)/synth
-ECO_BASE_NETLIST := $(SYNTH_DIR)/synth.v
-# The copy's own file list, whose paths start from here, read in the sorted
-# order of the base synthesis.
-ECO_RTL_FILES     = $(sort $(shell $(PYTHON) -c \
-                    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DIR)/design.json 2>/dev/null))
-ECO_EDITS        ?= $(ECO_BUILD)/eco_edits.json
-ECO_NETLIST      ?= $(ECO_BUILD)/eco_netlist.v
-ECO_EQUIV_DIR     = $(realpath $(ECO_BUILD))/equiv
-ECO_LIBERTY      := --liberty $(SLOW_LIB) --macro-liberty $(SRAM_VIEW_LIB)
-# Endpoints whose cone differs in form only are taken as unchanged where
-# the routed cone simulates alike (simulated), or only where the
-# form agrees (structural).
-ECO_MATCH        ?= simulated
-# Hand-written leaf substitutions keep a routed cone whose leaves the patch
-# only selects between. ECO_SUBSTITUTIONS= copies such cones from the
-# patched synthesis instead.
-ECO_SUBSTITUTIONS ?= eco/leaf_substitutions.json
-
-.PHONY: eco-synth eco-edits eco-netlist-check
-
-eco-synth: $(ECO_SYNTH_DIR)/synth.v
-
-$(ECO_BUILD)/keys/synth: FORCE $(ECO_DIR)/copied $(SRAM_VIEW_LIB)
-	@test -n "$(ECO_RTL_FILES)" || { echo "eco-synth: no patched copy in $(ECO_DIR) (make eco-copy)"; exit 1; }
-	$(STAMP) $@ --set "tools=$(SYNTH_VERSION)" --set "dont_use=$(DONT_USE)" \
-	    $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SRAM_VIEW_LIB) $(SLOW_LIB)
-
-$(ECO_SYNTH_DIR)/synth.v: private SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_DIR)/synth.v: private RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_SYNTH_DIR)/synth.v: $(ECO_BUILD)/keys/synth $(SRAM_VIEW_LIB)
-	rm -rf $(SYNTH_DIR)/stages
-	$(run_synth)
-
-eco-edits: $(ECO_BUILD)/eco_edits.json
-
-$(ECO_BUILD)/keys/edits: FORCE $(ECO_SYNTH_DIR)/synth.v $(FINAL).odb
-	$(STAMP) $@ --set "match=$(ECO_MATCH)" --set "substitutions=$(ECO_SUBSTITUTIONS)" flow/eco_netlist.py flow/liberty.py \
-	    $(ECO_BASE_NETLIST) $(ECO_SYNTH_DIR)/synth.v $(FINAL).v $(SLOW_LIB) $(SRAM_VIEW_LIB) $(ECO_SUBSTITUTIONS)
-
-$(ECO_BUILD)/eco_edits.json: $(ECO_BUILD)/keys/edits
-	$(PYTHON) flow/eco_netlist.py edits --base $(ECO_BASE_NETLIST) --patched $(ECO_SYNTH_DIR)/synth.v \
-	    --routed $(FINAL).v $(ECO_LIBERTY) --match $(ECO_MATCH) --scan-port scan_out \
-	    $(if $(ECO_SUBSTITUTIONS),--substitutions $(ECO_SUBSTITUTIONS)) --out $@ --figures $(ECO_BUILD)/eco_figures.txt | tee $(ECO_BUILD)/eco_edits.log
-
-# The edits go onto a copy of the routed netlist, with each new clock tied
-# to its source logically, and the copy is proved against the patched RTL.
-# A simulation of every endpoint screens the copy first (ECO_SCREEN= leaves
-# it out). ECO_EDITS names another set of edits for a trial.
-ECO_SCREEN       ?= --patched $(ECO_SYNTH_DIR)/synth.v --scan-port scan_out
-
-eco-netlist-check: private SYNTH_DIR = $(ECO_SYNTH_DIR)
-eco-netlist-check: private RTL_FILES = $(ECO_RTL_FILES)
-eco-netlist-check: private EQUIV_DIR = $(ECO_EQUIV_DIR)
-eco-netlist-check: $(ECO_EDITS) $(ECO_SYNTH_DIR)/synth.v
-	$(PYTHON) flow/eco_netlist.py apply --routed $(FINAL).v --edits $(ECO_EDITS) $(ECO_LIBERTY) \
-	    $(ECO_SCREEN) --out $(ECO_NETLIST)
-	test -d "$(realpath $(ECO_BUILD))"
-	$(call run_equiv,$(ECO_NETLIST))
-
-# ECO LAYOUT
-# Release 1.2's functional change, made on release 1.1's routed database:
-# the cells that the netlist edits name are removed and added, the new
-# gates and registers hang on the fixed clock tree under the trunk rule,
-# the new flops join the eight chains, and only the changed nets are routed
-# again (flow/eco_layout.tcl).
-ECO_CHECKS_DIR := build/checks_eco
-ECO_SPEF_DIR   ?=
-ECO_ENV         = $(STAGE_ENV) BUILD=$(ECO_BUILD) ECO_START=$(FINAL).odb ECO_START_DEF=$(FINAL).def \
-                  ECO_EDITS_TCL=$(ECO_BUILD)/eco_edits.tcl ECO_CHAINS=$(BUILD)/scan_chains.txt
-
-.PHONY: eco-layout eco-finish eco-frozen-table eco-frozen-check eco-audit eco-clocks eco-tree-budget
-
-eco-layout: $(ECO_FINAL).odb
-
-eco-finish: $(ECO_FINAL).gds $(ECO_FINAL).png
-
-$(ECO_BUILD)/keys:
-	mkdir -p $@
-
-$(ECO_BUILD)/keys/layout: FORCE $(FINAL).odb $(ECO_EDITS) | $(ECO_BUILD)/keys
-	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(ECO_ENV)" $(FINAL).odb $(FINAL).def $(ECO_EDITS) \
-	    $(BUILD)/scan_chains.txt $(FLOW_TCL) flow/eco_layout.tcl flow/eco_settings.tcl flow/eco_clock.tcl flow/eco_scan.tcl \
-	    flow/eco_edits.py flow/common.tcl flow/clock_tree.tcl flow/trunk_guards.py $(CORNER_TIMING) \
-	    $(SDC_FILES) $(PADDING_TCL)
-
-$(ECO_FINAL).odb: $(ECO_BUILD)/keys/layout $(ECO_EDITS) $(FINAL).odb
-	$(PYTHON) flow/eco_edits.py --edits $(ECO_EDITS) --tcl $(ECO_BUILD)/eco_edits.tcl
-	$(ECO_ENV) $(call run_pnr,flow/eco_layout.tcl,$(ECO_FINAL).log)
-	$(call check_dropped_rules,$(ECO_FINAL).log)
-
-$(ECO_BUILD)/keys/finish: FORCE $(ECO_FINAL).odb | $(ECO_BUILD)/keys
-	$(STAMP) $@ $(ECO_FINAL).def flow/gds_merge.py flow/image.tcl $(SRAM_GDS) $(CELL_GDS)
-
-$(ECO_FINAL).gds: $(ECO_BUILD)/keys/finish
-	$(PYTHON) flow/gds_merge.py --def $(ECO_FINAL).def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --out $@
-
-$(ECO_FINAL).png: $(ECO_BUILD)/keys/finish
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
-	    IMAGE_DEF=$(ECO_FINAL).def IMAGE_FILE=$@ IMAGE_RESOLUTION=4 \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl > $(ECO_FINAL).image.log 2>&1
-
-# The project's own checks of the ECO's layout. They rebuild nothing: the
-# clock check runs in a make of its own with the ECO's layout and folder
-# named on its command line, and the clocks are extracted anew unless
-# sign-off's parasitics are named (ECO_SPEF_DIR).
-eco-audit:
-	$(PYTHON) flow/audit.py --def $(ECO_FINAL).def --lef $(CHECK_LEFS) --settings flow/settings.tcl \
-	    --padding $(PADDING_TCL) --report $(ECO_BUILD)/audit.txt
-
-eco-clocks:
-	$(MAKE) --no-print-directory clocks FINAL=$(ECO_FINAL) CHECKS_DIR=$(ECO_CHECKS_DIR) CLOCK_SPEF_DIR=$(ECO_SPEF_DIR)
-
-eco-tree-budget:
-	$(MAKE) --no-print-directory tree-budget FINAL=$(ECO_FINAL) CHECKS_DIR=$(ECO_CHECKS_DIR) \
-	    CLOCK_SPEF_DIR=$(ECO_BUILD)/8_final.corners
-
-# FROZEN TABLE
-# The ECO configuration's [frozen] table is generated from the stage's list
-# and committed. The ECO's sign-off first checks that it is current.
-ECO_FROZEN_TABLE := signoff/$(DESIGN)_eco_frozen.toml
-
-eco-frozen-table: $(ECO_FINAL).odb
-	$(PYTHON) flow/frozen_table.py --except-list $(ECO_BUILD)/frozen_except.txt --start $(FINAL).def --out $(ECO_FROZEN_TABLE)
-
-eco-frozen-check: $(ECO_FINAL).odb
-	$(PYTHON) flow/frozen_table.py --except-list $(ECO_BUILD)/frozen_except.txt --start $(FINAL).def --out $(ECO_BUILD)/frozen_table.toml
-	diff -q $(ECO_FROZEN_TABLE) $(ECO_BUILD)/frozen_table.toml \
-	    || { echo "eco-frozen-check: $(ECO_FROZEN_TABLE) is not the stage's list (make eco-frozen-table)"; exit 1; }
-
-# ECO OWN CHECKS
-# The project's checks on the ECO's layout, as on release 1.1's. Latency reads
-# the sign-off's logs of the base runs and the copy's own bench logs of the
-# jump runs, which the sign-off runs only in its coverage and mutants.
-ECO_JUMP_RUNS    := $(filter jump_%,$(ECO_BENCH_RUNS))
-ECO_LATENCY_LOGS  = $(BENCH_RUNS:%=build/signoff/$(ECO_NAME)/bench/run.test=%.log) \
-                    $(ECO_JUMP_RUNS:%=$(ECO_BENCH_DIR)/verilator/%.log)
-
-.PHONY: eco-own-checks
-
-eco-own-checks: eco-bench
-	$(MAKE) --no-print-directory own-checks FINAL=$(ECO_FINAL) AUDIT_REPORT=$(ECO_BUILD)/audit.txt \
-	    UTILIZATION_NETLIST=$(ECO_SYNTH_DIR)/synth.v UTILIZATION_START=$(BUILD) CHECKS_DIR=build/checks_eco \
-	    CLOCK_SPEF_DIR=build/signoff/$(ECO_NAME)/parasitics LATENCY_LOGS="$(ECO_LATENCY_LOGS)" \
-	    XCHECK_SOURCES="$(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_VERILOG) $(ECO_RTL_FILES) $(ECO_DIR)/tb/xcheck_tb.sv" \
-	    SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt
-
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO_DIR)
+	rm -rf $(BUILD) $(ECO_DIR)
 
 FORCE:
 

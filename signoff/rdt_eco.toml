@@ -1,14 +1,9 @@
-include = ["signoff/rdt.limits.toml", "signoff/rdt_common.toml", "signoff/rdt_eco_frozen.toml"]
+include = ["signoff/rdt.limits.toml", "signoff/rdt_common.toml"]
 name = "rdt-eco"
 design = "build/eco/design.json"
 
-# Release 1.2 is the prefetch ECO on release 1.1's routed database. The
-# design file is the patched copy's, so that the function checks, equiv and
-# rtl all compare against the change.
-[files]
-synth = "build/rdt_eco/synth/synth.v"
-def = "build/rdt_eco/8_final.def"
-gds = "build/rdt_eco/8_final.gds"
+# The function checks of release 1.2's patched copy (make eco-function-checks).
+# The design file is the copy's, so that they judge the change.
 
 # JUMP RUNS
 # A bench takes twelve runs at most, so the jump cases run as a second bench
@@ -29,21 +24,3 @@ plusargs = [
     "+test=jump_abort",
     "+test=jump_overrun",
 ]
-
-# ECO TARGETS
-# Derived in the specification from the patch's size before the run.
-[[goal]]
-figure = "cells_added"
-max = 1900
-
-[[goal]]
-figure = "cells_removed"
-max = 140
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 5600
