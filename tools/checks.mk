@@ -49,14 +49,9 @@ audit:
 
 # UTILIZATION
 # The specification sizes the die at 48% from the first synthesized netlist.
-# An ECO's layout starts from the floorplan and placement of the layout that
-# it changes.
-UTILIZATION_NETLIST ?= $(BUILD)/synth/synth.v
-UTILIZATION_START   ?= $(BUILD)
-
 utilization:
-	$(PYTHON) flow/check_utilization.py --netlist $(UTILIZATION_NETLIST) --floorplan $(UTILIZATION_START)/2_floorplan.def \
-	    --placed $(UTILIZATION_START)/3_global.def --final $(FINAL).def --lef $(CHECK_LEFS) \
+	$(PYTHON) flow/check_utilization.py --netlist $(BUILD)/synth/synth.v --floorplan $(BUILD)/2_floorplan.def \
+	    --placed $(BUILD)/3_global.def --final $(FINAL).def --lef $(CHECK_LEFS) \
 	    --target 0.48 --tolerance 0.02
 
 # CLOCK TREES

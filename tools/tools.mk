@@ -56,10 +56,3 @@ define check_constraints_log
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1) \
 	    || { echo "constraints: a name or an exception of the SDC matches nothing"; exit 1; }
 endef
-
-# A net whose rule the global router drops in a crowded gcell is named in a
-# GRT-0273 warning; the ECO stage judges its overflow itself.
-# $(call check_dropped_rules,LOG)
-define check_dropped_rules
-	! grep -n 'GRT-0273' $(1) || { echo "global route: the router dropped a net's rule"; exit 1; }
-endef
