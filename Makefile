@@ -74,7 +74,7 @@ STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                      RC_RULES_$(corner)=$(RC_RULES_$(corner)))
 
 .PHONY: ci tree-budget tree-budget-placed clock final signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
-        power-sources handoff notes clean FORCE
+        power-sources handoff handoff-abstract notes clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -233,6 +233,11 @@ $(FINAL).png: $(BUILD)/keys/finish
 # written from the functional constraints without the driving cells of the
 # ports, which name a cell of the slow library and would be counted into
 # every arc.
+# Every hand-off keeps release 1.1's outline, pins and open reserved tracks,
+# so its abstract is compared with release 1.1's. That reference is committed
+# with the commands that wrote it from release 1.1's commit.
+HANDOFF_REFERENCE := handoff/release_1.1
+REFERENCE_FILES   := $(HANDOFF_REFERENCE)/$(DESIGN).lef $(HANDOFF_REFERENCE)/abstract.txt
 HANDOFF_LAYOUT   ?= $(FINAL)
 HANDOFF_SIGNOFF  ?= build/signoff/$(DESIGN)
 HANDOFF_CHAINS   ?= $(BUILD)/scan_chains.txt
@@ -278,24 +283,23 @@ define handoff_mode
 	! grep -n set_driving_cell $(HANDOFF_WORK)/$(1).sdc
 endef
 
-handoff: $(HANDOFF_LAYOUT).gds
+$(REFERENCE_FILES):
+	@echo "handoff: $@ is missing, so the abstract cannot be compared with release 1.1's ($(HANDOFF_REFERENCE)/README.rst)"; exit 1
+
+# The abstract and netlist alone, with both checks of the abstract.
+handoff-abstract: $(REFERENCE_FILES) $(SRAM_VIEW_LIB) $(HANDOFF_LAYOUT).odb
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	@# The parasitics are the sign-off's own, from its whole run on this layout.
-	$(PYTHON) flow/check_parasitics.py --report $(dir $(SIGNOFF_SPEF_DIR))report.json --def $(HANDOFF_LAYOUT).def \
-	    --spef $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
 	$(HANDOFF_ENV) HANDOFF_STEP=design HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
 	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/design.log)
 	$(PYTHON) flow/check_abstract.py --abstract $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_LAYOUT).def \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --settings flow/settings.tcl | tee $(HANDOFF_WORK)/abstract.txt
-	@# An ECO keeps the abstract's outline and pins: release 1.1's abstract is written beside it and compared.
-	$(if $(filter-out $(FINAL),$(HANDOFF_LAYOUT)), \
-	    $(STAGE_ENV) HANDOFF_ODB=$(FINAL).odb HANDOFF_STEP=design HANDOFF_LEF=$(HANDOFF_WORK)/start.lef \
-	        HANDOFF_NETLIST=$(HANDOFF_WORK)/start.v $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/start.log) && \
-	    $(PYTHON) flow/check_abstract.py --abstract $(HANDOFF_WORK)/start.lef --def $(FINAL).def \
-	        --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --settings flow/settings.tcl > $(HANDOFF_WORK)/start_abstract.txt && \
-	    $(PYTHON) flow/compare_abstracts.py --start $(HANDOFF_WORK)/start.lef --final $(HANDOFF_DIR)/$(DESIGN).lef \
-	        --start-check $(HANDOFF_WORK)/start_abstract.txt --final-check $(HANDOFF_WORK)/abstract.txt \
-	        | tee $(HANDOFF_WORK)/compare.txt)
+	$(PYTHON) flow/compare_abstracts.py --reference $(HANDOFF_REFERENCE)/$(DESIGN).lef --abstract $(HANDOFF_DIR)/$(DESIGN).lef \
+	    --reference-check $(HANDOFF_REFERENCE)/abstract.txt --check $(HANDOFF_WORK)/abstract.txt | tee $(HANDOFF_WORK)/compare.txt
+
+handoff: handoff-abstract $(HANDOFF_LAYOUT).gds
+	@# The parasitics are the sign-off's own, from its whole run on this layout.
+	$(PYTHON) flow/check_parasitics.py --report $(dir $(SIGNOFF_SPEF_DIR))report.json --def $(HANDOFF_LAYOUT).def \
+	    --spef $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
 	$(call handoff_mode,func,$(FUNC_SDC))
 	$(call handoff_mode,shift,$(SHIFT_SDC))
 	$(PYTHON) flow/check_sdc.py --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \

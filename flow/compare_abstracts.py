@@ -19,41 +19,43 @@ def track_line(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="abstract of the layout that the ECO starts from")
-    parser.add_argument("--final", required=True, help="abstract of the ECO's layout")
-    parser.add_argument("--start-check", required=True, help="abstract check report of the start")
-    parser.add_argument("--final-check", required=True, help="abstract check report of the ECO")
+    parser.add_argument("--reference", required=True, help="release 1.1's abstract")
+    parser.add_argument("--abstract", required=True, help="the abstract handed off")
+    parser.add_argument("--reference-check", required=True, help="abstract check report of the reference")
+    parser.add_argument("--check", required=True, help="abstract check report of the abstract handed off")
     args = parser.parse_args()
 
     try:
-        start_size, start_pins, _ = read_abstract(args.start, SCALE)
-        final_size, final_pins, _ = read_abstract(args.final, SCALE)
-        start_tracks = track_line(args.start_check)
-        final_tracks = track_line(args.final_check)
+        reference_size, reference_pins, _ = read_abstract(args.reference, SCALE)
+        size, pins, _ = read_abstract(args.abstract, SCALE)
+        reference_tracks = track_line(args.reference_check)
+        tracks = track_line(args.check)
     except (AuditError, OSError, ValueError) as error:
         print(f"CHECK FAIL abstract against release 1.1: {error}")
         return 1
 
     faults = []
-    if start_size != final_size:
-        faults.append(f"size {start_size} against {final_size}")
-    for name in sorted(set(start_pins) ^ set(final_pins)):
+    if reference_size != size:
+        faults.append(f"size {size} against release 1.1's {reference_size}")
+    for name in sorted(set(reference_pins) ^ set(pins)):
         faults.append(f"pin {name} is in only one abstract")
     shapes_equal = 0
     antenna_changed = []
-    for name in sorted(set(start_pins) & set(final_pins)):
-        start, final = start_pins[name], final_pins[name]
-        if sorted(start["shapes"]) != sorted(final["shapes"]) or start["use"] != final["use"]:
+    for name in sorted(set(reference_pins) & set(pins)):
+        reference, pin = reference_pins[name], pins[name]
+        if sorted(reference["shapes"]) != sorted(pin["shapes"]) or reference["use"] != pin["use"]:
             faults.append(f"pin {name} has other shapes or use")
         else:
             shapes_equal += 1
-        if start["gate"] != final["gate"] or start["diff"] != final["diff"]:
+        if reference["gate"] != pin["gate"] or reference["diff"] != pin["diff"]:
             antenna_changed.append(name)
-    if start_tracks != final_tracks:
-        faults.append(f"start '{start_tracks}' against '{final_tracks}'")
+    if reference_tracks != tracks:
+        faults.append(f"'{tracks}' against release 1.1's '{reference_tracks}'")
 
-    print(f"pins: {len(final_pins)} in the ECO's abstract, {shapes_equal} with release 1.1's shapes and use")
-    print(f"reserved tracks: release 1.1 '{start_tracks}'; ECO '{final_tracks}'")
+    # Antenna areas follow the cells that each port's net reaches, so they may
+    # change; the abstract check holds them to the layout.
+    print(f"pins: {len(pins)} in the abstract, {shapes_equal} with release 1.1's shapes and use")
+    print(f"reserved tracks: release 1.1 '{reference_tracks}'; abstract '{tracks}'")
     print(f"antenna areas: {len(antenna_changed)} pins differ from release 1.1 {' '.join(antenna_changed[:8])}")
     for fault in faults[:20]:
         print(f"fault: {fault}")
