@@ -35,6 +35,9 @@ OP_RANDOM_START = 0x13
 OP_WAIT_HCLK = 0x14
 OP_LATE_RACE = 0x15
 OP_TEST_MODE = 0x16
+OP_STRICT = 0x17
+OP_FILL = 0x18
+OP_FIRST_CUTS = 0x19
 
 # responses
 OKAY = 0
@@ -53,6 +56,7 @@ ALIGN_RELEASE = 2
 # expected entry flags
 F_OVERRUN = 0x01
 F_JUMP = 0x02
+F_FIRST = 0x04
 F_MARKER = 0x10
 F_END = 0x20
 
@@ -146,6 +150,7 @@ class Scenario:
         self.entries = []
         self.emitted = 0
         self.epoch_next = False
+        self.staged = None
 
     # raw operations
     def op(self, code, detail=0, a=0, b=0, c=0):
@@ -170,6 +175,7 @@ class Scenario:
     def collect(self):
         for entry in self.core.output[self.emitted:]:
             flags = (F_OVERRUN if entry.overrun else 0) | (F_JUMP if entry.jump else 0)
+            flags |= F_FIRST if entry.first else 0
             self.entries.append((flags, entry.pair.last(), entry.data))
         self.emitted = len(self.core.output)
 
@@ -215,6 +221,26 @@ class Scenario:
         self.wait(cycles)
         self.core.mark_settled()
 
+    def fill(self, count, seed):
+        """Filler beats at the full rate, outputs not checked."""
+        state = seed
+        samples = []
+        for _ in range(count):
+            state = (state * 1664525 + 1013904223) & rm.MASK32
+            samples.extend(rm.signed(state >> (8 * n), 8) for n in range(4))
+        self.op(OP_CHECKING, 0)
+        self.op(OP_FILL, 0, count, seed)
+        self.core.evaluating = False
+        for start in range(0, len(samples), 4096):
+            self.core.feed(samples[start:start + 4096])
+            self.core.advance()
+        self.core.evaluating = True
+        self.emitted = len(self.core.output)
+        # the evaluator may still be catching up when the stream stops
+        backlog = self.core.written - self.core.last_issued
+        self.settle(60 + backlog)
+        self.op(OP_CHECKING, 1)
+
     # host
     def enable(self, value=True):
         self.write(CONTROL, 1 if value else 0)
@@ -223,6 +249,14 @@ class Scenario:
     def stage(self, load):
         for n, value in enumerate(load.registers()):
             self.write(X_LO + 4 * n, value)
+        self.staged = load.registers()
+
+    def stage_changed(self, load):
+        """Write only the staging registers that differ from the last load."""
+        for n, value in enumerate(load.registers()):
+            if self.staged is None or self.staged[n] != value:
+                self.write(X_LO + 4 * n, value)
+        self.staged = load.registers()
 
     def arm(self, load, expect):
         """Stage and arm a load; expect is the model's verdict, checked here."""
@@ -268,6 +302,7 @@ class Scenario:
             self.epoch_next = True
         if kind & FABRIC:
             self.core.reset_fabric()
+            self.staged = None
 
     def start(self):
         self.reset(BOTH)
@@ -823,6 +858,341 @@ def run_test_mode(s, phases):
     s.finish()
 
 
+# RUNS OF THE PREFETCH RING
+# Each begins at the full input rate with d1 = 1.0 unless it says otherwise,
+# checks every pair against the steady schedule, and names the refills it
+# expects: the first load of the run and any load decided too late.
+
+NCO_FREQ = 0x0181_6F0B
+
+
+def begin(s, phases, x0, d1=1.0, d2=0.0, beats=60, gaps=None, stalls=0):
+    s.start()
+    s.op(OP_STRICT, 1, 0, 0, stalls)
+    s.coefficients(phases or [])
+    s.enable()
+    load = rm.Load(host(x0), host(d1), d2_units(d2), 0, nco_freq=NCO_FREQ, nco_phase=0x4000_0000)
+    s.arm(load, "now")
+    s.stream(beats, gaps=gaps)
+    s.settle()
+    s.sync()
+
+
+def finish_strict(s, refills, overruns=0):
+    s.finish()
+    if s.core.refills != refills:
+        raise ValueError("%s: %d refills, the run expects %d" % (s.name, s.core.refills, refills))
+    if s.core.overruns != overruns:
+        raise ValueError("%s: %d overruns, the run expects %d" % (s.name, s.core.overruns, overruns))
+
+
+def ahead(s, instants, shift=0.0, nco_phase=0):
+    """Load on the running curve with K the given instants ahead, moved by shift samples."""
+    x, d1, k = s.core.continued(instants // 2)
+    return rm.Load(x + host(shift), d1, s.core.model.d2 & rm.MASK48, k,
+                   nco_freq=NCO_FREQ, nco_phase=nco_phase)
+
+
+def after(load, instants, shift=0.0, nco_phase=0):
+    """Load on the curve of another load (d2 = 0), K the given instants after its K."""
+    return rm.Load(load.x + instants * load.d1 + host(shift), load.d1, 0, load.k + instants,
+                   nco_freq=NCO_FREQ, nco_phase=nco_phase)
+
+
+def run_jump_full(s, phases):
+    begin(s, phases, 30.5)
+
+    # A is decided 200 instants ahead and prefetched while the input runs at
+    # the full rate. B waits behind it and is decided two pairs after A takes
+    # effect, so exactly at the least lead.
+    for back_a, back_b in ((37.25, 96.5), (120.0, 61.75), (250.5, 180.0)):
+        a = ahead(s, 200, -back_a, 0x1000_0000)
+        s.arm(a, "pending")
+        b = after(a, rm.LEAST_LEAD + 4, -back_b, 0x2000_0000)
+        s.arm(b, "queued")
+        s.stream(200)
+        s.settle()
+        s.sync()
+        if s.core.queued_result != "pending":
+            raise ValueError("jump_full: queued load gives %s" % s.core.queued_result)
+    finish_strict(s, 1)
+
+
+SERIES_LOADS = 240
+SERIES_BEATS = 60
+
+
+def run_jump_series(s, phases):
+    begin(s, phases, 24.25)
+
+    # Loads are chained: each is armed while the one before is pending and
+    # waits in the handshake, so the input never stops. Every load takes
+    # effect some 50 cycles into its own stretch of input. The backlog that
+    # the jumps leave stays within 8 to 72 samples, so that the pairs before
+    # each K complete within that stretch and no earlier.
+    spacing = 4 * SERIES_BEATS
+    load = ahead(s, 100, -40.0)
+    backlog = 40.0
+    s.arm(load, "pending")
+    for n in range(SERIES_LOADS):
+        if n % 2 == 0:
+            shift = -round(s.rng.uniform(4.0, 72.0 - backlog), 2)
+        else:
+            shift = round(s.rng.uniform(4.0, backlog - 8.0), 2)
+        backlog -= shift
+        load = after(load, spacing, shift, s.rng.getrandbits(32))
+        if n > 0:
+            s.poll(STATUS, 0, LOAD_BUSY)
+        s.stage_changed(load)
+        s.write(ARM, 0)
+        if s.core.arm(load) != "queued":
+            raise ValueError("jump_series: load %d is not queued" % n)
+        s.stream(SERIES_BEATS)
+        if s.core.queued_result != "pending":
+            raise ValueError("jump_series: load %d gives %s" % (n, s.core.queued_result))
+    s.stream(SERIES_BEATS)
+    s.settle()
+    s.sync()
+    s.read(STATUS, MODEL_VALID, STICKY | LOAD_BUSY | LOAD_PENDING | MODEL_VALID)
+    s.read(OVERRUN_COUNT, 0)
+    finish_strict(s, 1)
+
+
+def run_jump_lead(s, phases):
+    begin(s, phases, 20.5)
+
+    # Loads decided 85,000 cycles (1 ms), 200 us and 400 us ahead at the full
+    # rate. Their windows are written about 1,000 cycles before K, and the
+    # write count laps the buffer and the 16-bit counts many times in between.
+    cases = ((170_000, 0.0), (170_000, -1000.0), (34_000, 0.0), (68_000, 950.0))
+    for n, (lead, shift) in enumerate(cases):
+        load = ahead(s, lead, shift, 0x0800_0000 * (n + 1))
+        s.arm(load, "pending")
+        s.fill(lead // 4 - 60, 0x1234_5678 + n)
+        remaining = rm.signed(load.k - s.core.count, 48)
+        if remaining < 2 * rm.LEAST_LEAD:
+            raise ValueError("jump_lead: filler ends %d instants before K" % remaining)
+        s.stream(remaining // 4 + 40)
+        s.settle()
+        s.sync()
+    finish_strict(s, 1)
+
+
+def run_jump_phase(s, phases):
+    begin(s, phases, 24.375)
+
+    # With d1 = 1.0 and K even, x_K keeps the phase of x within a beat that
+    # the curve has at K = 0 plus 0 or 2. A jump of one sample gives the
+    # other two phases.
+    seen = set()
+    for step, lead in ((0, 80), (0, 122), (1, 150), (0, 80), (0, 122)):
+        if step:
+            load = ahead(s, lead, 1.0, 0x3000_0000)
+        else:
+            load = ahead(s, lead, 0.0, 0x1000_0000 * (lead % 16))
+            seen.add(rm.Pair.integer(load.x << rm.EXTRA) % 4)
+        s.arm(load, "pending")
+        s.stream(60)
+        s.settle()
+        s.sync()
+    if seen != {0, 1, 2, 3}:
+        raise ValueError("jump_phase: x_K in phases %s" % sorted(seen))
+    finish_strict(s, 1)
+
+
+def run_jump_400(s, phases):
+    begin(s, phases, 26.625, beats=130)
+
+    # a backward jump of 400 samples; pairs K - 4 to K + 8 are all checked
+    s.arm(ahead(s, 120, -400.0, 0x5000_0000), "pending")
+    s.stream(80)
+    s.settle()
+    s.sync()
+
+    # a continuing load whose pair K - 2 starts in the word before K's
+    for lead in range(96, 104, 2):
+        load = ahead(s, lead)
+        if (rm.Pair.integer(load.x << rm.EXTRA) - rm.TAPS // 2 + 1) % 4 < 2:
+            break
+    s.arm(load, "pending")
+    s.stream(60)
+    s.settle()
+    s.sync()
+    finish_strict(s, 1)
+
+
+def run_jump_queue(s, phases):
+    begin(s, phases, 24.0)
+
+    # A forward jump past the write count: pair K waits some 150 cycles for
+    # its last sample. The load behind it is decided while K waits, exactly
+    # at the least lead, and its prefetch must wait until K has issued.
+    first = ahead(s, 120, 300.0, 0x6000_0000)
+    s.arm(first, "pending")
+    second = after(first, rm.LEAST_LEAD, -100.0, 0x7000_0000)
+    s.core.queued_issues = 0
+    s.arm(second, "queued")
+    s.stream(40)
+    s.settle()
+    s.core.queued_issues = None
+    if s.core.queued_result != "pending":
+        raise ValueError("jump_queue: queued load gives %s" % s.core.queued_result)
+    s.read(STATUS, LOAD_PENDING | MODEL_VALID, LOAD_BUSY | LOAD_PENDING | MODEL_VALID)
+    s.stream(200)
+    s.settle()
+    s.sync()
+
+    # a continuing load with four idle cycles before the beat that holds the
+    # last sample of pair K
+    load = ahead(s, 100)
+    s.arm(load, "pending")
+    last = rm.Pair.integer((load.x + load.d1) << rm.EXTRA) + rm.TAPS // 2
+    gaps = [1] * 60
+    gaps[last // 4 - s.core.written // 4] = 5
+    s.stream(60, gaps=gaps)
+    s.settle()
+    s.sync()
+    finish_strict(s, 1)
+
+
+def run_jump_catchup(s, phases):
+    cycles_per_beat = 34 / 16
+    begin(s, phases, 20.375, d1=1.45, beats=200, gaps=rate_gaps(s.rng, 200, cycles_per_beat))
+
+    # A backward jump of 500 samples starts a catch-up of some 500 cycles. The
+    # second jump waits behind the first and is decided two pairs after the
+    # first takes effect, at the least lead, while the evaluator issues a pair
+    # every cycle and the running ring takes most reads.
+    first = ahead(s, 100, -500.0, 0x0100_0000)
+    s.arm(first, "pending")
+    second = after(first, rm.LEAST_LEAD + 4, -200.0, 0x0200_0000)
+    s.arm(second, "queued")
+    s.stream(640, gaps=rate_gaps(s.rng, 640, cycles_per_beat))
+    s.settle()
+    s.sync()
+    if s.core.queued_result != "pending":
+        raise ValueError("jump_catchup: queued load gives %s" % s.core.queued_result)
+    finish_strict(s, 1)
+
+
+def run_jump_short(s, phases):
+    begin(s, phases, 28.25, stalls=1)
+
+    # one pair short of the least lead: refilled, with a stall
+    s.arm(ahead(s, rm.LEAST_LEAD - 2, -150.0, 0x0400_0000), "pending")
+    s.stream(60)
+    s.settle()
+    s.sync()
+
+    # exactly the least lead: prefetched
+    s.arm(ahead(s, rm.LEAST_LEAD, -150.0, 0x0500_0000), "pending")
+    s.stream(60)
+    s.settle()
+    s.sync()
+    finish_strict(s, 2)
+
+
+ABORT_TRIES = 10
+
+
+def restart_after_abort(s, x_offset):
+    s.enable()
+    s.poll(STATUS, CORE_ENABLE, CORE_ENABLE)
+    load = rm.Load(host(s.core.written + x_offset), host(1.0), 0, 0x100,
+                   nco_freq=NCO_FREQ, nco_phase=0x2000_0000)
+    s.arm(load, "now")
+    s.stream(30)
+    s.settle()
+    s.sync()
+
+
+def run_jump_abort(s, phases):
+    begin(s, phases, 22.5)
+    refills = 1
+
+    # The prefetch of a jump 200 instants ahead runs from about 60 to 100
+    # cycles after the input starts again. Each way of dropping the pending
+    # load comes in that stretch, and the first access after it must see the
+    # model gone. A new prefetched jump then shows the ring empty and free.
+    for kind in ("core", "fabric", "enable", "coefficient"):
+        s.arm(ahead(s, 200, -60.0, 0x0600_0000), "pending")
+        s.stream(120)
+        if kind == "core":
+            s.wait(66)
+            s.reset(CORE, 100, settle=False)
+            s.op(OP_RESET_WAIT)
+            s.read(STATUS, CORE_RESET, CORE_RESET | LOAD_BUSY | LOAD_PENDING | MODEL_VALID | CORE_ENABLE)
+            s.cut()
+            s.write(STATUS, CORE_RESET)
+        elif kind == "fabric":
+            s.wait(70)
+            s.reset(FABRIC, 100, settle=False)
+            s.op(OP_RESET_WAIT)
+            s.read(STATUS, 0, STICKY | LOAD_BUSY | LOAD_PENDING | MODEL_VALID | CORE_ENABLE)
+            s.settle()
+            s.cut()
+        else:
+            s.wait(70 if kind == "enable" else 64)
+            s.write(CONTROL, 0)
+            s.core.set_enable(False)
+            s.poll(STATUS, 0, CORE_ENABLE, 20)
+            s.read(STATUS, 0, LOAD_BUSY | LOAD_PENDING | MODEL_VALID | CORE_ENABLE)
+            if kind == "coefficient":
+                s.rewrite(sorted(phases or [])[:2])
+                s.read(STATUS, 0, STICKY | LOAD_BUSY | LOAD_PENDING | MODEL_VALID | CORE_ENABLE)
+            s.settle()
+            s.cut()
+        restart_after_abort(s, 30.25)
+        s.arm(ahead(s, rm.LEAST_LEAD, -90.0, 0x0700_0000), "pending")
+        s.stream(60)
+        s.settle()
+        s.sync()
+        refills += 1
+
+    # Enable 0 at offsets around the issue of the first pair of a jump, so
+    # that in some tries it falls one edge after that pair issues and the
+    # pair is in flight when the enable logic acts.
+    for n in range(ABORT_TRIES):
+        s.arm(ahead(s, 120, -60.0, 0x0800_0000), "pending")
+        s.stream(60)
+        s.wait(55 + n)
+        s.write(CONTROL, 0)
+        s.core.set_enable(False)
+        s.settle()
+        s.cut()
+        restart_after_abort(s, 28.5)
+        refills += 1
+    s.op(OP_FIRST_CUTS, 0, 1)
+    finish_strict(s, refills)
+
+
+def run_jump_overrun(s, phases):
+    begin(s, phases, 24.0, beats=540)
+
+    # The input stops with the beat that completes pair K - 2. Its window was
+    # read 40 cycles earlier, when it lay some 1,980 samples behind W, and was
+    # overwritten since; at K it is 2,060 behind, so K and the nine pairs
+    # after it are overruns. W then stands still while the backlog drains.
+    x, d1, k = s.core.continued(60)
+    last = rm.Pair.integer((x - 2 * d1 + d1) << rm.EXTRA) + rm.TAPS // 2
+    beats = last // 4 + 1 - s.core.written // 4
+    final = 4 * (last // 4 + 1)
+    first = final - 2060
+    load = rm.Load(host(first + rm.TAPS // 2 - 1) + (x & 0xFFFF_FFFF), d1, 0, k, nco_freq=NCO_FREQ)
+    s.arm(load, "pending")
+    s.core.frozen_from = k - 2
+    s.stream(beats)
+    s.settle()
+    s.sync()
+    s.core.frozen_from = None
+    s.core.start_bounds(s.core.written, s.core.written)
+    s.read(STATUS, OVERRUN, OVERRUN)
+    s.read(OVERRUN_COUNT, s.core.overruns)
+    s.write(STATUS, OVERRUN)
+    s.stream(60)
+    finish_strict(s, 1, overruns=10)
+
+
 RUNS = [
     ("workload", 11, run_workload),
     ("rate160", 12, run_rate160),
@@ -835,6 +1205,16 @@ RUNS = [
     ("clamp", 19, run_clamp),
     ("restart", 20, run_restart),
     ("test_mode", 21, run_test_mode),
+    ("jump_full", 31, run_jump_full),
+    ("jump_series", 32, run_jump_series),
+    ("jump_lead", 33, run_jump_lead),
+    ("jump_phase", 34, run_jump_phase),
+    ("jump_400", 35, run_jump_400),
+    ("jump_queue", 36, run_jump_queue),
+    ("jump_catchup", 37, run_jump_catchup),
+    ("jump_short", 38, run_jump_short),
+    ("jump_abort", 39, run_jump_abort),
+    ("jump_overrun", 40, run_jump_overrun),
 ]
 
 

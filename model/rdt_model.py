@@ -13,6 +13,10 @@ D1_LIMIT = 3 << (HOST_FRAC - 1)     # 1.5 in host units
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
 OVERRUN_DISTANCE = 2048 - 8
+# A load decided with K at least LEAST_LEAD instants ahead of N has its first
+# window prefetched and takes effect without a stall.
+PREFETCH_PAIRS = 40
+LEAST_LEAD = 2 * PREFETCH_PAIRS
 
 
 def signed(value, bits):
@@ -177,11 +181,12 @@ def evaluate(pair, coefs, samples):
 # CORE
 
 class Expected:
-    def __init__(self, pair, data, overrun, jump):
+    def __init__(self, pair, data, overrun, jump, first=False):
         self.pair = pair
         self.data = data
         self.overrun = overrun
         self.jump = jump
+        self.first = first
 
 
 class Core:
@@ -192,6 +197,11 @@ class Core:
     segment the evaluator issues at least one pair a cycle and W grows by at
     most two samples a cycle. The overrun decision refuses to guess when the
     bounds straddle the limit.
+
+    A load decided at least LEAST_LEAD instants ahead of N is prefetched and
+    never stalls; any other load that moves the position refills the window.
+    A queued load is decided a few edges after the load before it takes
+    effect, after up to two more pairs unless queued_issues says how many.
     """
 
     def __init__(self, coefs):
@@ -207,6 +217,7 @@ class Core:
         self.jump_next = False
         self.jump_low = 0
         self.jump_high = 0
+        self.jump_slack = 24
         self.since_jump = 0
         self.last_issued = 0
         self.overruns = 0
@@ -214,6 +225,14 @@ class Core:
         self.phases = set()
         self.output = []
         self.exact_w = False
+        self.pending_prefetch = False
+        self.queued_issues = None
+        self.frozen_from = None
+        self.evaluating = True
+        self.first_next = False
+        self.last_high = 0
+        self.refills = 0
+        self.prefetches = 0
 
     # ingress
     @property
@@ -261,23 +280,34 @@ class Core:
             return "queued"
         return self.check(load, self.count)
 
-    def start_jump(self, low, high):
-        self.jump_next = True
+    def start_bounds(self, low, high, slack=24):
         self.jump_low = low
         self.jump_high = high
+        self.jump_slack = slack
         self.since_jump = 0
 
-    def check(self, load, count):
+    def start_jump(self, low, high):
+        self.jump_next = True
+        self.refills += 1
+        self.start_bounds(low, high)
+
+    def check(self, load, count, spread=0):
+        """Decide a load at N = count, or anywhere up to count + spread."""
         if not self.enable or not load.in_range():
             return "invalid"
         if self.model is None:
             self.model = Evaluator(load)
             self.count = load.k
+            self.first_next = True
             self.start_jump(self.settled, self.written)
             return "now"
         if signed(load.k - count, 48) < 0:
             return "late"
+        early = signed(load.k - count - spread, 48) >= LEAST_LEAD
+        if early != (signed(load.k - count, 48) >= LEAST_LEAD):
+            raise ValueError("prefetch of the load at K = %d depends on timing" % load.k)
         self.pending = load
+        self.pending_prefetch = early
         return "pending"
 
     def take_pending(self):
@@ -285,7 +315,14 @@ class Core:
         running = self.model.x
         self.pending = None
         self.model = Evaluator(load)
-        if abs(self.model.x - running) >= ONE:
+        self.first_next = True
+        if self.pending_prefetch:
+            self.prefetches += 1
+            if abs(self.model.x - running) >= ONE:
+                # no stall: K issues a cycle after the pair before it or
+                # when its last sample arrives
+                self.start_bounds(self.last_issued + 1, self.last_high, 1)
+        elif abs(self.model.x - running) >= ONE:
             self.start_jump(self.last_issued + 1, self.written)
         if self.queued is not None:
             queued = self.queued
@@ -293,7 +330,10 @@ class Core:
             # the queued load is checked a few pairs after K at the latest
             if 0 <= signed(queued.k - load.k, 48) < 64:
                 raise ValueError("queued load K too close to the pending one")
-            self.queued_result = self.check(queued, load.k)
+            if self.queued_issues is None:
+                self.queued_result = self.check(queued, load.k, 4)
+            else:
+                self.queued_result = self.check(queued, load.k + 2 * self.queued_issues)
 
     # issue
     def advance(self):
@@ -312,10 +352,13 @@ class Core:
     def issue(self, pair):
         first = pair.first()
         low = max(pair.last() + 1, self.jump_low)
-        if self.exact_w:
+        if self.frozen_from is not None and signed(pair.count - self.frozen_from, 48) >= 0:
+            low = high = self.written
+        elif self.exact_w:
             high = low
         else:
-            high = max(pair.last() + 13, self.jump_high + 2 * (24 + self.since_jump))
+            high = max(pair.last() + 13, self.jump_high + 2 * (self.jump_slack + self.since_jump))
+        self.last_high = high
         self.since_jump += 1
         certain = low - first > OVERRUN_DISTANCE
         possible = high - first > OVERRUN_DISTANCE
@@ -328,12 +371,13 @@ class Core:
         data = 0
         if certain:
             self.overruns += 1
-        else:
+        elif self.evaluating:
             data = evaluate(pair, self.coefs, self.samples)
             self.phases.add(Pair.phase(pair.xa))
             self.phases.add(Pair.phase(pair.xb))
-        self.output.append(Expected(pair, data, certain, self.jump_next))
+        self.output.append(Expected(pair, data, certain, self.jump_next, self.first_next))
         self.jump_next = False
+        self.first_next = False
         self.last_issued = pair.last()
         self.count = (pair.count + 2) & MASK48
 

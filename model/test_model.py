@@ -172,5 +172,62 @@ class Loads(unittest.TestCase):
         self.assertIsNone(core.pending)
 
 
+
+class Prefetch(unittest.TestCase):
+    def running(self):
+        core = rm.Core([0] * 512)
+        core.feed([0] * 400)
+        core.set_enable(True)
+        core.arm(rm.Load(host(200.0), host(1.0), 0, 0))
+        core.advance()
+        return core
+
+    def jump(self, lead):
+        core = self.running()
+        count = core.count
+        # 150 samples back from the running curve at K
+        x = host(200.0 + count + lead - 150.0)
+        self.assertEqual(core.arm(rm.Load(x, host(1.0), 0, count + lead)), "pending")
+        core.feed([0] * 400)
+        core.advance()
+        first = [e for e in core.output if e.pair.count == count + lead][0]
+        return core, first
+
+    def test_least_lead(self):
+        # K - N = 80 at the decision: prefetched, so pair K is not flagged
+        core, first = self.jump(rm.LEAST_LEAD)
+        self.assertTrue(first.first)
+        self.assertFalse(first.jump)
+        self.assertEqual(core.prefetches, 1)
+
+    def test_short_lead(self):
+        # K - N = 78: refilled as in release 1.1, so pair K is flagged
+        core, first = self.jump(rm.LEAST_LEAD - 2)
+        self.assertTrue(first.first)
+        self.assertTrue(first.jump)
+        self.assertEqual(core.prefetches, 0)
+
+    def test_queued_lead_depends_on_timing(self):
+        # a queued load is decided 0 to 2 pairs after K of the one before
+        core = self.running()
+        count = core.count
+        core.arm(rm.Load(host(200.0 + count + 100), host(1.0), 0, count + 100))
+        core.arm(rm.Load(host(200.0 + count + 182), host(1.0), 0, count + 100 + rm.LEAST_LEAD + 2))
+        core.feed([0] * 400)
+        with self.assertRaises(ValueError):
+            core.advance()
+
+    def test_queued_lead_known(self):
+        core = self.running()
+        count = core.count
+        core.queued_issues = 2
+        core.arm(rm.Load(host(200.0 + count + 100), host(1.0), 0, count + 100))
+        core.arm(rm.Load(host(200.0 + count + 184), host(1.0), 0, count + 100 + rm.LEAST_LEAD + 4))
+        core.feed([0] * 400)
+        core.advance()
+        self.assertEqual(core.queued_result, "pending")
+        self.assertTrue(core.pending_prefetch)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -166,6 +166,9 @@ module rdt #(
   logic [13:0] first_word;
   logic [13:0] last_word;
   logic        window_held;
+  logic        load_apply;
+  logic        prefetch_start;
+  logic [13:0] prefetch_first_word;
   logic        pair_valid;
   logic [8:0]  phase_a;
   logic [8:0]  phase_b;
@@ -197,6 +200,9 @@ module rdt #(
     .first_word      (first_word),
     .last_word       (last_word),
     .window_held     (window_held),
+    .load_apply      (load_apply),
+    .prefetch_start  (prefetch_start),
+    .prefetch_first_word (prefetch_first_word),
     .pair_valid      (pair_valid),
     .phase_a         (phase_a),
     .phase_b         (phase_b),
@@ -228,6 +234,9 @@ module rdt #(
     .first_word          (first_word),
     .last_word           (last_word),
     .window_held         (window_held),
+    .load_apply          (load_apply),
+    .prefetch_start      (prefetch_start),
+    .prefetch_first_word (prefetch_first_word),
     .pair_valid          (pair_valid),
     .start_sample        (start_sample),
     .start_gap           (start_gap),

@@ -27,6 +27,11 @@ module rdt_delay_model #(
   output logic [13:0] first_word,
   output logic [13:0] last_word,
   input  logic        window_held,
+  output logic        load_apply,       // the head pair takes the pending load at this edge
+
+  // PREFETCH OF THE PENDING LOAD
+  output logic        prefetch_start,
+  output logic [13:0] prefetch_first_word,  // word of the first sample of instant K
 
   // PAIR ISSUED AT THIS EDGE
   output logic        pair_valid,
@@ -50,6 +55,7 @@ module rdt_delay_model #(
   localparam logic [15:0] LAST_OFFSET   = 16'(HALF + 1);  // includes the integer 1 of d1
   localparam logic [4:0]  SPAN_OFFSET   = 5'(TAPS - 1);
   localparam logic [15:0] OVERRUN_LIMIT = 16'd2040;
+  localparam logic [46:0] PREFETCH_PAIRS = 47'd40;
   localparam logic [1:0]  RESULT_TAKEN   = 2'd0;
   localparam logic [1:0]  RESULT_LATE    = 2'd1;
   localparam logic [1:0]  RESULT_INVALID = 2'd2;
@@ -175,6 +181,8 @@ module rdt_delay_model #(
   assign load_near = load_due | (pending & (count == pending_before));
   assign issue     = model_active & ~load_due & ~load_at_head & last_ready & window_held;
   assign apply     = (issue & load_near) | load_due;
+
+  assign load_apply = apply;
 
   assign write_lead = write_count - position_a[71:56];
   assign overrun    = (write_lead > OVERRUN_LIMIT);
@@ -311,6 +319,22 @@ module rdt_delay_model #(
   // for the outcome, to keep the checks out of the issue.
   assign load_at_head = deciding & (lead == 47'd0);
 
+  // PREFETCH START
+  // A load taken at least PREFETCH_PAIRS pairs ahead of its K has its first
+  // window read into the prefetch ring once N comes within that many pairs
+  // of K, and no earlier, because the word compares of the window alias on a
+  // load armed milliseconds ahead. The start also waits until the first pair
+  // of the load before has issued, so that one prefetch ring serves one
+  // load at a time.
+  logic prefetch_wait;
+  logic prefetch_early;
+  logic prefetch_near;
+
+  assign prefetch_early      = ~at_once & (lead >= PREFETCH_PAIRS);
+  assign prefetch_near       = (lead_sums[93:47] <= PREFETCH_PAIRS);
+  assign prefetch_start      = prefetch_wait & prefetch_near & ~head_nco;
+  assign prefetch_first_word = load_position_a[71:58];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checking    <= 1'b0;
@@ -329,13 +353,15 @@ module rdt_delay_model #(
   // An enable of 0 drops the model and its pending load at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      model_valid <= 1'b0;
-      pending     <= 1'b0;
-      head_nco    <= 1'b0;
+      model_valid   <= 1'b0;
+      pending       <= 1'b0;
+      head_nco      <= 1'b0;
+      prefetch_wait <= 1'b0;
     end else if (!core_enable) begin
-      model_valid <= 1'b0;
-      pending     <= 1'b0;
-      head_nco    <= 1'b0;
+      model_valid   <= 1'b0;
+      pending       <= 1'b0;
+      head_nco      <= 1'b0;
+      prefetch_wait <= 1'b0;
     end else begin
       if (apply)
         model_valid <= 1'b1;
@@ -347,6 +373,10 @@ module rdt_delay_model #(
         head_nco <= 1'b1;
       else if (issue)
         head_nco <= 1'b0;
+      if (accept)
+        prefetch_wait <= prefetch_early;
+      else if (prefetch_start)
+        prefetch_wait <= 1'b0;
     end
   end
 

@@ -16,6 +16,11 @@ module rdt_window #(
   input  logic [13:0]         first_word,
   input  logic [13:0]         last_word,
   output logic                window_held,
+  input  logic                load_apply,
+
+  // PREFETCH OF THE PENDING LOAD
+  input  logic                prefetch_start,
+  input  logic [13:0]         prefetch_first_word,
 
   // PAIR ISSUED AT THIS EDGE
   input  logic                pair_valid,
@@ -34,7 +39,10 @@ module rdt_window #(
 );
 
   // Eight words hold 32 samples. A word goes to the slot given by its
-  // address modulo 8, so no word is ever moved once it is read.
+  // address modulo 8, so no word is ever moved once it is read. Two such
+  // rings take turns: the running ring serves the pairs, the prefetch ring
+  // reads the first window of a pending load, and they swap at the edge
+  // that applies the load.
   localparam int SLOTS = 8;
 
   logic [13:0] read_word;        // next word to read
@@ -51,6 +59,10 @@ module rdt_window #(
   logic        room;
   logic        advance;
   logic        read_now;
+  logic        handover;
+  logic        running_ring;     // ring of the running pointer
+  logic        capture_ring;     // ring running at the read that arrives now
+  logic [2:0]  capture_slot;
 
   // HELD CHECK
   assign first_distance   = read_word - first_word;
@@ -75,9 +87,71 @@ module rdt_window #(
   assign last_held   = (~last_distance[13] & (last_distance != 14'd0)) | ((last_distance == 14'd0) & advance);
   assign window_held = first_held & last_held;
 
-  assign buffer_read_enable  = read_now;
-  assign buffer_read_address = read_word[8:0];
+  // PREFETCH RING READS
+  // The prefetch ring reads only at edges that the running ring leaves free,
+  // except for a word that both rings want, which one read fills into both.
+  logic [13:0] prefetch_word;    // next word of the pending load's window
+  logic [3:0]  prefetch_held;    // words from the load's first word held
+  logic        prefetch_on;
+  logic        prefetch_capture;
+  logic [13:0] prefetch_written_distance;
+  logic        prefetch_written;
+  logic        prefetch_conflict;
+  logic        prefetch_go;
+  logic        prefetch_step;
+  logic        prefetch_read;
+  logic [13:0] prefetch_word_next;
+  logic [3:0]  prefetch_held_next;
 
+  assign prefetch_written_distance = write_count - prefetch_word;
+
+  assign prefetch_written  = ~prefetch_written_distance[13] & (prefetch_written_distance != 14'd0);
+  assign prefetch_conflict = write_enable & (write_address == prefetch_word[8:0]);
+  assign prefetch_go       = model_active & prefetch_on & prefetch_written & ~prefetch_held[3];
+  assign prefetch_step     = prefetch_go & (~advance | (prefetch_word == read_word));
+  assign prefetch_read     = prefetch_step & ~advance & ~prefetch_conflict;
+
+  assign prefetch_word_next = prefetch_word + 14'(prefetch_step);
+  assign prefetch_held_next = prefetch_held + 4'(prefetch_step);
+
+  // The prefetch ring takes over when the load is applied, which is the edge
+  // that issues the last pair of the running ring.
+  assign handover = load_apply & prefetch_on;
+
+  assign buffer_read_enable  = read_now | prefetch_read;
+  assign buffer_read_address = prefetch_read ? prefetch_word[8:0] : read_word[8:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_on      <= 1'b0;
+      prefetch_word    <= '0;
+      prefetch_held    <= '0;
+      prefetch_capture <= 1'b0;
+      running_ring     <= 1'b0;
+      capture_ring     <= 1'b0;
+    end else begin
+      prefetch_capture <= prefetch_read | (prefetch_step & read_now);
+      capture_ring     <= running_ring;
+      if (handover)
+        running_ring <= ~running_ring;
+      if (!model_active || handover) begin
+        prefetch_on   <= 1'b0;
+        prefetch_held <= '0;
+      end else if (prefetch_start) begin
+        prefetch_on   <= 1'b1;
+        prefetch_word <= prefetch_first_word;
+        prefetch_held <= '0;
+      end else if (prefetch_step) begin
+        prefetch_word <= prefetch_word_next;
+        prefetch_held <= prefetch_held_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    capture_slot <= buffer_read_address[2:0];
+
+  // RUNNING POINTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_word  <= '0;
@@ -87,6 +161,9 @@ module rdt_window #(
       capture <= read_now;
       if (!model_active) begin
         held_words <= '0;
+      end else if (handover) begin
+        read_word  <= prefetch_word_next;
+        held_words <= prefetch_held_next;
       end else if (refill) begin
         read_word  <= first_word;
         held_words <= '0;
@@ -99,10 +176,13 @@ module rdt_window #(
   end
 
   // SLOTS
-  logic [2:0]            capture_slot;
   logic [32*SLOTS-1:0]   ring;
+  logic [32*SLOTS-1:0]   second_ring;
+  logic                  ring_fill;
+  logic                  second_fill;
 
-  assign capture_slot = read_word[2:0] - 3'd1;
+  assign ring_fill   = capture_ring ? prefetch_capture : capture;
+  assign second_fill = capture_ring ? capture : prefetch_capture;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : slots
     logic        slot_clock;
@@ -110,7 +190,7 @@ module rdt_window #(
 
     rdt_clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture & (capture_slot == 3'(slot))),
+      .enable      (ring_fill & (capture_slot == 3'(slot))),
       .test_enable (test_enable),
       .gated_clock (slot_clock)
     );
@@ -121,15 +201,36 @@ module rdt_window #(
     assign ring[32*slot +: 32] = word;
   end
 
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : second_slots
+    logic        slot_clock;
+    logic [31:0] word;
+
+    rdt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (second_fill & (capture_slot == 3'(slot))),
+      .test_enable (test_enable),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock)
+      word <= buffer_read_data;
+
+    assign second_ring[32*slot +: 32] = word;
+  end
+
   // SELECT COPIES
+  // Each pair carries the ring that its issue saw, so that pairs of both
+  // rings can be in flight across a handover.
   logic       issue_valid;
   logic       issue_clock;
   logic [4:0] issue_start;
   logic       issue_gap;
+  logic       issue_ring;
   logic       select_valid;
   logic       select_clock;
   logic [4:0] select_start;
   logic       select_gap;
+  logic       select_ring;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,6 +254,7 @@ module rdt_window #(
   always_ff @(posedge issue_clock) begin
     issue_start <= start_sample;
     issue_gap   <= start_gap;
+    issue_ring  <= running_ring;
   end
 
   rdt_clock_gate u_select_gate (
@@ -165,15 +267,18 @@ module rdt_window #(
   always_ff @(posedge select_clock) begin
     select_start <= issue_start;
     select_gap   <= issue_gap;
+    select_ring  <= issue_ring;
   end
 
   // SNAPSHOT
+  logic [32*SLOTS-1:0]   ring_selected;
   logic [64*SLOTS-1:0]   ring_twice;
   logic [8*TAPS+15:0]    rotated;
   logic                  snapshot_clock;
 
-  assign ring_twice = {ring, ring};
-  assign rotated    = ring_twice[8*select_start +: 8*TAPS+16];
+  assign ring_selected = select_ring ? second_ring : ring;
+  assign ring_twice    = {ring_selected, ring_selected};
+  assign rotated       = ring_twice[8*select_start +: 8*TAPS+16];
 
   rdt_clock_gate u_snapshot_gate (
     .clk         (clk),

@@ -5,9 +5,9 @@ module rdt_tb;
   localparam int LATENCY = 11;         // interface: launched at edge e + 11
   localparam int MACROS = 8;           // coefficient words of the generated cases
   localparam int MAX_OPS = 4096;
-  localparam int MAX_BEATS = 8192;
-  localparam int MAX_EXPECT = 8192;
-  localparam int MAX_PAIRS = 8192;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_EXPECT = 65536;
+  localparam int MAX_PAIRS = 65536;
   localparam int MAX_XFERS = 16;
 
   // operations and flags written by the case generator
@@ -34,6 +34,9 @@ module rdt_tb;
   localparam int OP_WAIT_HCLK = 8'h14;
   localparam int OP_LATE_RACE = 8'h15;
   localparam int OP_TEST_MODE = 8'h16;
+  localparam int OP_STRICT = 8'h17;
+  localparam int OP_FILL = 8'h18;
+  localparam int OP_FIRST_CUTS = 8'h19;
 
   localparam int R_OKAY = 0;
   localparam int R_ERROR = 1;
@@ -44,6 +47,7 @@ module rdt_tb;
 
   localparam int F_OVERRUN = 8'h01;
   localparam int F_JUMP = 8'h02;
+  localparam int F_FIRST = 8'h04;
   localparam int F_MARKER = 8'h10;
   localparam int F_END = 8'h20;
 
@@ -166,7 +170,10 @@ module rdt_tb;
   bit gap_loaded = 1'b0;
   int epoch_beats = 0;
   int epoch_marks [$];
-  longint beat_edge [0:32767];
+  longint beat_edge [0:32767];        // by beat index modulo 32,768
+  int fill_left = 0;
+  bit fill_gap = 1'b0;
+  logic [31:0] fill_state;
   bit junk_stream = 1'b0;
   int junk_beats = 0;
   bit core_junk = 1'b0;
@@ -194,6 +201,20 @@ module rdt_tb;
         in_data <= $urandom;
         junk_beats++;
       end
+    end else if (fill_left > 0) begin
+      // Filler beats come at the full rate from a linear congruential
+      // sequence that the case generator repeats.
+      if (!fill_gap) begin
+        fill_gap = 1'b1;
+      end else begin
+        fill_state = fill_state * 32'd1664525 + 32'd1013904223;
+        in_valid <= 1'b1;
+        in_data <= fill_state;
+        beat_edge[epoch_beats % 32768] = cycle + 1;
+        epoch_beats++;
+        fill_left--;
+        fill_gap = 1'b0;
+      end
     end else if (beat_next < beat_end) begin
       int gap;
       gap = gap_loaded ? gap_left : int'(beats[beat_next][39:32]);
@@ -207,7 +228,7 @@ module rdt_tb;
         end
         in_valid <= 1'b1;
         in_data <= beats[beat_next][31:0];
-        beat_edge[epoch_beats] = cycle + 1;
+        beat_edge[epoch_beats % 32768] = cycle + 1;
         epoch_beats++;
         beat_next++;
         gap_loaded = 1'b0;
@@ -296,7 +317,7 @@ module rdt_tb;
       error($sformatf("entry %0d left before its last sample %0d arrived", expect_index, last_sample));
       arrival = cycle;
     end else begin
-      arrival = beat_edge[beat] + (last_sample[1] ? 1 : 0);
+      arrival = beat_edge[beat % 32768] + (last_sample[1] ? 1 : 0);
     end
     if (pairs < MAX_PAIRS) begin
       pair_egress[pairs] = cycle;
@@ -349,6 +370,52 @@ module rdt_tb;
       error($sformatf("latency %0d cycles, the interface gives %0d", latency, LATENCY));
   endtask
 
+  // STEADY SCHEDULE
+  // A stricter rule for runs that ask for it: every pair leaves at
+  // max(a + LATENCY, e + 1), where a is the arrival of its last sample and e
+  // the computed egress of the pair before, so that a late pair also fails
+  // every pair after it. A pair flagged as a refill may leave later, and the
+  // schedule then goes on from its observed egress.
+  bit strict = 1'b0;
+  int strict_stalls = -1;            // refill pairs expected to leave late, -1 for any
+
+  task automatic check_schedule();
+    longint due;
+    longint previous = -1;
+    int late = 0;
+    int stalls = 0;
+    int count = pairs < MAX_PAIRS ? pairs : MAX_PAIRS;
+    for (int n = 0; n < count; n++) begin
+      due = pair_arrival[n] + LATENCY;
+      if (previous >= 0 && previous + 1 > due)
+        due = previous + 1;
+      if (pair_jump[n]) begin
+        if (pair_egress[n] < due)
+          error($sformatf("entry %0d left at clk %0d, before its steady egress at %0d", pair_entry[n],
+                          pair_egress[n], due));
+        if (pair_egress[n] > due) begin
+          stalls++;
+          $display("refill at entry %0d: left at clk %0d, %0d cycles after its steady egress", pair_entry[n],
+                   pair_egress[n], pair_egress[n] - due);
+        end
+        previous = pair_egress[n];
+      end else begin
+        if (pair_egress[n] != due) begin
+          late++;
+          if (late <= 5)
+            error($sformatf("entry %0d left at clk %0d, the steady schedule gives %0d", pair_entry[n],
+                            pair_egress[n], due));
+        end
+        previous = due;
+      end
+    end
+    if (late > 0)
+      error($sformatf("%0d pairs off the steady schedule", late));
+    if (strict_stalls >= 0 && stalls != strict_stalls)
+      error($sformatf("%0d refills left late, the run expects %0d", stalls, strict_stalls));
+    $display("steady schedule over %0d pairs, %0d refills late", count, stalls);
+  endtask
+
   // BUS MONITOR
   bit bus_live = 1'b0;
   bit data_phase = 1'b0;
@@ -379,6 +446,7 @@ module rdt_tb;
   int          xfer_resp [0:MAX_XFERS-1];
   int          xfer_cycles [0:MAX_XFERS-1];
   int hreset_falls = 0;
+  int first_cuts = 0;
   realtime hclk_rise = 0.0;
 
   always @(negedge hresetn) hreset_falls++;
@@ -928,9 +996,9 @@ module rdt_tb;
       end
       OP_WAIT_STREAM: begin
         deadline = cycle + 200_000;
-        while (beat_next < beat_end && cycle < deadline)
+        while ((beat_next < beat_end || fill_left > 0) && cycle < deadline)
           @(posedge clk);
-        if (beat_next < beat_end)
+        if (beat_next < beat_end || fill_left > 0)
           fatal("stream does not finish");
         #0.5;
       end
@@ -963,6 +1031,10 @@ module rdt_tb;
         #0.5;
       end
       OP_CUT: begin
+        // a segment whose last output was the first pair of a load
+        if (expect_index > 0 && (entry_flags(expect_index - 1) & F_FIRST) &&
+            !(entry_flags(expect_index) & (F_MARKER | F_END)))
+          first_cuts++;
         while (!(entry_flags(expect_index) & (F_MARKER | F_END)))
           expect_index++;
         if (!(entry_flags(expect_index) & F_MARKER))
@@ -986,6 +1058,20 @@ module rdt_tb;
       OP_RANDOM_START: random_start(longint'(a));
       OP_LATE_RACE: late_race(int'(a));
       OP_TEST_MODE: test_mode = detail != 0;
+      OP_STRICT: begin
+        strict = detail != 0;
+        strict_stalls = int'(c);
+      end
+      OP_FILL: begin
+        fill_state = b;
+        fill_left = int'(a);
+      end
+      OP_FIRST_CUTS: begin
+        $display("%0d cut segments end at the first pair of a load", first_cuts);
+        if (first_cuts < int'(a))
+          error($sformatf("%0d cut segments end at the first pair of a load, the run expects %0d or more",
+                          first_cuts, a));
+      end
       default: fatal($sformatf("unknown operation %h", code));
     endcase
   endtask
@@ -995,6 +1081,8 @@ module rdt_tb;
     if (!(entry_flags(expect_index) & F_END))
       error($sformatf("run ends at entry %0d before the model's last output", expect_index));
     check_latency();
+    if (strict)
+      check_schedule();
     if (window_end > window_start && window_start >= 0) begin
       rate = 2.0 * window_beats / real'(window_end - window_start);
       $display("%0d beats in clk %0d to %0d", window_beats, window_start, window_end);
