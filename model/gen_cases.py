@@ -1057,7 +1057,7 @@ def run_jump_queue(s, phases):
 
 def run_jump_catchup(s, phases):
     cycles_per_beat = 34 / 16
-    begin(s, phases, 20.375, d1=1.45, beats=200, gaps=rate_gaps(s.rng, 200, cycles_per_beat))
+    begin(s, phases, 20.375, d1=1.45, beats=200, gaps=rate_gaps(s.rng, 200, cycles_per_beat), stalls=1)
 
     # A backward jump of 500 samples starts a catch-up of some 500 cycles. The
     # second jump waits behind the first and is decided two pairs after the
@@ -1072,7 +1072,27 @@ def run_jump_catchup(s, phases):
     s.sync()
     if s.core.queued_result != "pending":
         raise ValueError("jump_catchup: queued load gives %s" % s.core.queued_result)
-    finish_strict(s, 1)
+
+    # The worst case of the least lead. A jump to d1 = 1.49 decided too late
+    # is refilled, and the load queued behind it is decided while pair K of
+    # the jump waits for its refill, so exactly at the least lead. Its first
+    # window spans seven words and is prefetched while the evaluator catches
+    # up at a pair a cycle behind the refilled ring.
+    x, _, k = s.core.continued(30)
+    refilled = rm.Load(x - host(250.0), host(1.49), 0, k, nco_freq=NCO_FREQ, nco_phase=0x0300_0000)
+    s.arm(refilled, "pending")
+    x = refilled.x + rm.LEAST_LEAD * refilled.d1 - host(100.0)
+    x = x - x % host(4.0) + host(0.75)
+    worst = rm.Load(x, refilled.d1, 0, refilled.k + rm.LEAST_LEAD, nco_freq=NCO_FREQ, nco_phase=0x0400_0000)
+    s.core.queued_issues = 0
+    s.arm(worst, "queued")
+    s.stream(400, gaps=rate_gaps(s.rng, 400, cycles_per_beat))
+    s.settle()
+    s.core.queued_issues = None
+    s.sync()
+    if s.core.queued_result != "pending" or s.core.prefetches != 3:
+        raise ValueError("jump_catchup: the worst case is not prefetched")
+    finish_strict(s, 2)
 
 
 def run_jump_short(s, phases):

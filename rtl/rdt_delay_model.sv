@@ -321,19 +321,25 @@ module rdt_delay_model #(
 
   // PREFETCH START
   // A load taken at least PREFETCH_PAIRS pairs ahead of its K has its first
-  // window read into the prefetch ring once N comes within that many pairs
-  // of K, and no earlier, because the word compares of the window alias on a
-  // load armed milliseconds ahead. The start also waits until the first pair
-  // of the load before has issued, so that one prefetch ring serves one
-  // load at a time.
+  // window read into the prefetch ring once N comes near K, and no earlier,
+  // because the word compares of the window alias on a load armed
+  // milliseconds ahead. The start also waits until the first pair of the
+  // load before has issued, so that one prefetch ring serves one load at a
+  // time.
   logic prefetch_wait;
   logic prefetch_early;
-  logic prefetch_near;
+  logic prefetch_near;            // K less N within PREFETCH_PAIRS + 1 pairs at the last edge
 
   assign prefetch_early      = ~at_once & (lead >= PREFETCH_PAIRS);
-  assign prefetch_near       = (lead_sums[93:47] <= PREFETCH_PAIRS);
   assign prefetch_start      = prefetch_wait & prefetch_near & ~head_nco;
   assign prefetch_first_word = load_position_a[71:58];
+
+  // The compare is registered and sees N one edge late, so it allows one
+  // pair more, and the start comes no later than with the present N against
+  // PREFETCH_PAIRS. Its value after reset is never used, because
+  // prefetch_wait is clear.
+  always_ff @(posedge clk)
+    prefetch_near <= (lead_sums[93:47] <= PREFETCH_PAIRS + 47'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

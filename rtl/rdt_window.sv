@@ -59,10 +59,8 @@ module rdt_window #(
   logic        room;
   logic        advance;
   logic        read_now;
-  logic        handover;
-  logic        running_ring;     // ring of the running pointer
-  logic        capture_ring;     // ring running at the read that arrives now
-  logic [2:0]  capture_slot;
+  logic        prefetch_owns;    // port 1 reads for the prefetch at this edge
+  logic [8:0]  prefetch_address;
 
   // HELD CHECK
   assign first_distance   = read_word - first_word;
@@ -81,75 +79,94 @@ module rdt_window #(
   assign written  = ~written_distance[13] & (written_distance != 14'd0);
   assign conflict = write_enable & (write_address == read_word[8:0]);
   assign room     = (first_distance < 14'(SLOTS));
-  assign advance  = model_active & ~refill & written & room;
+  assign advance  = model_active & ~refill & written & room & ~prefetch_owns;
   assign read_now = advance & ~conflict;
 
   assign last_held   = (~last_distance[13] & (last_distance != 14'd0)) | ((last_distance == 14'd0) & advance);
   assign window_held = first_held & last_held;
 
-  // PREFETCH RING READS
-  // The prefetch ring reads only at edges that the running ring leaves free,
-  // except for a word that both rings want, which one read fills into both.
+  // Both addresses and the owner of the port come from registers, so that no
+  // compare of the prefetch reaches the port in the cycle that it is made.
+  assign buffer_read_enable  = read_now | prefetch_owns;
+  assign buffer_read_address = prefetch_owns ? prefetch_address : read_word[8:0];
+
+  // PREFETCH DECISION
+  // The prefetch's read at an edge is decided at the edge before. The port is
+  // taken when the running ring will not read at that edge, or when the head
+  // pair then has its window held with a word to spare, so that the running
+  // ring can yield the edge without holding a pair.
   logic [13:0] prefetch_word;    // next word of the pending load's window
-  logic [3:0]  prefetch_held;    // words from the load's first word held
+  logic [3:0]  prefetch_held;    // words of that window taken, from its first
   logic        prefetch_on;
   logic        prefetch_capture;
-  logic [13:0] prefetch_written_distance;
+  logic        running_ring;     // ring of the running pointer
+  logic        capture_ring;     // ring running at the read that arrives now
+  logic        handover;
+  logic [13:0] prefetch_distance;
   logic        prefetch_written;
-  logic        prefetch_conflict;
-  logic        prefetch_go;
-  logic        prefetch_step;
-  logic        prefetch_read;
-  logic [13:0] prefetch_word_next;
-  logic [3:0]  prefetch_held_next;
+  logic        prefetch_overwrite;
+  logic        running_full;
+  logic        running_idle;
+  logic        prefetch_share;
+  logic        prefetch_take;
 
-  assign prefetch_written_distance = write_count - prefetch_word;
+  // distances one edge ahead
+  assign prefetch_distance  = write_count + 14'(write_enable) - prefetch_word;
+  assign prefetch_written   = ~prefetch_distance[13] & (prefetch_distance != 14'd0);
+  assign prefetch_overwrite = (prefetch_distance[8:0] == 9'd0);
 
-  assign prefetch_written  = ~prefetch_written_distance[13] & (prefetch_written_distance != 14'd0);
-  assign prefetch_conflict = write_enable & (write_address == prefetch_word[8:0]);
-  assign prefetch_go       = model_active & prefetch_on & prefetch_written & ~prefetch_held[3];
-  assign prefetch_step     = prefetch_go & (~advance | (prefetch_word == read_word));
-  assign prefetch_read     = prefetch_step & ~advance & ~prefetch_conflict;
+  // The pair issued at this edge can step the first word by one, so seven
+  // words ahead and a read now leave at least seven at the read edge.
+  assign running_full = (first_distance == 14'(SLOTS)) | ((first_distance == 14'(SLOTS - 1)) & advance);
+  assign running_idle = ~write_enable & ((written_distance == 14'd0) | ((written_distance == 14'd1) & advance));
 
-  assign prefetch_word_next = prefetch_word + 14'(prefetch_step);
-  assign prefetch_held_next = prefetch_held + 4'(prefetch_step);
+  // A word that the running ring reads at this edge is taken into both rings.
+  // A word that port 0 may write at the read edge lies more than 2,040
+  // samples behind W, so it is passed over without a read as in the running
+  // ring.
+  assign prefetch_share = prefetch_on & ~prefetch_held[3] & advance & (prefetch_word == read_word);
+  assign prefetch_take  = prefetch_on & ~prefetch_held[3] & ~prefetch_share & prefetch_written &
+                          (prefetch_overwrite | running_full | running_idle);
 
-  // The prefetch ring takes over when the load is applied, which is the edge
-  // that issues the last pair of the running ring.
+  // The prefetch ring takes over at the edge that applies the load, which
+  // issues the last pair of the running ring. A read decided at that edge is
+  // dropped, and the running pointer reads on from the prefetch pointer.
   assign handover = load_apply & prefetch_on;
-
-  assign buffer_read_enable  = read_now | prefetch_read;
-  assign buffer_read_address = prefetch_read ? prefetch_word[8:0] : read_word[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_on      <= 1'b0;
+      prefetch_owns    <= 1'b0;
       prefetch_word    <= '0;
       prefetch_held    <= '0;
       prefetch_capture <= 1'b0;
       running_ring     <= 1'b0;
       capture_ring     <= 1'b0;
     end else begin
-      prefetch_capture <= prefetch_read | (prefetch_step & read_now);
+      prefetch_capture <= prefetch_owns | (prefetch_share & read_now);
       capture_ring     <= running_ring;
       if (handover)
         running_ring <= ~running_ring;
       if (!model_active || handover) begin
         prefetch_on   <= 1'b0;
+        prefetch_owns <= 1'b0;
         prefetch_held <= '0;
       end else if (prefetch_start) begin
         prefetch_on   <= 1'b1;
         prefetch_word <= prefetch_first_word;
         prefetch_held <= '0;
-      end else if (prefetch_step) begin
-        prefetch_word <= prefetch_word_next;
-        prefetch_held <= prefetch_held_next;
+      end else begin
+        prefetch_owns <= prefetch_take & ~prefetch_overwrite;
+        if (prefetch_take | prefetch_share) begin
+          prefetch_word <= prefetch_word + 14'd1;
+          prefetch_held <= prefetch_held + 4'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk)
-    capture_slot <= buffer_read_address[2:0];
+    prefetch_address <= prefetch_word[8:0];
 
   // RUNNING POINTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,8 +179,8 @@ module rdt_window #(
       if (!model_active) begin
         held_words <= '0;
       end else if (handover) begin
-        read_word  <= prefetch_word_next;
-        held_words <= prefetch_held_next;
+        read_word  <= prefetch_word;
+        held_words <= prefetch_held;
       end else if (refill) begin
         read_word  <= first_word;
         held_words <= '0;
@@ -176,10 +193,16 @@ module rdt_window #(
   end
 
   // SLOTS
+  // Each capture lands in the ring that its read was for, also across a
+  // handover.
+  logic [2:0]            capture_slot;
   logic [32*SLOTS-1:0]   ring;
   logic [32*SLOTS-1:0]   second_ring;
   logic                  ring_fill;
   logic                  second_fill;
+
+  always_ff @(posedge clk)
+    capture_slot <= buffer_read_address[2:0];
 
   assign ring_fill   = capture_ring ? prefetch_capture : capture;
   assign second_fill = capture_ring ? capture : prefetch_capture;
