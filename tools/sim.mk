@@ -1,7 +1,9 @@
 # SIMULATION
 BENCH_TOP      := rdt_tb
 BENCH_RUNS     := workload rate160 loads behind core_reset fabric_reset \
-                  reset_sweep ahb clamp restart test_mode
+                  reset_sweep ahb clamp restart test_mode \
+                  jump_full jump_series jump_lead jump_phase jump_400 jump_queue \
+                  jump_catchup jump_short jump_abort jump_overrun
 BENCH_DIR      := build/bench
 BENCH_PERIOD   := 11.764
 BENCH_SEED     := 1
@@ -11,9 +13,9 @@ KIT_VERILOG    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_VERILOG   := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 BENCH_MODELS   := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_VERILOG)
 BENCH_RTL      = $(sort $(wildcard rtl/*.sv))
-# The SRAM select check reaches inside the design, which the sign-off's bench
-# may not, so only these runs bind it.
-BENCH_CHECKS   := tb/rdt_sram_select_check.sv
+# The SRAM select and prefetch checks reach inside the design, which the
+# sign-off's bench may not, so only these runs bind them.
+BENCH_CHECKS   := tb/rdt_sram_select_check.sv tb/rdt_prefetch_check.sv
 BENCH_SOURCES  = $(BENCH_MODELS) $(BENCH_RTL) tb/rdt_tb.sv $(BENCH_CHECKS)
 BENCH_DEFINES  := -DFUNCTIONAL -DUNIT_DELAY=
 
