@@ -383,6 +383,31 @@ SIGNOFF_ARGS   ?=
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
+# The full-rate jump run on release 1.1's RTL, where it must fail with pairs
+# off the steady schedule. The RTL is taken from the release's commit, and
+# the bench and cases from the head.
+RELEASE_1_1        ?= 21f650d
+RELEASE_1_1_DIR    := build/release_1.1
+RELEASE_1_1_BENCH  := $(RELEASE_1_1_DIR)/bench
+
+.PHONY: jump-on-release-1.1
+
+jump-on-release-1.1:
+	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_BENCH)
+	git archive $(RELEASE_1_1) rtl | tar -x -C $(RELEASE_1_1_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+	    $(BENCH_DEFINES) --top-module $(BENCH_TOP) -Mdir $(abspath $(RELEASE_1_1_BENCH))/obj \
+	    $(BENCH_MODELS) $(RELEASE_1_1_DIR)/rtl/*.sv tb/rdt_tb.sv tb/rdt_sram_select_check.sv \
+	    > $(RELEASE_1_1_BENCH)/build.log 2>&1 \
+	    || { tail -30 $(RELEASE_1_1_BENCH)/build.log; exit 1; }
+	$(RELEASE_1_1_BENCH)/obj/V$(BENCH_TOP) +test=jump_full +period_ns=$(BENCH_PERIOD) \
+	    > $(RELEASE_1_1_BENCH)/jump_full.log 2>&1 || true
+	@grep -e 'off the steady schedule' -e '^BENCH' $(RELEASE_1_1_BENCH)/jump_full.log || true
+	@if grep -qx 'BENCH FAIL' $(RELEASE_1_1_BENCH)/jump_full.log && \
+	    grep -q 'pairs off the steady schedule' $(RELEASE_1_1_BENCH)/jump_full.log; then \
+	    echo "CHECK PASS jump-on-release-1.1: jump_full fails on the RTL of $(RELEASE_1_1)"; \
+	 else echo "CHECK FAIL jump-on-release-1.1: jump_full did not fail on the RTL of $(RELEASE_1_1)"; exit 1; fi
+
 # The landing check: the function group, the model's own test, and the flow
 # through global placement with its checks, then the function group and the
 # model's test of release 1.2 on the patched copy.
