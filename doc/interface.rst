@@ -199,14 +199,14 @@ There is no backpressure on either side.
   that latency, or one cycle after the pair before it where that is later.
   Two kinds of pair may leave later but not earlier: a pair whose samples
   came in beats on consecutive cycles, and the first pair after a jump
-  (specification, *Window*). In release 1.2 the second kind is only the
+  (specification, *Window*). Since release 1.2 the second kind is only the
   first pair of a load decided with less than the least lead, or of a first
   load on an invalid model (see *Jumps*).
 
 Every run checks the data and the latency. ``test=rate160`` adds beats on
 consecutive cycles, ``test=behind`` a jump, and ``test=workload`` reports the
-input rate over 1,600 cycles at one beat every other cycle. The runs of
-release 1.2's bench are listed under *Testbench*.
+input rate over 1,600 cycles at one beat every other cycle. The jump runs
+are listed under *Testbench*.
 
 Host bus
 --------
@@ -566,12 +566,13 @@ input rate each backward jump adds that stall to the latency of every later
 pair (design review, S1). The host of release 1.1 must therefore not jump
 while the input runs at the full rate.
 
-Release 1.2 removes that rule. A load decided with at least the least lead
-(specification, *Loads* and *Prefetch ring*), counted as ``K - N`` at the
-edge at which the core decides it, takes effect with no stall at any input
-rate, jump or not. The host cannot read ``N``, but a load armed well ahead
-of ``K``, as the 10 ms updates are, has a lead far above the least one. A
-long lead does no harm, since the prefetch starts only near ``K``.
+Releases 1.2 and 1.3 remove that rule. A load decided with at least the
+least lead of 80 instants (specification, *Prefetch ring*), counted as
+``K - N`` at the edge at which the core decides it, takes effect with no
+stall at any input rate, jump or not. Release 1.3 keeps release 1.2's least
+lead. The host cannot read ``N``, but a load armed well ahead of ``K``, as
+the 10 ms updates are, has a lead far above the least one. A long lead does
+no harm, since the prefetch starts only near ``K``.
 
 * A load decided with less than the least lead is taken as pending, or at
   once on an invalid model, and ``STATUS`` shows the same outcome as for any
@@ -762,14 +763,14 @@ When requests meet
      - the event wins and the bit stays set
      - not checked
    * - ``ARM`` while a load is pending and its prefetch runs, or while the
-       first pair of a forward jump waits for its samples (release 1.2)
+       first pair of a forward jump waits for its samples (since release 1.2)
      - taken with OKAY, and the load waits behind the pending one as in
        release 1.1, with ``load_busy`` at 1 until it is decided. Its
        prefetch starts no earlier than the issue of the first pair of the
        load before it, and it takes effect with no stall when its own
        decision found at least the least lead
      - ``test=jump_queue``
-   * - ``rst_n`` while a prefetch is under way (release 1.2)
+   * - ``rst_n`` while a prefetch is under way (since release 1.2)
      - the pending load and its prefetch are lost with the model, as for
        any core reset. ``STATUS`` shows ``core_reset``, and ``model_valid``
        and ``load_pending`` at 0, and ``CONTROL``, ``ARM`` and coefficient
@@ -777,7 +778,7 @@ When requests meet
        load after the enable is set again takes effect at once on the
        invalid model and refills the window
      - ``test=jump_abort``
-   * - ``hresetn`` while a prefetch is under way (release 1.2)
+   * - ``hresetn`` while a prefetch is under way (since release 1.2)
      - the core enable falls, and the pending load and its prefetch are
        dropped with the model (*Resets*). The first transfer after the reset
        is taken as under *Resets*, and ``model_valid`` and ``load_pending``
@@ -786,7 +787,7 @@ When requests meet
      - ``test=jump_abort``
    * - ``CONTROL.enable`` cleared while a prefetch is under way, also when
        the core sees it one ``clk`` edge after the first pair of the load
-       has issued (release 1.2)
+       has issued (since release 1.2)
      - the pending load and its prefetch are dropped at the edge at which
        the core sees the enable at 0, with no sticky bit, and
        ``model_valid`` and ``load_pending`` fall as under *Status timing*.
@@ -794,7 +795,7 @@ When requests meet
        load's first pair among them where it has issued. The first load
        after the enable is set again takes effect at once, with a refill
      - ``test=jump_abort``
-   * - coefficient access while a prefetch is under way (release 1.2)
+   * - coefficient access while a prefetch is under way (since release 1.2)
      - ``CONTROL.enable`` is then 1, so the access gets ERROR at once, as
        under *Host bus*, and the prefetch and the pending load go on. The
        host's stop and write sequence clears the enable first, which drops
@@ -839,9 +840,11 @@ Testbench
        at the wrap of the output count, loads dropped by the enable,
        overruns and their count
 
-Release 1.2's bench, which the ECO's patch adds to a copy, has these runs
-as well. Each checks the data and the latency as every run does (*Samples in
-and out*).
+The jump runs form a second bench of the same top, since the sign-off takes
+at most twelve runs a bench. Each checks the data and the latency as every
+run does (*Samples in and out*), and also holds every pair to the steady
+schedule: each pair leaves at the latency or one cycle after the pair
+before it, and only the first pair of a refill may leave later.
 
 .. list-table::
    :header-rows: 1
@@ -868,10 +871,13 @@ and out*).
        a continuing load with a four-cycle ingress gap at ``K``
    * - ``test=jump_catchup``
      - ``d1`` = 1.45 at 160 Msps, and a second backward jump at the least
-       lead while the evaluator catches up
+       lead while the evaluator catches up; then the worst case of the least
+       lead: a jump to ``d1`` = 1.49 that refills, and a load queued behind
+       it and decided at exactly 80 instants, whose seven-word window is
+       prefetched during the catch-up
    * - ``test=jump_short``
-     - a jump decided one instant below the least lead, which refills and
-       stalls
+     - a jump decided at 78 instants, the nearest lead below the least one,
+       which refills and stalls, and one decided at exactly 80
    * - ``test=jump_abort``
      - a core reset, a fabric reset, the enable at 0 (also one edge after
        the first pair of the load issues) and a coefficient access while a

@@ -14,9 +14,10 @@ module ``rdt``.
 This document is the specification. The port and register behaviour that a
 testbench checks is in *Punata-RDT interface*, and the floorplan and supply
 details that chip integration needs are in *Punata-RDT integration notes*.
-Release 1.2 adds a prefetch ring to the window so that a jump of the delay
-model causes no stall (*Prefetch ring*). It is built as an ECO on release
-1.1's layout (*ECO for release 1.2*). Where the two releases differ, the text
+Release 1.2 added a prefetch ring to the window so that a jump of the delay
+model causes no stall, built as an ECO on release 1.1's layout (*ECO for
+release 1.2*). Release 1.3 builds the same ring from the RTL, with its reads
+decided one edge ahead (*Prefetch ring*). Where the releases differ, the text
 says so.
 
 Parameters
@@ -286,8 +287,8 @@ these hold:
 * the last sample of instant b, ``floor(xb) + TAPS/2``, is below ``A``, the
   difference taken as a signed 16-bit number;
 * its window is held in the window register or is being read into it at this
-  edge (see *Window*). In release 1.2 that is the ring that the read-side
-  select names (*Prefetch ring*).
+  edge (see *Window*). Since release 1.2 that is the ring that the
+  read-side select names (*Prefetch ring*).
 
 At most one pair issues in each cycle, and nothing after the issue stalls.
 
@@ -341,8 +342,8 @@ load, which sets ``N``. This prevents a restart from a stale position after
 the datapath was stopped for coefficient writes, because ``W`` runs on while
 ``x`` stands still and the 16-bit positions alias after 65,536 samples.
 
-In release 1.2 a pending load's first window is prefetched into the second
-ring of the window (*Prefetch ring*), so that the load takes effect with no
+Since release 1.2 a pending load's first window is prefetched into the
+second ring of the window (*Prefetch ring*), so that the load takes effect with no
 stall, jump or not. This needs the least lead of *Prefetch ring*, counted
 as ``K - N`` at the edge at which the load is decided. A load decided with a
 smaller lead, and a first load on an invalid model, are applied as in
@@ -373,41 +374,125 @@ catches up at one pair a cycle. A backward jump at the full input rate
 leaves a backlog that release 1.1 cannot recover, because at ``d1`` of 1.0
 the pairs consume exactly what arrives. Release 1.1 therefore keeps design
 review finding S1 with a rule for the host, which must not jump while the
-input runs at full rate. Release 1.2 removes the finding and the rule. It
-refills only for a load decided with less than the least lead and for the
-first load on an invalid model (*Loads*).
+input runs at full rate. Releases 1.2 and 1.3 remove the finding and the
+rule. They refill only for a load decided with less than the least lead and
+for the first load on an invalid model (*Loads*).
 
 Prefetch ring
 ~~~~~~~~~~~~~
 
-Release 1.2 gives ``rdt_window`` a second ring of eight 32-bit words, each
-word loaded through its own clock gate as in the first ring, and a second
-read pointer with its own count of held words. One ring runs and serves the
-pairs of the running model. The other is free, and takes the first window of
-the pending load ahead of ``K``. In either ring a word goes to the slot
-given by its address modulo 8. The rings swap roles at each hand-over, so
-no word is ever copied from one to the other.
+``rdt_window`` holds a second ring of eight 32-bit words, each word loaded
+through its own clock gate as in the first ring, and a second read pointer
+with its own count of words taken. One ring runs and serves the pairs of the
+running model. The other is free, and takes the first window of the pending
+load ahead of ``K``. In either ring a word goes to the slot given by its
+address modulo 8. The rings swap roles at each hand-over, so no word is ever
+copied from one to the other.
+
+Release 1.2 added this ring as an ECO on release 1.1's routed database.
+Release 1.3 builds it from the RTL, and so changes release 1.1's frozen
+window unit and delay model. The change has three reasons:
+
+* design review finding S1, which release 1.1 closes only with a rule for
+  the host;
+* run R41, in which the full-rate jump run (``test=jump_full``) fails on
+  release 1.1's RTL with every pair after the first jump off the steady
+  schedule;
+* run R44, whose slack report gives -3.124 ns at ss on the path from the
+  write count through the prefetch's compare into the read address and the
+  running read pointer, a path that release 1.2's patch added.
+
+Release 1.3 therefore decides each prefetch read one edge ahead, from
+registers. The rest of the function is release 1.2's.
+
+Start
+^^^^^
 
 A load is prefetched when it is decided with ``K - N`` of at least 2P
-instants. Its prefetch starts at the first edge at which ``N`` is at or
-above ``K - 2P`` and the head pair is not the first pair of a load, and
-never when the load is accepted.
-A load is armed milliseconds ahead, but at the full input rate its first
-window is written only about 1,020 cycles before ``K``. The window's
-compares take 14-bit word distances on the 16-bit sample count, which
-cannot tell a word from the same word of an earlier 65,536-sample lap. A
-prefetch started at acceptance would therefore find its first word "written"
-and read one of an earlier lap, and the pairs after the hand-over would use
-stale samples with no overrun counted (design review, E1).
+instants. Its prefetch starts once ``K - N`` is at most 2P + 2 instants and
+the head pair is not the first pair of a load, and never when the load is
+accepted. A load is armed milliseconds ahead, but at the full input rate its
+first window is written only about 1,020 cycles before ``K``. The window's
+compares take 14-bit word distances on the 16-bit sample count, which cannot
+tell a word from the same word of an earlier 65,536-sample lap. A prefetch
+started at acceptance would therefore find its first word "written" and read
+one of an earlier lap, and the pairs after the hand-over would use stale
+samples with no overrun counted (design review, E1).
 
-From the start, the second pointer reads the load's first window through
-port 1, from the word that holds sample ``floor(x_K) - TAPS/2 + 1`` on. The
-running ring keeps priority on port 1. A word that lies in both windows is
-read once and captured into both rings, by one data bus and two slot
-enables, so the newest word, which the running ring reads as it arrives, is
-never read twice. A forward jump can need words beyond the write count.
-Those are read as they arrive, as in the running ring, since pair ``K``
-waits for its last sample in any case and no backlog follows.
+The compare of ``K - N`` is registered (``prefetch_near``), so it sees ``N``
+one edge late. Against 2P + 2 it starts the prefetch no later than a compare
+of the present ``N`` against 2P would, since at most one pair issues in that
+edge, and at most one pair earlier. Two instants more of lead are of no
+account for the aliasing above.
+
+Reads
+^^^^^
+
+The prefetch reads the load's first window from the word that holds sample
+``floor(x_K) - TAPS/2 + 1`` on, eight words at most. Port 1's address is a
+two-way select on a register (``prefetch_owns``) between the running
+pointer and a register that holds the prefetch's word, and its enable is the
+running ring's read or that register. No compare of the prefetch reaches the
+port or the running pointer in the cycle that it is made.
+
+The read at edge ``t`` is decided at edge ``t - 1``, from the registers
+before that edge and the beat in the ingress register. The prefetch takes
+edge ``t`` for its next word when:
+
+* the word is written by edge ``t - 1``;
+* port 0 cannot write the word at edge ``t``;
+* the running ring will not read at edge ``t``, or can give it up.
+
+The running ring will not read at ``t`` when its next word is not written by
+then, which the same counts give exactly, or when its eight slots hold the
+head pair's window and the words after it. It can give the edge up when the
+head pair at ``t`` has at least seven words held ahead of its first word.
+Only that count is not known exactly at ``t - 1``, because the pair issued
+at ``t - 1`` can step the first word, and the decision takes that step as
+one word, its largest. A pair's window spans at most seven words, so the
+read that the running ring gives up is never the head pair's last word, and
+at ``t + 1`` it holds at least six and reads again. A yielded edge therefore
+never delays a pair.
+
+A word that the running ring reads at an edge and the prefetch needs next
+is captured into both rings, by one data bus and two slot enables, and the
+prefetch takes no other read at the next edge. The newest word at the full
+rate, which the running ring reads as it arrives, is never read twice in
+this way (design review, E2). A forward jump can need words beyond the
+write count, and those are taken as they arrive, since pair ``K`` waits for
+its last sample in any case.
+
+A word that port 0 may write at the read edge lies a multiple of 512 words
+behind ``W``, so every pair that uses it is issued in overrun (*Pair
+issue*). The prefetch passes over it without a read, as the running ring
+passes over the word being written.
+
+Hand-over
+^^^^^^^^^
+
+The prefetch ring takes over at the edge that applies the load, the issue
+edge of pair ``K - 2``. The running pointer and its count then load the
+prefetch pointer and its count, which are registers. A prefetch read decided
+at that edge is dropped, and the new running ring reads on from the pointer
+at the next edge. A word read for both rings at the hand-over edge is read
+once more by the new running ring. The read-side select (``running_ring``),
+a register of its own, changes at the same edge. Each capture carries the
+ring and slot of its read, so a word read for the old ring at that edge
+still lands in the old ring. The one-cycle loop of the delay model gains
+only the ring select, through the pointer's load at the hand-over, and the
+running ring's read ahead gains only the registered ``prefetch_owns``.
+
+Each pair carries a ring bit, taken from the read-side select at its issue,
+through the issue and select copies, and its snapshot reads the ring that
+the bit names. Pairs of both windows are in flight at once. At the full
+input rate three pairs lie between issue and snapshot, so one select
+switched at the issue of ``K`` would give pair ``K - 2`` the new ring, and
+one switched at the snapshot of ``K`` would send the captures of the next
+words into the old ring (design review, E3). Neither bit is cleared by the
+enable or the load logic while a pair is in flight.
+
+Least lead
+^^^^^^^^^^
 
 The least lead follows from the prefetch's worst share of port 1. While a
 pair issues in every cycle, the running ring takes ``d1/2`` words a cycle,
@@ -417,46 +502,66 @@ at which the evaluator catches up after a jump at any input rate. With
 ``d1`` up to 1.5 the prefetch can therefore get as little as a quarter of
 the reads, four cycles a word.
 
+The worst case is a load queued behind a jump that refills, decided while
+the jump's first pair waits for its refill, so at exactly the least lead, with
+``d1`` near 1.5 and a first window of seven words (design review, T1).
+
 * Pair ``K``'s window spans at most TAPS + 2 = 22 samples, so at most seven
-  words. The ring reads eight.
-* From the start edge the pairs up to ``K - 2`` issue at most one an edge
-  before the hand-over, so the prefetch has at least ``P - 2`` edges. The
-  decision, the start and the first read take the two edges.
+  words. The prefetch must take six of them before the hand-over, because
+  the seventh is read at ``K``'s issue edge by the new running ring.
 * After a refill the running ring can lie three words below its room and
-  takes every read for up to about 12 cycles before it settles at 0.75 words
-  a cycle.
-* Six words at low priority then need 12 + 4 x 6 = 36 cycles, and the
-  seventh is read at pair ``K``'s issue edge, where the new running ring has
-  priority.
+  takes every read for up to about 12 cycles before it settles at 0.75
+  words a cycle. Six words at a quarter of the reads then need
+  12 + 4 x 6 = 36 cycles of reads.
+* The prefetch starts at the edge after the jump's first pair issues (edge
+  ``f``), when ``N`` is ``K - 2P + 2``. The pairs up to ``K - 2`` issue at
+  most one an edge, so the hand-over is no earlier than ``f + P - 1``. The
+  start takes edge ``f + 1`` and the first decision ``f + 2``, so the first
+  read is at ``f + 3``, one edge later than in release 1.2, and the prefetch
+  has P - 3 edges.
+* No edge is lost to a claim of the running ring that cannot be known
+  ahead. Its read at ``t`` is known at ``t - 1`` but for the head pair's
+  step, which the rule of giving up the edge covers. A refill, which reloads
+  the running pointer, never meets a prefetch, because the prefetch starts
+  only after the first pair of the load before has issued and the ring
+  refills only for a first pair. The only other loss is the pass-over of a
+  word that port 0 is writing, in overrun. A shared read costs at most the
+  decision at its own edge, and gives the prefetch that word for nothing.
+* With the start registered against 2P, a start limited by ``N`` would come
+  one edge later, and a pair issues in that edge. The compare against
+  2P + 2 removes that loss. The decision one edge ahead is the only edge
+  that release 1.3 adds.
 
-We take ``P`` = 40 pairs, so the least lead is 2P = 80 instants of ``K - N``
-at the edge at which the load is decided. That leaves two cycles on the
-worst case above. Since ``K - N`` is even, ``test=jump_short`` decides its
-jump at 78 instants, the nearest lead below.
+We keep ``P`` = 40 pairs, so the prefetch has 37 edges for 36 cycles of
+reads, and the least lead stays 2P = 80 instants of ``K - N`` at the edge at
+which the load is decided. In the bench's worst case (``test=jump_catchup``)
+the running ring takes the first seven edges after the start, and the
+prefetch holds the six words eleven edges before the hand-over. Since
+``K - N`` is even, ``test=jump_short`` decides its jump at 78 instants, the
+nearest lead below, and at 80.
 
-Each pair carries a ring bit, taken from the read-side select at its issue,
-through the issue and select copies, and its snapshot reads the ring that
-the bit names. This matters because pairs of both windows are in flight at
-once. At the full input rate three pairs lie between issue and snapshot, so
-one select switched at the issue of ``K`` would give pair ``K - 2`` the new
-ring, and one switched at the snapshot of ``K`` would send the captures of
-the next words into the old ring. The read-side select (``running_ring``) is a register of its
-own. It names the ring that the held check reads, and it changes to the
-prefetched ring at the edge that applies the load, the issue edge of pair
-``K - 2``, when the running pointer also takes the prefetch pointer's values.
-Each capture carries the ring and slot of its read, so a word read for the
-old ring at that edge still lands in the old ring. Neither bit is cleared by the enable or the
-load logic while a pair is in flight. The one-cycle loop of the delay model
-gains only the read-side select.
+Cost
+^^^^
+
+The ring adds 256 flops behind eight clock gates. The prefetch pointer, its
+count, its word for port 1, the port's owner, the capture flags and slot,
+the read-side select and the ring bits in the issue and select copies add
+37 flops in the window, and the start adds two in the delay model, 295 in
+all. Synthesis at ``TAPS`` = 20 gives 31,084 cells, against 31,074 for
+release 1.2's patched RTL (run R42) and 30,477 for release 1.1.
+
+One prefetch at a time
+^^^^^^^^^^^^^^^^^^^^^^
 
 Only one prefetch runs at a time, since there is one free ring. A load that
 waits behind a pending one starts its prefetch no earlier than the issue of
 the first pair of the load before it, which after a forward jump past the
-write count can be some hundreds of cycles after that load was applied.
-Because the rings swap at the apply edge, the old ring is free two edges
-later, so this wait costs nothing in lead. A queued load is decided zero to
-two pairs after the load before it is applied, so hosts that queue loads
-keep their ``K`` at least 84 instants apart to be sure of the prefetch.
+write count can be some hundreds of cycles after that load was applied
+(design review, E4). Because the rings swap at the apply edge, the old ring
+is free two edges later, so this wait costs nothing in lead. A queued load
+is decided zero to two pairs after the load before it is applied, so hosts
+that queue loads keep their ``K`` at least 84 instants apart to be sure of
+the prefetch.
 
 The prefetch ring holds words only for a pending load, and is emptied at
 the edge at which the pending load is dropped: a core reset, and the core
@@ -546,8 +651,8 @@ deselected, and its read data are not defined. Edges are numbered as in
        ``W[10:2]``, and never reads
      - reads one word of the window at an edge at which the window reads
        ahead (see *Window*), never the word that port 0 writes at that edge.
-       In release 1.2 the word is the running ring's or the prefetch's
-       (*Prefetch ring*)
+       Since release 1.2 the word is the running ring's or the prefetch's,
+       as a register chosen at the edge before (*Prefetch ring*)
    * - coefficient macro ``m``
      - reads phase A at edge 3 of every pair, or serves a host access to
        macro ``m`` at the edge after the core takes it, writing only for a
@@ -571,8 +676,8 @@ one pair, so every pair sees the same latency unless the evaluator is
 catching up after a jump. The requirement is a constant latency of at most
 13 cycles, so two stages are held in reserve for timing.
 
-In release 1.2 the latency stays constant through every load decided with at
-least the least lead (*Loads*), jumps included, at any input rate. Every
+Since release 1.2 the latency stays constant through every load decided with
+at least the least lead (*Loads*), jumps included, at any input rate. Every
 pair leaves at the latency above, or one cycle after the pair before it
 where that is later, and the first pair of a jump is no exception. A load
 decided with less than the least lead, and a first load on an invalid model,
