@@ -915,6 +915,21 @@ def run_jump_full(s, phases):
         s.sync()
         if s.core.queued_result != "pending":
             raise ValueError("jump_full: queued load gives %s" % s.core.queued_result)
+
+    # A backward jump of 40 samples leaves the pairs 40 samples behind the
+    # input, and a forward jump queued behind it takes them back to within a
+    # few samples of it. Pair K's last word is then written about when the
+    # load is applied, while the running ring is full.
+    for shift in range(-6, 2):
+        a = ahead(s, 200, -40.0, 0x3000_0000)
+        s.arm(a, "pending")
+        b = after(a, 160, 40.0 + shift, 0x4000_0000)
+        s.arm(b, "queued")
+        s.stream(200)
+        s.settle()
+        s.sync()
+        if s.core.queued_result != "pending":
+            raise ValueError("jump_full: queued load gives %s" % s.core.queued_result)
     finish_strict(s, 1)
 
 
