@@ -854,7 +854,10 @@ before it, and only the first pair of a refill may leave later.
      - what it adds to the checks of all runs
    * - ``test=jump_full``
      - backward jumps at the full input rate, ``d1`` = 1.0, at the least
-       lead. It must fail on release 1.1's RTL
+       lead, and forward jumps queued behind backward ones that take the
+       pairs back to within a few samples of the input, so that pair
+       ``K``'s last word is written about when the load is applied. It must
+       fail on release 1.1's RTL (``make jump-on-release-1.1``)
    * - ``test=jump_series``
      - several hundred loads at the full input rate that alternate backward
        and forward jumps, with no overrun and no change of latency
