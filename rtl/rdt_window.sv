@@ -105,8 +105,10 @@ module rdt_window #(
   logic [13:0] prefetch_distance;
   logic        prefetch_written;
   logic        prefetch_overwrite;
-  logic        running_full;
-  logic        running_idle;
+  logic        prefetch_ready;
+  logic        same_word;
+  logic        take_alone;
+  logic        take_beside;
   logic        prefetch_share;
   logic        prefetch_take;
 
@@ -115,18 +117,26 @@ module rdt_window #(
   assign prefetch_written   = ~prefetch_distance[13] & (prefetch_distance != 14'd0);
   assign prefetch_overwrite = (prefetch_distance[8:0] == 9'd0);
 
-  // The pair issued at this edge can step the first word by one, so seven
-  // words ahead and a read now leave at least seven at the read edge.
-  assign running_full = (first_distance == 14'(SLOTS)) | ((first_distance == 14'(SLOTS - 1)) & advance);
-  assign running_idle = ~write_enable & ((written_distance == 14'd0) | ((written_distance == 14'd1) & advance));
+  // The running ring's read at this edge picks one of two decisions made
+  // beside its own logic, to keep that logic short of the prefetch pointer.
+  // Without a read, the running ring will not read at the next edge when its
+  // slots are full or its word is still unwritten then. With a read, the
+  // pair issued now can step the first word by one, so seven words ahead
+  // leave at least seven at the next edge, and the word read now must not be
+  // the prefetch's, which is shared instead.
+  assign prefetch_ready = prefetch_on & ~prefetch_held[3];
+  assign same_word      = (prefetch_word == read_word);
+  assign take_alone     = prefetch_written & (prefetch_overwrite | (first_distance == 14'(SLOTS)) |
+                                              (~write_enable & (written_distance == 14'd0)));
+  assign take_beside    = prefetch_written & ~same_word & (prefetch_overwrite | (first_distance == 14'(SLOTS - 1)) |
+                                                           (~write_enable & (written_distance == 14'd1)));
 
   // A word that the running ring reads at this edge is taken into both rings.
   // A word that port 0 may write at the read edge lies more than 2,040
   // samples behind W, so it is passed over without a read as in the running
   // ring.
-  assign prefetch_share = prefetch_on & ~prefetch_held[3] & advance & (prefetch_word == read_word);
-  assign prefetch_take  = prefetch_on & ~prefetch_held[3] & ~prefetch_share & prefetch_written &
-                          (prefetch_overwrite | running_full | running_idle);
+  assign prefetch_share = prefetch_ready & advance & same_word;
+  assign prefetch_take  = prefetch_ready & (advance ? take_beside : take_alone);
 
   // The prefetch ring takes over at the edge that applies the load, which
   // issues the last pair of the running ring. A read decided at that edge is
