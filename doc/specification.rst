@@ -465,7 +465,9 @@ its last sample in any case.
 A word that port 0 may write at the read edge lies a multiple of 512 words
 behind ``W``, so every pair that uses it is issued in overrun (*Pair
 issue*). The prefetch passes over it without a read, as the running ring
-passes over the word being written.
+passes over the word being written. The bench does not reach this case,
+which needs the window exactly 512 words behind at a decision, and whose
+pairs are overruns with data that no check compares.
 
 Hand-over
 ^^^^^^^^^
@@ -547,7 +549,7 @@ The ring adds 256 flops behind eight clock gates. The prefetch pointer, its
 count, its word for port 1, the port's owner, the capture flags and slot,
 the read-side select and the ring bits in the issue and select copies add
 37 flops in the window, and the start adds two in the delay model, 295 in
-all. Synthesis at ``TAPS`` = 20 gives 31,084 cells, against 31,074 for
+all. Synthesis at ``TAPS`` = 20 gives 31,070 cells, against 31,074 for
 release 1.2's patched RTL (run R42) and 30,477 for release 1.1.
 
 One prefetch at a time
