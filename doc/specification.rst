@@ -452,7 +452,9 @@ at ``t - 1`` can step the first word, and the decision takes that step as
 one word, its largest. A pair's window spans at most seven words, so the
 read that the running ring gives up is never the head pair's last word, and
 at ``t + 1`` it holds at least six and reads again. A yielded edge therefore
-never delays a pair.
+never delays a pair. The prefetch checker that ``make bench`` binds asserts
+the seven words at every edge that the running ring gives up, and fails
+when the rule is loosened to five.
 
 A word that the running ring reads at an edge and the prefetch needs next
 is captured into both rings, by one data bus and two slot enables, and the
@@ -538,7 +540,9 @@ We keep ``P`` = 40 pairs, so the prefetch has 37 edges for 36 cycles of
 reads, and the least lead stays 2P = 80 instants of ``K - N`` at the edge at
 which the load is decided. In the bench's worst case (``test=jump_catchup``)
 the running ring takes the first seven edges after the start, and the
-prefetch holds the six words eleven edges before the hand-over. Since
+prefetch holds the six words eleven edges before the hand-over. Without the
+edges given up at seven words and a read, pair ``K`` of that case leaves two
+cycles late, so the rule is needed. Since
 ``K - N`` is even, ``test=jump_short`` decides its jump at 78 instants, the
 nearest lead below, and at 80.
 
