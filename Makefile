@@ -409,16 +409,13 @@ jump-on-release-1.1:
 	 else echo "CHECK FAIL jump-on-release-1.1: jump_full did not fail on the RTL of $(RELEASE_1_1)"; exit 1; fi
 
 # The landing check: the function group, the model's own test, and the flow
-# through global placement with its checks, then the function group and the
-# model's test of release 1.2 on the patched copy.
+# through global placement with its checks. The jump run on release 1.1's
+# RTL needs the repository's history and is left to a full clone.
 ci:
 	$(MAKE) function-checks
 	$(MAKE) model-test
 	$(MAKE) ci-flow
-	$(MAKE) eco-function-checks
-	$(MAKE) eco-model-test
-	$(MAKE) eco-jump-on-base
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 3 passed, 0 failed"
 
 # The whole sign-off on a layout rebuilt from the sources, then the checks
 # of the targets that sign-off does not measure.
@@ -426,55 +423,8 @@ signoff: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
-# ECO COPY
-# Release 1.2 is a patch over the locked sources of release 1.1. make applies
-# it to a copy of rtl/, tb/, model/ and design.json in build/eco, whose own
-# generator then writes the copy's cases. The copy's bench runs from here,
-# with the base runs and the runs of the patch.
-ECO_DIR          := build/eco
-ECO_CONFIG       := signoff/$(DESIGN)_eco.toml
-ECO_PATCHES       = $(sort $(wildcard eco/*.patch))
-ECO_INPUTS        = $(sort $(wildcard rtl/* tb/*.sv tb/models/* model/*.py)) design.json
-ECO_RTL           = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
-ECO_BENCH_DIR    := $(ECO_DIR)/bench
-ECO_BENCH_RUNS   := $(BENCH_RUNS) jump_full jump_series jump_lead jump_phase jump_400 jump_queue \
-                    jump_catchup jump_short jump_abort jump_overrun
-ECO_BENCH_SOURCES = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(ECO_DIR)/$(SRAM_VERILOG) \
-                    $(ECO_RTL) $(ECO_DIR)/tb/rdt_tb.sv $(ECO_DIR)/$(BENCH_CHECKS)
-
-.PHONY: eco-copy eco-bench eco-model-test eco-function-checks eco-jump-on-base
-
-eco-copy: $(ECO_DIR)/copied
-
-$(ECO_DIR)/keys/copy: FORCE
-	@test -n "$(ECO_PATCHES)" || { echo "eco-copy: no patch in eco/"; exit 1; }
-	$(STAMP) $@ $(ECO_PATCHES) $(ECO_INPUTS)
-
-$(ECO_DIR)/copied: $(ECO_DIR)/keys/copy
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests $(ECO_DIR)/design.json
-	mkdir -p $(ECO_DIR)/model
-	cp -r rtl tb design.json $(ECO_DIR)/
-	cp model/*.py $(ECO_DIR)/model/
-	for file in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) -i $(abspath $$file); done
-	$(PYTHON) $(ECO_DIR)/model/gen_cases.py --out $(ECO_DIR)/tests/cases --summary
-	touch $@
-
-eco-bench: eco-copy
-	$(call bench_runs,$(ECO_BENCH_DIR),$(ECO_BENCH_SOURCES),$(ECO_BENCH_RUNS))
-
-eco-model-test: eco-copy
-	$(PYTHON) $(ECO_DIR)/model/test_model.py
-
-# Release 1.1's RTL with the patched bench, for the run that must fail there.
-ECO_BASE_BENCH_SOURCES = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(ECO_DIR)/$(SRAM_VERILOG) \
-                         $(RTL_FILES) $(ECO_DIR)/tb/rdt_tb.sv $(ECO_DIR)/$(BENCH_CHECKS)
-
-# The function group of the copy's own configuration.
-eco-function-checks: eco-copy
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco_function
-
 clean:
-	rm -rf $(BUILD) $(ECO_DIR)
+	rm -rf $(BUILD) $(RELEASE_1_1_DIR)
 
 FORCE:
 
