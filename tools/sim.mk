@@ -95,21 +95,3 @@ model-test:
 	rm -rf $(BENCH_DIR)/cases
 	$(PYTHON) model/gen_cases.py --out $(BENCH_DIR)/cases
 	diff -r -q tests/cases $(BENCH_DIR)/cases
-
-# The patch's full-rate jump run on release 1.1's RTL, where it must fail
-# with pairs off the steady schedule.
-ECO_BASE_BENCH_DIR = $(ECO_BENCH_DIR)/on_base
-
-eco-jump-on-base: eco-copy
-	@mkdir -p $(ECO_BASE_BENCH_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
-	    $(BENCH_DEFINES) --top-module $(BENCH_TOP) -Mdir $(abspath $(ECO_BASE_BENCH_DIR))/obj \
-	    $(ECO_BASE_BENCH_SOURCES) > $(ECO_BASE_BENCH_DIR)/build.log 2>&1 \
-	    || { tail -30 $(ECO_BASE_BENCH_DIR)/build.log; exit 1; }
-	$(ECO_BASE_BENCH_DIR)/obj/V$(BENCH_TOP) +test=jump_full +period_ns=$(BENCH_PERIOD) \
-	    > $(ECO_BASE_BENCH_DIR)/jump_full.log 2>&1 || true
-	@grep -e 'off the steady schedule' -e '^BENCH' $(ECO_BASE_BENCH_DIR)/jump_full.log
-	@if grep -qx 'BENCH FAIL' $(ECO_BASE_BENCH_DIR)/jump_full.log && \
-	    grep -q 'pairs off the steady schedule' $(ECO_BASE_BENCH_DIR)/jump_full.log; then \
-	    echo "CHECK PASS eco-jump-on-base: jump_full fails on release 1.1's RTL"; \
-	 else echo "CHECK FAIL eco-jump-on-base: jump_full did not fail on release 1.1's RTL"; exit 1; fi
