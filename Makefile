@@ -105,20 +105,37 @@ $(SYNTH_DIR)/synth.v: $(BUILD)/keys/synth $(SRAM_VIEW_LIB)
 	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
 	$(run_synth)
-	$(PYTHON) flow/die_size.py --netlist $@ --liberty $(SLOW_LIB) --lef $(SRAM_LEF) \
-	    --settings flow/settings.tcl | tee $(SYNTH_DIR)/figures.txt
 
 # FLOORPLAN
+# The outline is release 1.1's, frozen in the settings, and so are its ports
+# (PIN_TABLE). The netlist's utilization of that core is reported first, and
+# the floorplan stops if it leaves the tolerance round 48%.
+PIN_TABLE       := flow/release_1_1_pins.csv
+
 floorplan: $(BUILD)/2_floorplan.odb
 
 $(BUILD)/keys/floorplan: FORCE $(SYNTH_DIR)/synth.v | $(BUILD)/keys
 	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(SYNTH_DIR)/synth.v $(FLOW_TCL) flow/floorplan.tcl flow/pdn.tcl \
-	    flow/scan_swap.tcl flow/die_size.py $(SDC_FILES) $(SRAM_VIEW_LIB)
+	    flow/scan_swap.tcl flow/die_size.py $(PIN_TABLE) $(SDC_FILES) $(SRAM_VIEW_LIB)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/keys/floorplan $(SYNTH_DIR)/synth.v
 	$(PYTHON) flow/die_size.py --netlist $(SYNTH_DIR)/synth.v --liberty $(SLOW_LIB) --lef $(SRAM_LEF) \
-	    --settings flow/settings.tcl --tcl $(BUILD)/die.tcl
+	    --settings flow/settings.tcl | tee $(BUILD)/utilization.txt
 	$(STAGE_ENV) $(call run_pnr,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
+
+# The pin table is written from the floorplan of release 1.1's own commit,
+# built in a folder of its own.
+RELEASE_1_1     := 21f650d
+RELEASE_1_1_DIR := build/release_1_1
+
+.PHONY: pin-table
+
+pin-table:
+	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
+	$(MAKE) -C $(RELEASE_1_1_DIR) floorplan
+	$(PYTHON) flow/pin_table.py --def $(RELEASE_1_1_DIR)/build/rdt/2_floorplan.def \
+	    --source "the floorplan of release 1.1 (commit $(RELEASE_1_1), make floorplan)" --out $(PIN_TABLE)
 
 # GLOBAL PLACEMENT AND SCAN CHAINS
 global: $(BUILD)/3_global.odb
@@ -352,7 +369,7 @@ notes:
 	    --config $(HANDOFF_CONFIG) --report $(dir $(SIGNOFF_SPEF_DIR))report.json
 
 # CHECKS
-CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --die $(BUILD)/die.tcl \
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --tech-lef $(TECH_LEF) \
                   --lef $(CELL_LEF) $(SRAM_LEF) --chains $(BUILD)/scan_chains.txt
 
 check-floorplan: $(BUILD)/3_global.odb

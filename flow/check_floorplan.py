@@ -23,22 +23,78 @@ def near_multiple(value, step, offset=0.0, tolerance=0.003):
     return min(remainder, step - remainder) <= tolerance
 
 
-def outline(design, settings, die_tcl):
-    scale = design.units
-    x0, y0, x1, y1 = (value / scale for value in design.die)
-    width, height = x1 - x0, y1 - y0
+ROW = re.compile(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", re.M)
+SITE = re.compile(r"^SITE\s+(\S+)(.*?)^END\s+\1", re.M | re.S)
+
+
+def site_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for name, body in SITE.findall(open(path).read()):
+            found = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if found:
+                sizes[name] = (float(found.group(1)), float(found.group(2)))
+    return sizes
+
+
+def core_box(path, units, sites):
+    """The core as the rows' bounding box, in um."""
+    box = None
+    for site, x, y, count_x, count_y, step_x, step_y in ROW.findall(open(path).read()):
+        if not check(site in sites, f"row site {site} is in no LEF given"):
+            return None
+        width, height = sites[site]
+        x0, y0 = int(x) / units, int(y) / units
+        x1 = x0 + (int(count_x) - 1) * int(step_x) / units + width
+        y1 = y0 + (int(count_y) - 1) * int(step_y) / units + height
+        box = (x0, y0, x1, y1) if box is None else \
+            (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
+    check(box is not None, "the DEF has no rows")
+    return box
+
+
+def outline(design, settings, core):
+    """Die and core are release 1.1's, as frozen in the settings."""
+    die = tuple(value / design.units for value in design.die)
+    frozen_die = tuple(float(value) for value in settings["die_area"].split())
+    frozen_core = tuple(float(value) for value in settings["core_area"].split())
+    text = lambda box: "(" + ", ".join(f"{value:.2f}" for value in box) + ")"
+    check(all(abs(a - b) < 0.0005 for a, b in zip(die, frozen_die)),
+          f"die {text(die)} um is not the frozen die {text(frozen_die)} um")
+    if core is not None:
+        check(all(abs(a - b) < 0.0005 for a, b in zip(core, frozen_core)),
+              f"core {text(core)} um is not the frozen core {text(frozen_core)} um")
+    width, height = die[2] - die[0], die[3] - die[1]
     check(abs(width / height - float(settings["aspect_ratio"])) < 0.002,
           f"die {width:.2f} x {height:.2f} um is not {settings['aspect_ratio']} to 1")
     check(near_multiple(width, float(settings["die_width_step"])),
           f"die width {width:.2f} um is no multiple of {settings['die_width_step']} um")
-    check(abs(die_tcl["die"][2] - width) < 0.01 and abs(die_tcl["die"][3] - height) < 0.01,
-          "the die differs from the one that was sized from the netlist")
-    cx0, cy0, cx1, cy1 = die_tcl["core"]
-    utilization = (die_tcl["cells"] + die_tcl["macros"]) / ((cx1 - cx0) * (cy1 - cy0))
-    target = float(settings["utilization"])
-    check(target - 0.01 <= utilization <= target + 0.001,
-          f"utilization {100 * utilization:.1f}% at the floorplan, not {100 * target:.0f}%")
-    print(f"outline: die {width:.2f} x {height:.2f} um, utilization {100 * utilization:.1f}% of the core")
+    print(f"outline: die {text(die)} um, core {text(core) if core else 'unknown'} um")
+
+
+def frozen_pins(design, path):
+    """Every port has release 1.1's layer and shape."""
+    frozen = {}
+    for line in open(path):
+        if line.startswith("#") or line.startswith("name,") or not line.strip():
+            continue
+        name, layer, *box, status = line.strip().split(",")
+        frozen[name] = (layer, tuple(round(float(value) * design.units) for value in box))
+    moved = []
+    for name, pin in design.pins.items():
+        if pin["net"] in ("VDD", "VSS"):
+            continue
+        if pin["box"] is None or pin["x"] is None:
+            moved.append(f"{name} (no shape)")
+            continue
+        x0, y0, x1, y1 = pin["box"]
+        placed = (pin["layer"], (pin["x"] + x0, pin["y"] + y0, pin["x"] + x1, pin["y"] + y1))
+        if frozen.get(name) != placed:
+            moved.append(name)
+    missing = sorted(set(frozen) - set(design.pins))
+    check(not moved, f"{len(moved)} ports differ from {path}, first {moved[:3]}")
+    check(not missing, f"{len(missing)} ports of {path} are not in the layout, first {missing[:3]}")
+    print(f"pins: {len(frozen)} frozen ports, {len(moved)} moved, {len(missing)} missing")
 
 
 def sram_boxes(design, macros):
@@ -56,8 +112,8 @@ def sram_boxes(design, macros):
     return boxes
 
 
-def sram_layout(design, settings, die_tcl, boxes):
-    cx0, cy0, cx1, cy1 = die_tcl["core"]
+def sram_layout(design, settings, core, boxes):
+    cx0, cy0, cx1, cy1 = core
     grid, offset = float(settings["sram_grid"]), float(settings["sram_grid_offset"])
     for name, (x0, y0, x1, y1, orient, _) in boxes.items():
         check(orient in ("W", "E"), f"{name} is in orientation {orient}, not turned by 90 or 270 degrees")
@@ -395,19 +451,11 @@ def pocket(design, path):
     print(f"pocket: {len(members)} host and hclk cells, {len(outside)} outside the region")
 
 
-def read_die_tcl(path):
-    text = open(path).read()
-    box = lambda name: [float(value) for value in re.search(r"set %s \{([^}]*)\}" % name, text).group(1).split()]
-    number = lambda name: float(re.search(r"set %s (\S+)" % name, text).group(1))
-    return {"die": box("die_area"), "core": box("core_area"),
-            "cells": number("synth_cell_area"), "macros": number("synth_macro_area")}
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--die", required=True)
+    parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--padding", help="check padding on a legal placement")
@@ -416,11 +464,13 @@ def main():
     settings = read_settings(args.settings)
     design = defread.read(args.def_file)
     cells = lefread.read(args.lef)
-    die_tcl = read_die_tcl(args.die)
+    core = core_box(args.def_file, design.units, site_sizes([args.tech_lef] + args.lef))
 
-    outline(design, settings, die_tcl)
+    outline(design, settings, core)
+    frozen_pins(design, settings["pin_table"])
     boxes = sram_boxes(design, cells)
-    sram_layout(design, settings, die_tcl, boxes)
+    if core is not None:
+        sram_layout(design, settings, core, boxes)
     reserved_tracks(design, settings, cells, boxes)
     port_sides(design, settings, boxes)
     routing_settings(design, settings)

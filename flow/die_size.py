@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import pathlib
 import re
 import sys
@@ -40,17 +39,12 @@ def netlist_counts(netlist):
     return counts
 
 
-def snap(value, step):
-    return math.ceil(value / step - 1e-9) * step
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--tcl", type=pathlib.Path)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -75,42 +69,25 @@ def main():
     if not cell_count:
         sys.exit("die_size: the netlist holds no standard cell")
 
+    # UTILIZATION OF THE FROZEN CORE
+    die_x0, die_y0, die_x1, die_y1 = (float(value) for value in settings["die_area"].split())
+    core_x0, core_y0, core_x1, core_y1 = (float(value) for value in settings["core_area"].split())
+    core = (core_x1 - core_x0) * (core_y1 - core_y0)
+    utilization = (cell_area + macro_area) / core
+    target = float(settings["utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+
     print(f"standard cells   {cell_count}")
     print(f"cell area        {cell_area:.0f} um2")
     print(f"macros           {macro_count}")
     print(f"macro area       {macro_area:.0f} um2")
-    if not args.tcl:
-        return
-
-    utilization = float(settings["utilization"])
-    ratio = float(settings["aspect_ratio"])
-    step = float(settings["die_width_step"])
-    margin = float(settings["core_margin"])
-    row_height, site_width = 2.72, 0.46
-
-    # The core is sized for the utilization, then the die around it is made a
-    # multiple of the reserved-track period wide and 1/ratio as tall.
-    core_area = (cell_area + macro_area) / utilization
-    width = step * math.floor((math.sqrt(core_area * ratio) + 2 * margin) / step)
-    while True:
-        height = round(width / ratio, 2)
-        core_x0 = snap(margin, site_width)
-        core_y0 = snap(margin, row_height)
-        core_x1 = core_x0 + site_width * math.floor((width - core_x0 - margin) / site_width)
-        core_y1 = core_y0 + row_height * math.floor((height - core_y0 - margin) / row_height)
-        if (core_x1 - core_x0) * (core_y1 - core_y0) >= core_area:
-            break
-        width += step
-    achieved = (cell_area + macro_area) / ((core_x1 - core_x0) * (core_y1 - core_y0))
-
-    print(f"die              {width:.2f} x {height:.2f} um")
-    print(f"core             {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um")
-    print(f"utilization      {100 * achieved:.1f}%")
-    args.tcl.write_text(
-        f"set die_area {{0 0 {width:.2f} {height:.2f}}}\n"
-        f"set core_area {{{core_x0:.2f} {core_y0:.2f} {core_x1:.2f} {core_y1:.2f}}}\n"
-        f"set synth_cell_area {cell_area:.1f}\n"
-        f"set synth_macro_area {macro_area:.1f}\n")
+    print(f"die              {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um (frozen)")
+    print(f"core             {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um, {core:.0f} um2 (frozen)")
+    print(f"utilization      {100 * utilization:.3f}%")
+    if abs(utilization - target) > tolerance + 1e-9:
+        sys.exit(f"die_size: utilization {100 * utilization:.3f}% of the frozen core is outside "
+                 f"{100 * (target - tolerance):.0f}% to {100 * (target + tolerance):.0f}%")
+    print(f"die_size: utilization within {100 * (target - tolerance):.0f}% to {100 * (target + tolerance):.0f}%")
 
 
 if __name__ == "__main__":

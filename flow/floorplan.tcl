@@ -1,6 +1,5 @@
 set stage 2_floorplan
 source flow/setup.tcl
-source $build/die.tcl
 
 # DIE AND ROWS
 initialize_floorplan -die_area $die_area -core_area $core_area -site unithd
@@ -219,33 +218,30 @@ for {set track [expr {round($reserved_offset * $dbu)}]} {$track < round($die_x1 
 puts "floorplan: $reserved_count reserved met4 tracks blocked"
 
 # PINS
-proc ports {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
-    }
-    return $names
+# Every port keeps release 1.1's layer and shape. The pin placer spreads the
+# ports of an edge by the netlist, so a changed netlist would move them; they
+# are made from the table written from release 1.1's floorplan instead.
+set tech [$block getTech]
+set handle [open $pin_table]
+set placed 0
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match name,* $line]} continue
+    lassign [split $line ,] name layer x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: port $name of $pin_table is not in the netlist" }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    # The database calls a fixed place FIRM.
+    $pin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr placed
 }
-set mid_y [expr {($die_y0 + $die_y1) / 2}]
-set south_x0 [expr {$core_x0 + 10}]
-set south_x1 [expr {$core_x0 + $west_strip}]
-set_io_pin_constraint -pin_names [ports {in_valid in_data*}] -region left:[expr {$mid_y - 120}]-[expr {$mid_y + 120}]
-set_io_pin_constraint -pin_names [ports {out_valid out_data*}] -region right:[expr {$mid_y - 200}]-[expr {$mid_y + 200}]
-set_io_pin_constraint -pin_names [ports {ahb_* hresetn}] -region bottom:$south_x0-$south_x1
-
-# clk enters at the middle channel of the south row, between columns 1 and
-# 2, hclk under the host registers at the west end of the south edge.
-set clk_x [expr {[lindex $column_x [expr {$columns / 2}]] - $channel / 2}]
-# The clock pins are on met4, the vertical trunk layer, so that the port
-# nets leave them on the trunk layers. Each sits on the second met4 track
-# past a reserved one (1.84 um, two met4 pitches), between two reserved tracks.
-set clk_x [expr {$reserved_pitch * round($clk_x / $reserved_pitch) + $reserved_offset + 1.84}]
-set hclk_x [expr {$reserved_pitch * round(($core_x0 + 0.5 * $west_strip) / $reserved_pitch) + $reserved_offset + 1.84}]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $clk_x 0.5] -pin_size $clock_pin_size -force_to_die_boundary
-place_pin -pin_name hclk -layer $clock_pin_layer -location [list $hclk_x 0.5] -pin_size $clock_pin_size -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports {rst_n scan_* test_mode}] \
-    -region bottom:[expr {$clk_x + 20}]-[expr {$core_x1 - 10}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+close $handle
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        error "floorplan: port [$bterm getName] is not in $pin_table"
+    }
+}
+puts "floorplan: $placed ports placed from $pin_table"
 
 # TAPS
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \

@@ -1,8 +1,13 @@
 # FLOORPLAN
+# Release 1.1's outline, frozen with its pins and macro places. The
+# netlist's utilization of this core is reported at the floorplan and must
+# stay within the tolerance round the planned 48%.
+set die_area             {0 0 3022.20 2014.80}
+set core_area            {12.42 13.60 3009.78 2001.92}
 set utilization          0.48
+set utilization_tolerance 0.02
 set aspect_ratio         1.5        ;# width over height
 set die_width_step       4.6        ;# five met4 tracks
-set core_margin          12.0
 set macro_halo           6.0
 set pin_strip_depth      30.0       ;# strip beside an SRAM edge for the flops at its pins
 set row_strip            30.0       ;# between a coefficient row and the core edge
@@ -16,6 +21,8 @@ set sram_shift_limit     10.0       ;# um; channels under about 80 um overflowed
 # (4.6 um) and the met1 pitch (0.34 um), so that each SRAM keeps both
 # alignments and every channel its width.
 set column_shift_step    78.2
+# The outline and ports are frozen, and a further step would move clk, the
+# test pins east of it and every coefficient SRAM, so it stays at one.
 set column_shift_steps   1
 
 # RESERVED TRACKS
@@ -33,6 +40,7 @@ set strap5_width         1.60
 set strap5_pitch         27.6
 
 # PINS
+set pin_table            flow/release_1_1_pins.csv
 set pin_layer_vertical   met2
 set pin_layer_horizontal met3
 set clock_pin_layer      met4
