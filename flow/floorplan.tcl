@@ -250,6 +250,68 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
 # SCAN FLOPS
 source flow/scan_swap.tcl
 
+# WINDOW RINGS
+# The window's two rings (512 flops) take more than the strip at the delay
+# buffer's read pins holds, so they get a region of their own at the west
+# end of the band, beside the read pins. The region is as tall as the ring
+# outputs need of the horizontal tracks at the share that they may take, and
+# as wide as the flops need at the region's density. The nets between the
+# pocket and the band come up through the opening between the delay buffer
+# and coefficient column 0 and turn east at the band's lower edge, so the
+# region stands as high above that edge as those nets need of the
+# horizontal tracks at the same share. With the region on that edge, the
+# first global route ended 566 tracks over at the opening's mouth.
+# The snapshot rotator and the window registers stay free. Held in the
+# region with the rings (2,502 cells), they took the delay model's place at
+# the band's west end, its phase registers moved into the channel between
+# coefficient columns 0 and 1, and the first global route ended 278 tracks
+# over at that channel's mouths.
+set ring_flops {}
+set ring_outputs {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    if {![string match u_window.slots* $name] && ![string match u_window.second_slots* $name]} continue
+    dict set ring_flops $name $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set ring_outputs [$iterm getNet] 1 }
+    }
+}
+set ring_area 0.0
+foreach inst [dict values $ring_flops] {
+    set master [$inst getMaster]
+    set ring_area [expr {$ring_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+set band_y0 $core_y0
+set band_y1 $core_y1
+foreach inst $coef_srams index [lsearch -all $coef_srams *] {
+    set box [$inst getBBox]
+    if {$index < $columns} {
+        set band_y1 [expr {min($band_y1, [$box yMin] / double($dbu) - $macro_halo)}]
+    } else {
+        set band_y0 [expr {max($band_y0, [$box yMax] / double($dbu) + $macro_halo)}]
+    }
+}
+set ring_height [expr {[dict size $ring_outputs] / ($ring_track_share * $horizontal_tracks)}]
+set corridor_height [expr {$corridor_nets / ($ring_track_share * $horizontal_tracks)}]
+set y0 [expr {$band_y0 + $corridor_height}]
+set y1 [expr {$y0 + $ring_height}]
+if {$y1 > $band_y1} {
+    error [format "floorplan: the rings need the band up to y %.1f um, and it ends at %.1f um" $y1 $band_y1]
+}
+set x0 [expr {[[[lindex $buffer_srams 0] getBBox] xMax] / double($dbu) + $macro_halo}]
+set x1 [expr {$x0 + $ring_area / ($ring_density * $ring_height)}]
+set region [odb::dbRegion_create $block window_rings]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+set ring_group [odb::dbGroup_create $region window_rings]
+foreach inst [dict values $ring_flops] { $ring_group addInst $inst }
+puts [format "floorplan: %d ring flops with %d output nets need %.1f um of the band, the corridor %.1f um" \
+    [dict size $ring_flops] [dict size $ring_outputs] $ring_height $corridor_height]
+puts [format "floorplan: %d ring flops of %.0f um2 in the region (%.1f, %.1f) to (%.1f, %.1f)" \
+    [dict size $ring_flops] $ring_area $x0 $y0 $x1 $y1]
+
 # REGISTERS AT THE SRAM PINS
 # Read data is captured, and the phase copies that address an SRAM are held,
 # in flops beside the pins that they serve. A flop that joins the pins of one
@@ -270,6 +332,7 @@ foreach inst [concat $coef_srams $buffer_srams] {
         foreach other [$net getITerms] {
             set flop [$other getInst]
             if {![string match sky130_fd_sc_hd__sdf* [[$flop getMaster] getName]]} continue
+            if {[dict exists $ring_flops [$flop getName]]} continue
             set pin [[$other getMTerm] getName]
             if {([$iterm isOutputSignal] && $pin eq "D") || ([$iterm isInputSignal] && $pin eq "Q")} {
                 dict lappend flop_sides $flop $side
@@ -288,6 +351,13 @@ set held 0
 set made 0
 dict for {side flops} $strips {
     lassign $side inst edge
+    # The ring region takes the place of the strip at the read pins, which
+    # the legalizer could not take as well where the two overlap.
+    if {$inst in $buffer_srams && $edge eq "east"} {
+        foreach flop $flops { $ring_group addInst $flop }
+        puts "floorplan: [llength $flops] flops at the delay buffer's read pins held in the ring region"
+        continue
+    }
     set box [$inst getBBox]
     set low {}
     set high {}

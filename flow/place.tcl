@@ -25,6 +25,11 @@ puts "place: $held_ports port nets kept to their buffers"
 # The margins leave room for the wires that routing adds.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 {*}[tool_options repair_design]
+# Setup is repaired here to the placement's aim, so that the tree is built
+# for the cells that the long arithmetic paths of the delay model and the
+# interpolator need. Without it release 1.1's placement stood at -0.043 ns
+# at ss on these estimates.
+repair_timing -setup -setup_margin $placed_setup_margin
 global_connect
 
 # LEGALIZATION

@@ -16,6 +16,11 @@ set sram_grid_offset     0.8        ;# top edge above a multiple of sram_grid
 set sram_track_phase     0.15       ;# coefficient SRAM x origin above a met1 track
 set sram_phase_tolerance 0.04
 set sram_shift_limit     10.0       ;# um; channels under about 80 um overflowed at the SRAM pins
+# Region of the window's rings at the band's west end (flow/floorplan.tcl).
+set horizontal_tracks    3.09       ;# a um of height: met1 less its 0.45 cut, and met3
+set ring_track_share     0.50       ;# of those, for the ring outputs and for the corridor
+set ring_density         0.50       ;# as the read pins' strip of release 1.1
+set corridor_nets        226        ;# between the pocket and the band through the opening
 # The coefficient columns move east together, away from the delay buffer, by
 # whole steps of 78.2 um: the least common multiple of the reserved period
 # (4.6 um) and the met1 pitch (0.34 um), so that each SRAM keeps both
@@ -52,6 +57,7 @@ set padding_sites        1
 
 # REPAIR
 set hold_margin          0.10
+set placed_setup_margin  0.50       ;# ns at ss on placement estimates
 set routed_slew_margin   20         ;# percent, for sign-off's higher wire RC
 set routed_setup_margin  0.20       ;# ns, for the same
 set constant_ports       {scan_en test_mode}
