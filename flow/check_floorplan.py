@@ -309,11 +309,18 @@ class Netlist:
         return [pin for pin, data in macro.pins.items() if data["direction"] == "INPUT" and data["use"] == "SIGNAL"]
 
     def source(self, net):
-        """The driver of a net, looked through buffers that repair inserted."""
+        """The driver of a net, looked through the buffers and inverter pairs
+        that repair inserted. An odd number of inverters gives no source."""
+        inverted = False
         for _ in range(64):
             source = self.driver.get(net)
-            if source is None or source[0] == "PIN" or not re.search(r"__(clk)?buf_", self.master(source[0])):
-                return source
+            if source is None or source[0] == "PIN":
+                return None if inverted else source
+            master = self.master(source[0])
+            if re.search(r"__(clk)?inv_", master):
+                inverted = not inverted
+            elif not re.search(r"__((clk|buf)?buf_|clkdlybuf|dlygate|dlymetal)", master):
+                return None if inverted else source
             net = self.net_of.get((source[0], "A"))
         return None
 
