@@ -129,7 +129,11 @@ set tree_skew_aim        0.40       ;# ns at placement, before delay cells
 # sat behind two delay cells that the placement estimate had called early.
 # The clock stage sets them all on the routed clock wires instead.
 set tree_balance_rounds  0
-set tree_routed_skew_aim 0.10       ;# ns on the clock stage's extracted clock wires
+# A leaf early by the shortest delay cell (about 0.3 ns) or more gets one on
+# the clock wires. The skew left there grows by about half when the signals
+# are routed: with an aim of 0.10 ns the prefetch ring's layout kept 0.455 ns
+# on the clock wires and read 0.663 ns once routed, with 0 ns 0.337 and 0.530.
+set tree_routed_skew_aim 0.00       ;# ns on the clock stage's extracted clock wires
 set tree_routed_rounds   3
 set tree_trim_step       0.08       ;# ns, least lateness that a smaller leaf makes up
 # Most load (pF) on a leaf of the smaller cells, so that its registers see
