@@ -259,8 +259,8 @@ source flow/scan_swap.tcl
 # pocket and the band come up through the opening between the delay buffer
 # and coefficient column 0 and turn east at the band's lower edge, so the
 # region stands as high above that edge as those nets need of the
-# horizontal tracks at the same share. With the region on that edge, the
-# first global route ended 566 tracks over at the opening's mouth.
+# horizontal tracks at the same share. A region on that edge ended the first
+# global route 566 tracks over at the opening's mouth.
 # The snapshot rotator and the window registers stay free. Held in the
 # region with the rings (2,502 cells), they took the delay model's place at
 # the band's west end, its phase registers moved into the channel between
