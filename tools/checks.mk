@@ -71,13 +71,19 @@ clocks:
 	    --clock clk --max-latency 3.5 --max-skew 0.6 --jobs 3 --timeout 600
 
 # LATENCY
-# Sign-off's own bench logs are read where they exist, else the simulator's.
+# Sign-off's own bench logs of the base runs are read where they exist, else
+# the simulator's. The sign-off runs the jump bench only inside its coverage
+# and mutants checks, so the jump runs are run here for their logs.
 SIGNOFF_BENCH  := build/signoff/$(DESIGN)/bench
+BASE_RUNS       = $(filter-out jump_%,$(BENCH_RUNS))
+JUMP_RUNS       = $(filter jump_%,$(BENCH_RUNS))
 LATENCY_LOGS    = $(if $(wildcard $(SIGNOFF_BENCH)/run.test=*.log), \
-                    $(BENCH_RUNS:%=$(SIGNOFF_BENCH)/run.test=%.log), \
-                    $(BENCH_RUNS:%=$(BENCH_DIR)/verilator/%.log))
+                    $(BASE_RUNS:%=$(SIGNOFF_BENCH)/run.test=%.log), \
+                    $(BASE_RUNS:%=$(BENCH_DIR)/verilator/%.log)) \
+                  $(JUMP_RUNS:%=$(BENCH_DIR)/latency/%.log)
 
 latency:
+	$(call verilator_bench,$(BENCH_DIR)/latency,$(BENCH_SOURCES),$(JUMP_RUNS))
 	$(PYTHON) flow/check_latency.py --logs $(LATENCY_LOGS) --max-cycles 13
 
 # FOUR-STATE RESET CHECK
