@@ -400,3 +400,85 @@ copy. Those for E7 to E9 are checks on the ECO's layout.
      - ``make eco-own-checks`` on the ECO's layout, run R44: the audit finds
        0 padding faults on 1,217 padded cells, and the chains hold 693 to
        695 and 424 flops and shift all patterns
+
+Review of release 1.3
+---------------------
+
+The plan's section on release 1.3, which builds the prefetch ring from the
+RTL through the whole flow, was read with the records of the ECO (runs R43
+and R44), its patch, release 1.1's window unit and delay model, this
+specification, the Makefile and the die sizing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - The worst case of release 1.2's least lead (a refill, then a queued
+       load decided at exactly 80 instants, ``d1`` near 1.5, a seven-word
+       window) has 38 edges for 36 cycles of reads. A registered start
+       costs a whole pair, and a read decided an edge early costs another
+       edge, which leaves 36, and any claim on port 1 that cannot be known
+       ahead puts pair ``K`` off the strict schedule.
+     - serious
+     - The start compares ``K - N`` against 2P + 2, so that its register
+       costs no edge, and the running ring gives up an edge only when the
+       head pair keeps its window, so that no edge is lost to a claim that
+       is not known ahead. The prefetch then has 37 edges for 36 cycles of
+       reads, and the least lead stays 80 instants (specification,
+       *Least lead*).
+     - ``test=jump_catchup`` (that worst case at exactly 80 instants, on the
+       strict schedule with eleven edges to spare); ``test=jump_short`` (78
+       instants, the nearest below, refills and stalls, and 80 does not);
+       the prefetch checker's assertion of every edge given up; run R45
+   * - T2
+     - The flow sized the die from the netlist at every synthesis.
+       Release 1.1's core holds only up to 48.000%, the patched netlist
+       measures 48.0%, and 48.001% gives a die of 3,026.8 x 2,017.9 um,
+       outside the die area goal, with every macro, pin and supply point
+       moved.
+     - serious
+     - Release 1.1's die and core are fixed settings of the floorplan, and
+       its ports are placed from a table of release 1.1's own floorplan.
+       The die sizing only reports the utilization of that core, and the
+       floorplan stops outside 48% +/- 2%.
+     - ``make check-floorplan`` in CI, seen failing on the 48.001% die, on
+       the rows moved one 4.6 um step and on ports from the pin placer; the
+       sign-off's die area goal; run R46
+   * - T3
+     - A further column step of 78.2 um moves ``clk``, the test pins east of
+       it, all eight coefficient SRAMs and their reserved-track cover,
+       which are frozen. R40's trial of two steps gave 397 tracks over and
+       2.992 ns on the clock wires alone (about 3.47 ns routed), which a
+       budget before signal routing does not catch.
+     - serious
+     - No column step. A region for the window's two rings, sized from the
+       horizontal tracks that their output nets need and lifted above the
+       band's edge by the nets from the pocket (specification, *Floorplan
+       for release 1.3*).
+     - the first global route with no dropped rule (14 tracks over against
+       release 1.1's 21); the tree budget on the routed layout; run R46
+   * - T4
+     - Eleven base and ten jump runs make 21 runs, and the sign-off takes at
+       most twelve a bench, so one merged bench fails the design and bench
+       checks on every landing.
+     - minor
+     - The jump runs form a second bench of the same top in the sign-off
+       configuration, with their cases in ``tests/cases/``.
+     - CI's lock, design and bench checks, run R45
+   * - T5
+     - The hand-off wrote release 1.1's abstract from the head's own final
+       layout and compared only when the handed-off layout differed, so
+       once the ECO left, the comparison with release 1.1 silently did not
+       run.
+     - minor
+     - Release 1.1's abstract is a reference written from commit 21f650d
+       and committed with its commands (``handoff/release_1.1/``), and the
+       hand-off fails without it.
+     - ``make handoff-abstract``, seen failing with the ``clk`` pin moved
+       0.92 um and with the reference missing

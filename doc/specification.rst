@@ -913,6 +913,49 @@ banks away from the ``clk`` pin.
   pocket's north-east corner below the delay buffer, where 318 of the first
   global route's 341 tracks of overflow lay.
 
+Floorplan for release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps release 1.1's die, core, pins, macro places, column step
+and host pocket. The flow used to size the die from each synthesized
+netlist, and release 1.1's core holds only up to 48.000%. Release 1.3's
+netlist (31,070 cells, 302,941 um\ :sup:`2`) measures 48.05% of it, so the
+die would have grown to 3,026.8 x 2,017.9 um, with every macro, pin and
+supply point moved (design review, T2).
+
+* The die (3,022.20 x 2,014.80 um) and the core (12.42, 13.60 to 3,009.78,
+  2,001.92 um) are fixed settings of the floorplan. The die sizing only
+  reports the netlist's utilization of that core, and the floorplan stops
+  outside 48% +/- 2%.
+* The ports are placed from a table of release 1.1's own floorplan
+  (``flow/release_1_1_pins.csv``, written by ``make pin-table`` from commit
+  21f650d), because the pin placer spreads each edge's ports by the netlist
+  and moved 112 of the 210 signal ports with the prefetch ring in.
+* The floorplan check in CI fails on a die, core or port that differs from
+  these values.
+
+The second ring doubles the 256 flops that release 1.1 held in the 30 um
+strip at the delay buffer's read pins, which then overfills. The two rings
+get a placement region of their own east of the buffer, sized from the
+horizontal tracks that their nets need (design review, T3):
+
+* The region is 331 um tall, so that the rings' 512 output nets take at
+  most half of the 3.09 horizontal tracks a um (met1 less its cut, and
+  met3).
+* It starts 146 um above the band's lower edge, which is what the 226 nets
+  between the pocket and the band need at the same share where they turn
+  east out of the opening between the buffer and coefficient column 0.
+* It is as wide as the rings' 13,453 um\ :sup:`2` of flops need at a
+  density of 0.5, 81 um, at (474.6, 891.4) to (555.8, 1,222.8) um.
+* The snapshot rotator and the window registers stay free. Held in the
+  region as well, they took the delay model's place, and its registers
+  spilled into the channel between columns 0 and 1, whose mouths then
+  overflowed (run R46).
+
+Placement repairs setup to a margin of 0.5 ns at ss on its estimates, so
+that the tree is built for the cells that the long paths of the delay model
+and the interpolator need. Release 1.1's placement read -0.043 ns there.
+
 Clock tree
 ~~~~~~~~~~
 
