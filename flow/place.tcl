@@ -28,8 +28,11 @@ repair_design -slew_margin 20 -cap_margin 20 {*}[tool_options repair_design]
 # Setup is repaired here to the placement's aim, so that the tree is built
 # for the cells that the long arithmetic paths of the delay model and the
 # interpolator need. Without it release 1.1's placement stood at -0.043 ns
-# at ss on these estimates.
-repair_timing -setup -setup_margin $placed_setup_margin
+# at ss on these estimates. The repair adds no buffers: those that it added
+# stood in chains in the opening above the pocket and at the mouths of the
+# channel between coefficient columns 0 and 1, and the second global route
+# then ended 318 tracks over.
+repair_timing -setup -setup_margin $placed_setup_margin {*}[tool_options placed_repair_timing]
 global_connect
 
 # LEGALIZATION
