@@ -151,19 +151,32 @@ route_leaves
 # as far as the load of the net that takes them allows; the placement
 # estimate had ranked the banks otherwise (run R28: the window's snapshot
 # bank was latest once routed). The changed trunks are routed again.
-extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
-set before [cell_places $block]
-global_route -start_incremental
-foreach port $tree_clock_ports {
-    puts "clock route: [hoist_banks $port $tree_hoist_window 1 {} $tree_bypass] banks of $port hoisted, $::tree_bypasses of them by a bypass, $::tree_hoists_refused refused for load"
+# A second round, on the wires that the first left, takes the banks that
+# the first refused for the bypasses on one net or that stood outside its
+# window behind later banks (the prefetch ring's layout: the frequency
+# shifter's issue bank, latest by 0.08 ns, was refused, and two address
+# banks 0.08 ns behind it stood outside the window).
+set round 0
+foreach window $tree_routed_hoist_windows {
+    incr round
+    extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+    set before [cell_places $block]
+    global_route -start_incremental
+    set hoisted 0
+    foreach port $tree_clock_ports {
+        set count [hoist_banks $port $window 1 {} $tree_bypass]
+        puts "clock route: hoisting round $round, $count banks of $port hoisted, $::tree_bypasses of them by a bypass, $::tree_hoists_refused refused for load"
+        incr hoisted $count
+    }
+    legalize
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental
+    puts "clock route: wires of [free_changed_nets $block $before] nets taken up after hoisting"
+    puts "clock route: [hold_trunks $block] clock trunks under clock_trunk"
+    route_trunks
+    if {$hoisted == 0} break
 }
-legalize
-check_placement -verbose
-global_connect
-global_route -end_incremental
-puts "clock route: wires of [free_changed_nets $block $before] nets taken up after hoisting"
-puts "clock route: [hold_trunks $block] clock trunks under clock_trunk"
-route_trunks
 
 # LATE LEAVES
 # Leaves within the trim step of the latest arrival take the largest leaf

@@ -117,6 +117,7 @@ set tree_free_load       0.50       ;# pF
 set tree_halo            8.0        ;# um kept from a macro
 set tree_hoist_window    0.40       ;# ns below the latest arrival at placement
 set tree_hoist_rounds    1
+set tree_routed_hoist_windows {0.40 0.20}  ;# ns below the latest arrival, one round each on the clock stage's wires
 # A late bank that the load keeps from hanging higher, or that sits below a
 # parity buffer, takes a bypass buffer instead (flow/clock_tree.tcl), at most
 # this many on one net. In a trial from run R35's placement, with the spine
