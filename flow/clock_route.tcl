@@ -164,7 +164,7 @@ foreach window $tree_routed_hoist_windows {
     global_route -start_incremental
     set hoisted 0
     foreach port $tree_clock_ports {
-        set count [hoist_banks $port $window 1 {} $tree_bypass]
+        set count [hoist_banks $port $window 1 {} $tree_routed_bypass]
         puts "clock route: hoisting round $round, $count banks of $port hoisted, $::tree_bypasses of them by a bypass, $::tree_hoists_refused refused for load"
         incr hoisted $count
     }

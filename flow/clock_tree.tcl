@@ -328,7 +328,9 @@ proc leaf_arrivals {port} {
 # A leaf that is early by more than the aim gets a delay cell ahead of its
 # input, the longest that does not overshoot. The latest arrival before any
 # delay cell is the reference of every round, so that rounds cannot push the
-# insertion delay up. The parasitics are updated by the given command.
+# insertion delay up. The parasitics are updated by the given command. A
+# leaf's target lies tree_pad_growth of its first lead beyond the reference,
+# since delay cells slow less than wire once the signals are routed.
 proc balance_tree {port prefix aim rounds update {reference {}}} {
     set pads 0
     set latest $reference
@@ -340,7 +342,9 @@ proc balance_tree {port prefix aim rounds update {reference {}}} {
         set added 0
         foreach arrival $arrivals {
             lassign $arrival leaf time
-            set need [expr {$latest - $aim - $time}]
+            set key $port/[$leaf getName]
+            if {![info exists ::balance_first($key)]} { set ::balance_first($key) $time }
+            set need [expr {$latest + $::tree_pad_growth * ($latest - $::balance_first($key)) - $aim - $time}]
             set cell {}
             foreach {pad delay} $::tree_pad_cells {
                 if {$delay <= $need} { set cell $pad }
@@ -448,7 +452,7 @@ proc net_load {net {extra {}}} {
 # upper inverter of the pair, on that inverter's input net, that drives the
 # bank alone, in place of the two or three cells and all that they drive.
 # The net gains one input pin beside one that it has, not the wire to the
-# bank.
+# bank. With bypass 2 every hoist takes a bypass.
 proc hoist_banks {port window rounds {update {estimate_parasitics -placement}} {bypass 0}} {
     set hoisted 0
     set ::tree_hoists_refused 0
@@ -491,7 +495,7 @@ proc hoist_banks {port window rounds {update {estimate_parasitics -placement}} {
                 || [[$grandparent getMaster] getName] ne $::tree_top_cell} continue
             set net [[input_pin $grandparent] getNet]
             if {[driver_of $net] eq "NULL"} continue
-            set through [expr {[llength $passed] > 1}]
+            set through [expr {[llength $passed] > 1 || $bypass == 2}]
             if {$through || [net_load $net $pin] > $::tree_top_load} {
                 if {!$bypass || ([dict exists $bypassed $net] && [dict get $bypassed $net] >= $::tree_bypass_per_net)} {
                     incr ::tree_hoists_refused

@@ -118,6 +118,10 @@ set tree_halo            8.0        ;# um kept from a macro
 set tree_hoist_window    0.40       ;# ns below the latest arrival at placement
 set tree_hoist_rounds    1
 set tree_routed_hoist_windows {0.40 0.20}  ;# ns below the latest arrival, one round each on the clock stage's wires
+# On the clock wires every hoist takes a bypass: a bank's pin moved onto a net
+# near its load slowed every bank below that net (0.12 ns under clk_top_689
+# on the prefetch ring's layout).
+set tree_routed_bypass   2
 # A late bank that the load keeps from hanging higher, or that sits below a
 # parity buffer, takes a bypass buffer instead (flow/clock_tree.tcl), at most
 # this many on one net. In a trial from run R35's placement, with the spine
@@ -135,6 +139,11 @@ set tree_balance_rounds  0
 # are routed: with an aim of 0.10 ns the prefetch ring's layout kept 0.455 ns
 # on the clock wires and read 0.663 ns once routed, with 0 ns 0.337 and 0.530.
 set tree_routed_skew_aim 0.00       ;# ns on the clock stage's extracted clock wires
+# Routing the signals added 0.33 ns a ns of clock path without delay cells and
+# 0.20 a ns of delay cell (fit over the prefetch ring's 4,881 registers, rms
+# 0.06 ns), so a leaf early by a lead is padded to 0.10 of that lead beyond
+# the latest arrival on the clock wires.
+set tree_pad_growth      0.10
 set tree_routed_rounds   3
 set tree_trim_step       0.08       ;# ns, least lateness that a smaller leaf makes up
 # Most load (pF) on a leaf of the smaller cells, so that its registers see
