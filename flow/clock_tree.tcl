@@ -308,6 +308,57 @@ proc build_clock_tree {port} {
     return $counts
 }
 
+# Each inverter and parity buffer of the top tree moves to the median of
+# its driver and its loads, which is the shortest star of wires for that
+# cell, in a few sweeps. At the centroid of its part's gates a cell stood off
+# the way between its driver and its loads, and the top branches ran 2.1
+# times the straight distance from the pin to the gates on the prefetch
+# ring's layout. The root, the cells that it drives and the bypasses stay.
+proc median {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    set half [expr {$count / 2}]
+    if {$count % 2} { return [lindex $values $half] }
+    return [expr {([lindex $values $half-1] + [lindex $values $half]) / 2.0}]
+}
+
+proc center_top_cells {port sweeps} {
+    set block [ord::get_db_block]
+    set root [$block findInst ${port}_root]
+    set fixed {}
+    foreach iterm [[[output_pin $root] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend fixed [[$iterm getInst] getName] }
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp "^${port}_top_\\d+\$" $name] && $name ni $fixed} { lappend cells $inst }
+    }
+    set moved 0
+    for {set sweep 0} {$sweep < $sweeps} {incr sweep} {
+        foreach inst $cells {
+            set xs {}
+            set ys {}
+            foreach iterm [list {*}[[[input_pin $inst] getNet] getITerms] {*}[[[output_pin $inst] getNet] getITerms]] {
+                if {[$iterm getInst] eq $inst} continue
+                if {[$iterm isOutputSignal] || [$iterm getNet] eq [[output_pin $inst] getNet]} {
+                    lassign [tree_item $iterm] pin x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            lassign [clear_of_macros [median $xs] [median $ys]] x y
+            lassign [tree_item [output_pin $inst]] pin old_x old_y
+            set dx [expr {$x - $old_x}]
+            set dy [expr {$y - $old_y}]
+            lassign [$inst getLocation] left bottom
+            $inst setLocation [expr {$left + round($dx * $::dbu_per_um)}] [expr {$bottom + round($dy * $::dbu_per_um)}]
+            if {abs($dx) + abs($dy) > 1.0} { incr moved }
+        }
+    }
+    return $moved
+}
+
 # Latest arrival at the sinks of each leaf of a clock, on the parasitics
 # that the timer holds.
 proc leaf_arrivals {port} {

@@ -13,6 +13,7 @@ source flow/clock_tree.tcl
 tree_outlines
 foreach port $tree_clock_ports {
     puts "clock tree $port: [build_clock_tree $port]"
+    puts "clock tree $port: [center_top_cells $port $tree_center_sweeps] top cells moved"
 }
 set_propagated_clock [all_clocks]
 foreach port $tree_clock_ports {

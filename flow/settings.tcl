@@ -110,6 +110,7 @@ set tree_top_load        0.40       ;# pF, inverters above the gates; 0.30 gave 
 # a trial from run R35's placement: clk 3.052 ns against 3.097; hclk, whose
 # pin lies below its gates, 2.385 ns against 2.322, so it keeps the centroid.
 set tree_spine_ports     {clk}
+set tree_center_sweeps   4          ;# passes that move each top cell to the median of its driver and loads
 set tree_top_pin_cap     0.009      ;# pF, input of the top inverter
 set tree_wire_cap        0.000215   ;# pF/um, the clock layer's estimate
 set tree_free_bank       64         ;# free-running sinks under one stand-in
