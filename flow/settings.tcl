@@ -114,7 +114,10 @@ set tree_center_sweeps   4          ;# passes that move each top cell to the med
 set tree_top_pin_cap     0.009      ;# pF, input of the top inverter
 set tree_wire_cap        0.000215   ;# pF/um, the clock layer's estimate
 set tree_free_bank       64         ;# free-running sinks under one stand-in
-set tree_free_load       0.50       ;# pF
+# A stand-in's sinks span no more than a bank driver's load. At 0.50 pF four
+# host registers in the pocket shared one with coef_macro[4]'s SRAM clock
+# 500 um east, and that bank was the latest on the clock wires.
+set tree_free_load       0.40       ;# pF
 set tree_halo            8.0        ;# um kept from a macro
 set tree_hoist_window    0.40       ;# ns below the latest arrival at placement
 set tree_hoist_rounds    1
