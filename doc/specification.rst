@@ -977,6 +977,10 @@ the same structure for ``clk`` and ``hclk``, from the sinks up:
   two zones gets drivers in each, and only the gate's net crosses.
 * Free-running registers and the SRAM clock pins form banks of up to 64
   sinks in one zone, each under a ``clkbuf_8`` that stands in for a gate.
+  A stand-in's sinks span no more than one bank driver's load (0.40 pF).
+  At 0.50 pF, on release 1.3's first layouts, four host registers in the
+  pocket shared a stand-in with an SRAM clock pin 500 um east, and that bank
+  was the latest on the clock wires.
   The far port's clock pins of each SRAM row are sinks in the outer strip.
 * Above the gates, a tree of ``clkinv_16`` splits the gates and stand-ins by
   medians of their positions into two, four or eight parts, the most whose
@@ -984,7 +988,13 @@ the same structure for ``clk`` and ``hclk``, from the sinks up:
   part. Near the top the branches are long and the splits binary. A part
   ends where one cell can drive it. A part reached after an even number of
   inversions ends in a ``clkbuf_16`` in place of an inverter pair, so every
-  gate sees the true clock with one stage less on those branches.
+  gate sees the true clock with one stage less on those branches. Once the
+  tree is built, each top inverter and parity buffer (not the root and the
+  cell that it drives, nor a bypass) moves in four sweeps to the median of
+  its driver and its loads. At the centroids of their parts the top
+  branches of release 1.3's tree ran about twice the straight distance from
+  the pin to the gates, and the medians took 0.18 ns off its insertion
+  delay.
 * The root is a ``clkinv_16`` or ``clkbuf_16``, whichever keeps the count of
   inversions even, on the core edge above the pin. For ``clk`` that is the
   centre of the south edge, and a spine of about 970 um runs straight north
@@ -1006,17 +1016,31 @@ the same structure for ``clk`` and ``hclk``, from the sinks up:
   below a parity buffer, takes a bypass instead: one ``clkbuf_16`` beside
   the upper inverter of the pair, on that inverter's input net, drives the
   bank alone in place of the two or three cells above it and all that they
-  drive, at most two bypasses on one net. The net gains an input pin beside
+  drive, at most two bypasses on one net. On the routed clock wires the
+  banks are hoisted in two rounds, within 0.40 ns of the latest and then
+  within 0.20 ns of the latest that the first round left, and every hoist
+  there takes a bypass, because a bank's pin moved onto a net near its load
+  slowed every bank below that net. In release 1.3's first layouts the
+  frequency shifter's issue bank (88 registers in two clusters 1,000 um
+  apart) was refused in the single round of the time, since two wide delay
+  model banks had taken the two bypasses of its net, and it set the
+  insertion delay. The net gains an input pin beside
   one that it has, not the wire to the bank. Runs R39 and R40 have 8
   bypasses from placement and 10 more from the routed clock wires (two of
   the first replaced by a higher one), 16 in the layout.
 * No delay cell is set at placement. The clock stage (below) routes the
   clock nets before any signal; on their extracted wires the leaves within
   0.08 ns of the latest take ``clkbuf_16``, and in up to three rounds the
-  leaves more than 0.10 ns early get a delay cell (``clkbuf_2``,
+  leaves early by the shortest delay cell or more get one (``clkbuf_2``,
   ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` or ``clkdlybuf4s50_1``) ahead of
   their input, the longest that does not pass the first round's latest
-  arrival. A leaf early by less than the shortest delay cell, and by 0.08 ns
+  arrival by more than 0.10 of the leaf's lead. Routing the signals adds
+  about 0.33 ns a ns of clock path without delay cells and 0.20 a ns of
+  delay cell (fit over release 1.3's 4,881 registers, 0.06 ns rms), so an
+  early leaf padded only to the latest arrival stays early once the signals
+  are routed. Release 1.1 aimed 0.10 ns short of that arrival, and release
+  1.2's netlist then kept 0.455 ns of skew on the clock wires and read
+  0.663 ns once routed. A leaf early by less than the shortest delay cell, and by 0.08 ns
   or more, is made one size smaller instead, but only where the smaller
   cell keeps the registers' edges sharp (at most 0.15 ns of slew at tt):
   0.055 pF at most on a ``clkbuf_8`` and 0.030 pF on a ``clkbuf_4``.
