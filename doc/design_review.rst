@@ -373,7 +373,7 @@ copy. Those for E7 to E9 are checks on the ECO's layout.
      - minor
      - New sinks arrive within 2.682 to 3.301 ns at ss, and nothing new goes
        on the latest register's bank driver or leaf.
-     - ``make eco-own-checks`` (clocks) on the ECO's layout, run R44: the
+     - release 1.2's ``make eco-own-checks`` (clocks) on the ECO's layout, run R44: the
        new sinks arrive at 2.909 to 3.255 ns and none hangs on that bank
        driver or leaf, insertion 3.403 ns, but the skew is 0.702 ns against
        0.6 because a kept register arrives later (open, ``signoff/pending``)
@@ -397,7 +397,7 @@ copy. Those for E7 to E9 are checks on the ECO's layout.
      - Padding before every legalization of the ECO. The new flops are
        spread over the ``clk`` chains so that the longest grows only by its
        share.
-     - ``make eco-own-checks`` on the ECO's layout, run R44: the audit finds
+     - release 1.2's ``make eco-own-checks`` on the ECO's layout, run R44: the audit finds
        0 padding faults on 1,217 padded cells, and the chains hold 693 to
        695 and 424 flops and shift all patterns
 
@@ -449,7 +449,7 @@ specification, the Makefile and the die sizing.
        floorplan stops outside 48% +/- 2%.
      - ``make check-floorplan`` in CI, seen failing on the 48.001% die, on
        the rows moved one 4.6 um step and on ports from the pin placer; the
-       sign-off's die area goal; run R46
+       sign-off's die area goal (run R52); run R46
    * - T3
      - A further column step of 78.2 um moves ``clk``, the test pins east of
        it, all eight coefficient SRAMs and their reserved-track cover,
@@ -461,8 +461,10 @@ specification, the Makefile and the die sizing.
        horizontal tracks that their output nets need and lifted above the
        band's edge by the nets from the pocket (specification, *Floorplan
        for release 1.3*).
-     - the first global route with no dropped rule (14 tracks over against
-       release 1.1's 21); the tree budget on the routed layout; run R46
+     - the first and second global routes with no dropped rule (4 and 8
+       tracks over against release 1.1's 21 and 50, run R52; the session
+       after the routed repair stays open at 71 against 44); the tree
+       budget on the routed layout (run R50); runs R46 and R52
    * - T4
      - Eleven base and ten jump runs make 21 runs, and the sign-off takes at
        most twelve a bench, so one merged bench fails the design and bench
@@ -481,4 +483,4 @@ specification, the Makefile and the die sizing.
        and committed with its commands (``handoff/release_1.1/``), and the
        hand-off fails without it.
      - ``make handoff-abstract``, seen failing with the ``clk`` pin moved
-       0.92 um and with the reference missing
+       0.92 um and with the reference missing; ``make handoff`` in run R52

@@ -5,46 +5,44 @@ Punata-RDT integration notes
 processor carries eight of them, one for each polarization stream. The
 behaviour at the ports is in *Punata-RDT interface*.
 
-The signed-off hand-off is release 1.1, project commit 21f650d (release
-run R40). Its views are rebuilt from that commit in a clone of their own
-by ``git checkout 21f650d``, then ``make signoff`` and ``make handoff``,
-which write them into ``build/handoff/``. The views that ``make handoff``
-writes at release 1.2's commits (6cea493 to 3ba57f5) come from release
-1.2's ECO layout of run R44, which is not signed off (*Changes from release
-1.1*), and must not be used for the chip. The tables below and the figures
-of *Changes from release 1.1* describe that layout. The tables that name a run are written by
-``make notes RUN=Rnn`` from the build, and other figures name their run.
+The views handed off come from release 1.3's layout of release run R52
+(commit f974612), which is signed off. Release 1.1 (project commit
+21f650d, run R40) stays signed off, and its views are rebuilt from that
+commit in a clone of their own by ``git checkout 21f650d``, then ``make
+signoff`` and ``make handoff``. Release 1.2 (commits 6cea493 to 3ba57f5)
+was an ECO on release 1.1's layout that is not signed off, and its views
+must not be used. The tables that name a run are written by ``make notes
+RUN=Rnn`` from the build, and other figures name their run.
 
 Changes from release 1.1
 ------------------------
 
-Release 1.2 is an ECO on release 1.1's final layout and keeps its outline,
-its 212 pins with their shapes and order, the reserved tracks, the macros
-and the supply. ``make handoff`` writes release 1.1's abstract beside the
-handed-off one and compares them: the pins and the line of reserved tracks
-(207 of 657 open) are the same, and the antenna areas differ on seven input
-pins (``ahb_hwdata[18]``, ``[30]``, ``[31]``, ``in_data[9]``, ``[10]``,
-``[27]``, ``[28]``) whose nets the ECO routed again.
+Release 1.3 adds the prefetch ring to the window unit and runs the whole
+flow again at release 1.1's outline. The die, the core, the 212 pins with
+their shapes, order and use, the reserved tracks, the macro places and the
+supply points are release 1.1's. ``make handoff`` compares the abstract
+with release 1.1's, kept in ``handoff/release_1.1/`` with the commands that
+wrote it, and fails if a pin, its shapes or use, the die or the line of
+open reserved tracks differ (R52: 212 pins with release 1.1's shapes and
+use, 207 of 657 reserved tracks open in both). Antenna areas are compared
+with the layout, not with release 1.1, since they follow the cells that
+each net reaches.
 
 * The host rule of release 1.1 is removed. A load that moves the position
   may be armed at any input rate and takes effect with no stall when the
   core decides it with ``K - N`` of at least 80 instants (specification,
-  *Prefetch ring*). A load with less lead, and the first load on an invalid
+  *Least lead*). A load with less lead, and the first load on an invalid
   model, still refill and stall as in release 1.1. A host that queues loads
   keeps their ``K`` at least 84 instants apart.
-* The timing views, netlist and parasitics come from release 1.2's layout
-  and its own sign-off run. That layout is not signed off: setup misses by
-  3.124 ns at ss on 53 paths into the window's read pointer, the ``clk``
-  skew is 0.702 ns (insertion 3.403 ns at ss), and routing, DRC and LVS
-  fail in the window's ring strip (run R44, ``signoff/pending``). The views
-  and the GDS are therefore estimates of a block that does not yet meet its
-  limits. Release 1.1's views, from run R40 or R44 (the same layout), are
-  the signed-off ones and are rebuilt by ``make handoff
-  HANDOFF_LAYOUT=build/rdt/6_2_final HANDOFF_SIGNOFF=build/signoff/rdt
-  HANDOFF_CHAINS=build/rdt/scan_chains.txt HANDOFF_CLOCKS=build/checks/clocks
-  HANDOFF_CONFIG=signoff/rdt.toml``.
-* The scan chains 0 to 6 hold 693 to 695 flops (653 and 654 before), with
-  the 284 new flops spread over them by location; chain 7 keeps its 424.
+* The timing views, netlist, parasitics and GDS come from release 1.3's
+  layout and its own sign-off run. The ``clk`` insertion delay at ss is
+  3.283 ns (release 1.1: 3.282) with 0.476 ns of skew, and the views'
+  clock tree arcs change with it (*Clocks and resets*). Setup at ss has
+  0.559 ns of slack inside the block (release 1.1: 0.942), and hold at ff
+  0.096 ns (0.066).
+* The scan chains 0 to 6 hold 696 flops each (653 and 654 before), since
+  the 295 new flops are spread over all seven ``clk`` chains; chain 7 keeps
+  its 424 ``hclk`` flops.
 
 Changes from release 1.0
 ------------------------
@@ -121,7 +119,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R44, written by ``flow/integration_tables.py``.
+Run R52, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +149,7 @@ Pins
 
 .. generated: pins
 
-Run R44, written by ``flow/integration_tables.py``.
+Run R52, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +277,7 @@ these bands:
 
 .. generated: bands
 
-Run R44, written by ``flow/integration_tables.py``.
+Run R52, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +338,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R44, written by ``flow/integration_tables.py``.
+Run R52, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -351,11 +349,11 @@ Run R44, written by ``flow/integration_tables.py``.
      - in the netlist
    * - fill
      - ``fill_1``, ``fill_2``
-     - 25,448
+     - 25,596
      - 0
    * - decap
      - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
-     - 227,406
+     - 228,059
      - 0
    * - tap
      - ``tapvpwrvgnd_1``
@@ -363,8 +361,8 @@ Run R44, written by ``flow/integration_tables.py``.
      - 0
    * - antenna diode
      - ``diode_2``
-     - 610
-     - 610
+     - 372
+     - 372
    * - tie
      - ``conb_1``
      - 39
@@ -478,11 +476,11 @@ Clocks and resets
 ``clk`` (85 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
 insertion delay and skew of each tree, from ``make clocks`` on the
 sign-off's parasitics, are given for the chip's balancing. They come from
-the release run R40 (*Runs*).
+release 1.3's release run R52.
 
 .. generated: clocks
 
-Run R44, written by ``flow/integration_tables.py``.
+Run R52, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -495,45 +493,45 @@ Run R44, written by ``flow/integration_tables.py``.
      - skew (ns)
    * - ss_100C_1v60
      - ``clk``
-     - 4,861
-     - 3.403
-     - 2.700
-     - 0.702
+     - 4,872
+     - 3.283
+     - 2.807
+     - 0.476
    * - ss_100C_1v60
      - ``hclk``
      - 424
-     - 1.953
-     - 1.576
-     - 0.377
+     - 1.903
+     - 1.623
+     - 0.280
    * - tt_025C_1v80
      - ``clk``
-     - 4,861
-     - 1.978
-     - 1.498
-     - 0.480
+     - 4,872
+     - 1.877
+     - 1.560
+     - 0.317
    * - tt_025C_1v80
      - ``hclk``
      - 424
-     - 1.083
-     - 0.864
-     - 0.219
+     - 1.056
+     - 0.908
+     - 0.148
    * - ff_n40C_1v95
      - ``clk``
-     - 4,861
-     - 1.347
-     - 1.004
-     - 0.343
+     - 4,872
+     - 1.273
+     - 1.042
+     - 0.230
    * - ff_n40C_1v95
      - ``hclk``
      - 424
-     - 0.733
-     - 0.581
-     - 0.152
+     - 0.716
+     - 0.615
+     - 0.101
 
 .. end of generated: clocks
 
-The specification asks for at most 3.5 ns of ``clk`` insertion at ss; the
-block does not meet it, and the item is open.
+The specification asks for at most 3.5 ns of ``clk`` insertion and 0.6 ns
+of skew at ss, which release 1.3 meets with 3.283 ns and 0.476 ns.
 
 ``rst_n`` and ``hresetn`` are asynchronous and active low, and each must be
 held low for at least 80 ns. Either can be asserted alone. Each is released
@@ -563,7 +561,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R44, written by ``flow/integration_tables.py``.
+Run R52, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -579,49 +577,49 @@ Run R44, written by ``flow/integration_tables.py``.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 693
-     - ``u_host_if.u_fabric_reset_sync.stage[0]$_DFF_PP1_``
-     - ``u_delay_model.head_freq[7]$_DFF_P_``
+     - 696
+     - ``u_host_if.u_access_handshake.response_held[10]$_DFF_P_``
+     - ``u_host_if.overrun_gray[13]$_DFF_PP0_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 695
-     - ``u_delay_model.head_phase[13]$_DFF_P_``
-     - ``u_freq_shift.accumulator[14]$_DFF_P_``
+     - 696
+     - ``u_freq_shift.step[14]$_DFFE_PP_``
+     - ``u_freq_shift.step[13]$_DFFE_PP_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 694
+     - 696
      - ``u_coef_store.coef_macro[4].address1[5]$_DFF_P_``
      - ``u_coef_store.coef_macro[4].enable1$_DFF_PP0_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
-     - 695
-     - ``u_coef_store.coef_macro[5].address1[4]$_DFF_P_``
-     - ``u_coef_store.coef_macro[5].address0[8]$_DFF_P_``
+     - 696
+     - ``u_coef_store.coef_macro[5].address1[5]$_DFF_P_``
+     - ``u_coef_store.coef_macro[5].address1[2]$_DFF_P_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 694
-     - ``u_interpolator.filter_lane[0].tap[19].product_sum[13]$_DFF_P_``
+     - 696
+     - ``u_delay_model.pending_phase[23]$_DFF_P_``
      - ``u_coef_store.coef_macro[5].enable1$_DFF_PP0_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 695
+     - 696
      - ``u_coef_store.coef_macro[6].address1[5]$_DFF_P_``
-     - ``u_coef_store.coef_macro[6].address1[1]$_DFF_P_``
+     - ``u_coef_store.coef_macro[6].address0[8]$_DFF_P_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
-     - 695
+     - 696
      - ``u_coef_store.coef_macro[7].address1[5]$_DFF_P_``
      - ``u_coef_store.coef_macro[7].address1[0]$_DFF_P_``
    * - 7
@@ -629,8 +627,8 @@ Run R44, written by ``flow/integration_tables.py``.
      - ``scan_out[7]``
      - ``hclk``
      - 424
-     - ``u_host_if.access_write_data[31]$_DFF_P_``
-     - ``u_host_if.staging[9].value[15]$_DFF_PP0_``
+     - ``u_host_if.access_write_data[24]$_DFF_P_``
+     - ``u_host_if.address_held[10]$_DFF_P_``
 
 .. end of generated: scan
 
@@ -643,7 +641,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R44, written by ``flow/integration_tables.py``.
+Run R52, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -667,7 +665,7 @@ Run R44, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R44 is 2.09% (37.6 mV) at 173.5 mW.
+The sign-off's static drop of run R52 is 2.09% (37.7 mV) at 174.1 mW.
 
 .. end of generated: supply
 

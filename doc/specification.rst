@@ -955,6 +955,10 @@ horizontal tracks that their nets need (design review, T3):
 Placement repairs setup to a margin of 0.5 ns at ss on its estimates, so
 that the tree is built for the cells that the long paths of the delay model
 and the interpolator need. Release 1.1's placement read -0.043 ns there.
+The repair only sizes cells and swaps pins (+0.705 ns in run R52). With
+buffering allowed it put chains of repeaters into the opening above the
+pocket and the mouths of the channel between columns 0 and 1, and the
+second global route ended 318 tracks over (run R48).
 
 Clock tree
 ~~~~~~~~~~
@@ -1211,8 +1215,11 @@ Manufacturability rules
 ECO for release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is built as an ECO on release 1.1's final layout, because the
-rest of the block is signed off and must stay as it is. Release 1.1's RTL,
+Release 1.2 was built as an ECO on release 1.1's final layout, because the
+rest of the block was signed off and had to stay as it was. It did not
+close (runs R43 and R44), and its patch, stage and targets left the head
+with release 1.3. The description below is that of release 1.2's commits
+(6cea493 to 3ba57f5). Release 1.1's RTL,
 flow scripts and layout are frozen, and make rebuilds that layout from the
 committed files. The change is a patch in ``eco/`` (RTL, model and
 testbench) that make applies to a copy. The copy is synthesized, and the

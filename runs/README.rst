@@ -452,3 +452,83 @@ something follows the table.
      - 9,827 router faults, 1,117 DRC
      - 31,064 cells, 50.6%; 2,114 added, 102 removed
      - ``r44_release.rst``
+   * - R45
+     - release 1.3's sources, commit 9d1093f
+     - function group of the sign-off (both benches), model test, the full-rate jump run failing on release 1.1's RTL
+     -
+     -
+     -
+     -
+     -
+     - 31,070 cells in synthesis
+     - ``r45_sources.rst``
+   * - R46
+     - release 1.2's netlist, flow 2bbe69d to fbe4b9d
+     - fixed outline, pin table, ring region in seven trials
+     - +0.933 placed (trial 5)
+     -
+     - +0.085 (trial 7)
+     - 21 / 22 / 9 (trial 7)
+     - 0
+     - 31,074 cells, 48.6% to 50.4%
+     - ``r46_floorplan.rst``
+   * - R47
+     - commit c0bbc7e, empty build
+     - whole sign-off: 29 passed, record failed on release 1.1's figures; clocks own check fails (3.821 / 0.756 ns)
+     - +0.176
+     -
+     - +0.072
+     - 102 / 326 / 170
+     - 0
+     - 31,060 cells, 48.1% to 50.4%
+     - ``r47_first_flow.rst``
+   * - R48
+     - commit fba1ca5
+     - route and antenna stages, clk 3.841 / 0.664 ns
+     - +0.223
+     -
+     - +0.072
+     - 10 / 318 / 144
+     - 0
+     -
+     - ``r47_first_flow.rst``
+   * - R49
+     - R50 trial 2 with the placement repair in three forms
+     - placement; route for the kept form
+     - +0.705 placed
+     -
+     -
+     - 2 / 68 / 63
+     - 0
+     -
+     - ``r47_first_flow.rst``
+   * - R50
+     - commits d5e9ff6 to ffb0c28 on R48's placement
+     - four clock tree trials, clk 3.841 to 3.204 ns, skew 0.664 to 0.460 ns
+     - +0.382 (trial 4)
+     -
+     - +0.089
+     - 3 / 13 / 127 (trial 4)
+     - 0
+     -
+     - ``r50_clock_tree.rst``
+   * - R51
+     - commit f974612
+     - the released flow, clk 3.283 / 0.476 ns
+     - +0.387 (route stage)
+     -
+     - +0.112
+     - 4 / 8 / 71
+     - 0
+     -
+     - ``r50_clock_tree.rst``
+   * - R52
+     - commit f974612, clean clone, empty build
+     - release run: SIGNOFF PASS with 29 and every own check, release run SIGNOFF PASS with 30 (exit 0), hand-off views checked; R51's layout byte for byte
+     - +0.559
+     -
+     - +0.096
+     - 4 / 8 / 71
+     - 0
+     - 31,060 cells, 48.1% to 50.4%
+     - ``r52_release.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 rdt,bench_latency_cycles,11
 rdt,bench_samples_per_cycle,2
-rdt,cell_area_um2,431645
+rdt,cell_area_um2,443560
 rdt,core_area_um2,5.95971e+06
 rdt,die_area_um2,6.08913e+06
 rdt,excepted_endpoints,1792
 rdt,exceptions,12
-rdt,hold_slack_ns,0.066138
+rdt,hold_slack_ns,0.096296
 rdt,max_delays_ns,11.764
 rdt,period_ns,11.764
-rdt,power_mw,172.551
-rdt,setup_slack_ns,0.942159
-rdt,synth_cells,30477
-rdt,timed_endpoints,21894
-rdt,wire_length_um,3.48535e+06
+rdt,power_mw,174.116
+rdt,setup_slack_ns,0.558657
+rdt,synth_cells,31070
+rdt,timed_endpoints,23114
+rdt,wire_length_um,3.5616e+06
 rdt-eco,bench_latency_cycles,11
 rdt-eco,bench_samples_per_cycle,2
 rdt-eco,cell_area_um2,452692
