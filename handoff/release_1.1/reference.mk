@@ -8,4 +8,5 @@ reference-abstract:
 	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/design.log)
 	$(PYTHON) flow/check_abstract.py --abstract $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL).def \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --settings flow/settings.tcl | tee $(HANDOFF_WORK)/abstract.txt
+	sed -i '1{/^# generated-by:/d}' $(HANDOFF_DIR)/$(DESIGN).lef
 	md5sum $(FINAL).def $(HANDOFF_DIR)/$(DESIGN).lef
