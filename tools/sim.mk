@@ -5,7 +5,10 @@ BENCH_RUNS     := workload rate160 loads behind core_reset fabric_reset \
                   jump_full jump_series jump_lead jump_phase jump_400 jump_queue \
                   jump_catchup jump_short jump_abort jump_overrun
 BENCH_DIR      := build/bench
-BENCH_PERIOD   := 11.764
+BENCH_PERIOD   ?= 11.764
+# The 100 MHz grade's runs, 0.5% under its period so that the phase between
+# the clocks walks as it does at 85 MHz.
+GRADE_PERIOD   := 9.95
 BENCH_SEED     := 1
 BENCH_JOBS     ?= 4
 
@@ -23,7 +26,7 @@ POPPY          := poppy
 VERILATOR      := verilator
 PYTHON         ?= python3
 
-.PHONY: bench bench-poppy bench-verilator cases model-test
+.PHONY: bench bench-poppy bench-verilator bench-grade cases model-test
 
 bench: bench-verilator bench-poppy
 
@@ -43,21 +46,21 @@ define bench_verdict
 	done; exit $$fail
 endef
 
-# $(call poppy_bench,DIR,SOURCES,RUNS)
+# $(call poppy_bench,DIR,SOURCES,RUNS[,PERIOD])
 define poppy_bench
 	@mkdir -p $(1)
 	@printf '%s\n' $(BENCH_DEFINES) $(2) > $(1)/files.f
 	@for run in $(3); do \
 	    rm -f $(1)/$$run.rc; \
 	    $(POPPY) sim -f $(1)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
-	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(1)/$$run.log \
+	        +test=$$run +period_ns=$(or $(4),$(BENCH_PERIOD)) > $(1)/$$run.log \
 	        2> $(1)/$$run.err && status=0 || status=$$?; \
 	    echo $$status > $(1)/$$run.rc; \
 	done
 	$(call bench_verdict,$(1),$(3))
 endef
 
-# $(call verilator_bench,DIR,SOURCES,RUNS)
+# $(call verilator_bench,DIR,SOURCES,RUNS[,PERIOD])
 define verilator_bench
 	@mkdir -p $(1)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
@@ -66,7 +69,7 @@ define verilator_bench
 	    || { tail -30 $(1)/build.log; exit 1; }
 	@for run in $(3); do \
 	    rm -f $(1)/$$run.rc; \
-	    $(1)/obj/V$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD) \
+	    $(1)/obj/V$(BENCH_TOP) +test=$$run +period_ns=$(or $(4),$(BENCH_PERIOD)) \
 	        > $(1)/$$run.log 2>&1 && status=0 || status=$$?; \
 	    echo $$status > $(1)/$$run.rc; \
 	done
@@ -85,6 +88,10 @@ bench-poppy:
 
 bench-verilator:
 	$(call verilator_bench,$(BENCH_DIR)/verilator,$(BENCH_SOURCES),$(BENCH_RUNS))
+
+# Every run in both simulators at the 100 MHz grade's period.
+bench-grade:
+	$(call bench_runs,$(BENCH_DIR)/grade,$(BENCH_SOURCES),$(BENCH_RUNS),$(GRADE_PERIOD))
 
 cases:
 	$(PYTHON) model/gen_cases.py --summary
