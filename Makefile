@@ -37,6 +37,11 @@ CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 FUNC_SDC      := constraints/func.sdc
 SHIFT_SDC     := constraints/shift.sdc
 SDC_FILES     := $(FUNC_SDC) $(SHIFT_SDC) constraints/block.sdc
+# The layout is built for the 100 MHz grade, and both grades' sign-off
+# configurations read it, each with its own periods in both modes.
+CLK_PERIOD_NS  ?= 10.0
+FUNC_PERIOD_NS ?= 10.0
+export CLK_PERIOD_NS FUNC_PERIOD_NS
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # FINAL LAYOUT
@@ -69,7 +74,7 @@ STAMP          = $(PYTHON) flow/stamp.py
 STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
                  SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) SRAM_LIB=$(SRAM_VIEW_LIB) RC_FILE=$(RC_FILE) \
-                 FUNC_SDC=$(FUNC_SDC) PADDING_TCL=$(PADDING_TCL) SRAM=$(SRAM) RCX_RULES=$(RCX_RULES) PYTHON=$(PYTHON) \
+                 FUNC_SDC=$(FUNC_SDC) CLK_PERIOD_NS=$(CLK_PERIOD_NS) FUNC_PERIOD_NS=$(FUNC_PERIOD_NS) PADDING_TCL=$(PADDING_TCL) SRAM=$(SRAM) RCX_RULES=$(RCX_RULES) PYTHON=$(PYTHON) \
                  $(foreach corner,$(TIMING_CORNERS),CORNER_LIB_$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib \
                      RC_RULES_$(corner)=$(RC_RULES_$(corner)))
 
@@ -99,6 +104,7 @@ synth: $(SYNTH_DIR)/synth.v
 
 $(BUILD)/keys/synth: FORCE $(SRAM_VIEW_LIB) | $(BUILD)/keys
 	$(STAMP) $@ --set "tools=$(SYNTH_VERSION)" --set "dont_use=$(DONT_USE)" \
+	    --set "periods=$(CLK_PERIOD_NS) $(FUNC_PERIOD_NS)" \
 	    $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SRAM_VIEW_LIB) $(SLOW_LIB)
 
 $(SYNTH_DIR)/synth.v: $(BUILD)/keys/synth $(SRAM_VIEW_LIB)
@@ -333,6 +339,18 @@ handoff: handoff-abstract $(HANDOFF_LAYOUT).gds
 	cd $(HANDOFF_DIR) && ls -l $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc audit.txt \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
 
+# TIMING READ
+# A saved stage timed again without changes, with the 200 worst ends in
+# READ_STAGE.read.worst.tsv (make timing-read READ_STAGE=4_place), and those
+# ends sorted by pipeline stage and unit.
+READ_STAGE ?= 4_place
+
+.PHONY: timing-read
+
+timing-read: $(BUILD)/$(READ_STAGE).odb
+	$(STAGE_ENV) READ_STAGE=$(READ_STAGE) $(call run_pnr,flow/timing_read.tcl,$(BUILD)/$(READ_STAGE).read.log)
+	$(PYTHON) flow/endpoint_stages.py --ends $(BUILD)/$(READ_STAGE).read.worst.tsv --period $(CLK_PERIOD_NS)
+
 # CLOCK TREE BUDGET
 # The stages to the latest and the earliest register of clk at ss, on the
 # sign-off's parasitics, for the budget table of the specification.
@@ -384,7 +402,8 @@ equiv: $(BUILD)/3_global.odb
 	$(call run_equiv,$(BUILD)/3_global.v)
 
 early: $(BUILD)/3_global.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_global.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_global.def --out build/signoff/early
+	signoff run signoff/$(DESIGN)_100.toml --early $(BUILD)/3_global.def --out build/signoff/early_100
 
 power-sources: $(BUILD)/2_floorplan.odb
 	$(PYTHON) flow/power_sources.py --def $(BUILD)/2_floorplan.def
@@ -392,13 +411,16 @@ power-sources: $(BUILD)/2_floorplan.odb
 ci-flow: check-floorplan equiv early
 
 # PROJECT TARGETS
+# The 85 MHz grade's configuration, and the 100 MHz grade's beside it.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+GRADE_CONFIG   := signoff/$(DESIGN)_100.toml
 # Extra options of the sign-off run, such as --record for a run whose figures
 # become the new reference (make signoff SIGNOFF_ARGS=--record).
 SIGNOFF_ARGS   ?=
 
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_100
 
 # The full-rate jump run on release 1.1's RTL, where it must fail with pairs
 # off the steady schedule. The RTL is taken from the release's commit, and
@@ -438,6 +460,7 @@ ci:
 # of the targets that sign-off does not measure.
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 clean:

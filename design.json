@@ -43,7 +43,8 @@
       "+test=ahb",
       "+test=clamp",
       "+test=restart",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=jump_full"
     ]
   },
   "spec": "doc/specification.rst",

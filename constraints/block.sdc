@@ -1,5 +1,8 @@
 set core_period [get_property [get_clocks clk] period]
 set host_period [get_property [get_clocks hclk] period]
+# The functional period of clk, which bounds the crossings and the reset
+# inputs in every mode (checked in func.sdc and shift.sdc).
+set functional_period $::env(FUNC_PERIOD_NS)
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk hclk}]
@@ -66,15 +69,15 @@ set_input_delay {*}$host_edge -add_delay -min 0.0 [get_ports scan_en]
 # CROSSINGS BETWEEN clk AND hclk
 # The two clocks are asynchronous. Every crossing passes a synchronizer or
 # carries data held stable by a handshake, so each direction is bounded to the
-# specification's crossing limit, without clock latency, and has no hold check.
-set_max_delay 11.764 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# functional period, without clock latency, and has no hold check.
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 11.764 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # RESETS
 # rst_n and hresetn are asserted asynchronously and released through a
 # synchronizer in their own domain, so they have no input delay. Their paths
-# are bounded to the specification's crossing limit and have no hold check.
-set_max_delay 11.764 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# are bounded to the functional period and have no hold check.
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -1,3 +1,10 @@
+# PERIODS
+# The crossings and the reset inputs keep the functional bound in this mode
+# too (FUNC_PERIOD_NS, constraints/block.sdc), which each configuration sets.
+if {![info exists ::env(FUNC_PERIOD_NS)] || ![string is double -strict $::env(FUNC_PERIOD_NS)]} {
+    error "constraints: FUNC_PERIOD_NS must be set to a period in ns"
+}
+
 # CORE CLOCK
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.35 [get_clocks clk]
