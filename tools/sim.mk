@@ -26,7 +26,7 @@ POPPY          := poppy
 VERILATOR      := verilator
 PYTHON         ?= python3
 
-.PHONY: bench bench-poppy bench-verilator bench-grade cases model-test
+.PHONY: bench bench-poppy bench-verilator bench-grade bench-burst cases model-test
 
 bench: bench-verilator bench-poppy
 
@@ -92,6 +92,14 @@ bench-verilator:
 # Every run in both simulators at the 100 MHz grade's period.
 bench-grade:
 	$(call bench_runs,$(BENCH_DIR)/grade,$(BENCH_SOURCES),$(BENCH_RUNS),$(GRADE_PERIOD))
+
+# The burst bench, a top of its own, in both simulators at both periods.
+BURST_SOURCES  = $(BENCH_MODELS) $(BENCH_RTL) tb/rdt_burst_tb.sv
+
+bench-burst: BENCH_TOP := rdt_burst_tb
+bench-burst:
+	$(call bench_runs,$(BENCH_DIR)/burst,$(BURST_SOURCES),burst)
+	$(call bench_runs,$(BENCH_DIR)/burst_grade,$(BURST_SOURCES),burst,$(GRADE_PERIOD))
 
 cases:
 	$(PYTHON) model/gen_cases.py --summary
