@@ -39,3 +39,13 @@ plusargs = [
     "+test=jump_abort",
     "+test=jump_overrun",
 ]
+
+# BURST BENCH
+# Input beats in bursts on consecutive cycles after a jump decided with more
+# than the least lead, where the running ring leaves the prefetch one read
+# in eight pairs and a lost read delays the jump's first pair.
+[[extra_bench]]
+top = "rdt_burst_tb"
+files = ["tb/rdt_burst_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=burst"]

@@ -47,3 +47,13 @@ plusargs = [
     "+test=jump_abort +period_ns=9.95",
     "+test=jump_overrun +period_ns=9.95",
 ]
+
+# BURST BENCH
+# Input beats in bursts on consecutive cycles after a jump decided with more
+# than the least lead, where the running ring leaves the prefetch one read
+# in eight pairs and a lost read delays the jump's first pair.
+[[extra_bench]]
+top = "rdt_burst_tb"
+files = ["tb/rdt_burst_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=burst +period_ns=9.95"]
