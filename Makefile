@@ -273,10 +273,10 @@ SIGNOFF_SPEF_DIR := $(HANDOFF_SIGNOFF)/parasitics
 SLOW_CORNER      := $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
 HANDOFF_ENV       = $(STAGE_ENV) HANDOFF_ODB=$(HANDOFF_LAYOUT).odb
 
-# $(call handoff_view,CORNER,SDC,VIEW)
+# $(call handoff_view,CORNER,SDC,VIEW,PERIOD)
 define handoff_view
-	$(HANDOFF_ENV) HANDOFF_STEP=model HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
-	    HANDOFF_SPEF=$(SIGNOFF_SPEF_DIR)/$(1).spef HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) HANDOFF_LIBRARY=$(DESIGN)_$(1) \
+	$(HANDOFF_ENV) CLK_PERIOD_NS=$(4) FUNC_PERIOD_NS=$(4) HANDOFF_STEP=model HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
+	    HANDOFF_SPEF=$(SIGNOFF_SPEF_DIR)/$(1).spef HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) HANDOFF_LIBRARY=$(patsubst %_func,%,$(patsubst %_shift,%,$(basename $(notdir $(3))))) \
 	    $(call run_pnr,flow/handoff.tcl,$(basename $(3)).log)
 	$(call check_constraints_log,$(basename $(3)).log)
 endef
@@ -285,26 +285,46 @@ endef
 # the chip would check the interface with its own uncertainty alone. The
 # handed-off view carries the block's uncertainty in those arcs, and is
 # checked against the views of both modes as written.
-# $(call handoff_corner,CORNER)
+# $(call handoff_corner,CORNER,GRADE,PERIOD)
 define handoff_corner
-	$(call handoff_view,$(1),$(HANDOFF_WORK)/func.sdc,$(HANDOFF_WORK)/$(DESIGN)_$(1)_func.lib)
-	$(call handoff_view,$(1),$(HANDOFF_WORK)/shift.sdc,$(HANDOFF_WORK)/$(DESIGN)_$(1)_shift.lib)
-	$(PYTHON) flow/add_uncertainty.py --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc \
-	    --view $(HANDOFF_WORK)/$(DESIGN)_$(1)_func.lib --out $(HANDOFF_DIR)/$(DESIGN)_$(1).lib
-	$(PYTHON) flow/check_views.py --view $(HANDOFF_DIR)/$(DESIGN)_$(1).lib \
-	    --mode func=$(HANDOFF_WORK)/$(DESIGN)_$(1)_func.lib shift=$(HANDOFF_WORK)/$(DESIGN)_$(1)_shift.lib
-	cp $(SIGNOFF_SPEF_DIR)/$(1).spef $(HANDOFF_DIR)/$(DESIGN)_$(1).spef
+	$(call handoff_view,$(1),$(HANDOFF_WORK)/$(2)_func.sdc,$(HANDOFF_WORK)/$(2)_$(1)_func.lib,$(3))
+	$(call handoff_view,$(1),$(HANDOFF_WORK)/$(2)_shift.sdc,$(HANDOFF_WORK)/$(2)_$(1)_shift.lib,$(3))
+	$(PYTHON) flow/add_uncertainty.py --sdc $(HANDOFF_DIR)/$(2)_func.sdc \
+	    --view $(HANDOFF_WORK)/$(2)_$(1)_func.lib --out $(HANDOFF_DIR)/$(2)_$(1).lib
+	$(PYTHON) flow/check_views.py --view $(HANDOFF_DIR)/$(2)_$(1).lib \
+	    --mode func=$(HANDOFF_WORK)/$(2)_$(1)_func.lib shift=$(HANDOFF_WORK)/$(2)_$(1)_shift.lib
 endef
 
-# $(call handoff_mode,MODE,SDC)
+# $(call handoff_mode,MODE,SDC,GRADE,PERIOD)
 define handoff_mode
-	$(HANDOFF_ENV) HANDOFF_STEP=mode HANDOFF_SPEF=$(SIGNOFF_SPEF_DIR)/$(SLOW_CORNER).spef \
-	    HANDOFF_SDC=$(2) HANDOFF_OUT=$(HANDOFF_DIR)/$(DESIGN)_$(1).sdc \
-	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/$(1).log)
-	$(call check_constraints_log,$(HANDOFF_WORK)/$(1).log)
-	sed '/^set_driving_cell/d' $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc > $(HANDOFF_WORK)/$(1).sdc
-	! grep -n set_driving_cell $(HANDOFF_WORK)/$(1).sdc
+	$(HANDOFF_ENV) CLK_PERIOD_NS=$(4) FUNC_PERIOD_NS=$(4) HANDOFF_STEP=mode HANDOFF_SPEF=$(SIGNOFF_SPEF_DIR)/$(SLOW_CORNER).spef \
+	    HANDOFF_SDC=$(2) HANDOFF_OUT=$(HANDOFF_DIR)/$(3)_$(1).sdc \
+	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/$(3)_$(1).log)
+	$(call check_constraints_log,$(HANDOFF_WORK)/$(3)_$(1).log)
+	sed '/^set_driving_cell/d' $(HANDOFF_DIR)/$(3)_$(1).sdc > $(HANDOFF_WORK)/$(3)_$(1).sdc
+	! grep -n set_driving_cell $(HANDOFF_WORK)/$(3)_$(1).sdc
 endef
+
+# Both modes' constraints and a timing view for each corner, for one grade:
+# rdt at 85 MHz, rdt_100 at 100 MHz, from the one layout.
+# $(call handoff_grade,GRADE,PERIOD)
+define handoff_grade
+	$(call handoff_mode,func,$(FUNC_SDC),$(1),$(2))
+	$(call handoff_mode,shift,$(SHIFT_SDC),$(1),$(2))
+	$(PYTHON) flow/check_sdc.py --sdc $(HANDOFF_DIR)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)_shift.sdc \
+	    --netlist $(HANDOFF_DIR)/$(DESIGN).v --top $(DESIGN) --sram-lib $(SRAM_VIEW_LIB) \
+	    --liberty $(foreach corner,$(HANDOFF_CORNERS),$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
+	    --script flow/check_sdc.tcl --out $(HANDOFF_WORK)/sdc_$(1)
+	$(call handoff_corner,ss_100C_1v60,$(1),$(2))
+	$(call handoff_corner,tt_025C_1v80,$(1),$(2))
+	$(call handoff_corner,ff_n40C_1v95,$(1),$(2))
+endef
+
+HANDOFF_GRADES := $(DESIGN) $(DESIGN)_100
+HANDOFF_FILES   = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v audit.txt \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef) \
+                  $(foreach grade,$(HANDOFF_GRADES),$(grade)_func.sdc $(grade)_shift.sdc \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(grade)_$(corner).lib))
 
 $(REFERENCE_FILES):
 	@echo "handoff: $@ is missing, so the abstract cannot be compared with release 1.1's ($(HANDOFF_REFERENCE)/README.rst)"; exit 1
@@ -323,21 +343,14 @@ handoff: handoff-abstract $(HANDOFF_LAYOUT).gds
 	@# The parasitics are the sign-off's own, from its whole run on this layout.
 	$(PYTHON) flow/check_parasitics.py --report $(dir $(SIGNOFF_SPEF_DIR))report.json --def $(HANDOFF_LAYOUT).def \
 	    --spef $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
-	$(call handoff_mode,func,$(FUNC_SDC))
-	$(call handoff_mode,shift,$(SHIFT_SDC))
-	$(PYTHON) flow/check_sdc.py --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
-	    --netlist $(HANDOFF_DIR)/$(DESIGN).v --top $(DESIGN) --sram-lib $(SRAM_VIEW_LIB) \
-	    --liberty $(foreach corner,$(HANDOFF_CORNERS),$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
-	    --script flow/check_sdc.tcl --out $(HANDOFF_WORK)/sdc
-	$(call handoff_corner,ss_100C_1v60)
-	$(call handoff_corner,tt_025C_1v80)
-	$(call handoff_corner,ff_n40C_1v95)
+	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_SPEF_DIR)/$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; done
+	$(call handoff_grade,$(DESIGN),11.764)
+	$(call handoff_grade,$(DESIGN)_100,10.0)
 	cp $(HANDOFF_LAYOUT).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	@# The audit report goes with the views whether or not it passes; its verdict is in the report.
 	-$(MAKE) --no-print-directory audit AUDIT_DEF=$(HANDOFF_LAYOUT).def AUDIT_REPORT=$(HANDOFF_WORK)/audit.txt
 	cp $(HANDOFF_WORK)/audit.txt $(HANDOFF_DIR)/audit.txt
-	cd $(HANDOFF_DIR) && ls -l $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc audit.txt \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
+	cd $(HANDOFF_DIR) && ls -l $(HANDOFF_FILES)
 
 # TIMING READ
 # A saved stage timed again without changes, with the 200 worst ends in
