@@ -61,9 +61,13 @@ PADDING_TCL   := $(VIEWS_DIR)/padding.tcl
 # SYNTHESIS
 SYNTH_DIR     := $(BUILD)/synth
 # Flops with a scan input or an enable pin are kept out of synthesis, so that
-# every flop is a plain one whose scan twin the layout can swap in.
+# every flop is a plain one whose scan twin the layout can swap in. The full
+# adders are kept out too: their sum output takes 1.0 to 1.2 ns at ss, and
+# eight levels of them in each carry-save tree left 0.311 ns at placement at
+# 10.0 ns, where XOR and majority gates left 0.749 ns (runs R53, R54).
 DONT_USE      := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
-                 sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+                 sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* \
+                 sky130_fd_sc_hd__fa_*
 
 # LAYOUT
 FLOW_TCL      := flow/settings.tcl flow/setup.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
@@ -363,6 +367,22 @@ READ_STAGE ?= 4_place
 timing-read: $(BUILD)/$(READ_STAGE).odb
 	$(STAGE_ENV) READ_STAGE=$(READ_STAGE) $(call run_pnr,flow/timing_read.tcl,$(BUILD)/$(READ_STAGE).read.log)
 	$(PYTHON) flow/endpoint_stages.py --ends $(BUILD)/$(READ_STAGE).read.worst.tsv --period $(CLK_PERIOD_NS)
+
+# DELAY CELL GROWTH
+# Growth of each clk register's arrival from the clock stage's extracted
+# clock wires to the final layout on the sign-off's slow-corner parasitics,
+# fitted per ns of clock path and per ns of delay cell, for tree_pad_growth.
+# PAD_FIT_SPEF=extract extracts the final layout with the slow-corner rules.
+PAD_FIT_SPEF ?= $(SIGNOFF_SPEF_DIR)/$(SLOW_CORNER).spef
+
+.PHONY: pad-fit
+
+pad-fit: $(BUILD)/6_0_clock.def $(FINAL).def
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) flow/pad_fit.py --clock-def $(BUILD)/6_0_clock.def --final-def $(FINAL).def \
+	    --final-spef $(PAD_FIT_SPEF) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --sram-lef $(SRAM_LEF) \
+	    --cell-lib $(SLOW_LIB) --sram-lib $(SRAM_VIEW_LIB) --sdc $(FUNC_SDC) --rcx-rules $(RCX_RULES) \
+	    --out $(CHECKS_DIR)/pad_fit --threads 4 | tee $(CHECKS_DIR)/pad_fit.txt
 
 # CLOCK TREE BUDGET
 # The stages to the latest and the earliest register of clk at ss, on the

@@ -99,7 +99,11 @@ set tree_leaf_small_cell sky130_fd_sc_hd__clkbuf_8
 set tree_standin_cell    sky130_fd_sc_hd__clkbuf_8
 set tree_leaf_small      12         ;# sinks at most under the smaller leaf
 set tree_leaf_size       24         ;# sinks
-set tree_leaf_load       0.14       ;# pF
+# A leaf's load is estimated from a star of wires before routing. A leaf of
+# 0.13 pF that joined an SRAM clock pin and a register 565 um apart read
+# 157 ps of slew at tt once routed with the SRAM pin's antenna diodes
+# (run R54), above the 150 ps that sign-off allows.
+set tree_leaf_load       0.12       ;# pF
 set tree_fanout          8
 set tree_load            0.40       ;# pF, bank drivers
 set tree_gate_leaves     4          ;# leaves that a gate drives without bank drivers
@@ -114,10 +118,12 @@ set tree_center_sweeps   4          ;# passes that move each top cell to the med
 set tree_top_pin_cap     0.009      ;# pF, input of the top inverter
 set tree_wire_cap        0.000215   ;# pF/um, the clock layer's estimate
 set tree_free_bank       64         ;# free-running sinks under one stand-in
-# A stand-in's sinks span no more than a bank driver's load. At 0.50 pF four
-# host registers in the pocket shared one with coef_macro[4]'s SRAM clock
-# 500 um east, and that bank was the latest on the clock wires.
-set tree_free_load       0.40       ;# pF
+# A stand-in's sinks span no more than half a bank driver's load. At 0.50 pF
+# four host registers in the pocket shared one with coef_macro[4]'s SRAM
+# clock 500 um east, and at 0.40 pF two lone SRAM enable registers 1,170 um
+# of star wire apart shared one, whose two leaves were 0.2 ns later than any
+# other on the clock wires, so 555 leaves took delay cells (run R54).
+set tree_free_load       0.20       ;# pF
 set tree_halo            8.0        ;# um kept from a macro
 set tree_hoist_window    0.40       ;# ns below the latest arrival at placement
 set tree_hoist_rounds    1
