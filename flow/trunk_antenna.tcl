@@ -105,6 +105,36 @@ foreach item $slow_pins {
 }
 read_sdc $::env(FUNC_SDC)
 
+# HOLD AT FF
+# The routed repairs extract both corners with the slow corner's rules,
+# where sign-off reads the fast corner with its own: run R56 ended with a
+# scan input at -0.003 ns of hold at ff, which the repairs had read at
+# +0.035 ns. Ends within the margin below on the fast corner's rules get a
+# delay cell at their pin, where setup at ss leaves it room.
+set hold_final_margin 0.05
+set hold_final_room   1.0
+set hold_final_cell   sky130_fd_sc_hd__dlygate4sd1_1
+extract_parasitics -ext_model_file $::env(RC_RULES_ff_n40C_1v95) {*}[tool_options extract_parasitics]
+set hold_pins [lmap end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $hold_final_margin] { get_property $end endpoint }]
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+foreach pin $hold_pins {
+    set name [get_full_name $pin]
+    if {[get_property $pin slack_max] < $hold_final_room} {
+        puts "trunk antenna: $name within $hold_final_margin ns of a hold miss, left for its setup"
+        continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set iterm [$inst findITerm [get_property $pin name]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    insert_buffer -buffer_cell $hold_final_cell -load_pins $pin -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name hold_final_buf -net_name hold_final_net
+    $inst setDoNotTouch $touch
+    puts "trunk antenna: $name within $hold_final_margin ns of a hold miss at ff, a delay cell at its pin"
+}
+
 # OUTPUT PORTS
 # The port buffers are held, so no repair resizes them, and the antenna
 # stage's slew ECO buffers inputs only: run R36 ended the antenna stage with
