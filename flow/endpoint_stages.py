@@ -25,6 +25,8 @@ STAGES = [
     (r"^u_ingress\.", "ingress", "0, 1", "ingress register and buffer write"),
     (r"^u_egress\.|^out_", "egress", "11", "egress register"),
     (r"^u_host_if\.|^ahb_", "host interface", "hclk", "host port"),
+    (r"^u_\w+\..*_gate\.u_cell", "clock gates", "-", "gate enables"),
+    (r"^u_(core|fabric)_reset\.", "resets", "-", "reset synchronizers"),
 ]
 
 # Late cells and nets carry the constraints' 5% derate.
@@ -58,7 +60,10 @@ def main():
         except (KeyError, ValueError) as error:
             print(f"CHECK FAIL endpoint stages: line for {row.get('end')} cannot be read ({error})")
             return 1
-        unit, edge, step = classify(row["register"])
+        if row.get("check") in ("recovery", "removal"):
+            unit, edge, step = "resets", "-", "reset recovery"
+        else:
+            unit, edge, step = classify(row["register"])
         if unit == "unmapped":
             unmapped.append(row["register"])
         data = values["launch"] + values["logic"] + values["buffer"] + values["wire"]
