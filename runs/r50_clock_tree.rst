@@ -1,5 +1,5 @@
 R50 and R51: release 1.3's clock tree, and the flow that was released
-====================================================================
+=====================================================================
 
 R47 and R48 missed the ``clk`` limits (3.821 / 0.756 ns and 3.841 / 0.664
 ns at ss). R50 is four trials on the clock tree, each on R48's placement
