@@ -279,7 +279,7 @@ second cycle is taken as usual. A transfer that gets ERROR changes nothing.
    * - coefficient access that the core refuses, because a pair is still
        between its issue and its coefficient capture
      - ERROR
-     - 11
+     - 11 at 85 MHz, not counted at 100 MHz
      - not reached (see *When requests meet*)
    * - coefficient access in progress when the core reset is seen
      - ERROR
@@ -287,16 +287,17 @@ second cycle is taken as usual. A transfer that gets ERROR changes nothing.
      - ``test=reset_sweep``
    * - any other coefficient access
      - OKAY
-     - 10
+     - 10 at 85 MHz, 9 at 100 MHz
      - each run that loads coefficients
 
 A coefficient access waits for a handshake with the core. The request leaves
 at the edge after the address phase and passes three ``clk`` stages. The core
 takes four cycles for the SRAM access and one to toggle the acknowledge, which
 passes three ``hclk`` stages. One more edge registers the answer, and the cycle
-after it gives the response. At the specification's clocks this gives 10
-cycles. A synchronizer that resolves a cycle late can add one cycle on either
-side. The testbench fails an access that takes more than 16 cycles and stops
+after it gives the response. With ``hclk`` at 20 ns this gives 10 cycles with
+``clk`` at 85 MHz and 9 cycles at 100 MHz, since the eight ``clk`` cycles of
+the request and the core's access take 94.1 ns against 80.0 ns. A
+synchronizer that resolves a cycle late can add one cycle on either side. The testbench fails an access that takes more than 16 cycles and stops
 at 200.
 
 Register map
