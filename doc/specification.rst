@@ -61,7 +61,7 @@ Clocks, resets and modes
      - drives
    * - core
      - ``clk``
-     - 11.764 ns (85 MHz)
+     - 11.764 ns (85 MHz), or 10.0 ns (100 MHz) in the faster grade
      - 0.05 ns, 0.35 ns
      - datapath, SRAMs, delay model
    * - fabric
@@ -72,6 +72,40 @@ Clocks, resets and modes
 
 The two clocks are asynchronous. Timing is met at ss, 1.60 V, 100 C with 5%
 on-chip variation, and hold also at ff.
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two grades, which differ only in the ``clk`` period: 85
+MHz (``rdt``, 11.764 ns, 170 Msps) and 100 MHz (``rdt_100``, 10.0 ns, 200
+Msps). The behaviour at the ``clk`` ports is the same cycle for cycle, with
+a latency of 11 cycles, and so are the pins, the outline and the views'
+names. The layout is built with the 100 MHz constraints.
+
+* The constraints take two periods from the environment, which each
+  sign-off configuration sets in both modes: ``CLK_PERIOD_NS``, the period
+  of ``clk`` in ``func``, and ``FUNC_PERIOD_NS``, the bound of every
+  crossing and reset input. Both are 11.764 ns in ``rdt`` and 10.0 ns in
+  ``rdt_100``. The scan ports' budgets stay shares of each mode's own
+  clock, and ``shift`` runs both clocks at 40 ns in either grade.
+* The port budgets are the same in ns in both grades (ingress 4.7 ns,
+  egress 5.9 ns, AHB-Lite 9.0 ns on ``hclk``), since they come from the
+  neighbours' wires and clock-to-output.
+* The 100 MHz grade's testbench runs use ``clk`` at 9.95 ns, within 1% of
+  its period. At exactly 10.0 ns against the 20 ns ``hclk``, every reset
+  release that the testbench may choose falls within 2 ns of an ``hclk``
+  edge, so the reset runs never end, and every run would see one phase
+  between the clocks. At 9.95 ns the phase walks 0.1 ns an ``hclk`` cycle.
+  The power workload runs at 10.0 ns. The four-state reset check runs at 85
+  MHz only, since it does not depend on the period.
+* A coefficient access takes 10 ``hclk`` cycles at 85 MHz and 9 at 100 MHz
+  (*Punata-RDT interface*). The arguments that rest on the ratio of the two
+  clocks hold at both periods (*Coefficient access* and *Crossings*).
+
+Synthesis keeps the kit's full-adder cells out of the netlist. Their sum
+output takes 1.0 to 1.2 ns at ss, and each filter lane's carry-save tree
+has eight levels of 3:2 compressors, which left 0.31 ns of slack at
+placement against 0.75 ns with XOR and majority gates (runs R53 and R54).
 
 Resets
 ~~~~~~
@@ -725,6 +759,61 @@ advance are registered copies taken from it. The SRAMs give their read data
 only after the falling edge, so the capture registers sit beside the data
 pins and the coefficient words cross the block in the following cycle.
 
+At 100 MHz every stage keeps the budget that the same RTL has at 85 MHz.
+The table gives the worst setup slack at ss of each stage's ends on the
+routed layout at 10.0 ns, with the share that clock skew costs, from the
+route stage of release 1.4's release run R57 (``make timing-read`` sorts
+them the same way). The reset's release into the registers farthest from
+its synchronizer is the worst end, since the reset net reaches every
+corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage (unit)
+     - worst slack
+     - skew share
+   * - 1, 2
+     - delay model loop and pair issue
+     - +0.664 ns
+     - 0.245 ns
+   * - 1
+     - prefetch ring's write port (window)
+     - +1.122 ns
+     - 0.302 ns
+   * - 2
+     - NCO phases
+     - +0.767 ns
+     - 0.278 ns
+   * - 3, 4
+     - coefficient capture
+     - +0.640 ns
+     - 0.752 ns
+   * - 3, 4
+     - read data and snapshot (window)
+     - +0.786 ns
+     - 0.318 ns
+   * - 6
+     - carry-save tree (interpolator)
+     - +0.701 ns
+     - 0.181 ns
+   * - 8
+     - NCO table lookups
+     - +1.015 ns
+     - 0.030 ns
+   * - 10
+     - mix rounding
+     - +0.643 ns
+     - 0.297 ns
+   * - reset
+     - core reset release (recovery)
+     - +0.229 ns
+     - 0.289 ns
+
+Edges 0, 5, 7, 9 and 11 have no end among the 200 worst, so each keeps more
+than 1.2 ns.
+
 Host interface
 --------------
 
@@ -759,16 +848,17 @@ refusal, for these reasons.
   issue at c2, and its coefficient read ends at c4.
 * The request passes three ``clk`` stages from H1, and the core decides at
   the edge after that, the fourth ``clk`` edge after H1. Since the ``hclk``
-  period (20 ns) is longer than the ``clk`` period (11.764 ns), the first
-  ``clk`` edge after H1 is c2 or later, so the decision comes at c5 or later,
-  after the last pair's read.
+  period (20 ns) is longer than the ``clk`` period (11.764 ns, or 10.0 ns in
+  the faster grade), the first ``clk`` edge after H1 is c2 or later, so the
+  decision comes at c5 or later, after the last pair's read.
 * A first enable stage that resolves late needs c1 within its setup window
   of H0. The first ``clk`` edge after H1 is then c3 or later, so the request
   is one cycle later as well.
 * With 20 taps all eight macro codes exist, and with fewer macros the fabric
   side refuses the missing codes first.
 
-The margin is the difference of the two periods (8.2 ns). A fabric clock as
+The margin is the difference of the two periods (8.2 ns at 85 MHz, 10.0 ns
+at 100 MHz). A fabric clock as
 fast as the core clock or faster removes it, and in run R11 a simulation with
 ``hclk`` at 8 ns reached the refusal in 31 of 32 phases of the stop and write
 sequence, against none of 80 phases at 20 ns. We keep the refusal because the
@@ -806,8 +896,11 @@ Crossings
      - into the other domain
      - two-stage synchronizer, used as a synchronous clear
 
-The counts rise by at most one a ``clk`` cycle, and at most two ``clk`` edges
-fall in one ``hclk`` cycle, so a 2-bit Gray count never wraps unseen. The
+The counts rise by at most one a ``clk`` cycle. One ``hclk`` cycle holds at
+most two ``clk`` edges at 85 MHz, and two or three at 100 MHz (three only
+where ``clk`` runs a little fast of 10.0 ns, as in the grade's testbench runs
+at 9.95 ns), so a 2-bit Gray count moves by fewer than its four codes
+between two samples and never wraps unseen. The
 fabric side turns a change of a count into a sticky status bit.
 
 Floorplan
@@ -968,7 +1061,9 @@ It finds every clock gate and every clock sink of a port by query and builds
 the same structure for ``clk`` and ``hclk``, from the sinks up:
 
 * Leaves are ``clkbuf_16`` (``clkbuf_8`` for 12 sinks or fewer within 0.055
-  pF) with at most 24 sinks and 0.14 pF. The sinks of a leaf lie in one
+  pF) with at most 24 sinks and 0.12 pF. At 0.14 pF, on the first layout of
+  the 100 MHz netlist, a leaf that joined an SRAM clock pin and a register
+  565 um apart read 157 ps of slew at tt once routed (run R54). The sinks of a leaf lie in one
   zone. The rows of SRAMs cut the core into zones (the strips and channels
   between and beside them, and the pocket west of coefficient column 0 below
   the delay buffer), so no leaf wire crosses an SRAM. A sink alone in its
@@ -981,10 +1076,13 @@ the same structure for ``clk`` and ``hclk``, from the sinks up:
   two zones gets drivers in each, and only the gate's net crosses.
 * Free-running registers and the SRAM clock pins form banks of up to 64
   sinks in one zone, each under a ``clkbuf_8`` that stands in for a gate.
-  A stand-in's sinks span no more than one bank driver's load (0.40 pF).
-  At 0.50 pF, on release 1.3's first layouts, four host registers in the
-  pocket shared a stand-in with an SRAM clock pin 500 um east, and that bank
-  was the latest on the clock wires.
+  A stand-in's sinks span no more than half a bank driver's load (0.20
+  pF). At 0.50 pF, on release 1.3's first layouts, four host registers in
+  the pocket shared a stand-in with an SRAM clock pin 500 um east, and that
+  bank was the latest on the clock wires. At 0.40 pF, on the 100 MHz
+  netlist, two lone SRAM enable registers 1,170 um of star wire apart
+  shared one, its two leaves were 0.2 ns later than any other, and 555 of
+  the 579 leaves took delay cells (run R54).
   The far port's clock pins of each SRAM row are sinks in the outer strip.
 * Above the gates, a tree of ``clkinv_16`` splits the gates and stand-ins by
   medians of their positions into two, four or eight parts, the most whose
@@ -1038,11 +1136,15 @@ the same structure for ``clk`` and ``hclk``, from the sinks up:
   leaves early by the shortest delay cell or more get one (``clkbuf_2``,
   ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` or ``clkdlybuf4s50_1``) ahead of
   their input, the longest that does not pass the first round's latest
-  arrival by more than 0.10 of the leaf's lead. Routing the signals adds
-  about 0.33 ns a ns of clock path without delay cells and 0.20 a ns of
-  delay cell (fit over release 1.3's 4,881 registers, 0.06 ns rms), so an
-  early leaf padded only to the latest arrival stays early once the signals
-  are routed. Release 1.1 aimed 0.10 ns short of that arrival, and release
+  arrival by more than 0.10 of the leaf's lead. That share was fitted on
+  an early layout of release 1.3, where routing the signals added about
+  0.33 ns a ns of clock path without delay cells and 0.20 a ns of delay
+  cell, so an early leaf padded only to the latest arrival stayed early
+  once the signals were routed. ``make pad-fit`` fits it again on a built
+  layout. On the 100 MHz netlist it gave 0.130 and 0.168, a share of
+  -0.03, but the layout built with -0.03 ended with 0.465 ns of skew at ss
+  against 0.389 ns with 0.10, and the fit moves between layouts by more
+  than that difference, so the share stays 0.10 (runs R56 and R58). Release 1.1 aimed 0.10 ns short of that arrival, and release
   1.2's netlist then kept 0.455 ns of skew on the clock wires and read
   0.663 ns once routed. A leaf early by less than the shortest delay cell, and by 0.08 ns
   or more, is made one size smaller instead, but only where the smaller
