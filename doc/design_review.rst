@@ -484,3 +484,81 @@ specification, the Makefile and the die sizing.
        hand-off fails without it.
      - ``make handoff-abstract``, seen failing with the ``clk`` pin moved
        0.92 um and with the reference missing; ``make handoff`` in run R52
+
+Review of release 1.4
+---------------------
+
+The plan's section on the 100 MHz grade was read with the requirements, the
+grade's limits, this specification, the constraints, the sign-off
+configuration, the design file, the locked testbench and the records of
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - W1
+     - The sign-off holds the longest ``set_max_delay`` of every mode to the
+       grade's 10.0 ns. Set only in ``func``, the crossing and reset
+       bounds stay 11.764 ns in ``shift``; tied to each mode's clock, they
+       become 40 ns there. Either fails both configurations.
+     - serious
+     - ``FUNC_PERIOD_NS`` bounds the crossings and the reset inputs, and
+       ``CLK_PERIOD_NS`` sets ``clk`` in ``func``; each configuration sets
+       both in both modes (specification, *Speed grades*). The scan ports
+       keep shares of each mode's clock.
+     - ``make early`` on both configurations in CI (longest bound 11.764
+       and 10 ns), seen failing with the variables unset; the sdc check of
+       both configurations in the release run
+   * - W2
+     - Both configurations would read one design file with ``clk`` at
+       11.764 ns, so the grade's power workload runs at 11.764 ns against a
+       10.0 ns mode, and its power and IR drop are never measured.
+     - serious
+     - The grade has its own design file (``design_100.json``), and its
+       power workload runs at 10.0 ns.
+     - the power and IR checks of ``rdt_100`` in the release run
+   * - W3
+     - At exactly 10.0 ns the testbench's reset alignment finds every
+       candidate release within 2 ns of an ``hclk`` edge, so the reset runs
+       never end, and every run sees one phase between the clocks.
+     - serious
+     - Every run of the grade is at 9.95 ns, so the phase walks 0.1 ns an
+       ``hclk`` cycle. The clock-ratio arguments are restated for 10 and
+       20 ns, and the four-state check stays at 85 MHz.
+     - the bench, gate-level and mutant runs of ``rdt_100``; ``make
+       bench-grade`` (21 runs in both simulators at 9.95 ns)
+   * - W4
+     - A grade's layout judged at 85 MHz reads at least 0.88 ns more slack
+       than release 1.3's recorded figures, outside the record check's 2%
+       of the period, while one set of files must carry both layouts.
+     - serious
+     - The head builds one layout with the grade's constraints, and both
+       configurations read it. Release 1.3 stays the hand-off until that
+       layout passes both, as the README says, and both configurations'
+       figures are recorded at the release run.
+     - the release run, with the record check of both configurations
+   * - W5
+     - A coefficient access ends in 9 ``hclk`` cycles at 100 MHz against 10
+       at 85 MHz, so "the same behaviour cycle for cycle" is false at the
+       host port, and the clamp count's reason (two ``clk`` edges in one
+       ``hclk`` cycle) no longer holds as written.
+     - minor
+     - The same behaviour cycle for cycle at the ``clk`` ports. The host
+       port's figures are given for each grade (*Punata-RDT interface*),
+       and the clamp count's argument is restated for up to three edges.
+     - the interface and integration notes; ``test=ahb`` at both periods
+   * - W6
+     - The plan sized the hard paths from the 16-tap plan (48-bit
+       positions, 192-bit words to 32 multipliers), where the design has
+       72-bit positions and two 240-bit words from eight macros to 40
+       multipliers.
+     - minor
+     - The hard paths are taken from the first read of the placed design,
+       sorted by pipeline stage and unit.
+     - run R53 (``make timing-read``), runs R54 and R55
