@@ -532,3 +532,33 @@ something follows the table.
      - 0
      - 31,060 cells, 48.1% to 50.4%
      - ``r52_release.rst``
+   * - R53
+     - commit 956cdfb with clk and the crossing bounds at 10.0 ns
+     - first read of the 100 MHz grade: placement and tree, the 200 worst ends by stage and unit; the route stage stopped at the first global route (GRT-0116, 1,806 tracks over at the opening above the host pocket)
+     - +0.311 (placed), +0.058 (tree)
+     -
+     -
+     - stopped
+     -
+     - 32,624 cells (synthesis)
+     - ``r53_first_read.rst``
+   * - R54
+     - R53 with synthesis kept off the full-adder cells, and stand-ins within 0.20 pF
+     - whole flow at 10.0 ns; the clock stage first stopped on DRT-0073 with stand-ins within 0.40 pF; clk 3.268 / 0.417 ns; the sign-off's clocks check then missed 157 ps of clock slew at tt on one register
+     - +0.658 (placed), +0.449 (route stage and sign-off)
+     -
+     - +0.073
+     - 20 / 18 / 56
+     - 0
+     - 37,263 cells (synthesis)
+     - ``r54_synthesis.rst``
+   * - R55
+     - R54's stand-ins, full adders kept, synthesis at 9.0 ns
+     - placement and the first two global routes; stopped for congestion
+     - +1.127 (placed)
+     -
+     -
+     - 155 / 367 / -
+     -
+     - 33,440 cells (synthesis)
+     - ``r54_synthesis.rst``
