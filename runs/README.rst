@@ -562,3 +562,23 @@ something follows the table.
      -
      - 33,440 cells (synthesis)
      - ``r54_synthesis.rst``
+   * - R56
+     - commit 49f49dd, clean clone; final stage again at dfe9a92
+     - whole flow at 10.0 ns with leaves within 0.12 pF; clk 3.235 / 0.389 ns at ss; hold -0.003 ns at sign-off before the final stage's hold repair, +0.043 ns after it; sign-off slack, clocks and electrical pass in both configurations
+     - +0.231 (100 MHz), +1.668 (85 MHz)
+     -
+     - +0.043
+     - 12 / 10 / 63
+     - 0
+     - 37,263 cells (synthesis)
+     - ``r56_flow.rst``
+   * - R58
+     - commit c4ae4f2 with the delay cells' share at -0.03
+     - through the route stage; clk 3.282 / 0.465 ns at ss, worse than R56's, so the share stays 0.10
+     - +0.247 (route stage)
+     -
+     - +0.091
+     - 11 / 12 / 73
+     - 0
+     -
+     - ``r56_flow.rst``
