@@ -5,14 +5,72 @@ Punata-RDT integration notes
 processor carries eight of them, one for each polarization stream. The
 behaviour at the ports is in *Punata-RDT interface*.
 
-The views handed off come from release 1.3's layout of release run R52
-(commit f974612), which is signed off. Release 1.1 (project commit
-21f650d, run R40) stays signed off, and its views are rebuilt from that
-commit in a clone of their own by ``git checkout 21f650d``, then ``make
+The views handed off come from release 1.4's layout of release run R59
+(commit 4929605), which is signed off in both grades, 85 MHz (``rdt``) and
+100 MHz (``rdt_100``). Release 1.3 (commit f974612, run R52) and release
+1.1 (commit 21f650d, run R40) stay signed off, and their views are rebuilt
+from those commits in clones of their own by ``git checkout``, then ``make
 signoff`` and ``make handoff``. Release 1.2 (commits 6cea493 to 3ba57f5)
 was an ECO on release 1.1's layout that is not signed off, and its views
 must not be used. The tables that name a run are written by ``make notes
 RUN=Rnn`` from the build, and other figures name their run.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 is a 100 MHz speed grade of the same block. One layout, built
+with the 100 MHz constraints, is signed off at 85 MHz and at 100 MHz. The
+RTL, the behaviour at the ``clk`` ports cycle for cycle (latency 11), the
+die, the core, the 212 pins with their shapes, order and use, the reserved
+tracks, the macro places and the supply points are release 1.3's, and the
+abstract is compared with release 1.1's as before (R59: 212 pins with
+release 1.1's shapes and use, 207 of 657 reserved tracks open in both).
+
+* Each grade has its own constraints and timing views (*Hand-off views*).
+  The port budgets are the same in ns in both grades. The crossings and the
+  reset inputs are bounded to the grade's functional period.
+* A coefficient access takes 10 ``hclk`` cycles at 85 MHz and 9 at 100 MHz
+  (*Punata-RDT interface*). Every other host-port figure is the same.
+* The netlist is new: synthesis keeps the kit's full-adder cells out, so it
+  has 37,254 cells against release 1.3's 31,070, and the layout holds
+  51,458 placed instances at 50.9% utilization (release 1.3: 50.4%).
+* Timing and power of run R59, on the sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 85 MHz (``rdt``)
+     - 100 MHz (``rdt_100``)
+     - release 1.3 (85 MHz)
+   * - setup slack at ss
+     - +1.668 ns
+     - +0.231 ns
+     - +0.559 ns
+   * - hold slack at ff
+     - +0.043 ns
+     - +0.043 ns
+     - +0.096 ns
+   * - ``clk`` insertion / skew at ss
+     - 3.235 / 0.389 ns
+     - 3.235 / 0.389 ns
+     - 3.283 / 0.476 ns
+   * - power on the workload
+     - 178.0 mW
+     - 209.4 mW
+     - 174.1 mW
+   * - static IR drop
+     - 2.09% (37.6 mV)
+     - 2.47% (44.4 mV)
+     - 2.09%
+   * - throughput
+     - 170 Msps
+     - 200 Msps
+     - 170 Msps
+
+The worst setup end at 100 MHz is the core reset's release into the
+registers farthest from its synchronizer. The clock tree's figures are the
+same in both grades, since they come from one layout.
 
 Changes from release 1.1
 ------------------------
@@ -91,19 +149,21 @@ sign-off run on that layout.
      - check
    * - layout
      - ``rdt.gds``
-     - the sign-off's DRC and LVS (run R40), not repeated here
+     - the sign-off's DRC and LVS (run R59), not repeated here
    * - abstract
      - ``rdt.lef``
      - ``flow/check_abstract.py``
    * - scan-inserted netlist
      - ``rdt.v``
      - read by the constraint check below
-   * - constraints, one file a mode
-     - ``rdt_func.sdc``, ``rdt_shift.sdc``
+   * - constraints, one file a mode and grade
+     - ``rdt_func.sdc``, ``rdt_shift.sdc`` (85 MHz);
+       ``rdt_100_func.sdc``, ``rdt_100_shift.sdc`` (100 MHz)
      - ``flow/check_sdc.py``
-   * - timing, one view a corner
+   * - timing, one view a corner and grade
      - ``rdt_ss_100C_1v60.lib``, ``rdt_tt_025C_1v80.lib``,
-       ``rdt_ff_n40C_1v95.lib``
+       ``rdt_ff_n40C_1v95.lib`` (85 MHz); the same with ``rdt_100_``
+       (100 MHz)
      - ``flow/check_views.py``: read by the timer, and no looser than the
        views of both modes
    * - parasitics, one file a corner
@@ -119,7 +179,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R52, written by ``flow/integration_tables.py``.
+Run R59, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +209,7 @@ Pins
 
 .. generated: pins
 
-Run R52, written by ``flow/integration_tables.py``.
+Run R59, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +337,7 @@ these bands:
 
 .. generated: bands
 
-Run R52, written by ``flow/integration_tables.py``.
+Run R59, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +398,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R52, written by ``flow/integration_tables.py``.
+Run R59, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -349,11 +409,11 @@ Run R52, written by ``flow/integration_tables.py``.
      - in the netlist
    * - fill
      - ``fill_1``, ``fill_2``
-     - 25,596
+     - 27,756
      - 0
    * - decap
      - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
-     - 228,059
+     - 226,266
      - 0
    * - tap
      - ``tapvpwrvgnd_1``
@@ -361,8 +421,8 @@ Run R52, written by ``flow/integration_tables.py``.
      - 0
    * - antenna diode
      - ``diode_2``
-     - 372
-     - 372
+     - 352
+     - 352
    * - tie
      - ``conb_1``
      - 39
@@ -407,17 +467,18 @@ path, a clock group or a generated clock.
        to 0.34 ns longer at ss (run R10), and no arc is added. ``flow/check_views.py``
        compares each view with a view of the shift mode and fails where it
        is looser.
-   * - ``set_max_delay 11.764 -ignore_clock_latency`` between ``clk`` and
+   * - ``set_max_delay -ignore_clock_latency`` of the functional period
+       (11.764 ns at 85 MHz, 10.0 ns at 100 MHz) between ``clk`` and
        ``hclk``, and ``set_false_path -hold`` both ways
      - left out (an exception with ``-to``)
      - none: every crossing lies inside the block and is met there. No port
        path crosses.
-   * - ``set_max_delay 11.764 -ignore_clock_latency -from`` ``rst_n`` and
-       ``hresetn``
+   * - ``set_max_delay -ignore_clock_latency -from`` ``rst_n`` and
+       ``hresetn``, of the functional period
      - replaced by a recovery check of each reset pin against the clock of
        its synchronizer (a setup arc in the view)
      - tighter where the chip times the resets against the clocks. The
-       block's own part of each reset path meets the 11.764 ns bound.
+       block's own part of each reset path meets the bound of its grade.
    * - ``set_false_path -hold -from`` ``rst_n`` and ``hresetn``
      - kept: the resets have no hold arc
      - same
@@ -473,14 +534,14 @@ the same exception.
 Clocks and resets
 -----------------
 
-``clk`` (85 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
-insertion delay and skew of each tree, from ``make clocks`` on the
-sign-off's parasitics, are given for the chip's balancing. They come from
-release 1.3's release run R52.
+``clk`` (85 or 100 MHz) and ``hclk`` (50 MHz) are asynchronous to each
+other. The insertion delay and skew of each tree, from ``make clocks`` on
+the sign-off's parasitics, are given for the chip's balancing. They come
+from release 1.4's release run R59 and are the same in both grades.
 
 .. generated: clocks
 
-Run R52, written by ``flow/integration_tables.py``.
+Run R59, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -494,44 +555,45 @@ Run R52, written by ``flow/integration_tables.py``.
    * - ss_100C_1v60
      - ``clk``
      - 4,872
-     - 3.283
-     - 2.807
-     - 0.476
+     - 3.235
+     - 2.846
+     - 0.389
    * - ss_100C_1v60
      - ``hclk``
      - 424
-     - 1.903
-     - 1.623
-     - 0.280
+     - 1.882
+     - 1.624
+     - 0.259
    * - tt_025C_1v80
      - ``clk``
      - 4,872
-     - 1.877
-     - 1.560
-     - 0.317
+     - 1.843
+     - 1.579
+     - 0.264
    * - tt_025C_1v80
      - ``hclk``
      - 424
-     - 1.056
+     - 1.047
      - 0.908
-     - 0.148
+     - 0.140
    * - ff_n40C_1v95
      - ``clk``
      - 4,872
-     - 1.273
-     - 1.042
-     - 0.230
+     - 1.252
+     - 1.049
+     - 0.203
    * - ff_n40C_1v95
      - ``hclk``
      - 424
-     - 0.716
-     - 0.615
-     - 0.101
+     - 0.707
+     - 0.611
+     - 0.096
 
 .. end of generated: clocks
 
 The specification asks for at most 3.5 ns of ``clk`` insertion and 0.6 ns
-of skew at ss, which release 1.3 meets with 3.283 ns and 0.476 ns.
+of skew at ss, which release 1.4 meets with 3.235 ns and 0.389 ns (aim at
+100 MHz 0.45 ns).
 
 ``rst_n`` and ``hresetn`` are asynchronous and active low, and each must be
 held low for at least 80 ns. Either can be asserted alone. Each is released
@@ -561,7 +623,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R52, written by ``flow/integration_tables.py``.
+Run R59, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -578,57 +640,57 @@ Run R52, written by ``flow/integration_tables.py``.
      - ``scan_out[0]``
      - ``clk``
      - 696
-     - ``u_host_if.u_access_handshake.response_held[10]$_DFF_P_``
-     - ``u_host_if.overrun_gray[13]$_DFF_PP0_``
+     - ``u_host_if.u_access_handshake.response_held[4]$_DFF_P_``
+     - ``u_host_if.u_access_handshake.response_held[18]$_DFF_P_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
      - 696
-     - ``u_freq_shift.step[14]$_DFFE_PP_``
-     - ``u_freq_shift.step[13]$_DFFE_PP_``
+     - ``u_delay_model.head_freq[10]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].address1[4]$_DFF_P_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[4].address1[5]$_DFF_P_``
-     - ``u_coef_store.coef_macro[4].enable1$_DFF_PP0_``
+     - ``u_coef_store.coef_macro[4].address1[3]$_DFF_P_``
+     - ``u_freq_shift.accumulator[21]$_DFF_P_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[5].address1[5]$_DFF_P_``
-     - ``u_coef_store.coef_macro[5].address1[2]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].enable1$_DFF_PP0_``
+     - ``u_coef_store.coef_macro[5].address1[4]$_DFF_P_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
      - 696
-     - ``u_delay_model.pending_phase[23]$_DFF_P_``
+     - ``u_interpolator.filter_lane[0].tap[17].product_sum[12]$_DFF_P_``
      - ``u_coef_store.coef_macro[5].enable1$_DFF_PP0_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[6].address1[5]$_DFF_P_``
-     - ``u_coef_store.coef_macro[6].address0[8]$_DFF_P_``
+     - ``u_coef_store.coef_macro[6].address1[6]$_DFF_P_``
+     - ``u_interpolator.filter_lane[1].tap[15].product_sum[11]$_DFF_P_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[7].address1[5]$_DFF_P_``
-     - ``u_coef_store.coef_macro[7].address1[0]$_DFF_P_``
+     - ``u_coef_store.coef_macro[7].address1[6]$_DFF_P_``
+     - ``u_coef_store.coef_macro[7].address1[1]$_DFF_P_``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``hclk``
      - 424
-     - ``u_host_if.access_write_data[24]$_DFF_P_``
-     - ``u_host_if.address_held[10]$_DFF_P_``
+     - ``u_host_if.register_write_phase$_DFF_PP0_``
+     - ``u_host_if.staging[8].value[15]$_DFF_PP0_``
 
 .. end of generated: scan
 
@@ -641,7 +703,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R52, written by ``flow/integration_tables.py``.
+Run R59, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -665,7 +727,7 @@ Run R52, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R52 is 2.09% (37.7 mV) at 174.1 mW.
+The sign-off's static drop of run R59 is 2.09% (37.6 mV) at 178.0 mW.
 
 .. end of generated: supply
 
