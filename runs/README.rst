@@ -582,3 +582,23 @@ something follows the table.
      - 0
      -
      - ``r56_flow.rst``
+   * - R57
+     - commit c4ae4f2, clean clone, empty build
+     - release run, stopped after the 85 MHz sign-off: antenna failed on the delay buffer's ``addr1[6]`` (ratio 941 against 400), which the antenna scan had left out; its layout rebuilt from the antenna stage with commit 4929605 passed antenna, slack, clocks and electrical
+     - +0.231 (100 MHz)
+     -
+     - +0.043
+     - 12 / 10 / 63
+     - 0
+     -
+     - ``r59_release.rst``
+   * - R59
+     - commit 4929605, clean clone, empty build
+     - release run: SIGNOFF PASS with 29 in both configurations and every own check, both release runs SIGNOFF PASS with 30 (exit 0), hand-off views of both grades checked; R57's rebuilt layout byte for byte
+     - +1.668 (85 MHz), +0.231 (100 MHz)
+     -
+     - +0.043
+     - 12 / 10 / 63
+     - 0
+     - 37,031 cells, 48.5% to 50.9%
+     - ``r59_release.rst``
