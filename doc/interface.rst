@@ -294,10 +294,12 @@ A coefficient access waits for a handshake with the core. The request leaves
 at the edge after the address phase and passes three ``clk`` stages. The core
 takes four cycles for the SRAM access and one to toggle the acknowledge, which
 passes three ``hclk`` stages. One more edge registers the answer, and the cycle
-after it gives the response. With ``hclk`` at 20 ns this gives 10 cycles with
-``clk`` at 85 MHz and 9 cycles at 100 MHz, since the eight ``clk`` cycles of
-the request and the core's access take 94.1 ns against 80.0 ns. A
-synchronizer that resolves a cycle late can add one cycle on either side. The testbench fails an access that takes more than 16 cycles and stops
+after it gives the response. With ``hclk`` at 20 ns these depths give 10
+cycles with ``clk`` at 85 MHz and 9 cycles at 100 MHz, since the eight
+``clk`` cycles of the request and the core's access take 94.1 ns against
+80.0 ns. A synchronizer that resolves a cycle late can add one cycle on
+either side. These counts are worked out from the depths, not measured:
+the testbench bounds each access only. The testbench fails an access that takes more than 16 cycles and stops
 at 200.
 
 Register map
