@@ -1,0 +1,654 @@
+Release notes
+=============
+
+Punata-RDT (``rdt``) has had five releases. Release 1.4 at commit 4929605
+is the hand-off, signed off at 85 MHz and at 100 MHz on one layout by
+release run R59. Releases 1.3 and 1.1 stay signed off at 85 MHz. Release
+1.2 was an ECO that never closed, and release 1.0 passed the sign-off
+command with two of the project's own rows open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - release run
+     - verdict
+     - record
+   * - 1.4
+     - 4929605
+     - R59 (R57 stopped at antenna)
+     - SIGNOFF PASS at 85 and 100 MHz with every own check, the hand-off
+     - ``runs/r59_release.rst``
+   * - 1.3
+     - f974612
+     - R52
+     - SIGNOFF PASS at 85 MHz with every own check, stays signed off
+     - ``runs/r52_release.rst``
+   * - 1.2
+     - 6cea493 to 3ba57f5
+     - R44
+     - SIGNOFF OPEN, release run SIGNOFF FAIL, not signed off
+     - ``runs/r43_eco_layout.rst``, ``runs/r44_release.rst``
+   * - 1.1
+     - 21f650d (flow 8574372, RTL a6af16d)
+     - R40 (first R34, then R39)
+     - SIGNOFF PASS at 85 MHz with every own check, stays signed off
+     - ``runs/r40_release.rst``, ``runs/r35_release.rst``,
+       ``runs/r32_release.rst``
+   * - 1.0
+     - 42c069d
+     - R22, R23
+     - SIGNOFF PASS with the audit and the global-route overflow open
+     - ``runs/r22_closing.rst``, ``runs/r23_release.rst``
+
+A signed-off release is rebuilt from its own commit in a clone of its own
+with an empty ``build/``, by ``make signoff`` and then ``make handoff``.
+Each release below gives its commands. Leave ``SIGNOFF_ARGS`` empty there,
+so that the recorded figures in ``runs/signoff.csv`` stay as they are.
+
+Release 1.4
+-----------
+
+Release 1.4 is a 100 MHz speed grade of the same block (*Punata-RDT
+specification*, *Speed grades*), giving 200 Msps against dish rates near
+160 Msps. One layout, built with the 100 MHz constraints, is signed off at
+85 MHz (``signoff/rdt.toml``) and at 100 MHz (``signoff/rdt_100.toml``).
+The RTL, the behaviour at the ``clk`` ports cycle for cycle (latency 11),
+the pins, the outline and the macro places are release 1.3's. A
+coefficient access takes 9 ``hclk`` cycles at 100 MHz against 10 at 85
+MHz. Release 1.3 stayed the hand-off until this layout gave SIGNOFF PASS
+in both grades and passed every project check, which R59 showed.
+
+Changes
+~~~~~~~
+
+* The constraints take the ``clk`` period and the bound of the crossings
+  and reset inputs from variables that each configuration sets in both
+  modes. The grade has its own design file. Its bench, gate-level and
+  mutant runs use ``clk`` at 9.95 ns, and its power workload runs at 10.0
+  ns (*Punata-RDT design review*, findings W1 to W4).
+* The first read of release 1.3's sources placed at 10.0 ns (R53) put the
+  interpolator's carry-save trees worst, with eight levels of the kit's
+  full-adder cells at 1.0 to 1.2 ns each. Synthesis now keeps those cells
+  out, and placement ends at +0.658 ns at ss (R54). Synthesis at 9.0 ns
+  gave +1.127 ns but a first global route 155 tracks over (R55).
+* The clock tree's stand-ins take free-running sinks within 0.20 pF, and
+  its leaves are kept within 0.12 pF. Before that, a stand-in whose two lone
+  registers lay 1,170 um apart set the balance's reference 0.2 ns late, and
+  a leaf read 157 ps of clock slew at tt (R54).
+* The delay cells' share was fitted again (``make pad-fit``). It stays at
+  0.10, because the fitted -0.03 gave more skew (R56 and R58).
+* The final stage repairs hold at ff on the fast corner's own extraction
+  rules, and the antenna scan takes every macro's pins (R56 and R57).
+* The full-rate jump run is the first bench's twelfth run, so the
+  release's mutants check catches prefetch mutants 92 and 97. A burst
+  bench catches mutant 95.
+
+Release run
+~~~~~~~~~~~
+
+R59 is a clean clone of commit 4929605, built from an empty ``build/`` at 8
+threads.
+R57, the same run on commit c4ae4f2, stopped after the 85 MHz sign-off,
+whose antenna check found the delay buffer's ``addr1[6]`` at a ratio of 941
+against 400. The antenna scan had taken only the coefficient SRAMs' pins.
+Commit 4929605 takes every macro's pins, and R59 repeated the layout of
+R57's rebuild byte for byte (``6_2_final.def``, md5 b8875ddb...).
+
+``make signoff SIGNOFF_ARGS=--record`` gives SIGNOFF PASS with 29 checks
+passed in each configuration. Every project check passes: the audit (0
+faults), utilization (48.5% to 50.9%), clocks (``clk`` 3.235 ns of
+insertion and 0.389 ns of skew at ss), latency (11 cycles in all 21 runs at
+each period), the four-state check and scan. The release runs of both
+configurations give SIGNOFF PASS with 30 checks passed (exit 0). ``make
+handoff`` wrote and checked every view of both grades, and the abstract's
+212 pins and 207 open reserved tracks are equal to release 1.1's.
+
+Closed
+~~~~~~
+
+From R59 unless another run is named:
+
+* Configurations. The constraints' period variables are set in both modes
+  of each configuration, and the grade's design file runs every bench run
+  at 9.95 ns. CI runs the early sign-off of both (longest bound 11.764 and
+  10 ns), which was seen failing with the variables unset. The locked bench
+  is unchanged (``signoff lock``).
+* Timing at 10.0 ns. The first read was sorted by stage and unit (R53), and
+  the synthesis change followed from the cause that it showed (R54). The
+  RTL is release 1.3's. *Punata-RDT specification* gives the grade's stage
+  budget (*Pipeline and latency*) and the clock-ratio arguments for 10 and
+  20 ns (*Coefficient access* and *Crossings*).
+* Benches. Every run passes in both simulators at 85 MHz and at 9.95 ns
+  (``make bench``, ``make bench-grade``). Coverage is 99.7% of lines and
+  99.8% of branches. Mutants caught are 27 of 30 and 20 of 20 with all
+  benches, and 27 of 30 and 19 of 20 by the design's own bench, which is the
+  count that binds at a release.
+* Layout. Placed setup was +0.658 ns at 10.0 ns at ss (R54), and ``clk``
+  has 3.235 ns of insertion and 0.389 ns of skew at ss (limits 3.5 and 0.6,
+  aim 0.45). Detailed routing ends with 0 violations. The eight scan chains
+  hold 696 flops each in chains 0 to 6 and 424 in chain 7. The audit finds
+  0 faults, and a clean build repeats the layout byte for byte.
+* Sign-off. Both configurations give SIGNOFF PASS with 29 checks passed,
+  both release runs SIGNOFF PASS with 30 passed (exit 0), and every own
+  check passes.
+* Hand-off. The views of both grades come from R59's layout, each checked,
+  and the integration notes' tables are written from them (``make notes
+  RUN=R59``).
+
+Open
+~~~~
+
+One target stays open, with its row in ``signoff/pending``. The first
+global route ends 12 tracks over the adjusted capacity, the second 10 and
+the session after the repair of limits on the routed wires 63, with no rule
+dropped (R59). Release 1.3 ended 4, 8 and 71 (R52, open for that release),
+and release 1.1 21, 50 and 44 (R40). The first two are worse than release
+1.3's. Most of the overflow lies in the opening above the host pocket and
+beside the delay model east of it. The work on release 1.4 was aimed at
+setup at 100 MHz and at the clock tree, and none of it at the overflow
+alone (R53 to R58). Detailed routing ends with 0 violations.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The sign-off's equivalence check is not a full proof for 6 of 16,485
+  compare points (bits of ``u_interpolator.filter_lane[0].negate_count``
+  and three more, R59), which rest on 20,000 random cycles. Scan outputs
+  are compared only with ``scan_en`` at 0.
+* Mutants 14, 16 and 17 survive (the record of R11 gives the reasons).
+  Control mutant 95 in the prefetch decision survives the design's own
+  bench, which alone counts at a release. The burst bench catches it, but
+  only with jumps decided 86 and 88 instants ahead and bursts of four
+  beats. Other leads, and bursts of three or five, leave the mutant's
+  prefetch complete, so a change of timing elsewhere could make that bench
+  miss it again without failing on good RTL.
+* At 100 MHz the worst setup end is the core reset's release into the
+  registers farthest from its synchronizer (+0.231 ns at ss, about 30
+  buffers on the reset net), which varies with placement (R54: +0.447 ns).
+  The reset net is buffered by the repairs, not built as a tree.
+* The delay cells' share of the clock balance is kept at 0.10. Its fit
+  moves between layouts of one netlist by more than the difference that it
+  would make (-0.03 to 0.16, R56 and R58).
+* The final stage's hold repair reads the fast corner with its own rules,
+  but the routed repairs before it read both corners with the slow rules.
+  Ends within 0.05 ns of a hold miss whose setup has less than 1 ns of
+  room are only reported.
+* The bench never reaches the pass-over of a word that port 0 may write
+  during a prefetch, which happens only in overrun.
+* Release 1.1 keeps design review finding S1 and its rule for the host,
+  which release 1.3 removes.
+* The SRAMs have a typical-only timing view, so their timing and power
+  figures at ss and ff are estimates. Metal density was not checked.
+* On the clock wires alone the clock stage reads the tree 12 to 20% faster
+  than it is once the signals are routed (R59: 2.871 ns against 3.235).
+* The close passes hand a trunk's turn to its neighbour when it stays
+  close, and one pair needed it in R40's flow. Nothing bounds how many
+  pairs a layout can leave, and the audit is the check.
+* The final stage enlarges a held output port buffer by one step only, and
+  only for ports within 0.05 ns of the slew limit on the flow's own
+  extraction.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of commit 4929605 with an empty ``build/``, ``make
+signoff`` builds the layout, gives SIGNOFF PASS in both configurations and
+passes every project check, and ``make handoff`` writes and checks the
+views of both grades in ``build/handoff/``::
+
+    git clone <repository> rdt-1.4
+    cd rdt-1.4
+    git checkout 4929605
+    make signoff
+    make handoff
+
+Release 1.3
+-----------
+
+Release 1.3 removes design review finding S1, the stall of a jump of the
+delay model, with a prefetch ring in the window unit (*Punata-RDT
+specification*, *Prefetch ring*). A load decided at least 80 instants ahead
+of its ``K`` takes effect with no stall at any input rate, and queued loads
+keep their ``K`` at least 84 instants apart. The ring was first made as an
+ECO on release 1.1's layout (release 1.2), which did not close. Release 1.3
+builds it from the RTL through the whole flow at release 1.1's frozen die,
+core, pins and macro places.
+
+Changes
+~~~~~~~
+
+* The prefetch's reads are decided one edge ahead, so port 1's address is
+  a two-way select on a registered control between registered addresses,
+  and the start compare is registered against 2P + 2 instants. The running
+  ring gives up an edge only when the head pair keeps its window
+  (*Punata-RDT specification*, *Least lead*, and run R45).
+* The ten jump runs form a second bench of the same top. Every run passes
+  in both simulators with every pair on the steady schedule, and the
+  full-rate jump run fails on release 1.1's RTL (``make
+  jump-on-release-1.1``).
+* The die and core are fixed settings of the floorplan, and the ports come
+  from a table of release 1.1's floorplan, checked in CI. The two rings
+  stand in a region east of the delay buffer, sized from the horizontal
+  tracks that their nets need (*Punata-RDT specification*, *Floorplan for
+  release 1.3*, and run R46).
+* Placement repairs setup by sizing and pin swaps only (R49). The clock
+  tree hoists late banks in two rounds on the routed clock wires, places
+  its top cells at the medians of their nets and keeps each stand-in within
+  one bank driver's load (R50).
+
+Release run
+~~~~~~~~~~~
+
+R52 is a clean clone of commit f974612 with an empty ``build/``, and it
+repeated the layout of R51 byte for byte (``6_2_final.def``, md5
+2c7aab68...). ``make signoff SIGNOFF_ARGS=--record`` gives SIGNOFF PASS
+with 29 checks passed and five not applicable. Every project check passes:
+the audit (0 faults), utilization (48.1% to 50.4%), clocks (``clk`` 3.283
+ns of insertion and 0.476 ns of skew at ss), latency (11 cycles in all 21
+runs), the four-state check and scan. The release run (``signoff run
+signoff/rdt.toml --release``) gives SIGNOFF PASS with 30 checks passed
+(exit 0). ``make handoff`` wrote and checked every view, and the abstract's
+212 pins and 207 open reserved tracks are equal to release 1.1's.
+
+Closed
+~~~~~~
+
+From R52 unless another run is named:
+
+* Documents. The specification (*Prefetch ring*, *Least lead*, *Floorplan
+  for release 1.3*, *Clock tree*), the interface's least lead and queued
+  loads, the integration notes' changes from release 1.1, and the design
+  review rows T1 to T5, each with its test or run.
+* Sources. The bench of 11 base and 10 jump runs passes in both
+  simulators, with every output against the model and every pair on the
+  steady schedule. Coverage is 99.7% of lines and 99.8% of branches (R45).
+  Mutants caught are 27 of 30 and 19 of 20, and the full-rate jump run
+  fails on release 1.1's RTL (R45).
+* Frozen outline. CI checks the die, the core and every port against
+  release 1.1's values, and the check was seen failing on a changed die,
+  core and pins (R46). ``make handoff`` compares the abstract with release
+  1.1's committed reference, and was seen failing on a moved pin and on a
+  missing reference.
+* Layout. The first and second global routes end 4 and 8 tracks over with
+  no rule dropped, and detailed routing ends with 0 violations. ``clk`` has
+  3.283 ns of insertion and 0.476 ns of skew at ss (aims 3.3 and 0.5), and
+  ``hclk`` 1.903 and 0.280 ns. Setup is +0.559 ns at ss and hold +0.096 ns
+  at ff. The scan chains hold 696 flops (chains 0 to 6) and 424 (chain 7),
+  and the audit finds 0 faults. A clean build repeats the layout byte for
+  byte (R51 and R52).
+* Sign-off. SIGNOFF PASS with 29 checks passed, and the release run SIGNOFF
+  PASS with 30 passed (exit 0). At a release the mutants check counts the
+  design's own bench alone, where control mutants 92 and 97 of the
+  prefetch survive as well as 95 (17 of 20, above the bar of 70%). The jump
+  bench catches 92 and 97.
+* Hand-off. The views of ``make handoff`` come from R52's layout, each
+  checked, and the integration notes' tables are written from them (``make
+  notes RUN=R52``).
+
+Open
+~~~~
+
+One target stayed open, with its row in ``signoff/pending``. The session
+after the repair of limits on the routed wires ends 71 tracks over the
+adjusted capacity (release 1.1: 44), although the first and second global
+routes end 4 and 8 tracks over (release 1.1: 21 and 50). Detailed routing
+ends with 0 violations.
+
+Rebuilding
+~~~~~~~~~~
+
+::
+
+    git clone <repository> rdt-1.3
+    cd rdt-1.3
+    git checkout f974612
+    make signoff
+    make handoff
+
+Release 1.2
+-----------
+
+Release 1.2 made the prefetch ring an ECO on release 1.1's routed
+database, and it is not signed off. Its RTL, model and bench changes were a
+patch that make applied to a copy, and a scripted stage changed the layout.
+Both left the head with release 1.3, together with the ECO configuration
+and its open rows, and their records stay in ``runs/``.
+
+Closed
+~~~~~~
+
+From R44 unless another run is named:
+
+* The specification, the interface and design review rows E1 to E9 of the
+  prefetch ring, its least lead of 80 instants and the ECO's own targets.
+* The patch (then in ``eco/``) and its bench. The patched bench passes
+  every run in both simulators, the ten jump runs on the strict steady
+  schedule, with coverage and mutants at the base's bars. The full-rate
+  jump run fails on release 1.1's RTL, as it must (R41).
+* The netlist edits, 1,491 cells added and 110 removed with the routed
+  snapshot rotator kept, are proved equal to the patched RTL (R42). The
+  sign-off's equiv and rtl checks pass on the ECO's final netlist.
+* The ECO stage repeats byte for byte, and the frozen check passes (102
+  cells removed, 2,114 added, 0 moved). The audit finds 0 faults, and the
+  new sinks stand inside their window and off the latest register's bank
+  driver and leaf. The eight scan chains (693 to 695 and 424 flops) shift,
+  the four-state check passes, latency is 11 in all 21 runs, and
+  utilization is 50.6%.
+* The hand-off views come from the ECO's layout, with the abstract's pins
+  and reserved tracks equal to release 1.1's.
+
+Release run and misses
+~~~~~~~~~~~~~~~~~~~~~~
+
+R44 is a clean clone of commit 6cea493. The ECO configuration gives
+SIGNOFF OPEN with 22 checks passed. Function, equivalence (equiv and rtl),
+frozen (2,114 cells added, 102 removed, 0 moved, 6,697 nets rerouted),
+gatesim, placement, power and IR pass. Routing, DRC, LVS, antenna, slack
+(setup -3.124 ns at ss), clocks, electrical and two of its own goals stay
+open. The audit finds 0 faults on the ECO's layout, and ``clk`` has 3.403
+ns of insertion and 0.702 ns of skew at ss (limit 0.6). The release run of
+the ECO configuration (``--release``) gives SIGNOFF FAIL with 23 checks
+passed and the same eight failed, exit 1.
+
+The ECO stage does not close. The second ring and its selects add some
+2,100 cells whose nets must reach both the delay buffer's read pins and the
+kept rotator, in a strip short of horizontal tracks, and the first global
+route ends 1,339 tracks over. The record of R43 gives three different
+attempts at that cause, and each miss stood in ``signoff/pending`` with its
+figure:
+
+* routing, 9,827 faults of the sign-off's router, nearly all in the
+  window's ring strip
+* DRC, 1,117
+* LVS, 99 shorts
+* antenna, 13 nets
+* setup, -3.124 ns at ss
+* clock slew at the registers, 196.4 ps at tt against 150
+* slew on 11 pins, 0.836 ns against 0.75
+* ``clk`` skew, 0.702 ns against 0.6
+* the goals on cells added and nets rerouted
+* the global route of the stage, 1,339 tracks over
+
+The views that ``make handoff`` writes at commits 6cea493 to 3ba57f5 come
+from this layout, with release 1.1's pins and reserved tracks. The abstract
+check against release 1.1's finds 212 pins with the same shapes and use,
+207 of 657 reserved tracks open in both, and antenna areas changed on 7
+input pins whose nets the ECO rerouted. These views must not be used for
+the chip.
+
+In the same run R44 release 1.1's layout was rebuilt byte for byte and gave
+SIGNOFF PASS with 29 checks and every project check passing, so release
+1.1 stayed the signed-off release. It keeps S1 and its rule that the host
+must not jump while the input runs at the full rate.
+
+Release 1.1
+-----------
+
+Release 1.1 moves the coefficient SRAMs one 78.2 um step east, away from
+the delay buffer. It routes, balances and fixes the clock trees before any
+signal, inside guards that keep every other net 0.6 um from the clock
+trunks (*Punata-RDT specification*, *Floorplan revision after release 1.0*
+and *Clock trunks by construction*).
+
+Changes
+~~~~~~~
+
+The first release run of release 1.1, R34, passed the sign-off command
+with 155 audit faults and ``clk`` at 3.600 ns with 0.611 ns of skew. Since
+R34:
+
+* the ``clk`` tree's spine runs straight north from the pin, and late
+  banks take bypass buffers
+* the trunks route inside guards round the SRAMs' pins and obstructions,
+  and trunks close to another trunk are routed again
+* the final stage enlarges output port buffers near the slew limit
+  (*Punata-RDT specification*, *Clock tree*)
+
+R39 (commit 273fcf8) was the first run to pass every project check as
+well. Since R40 the cells that the repairs and the tree builder put inside
+a placement region are legalized there, where they were pushed to its
+edges before, and a trunk that stays close to another hands its turn to it
+(*Punata-RDT specification*, *Floorplan revision after release 1.0* and
+*Clock trunks by construction*).
+
+Release run
+~~~~~~~~~~~
+
+R40 is a clean clone of commit 8574372 (RTL at commit a6af16d), built from
+an empty ``build/`` at 8 threads with no change to the flow in the clone.
+Commit 21f650d holds its record and is the release's commit. ``make
+signoff`` gives SIGNOFF PASS with 29 checks passed and five not
+applicable. Every project check passes: the audit (0 faults), utilization,
+clocks (``clk`` insertion delay 3.282 ns and skew 0.581 ns at ss, limits
+3.5 and 0.6), latency, the four-state check and scan. The release run
+(``signoff run signoff/rdt.toml --release``) gives SIGNOFF PASS with 30
+checks passed (exit 0), and ``make handoff`` wrote and checked every
+hand-off view. Release 1.1 is therefore signed off in the requirements'
+terms. R44 later repeated R40's layout byte for byte with the same
+verdicts.
+
+Closed
+~~~~~~
+
+Each item is shown by the check named in the table under *Figures by
+release*:
+
+* Documents. The specification, interface and integration notes, and the
+  design review table with the findings V1 to V7 of the floorplan
+  revision.
+* Floorplan revision. One 78.2 um step (opening 84 to 162 um), ``clk`` in
+  the middle south channel, and the host pocket's region, where ``make
+  check-place`` finds every one of its cells inside. The channel and step
+  checks run in CI. Since R40 the cells that the repairs and the tree
+  builder put inside the pocket are legalized there, and the ``hclk`` tree
+  stands inside it, its leaves within 11 um of their registers' centroid.
+* Clock trunks by construction. The clock stage holds the trunks as fixed
+  wire through the route stage (0 trunks and 0 tree cells changed in R28 to
+  R40), with guards at the layer spacing round the supply, the SRAMs'
+  signal pins and their obstructions. Trunks close to another trunk or off
+  met3 and met4 are routed again. The trunk definition counts gate-only
+  nets, and the audit was seen failing on release 1.0's layout with them.
+  The audit finds 0 faults on R40 and R39 (155 on R34, 10 on R38).
+* Clock budgets. ``clk`` has an insertion delay of 3.282 ns and a skew of
+  0.581 ns at ss on R40 (``make clocks``), with the spine straight above
+  the pin and bypass buffers for the late banks (*Punata-RDT
+  specification*, *Clock tree*, and the trials in the record of R35 to
+  R39). ``hclk`` has 1.952 ns and 0.378 ns (R39: 2.559 and 0.508).
+* Sign-off run R40. SIGNOFF PASS with 29 checks passed (lock, design,
+  size, structure, bench, crossings, grid, antenna, parasitics, electrical,
+  slack, equiv, macros, corners, coverage, placement, constrained, clocks,
+  gatesim, exceptions, sdc, mutants, power, ir, routing, rtl, lvs, drc,
+  goals), with frozen, rebuilt, levels, faults and record not applicable.
+  The release run on the same layout gives SIGNOFF PASS with 30 checks
+  passed, exit 0.
+* The own checks audit, utilization, clocks, latency, four-state and scan.
+* Hand-off. The views of ``make handoff`` from R40's layout are each
+  checked (abstract, SDC, timing views, parasitics). Its abstract is kept
+  in ``handoff/release_1.1/`` as the reference of every later hand-off.
+* Repeatable builds. A clean build of release 1.1's first flow (R35,
+  commit 797c780) gave R34's final layout byte for byte, and a clean build
+  of commit e4b7e90 (R37) gave R36's. R40, a clean build, gave the final
+  layout of the trial on R39's global placement that preceded it, byte for
+  byte.
+
+Open
+~~~~
+
+One target stayed open, with its row in ``signoff/pending``. The global
+route still overflows its adjusted capacity before detailed routing, by 21
+tracks at the first route, 50 at the second and 44 in the session after
+the repair of limits (R39 had 341, 261 and 17). Detailed routing ends with
+0 violations.
+
+Rebuilding
+~~~~~~~~~~
+
+::
+
+    git clone <repository> rdt-1.1
+    cd rdt-1.1
+    git checkout 21f650d
+    make signoff
+    make handoff
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 42c069d, built by R22 and checked by the release run
+R23, which repeated R22's layout byte for byte. It passed the sign-off
+command with 915 audit faults (1,206 by the present count) and a global
+route that overflowed, 17 tracks at the first global route (R23). The trunk
+audit and the global-route overflow stayed open as the project's own rows
+in ``signoff/pending``. The sign-off command's release verdict does not
+count those rows.
+
+Figures by release
+------------------
+
+Release 1.1's figures come from R40 (RTL at commit a6af16d, flow at commit
+8574372), which R44 repeated byte for byte with the same verdicts, unless
+the source names another run. Release 1.3's come from its release run R52
+(commit f974612, a clean clone with an empty ``build/``), and release 1.4's
+from its release run R59 (commit 4929605, the same). Release 1.2's, on a
+layout that is not signed off, are in the record of R44.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - release 1.1 (R40)
+     - release 1.3 (R52)
+     - release 1.4 (R59), 85 / 100 MHz
+     - source
+   * - throughput
+     - 2 samples a cycle (170 Msps)
+     - 2.000
+     - 2.000
+     - 2.000 (170 / 200 Msps)
+     - sign-off bench check, ``test=workload``
+   * - latency apart from the programmed delay
+     - constant, at most 13 cycles
+     - 11 in every run
+     - 11 in every run, the ten jump runs included
+     - 11 in every run at both periods
+     - sign-off bench check, ``make latency``
+   * - core clock setup, ss 1.60 V 100 C, 5% OCV, 0.35 ns uncertainty
+     - 11.764 ns
+     - +0.942 ns worst setup slack
+     - +0.559 ns worst setup slack
+     - +1.668 ns at 11.764 ns, +0.231 ns at 10.0 ns
+     - sign-off slack check, every mode
+   * - hold, ff
+     - met, 0.05 ns uncertainty
+     - +0.066 ns worst hold slack
+     - +0.096 ns
+     - +0.043 ns
+     - sign-off slack check
+   * - fabric clock, AHB-Lite 9 ns budgets, ingress 4.7 ns, egress 5.9 ns
+     - met
+     - met
+     - met
+     - met in both grades
+     - sign-off slack and sdc checks
+   * - ``clk`` insertion delay
+     - at most 3.5 ns
+     - 3.282 ns at ss, 1.905 at tt, 1.304 at ff
+     - 3.283 ns at ss, 1.877 at tt, 1.273 at ff
+     - 3.235 ns at ss, 1.843 at tt, 1.252 at ff
+     - ``make clocks`` on the sign-off's parasitics
+   * - ``clk`` skew
+     - at most 0.6 ns
+     - 0.581 ns at ss, 0.407 at tt, 0.300 at ff
+     - 0.476 ns at ss, 0.317 at tt, 0.230 at ff
+     - 0.389 ns at ss, 0.264 at tt, 0.203 at ff (aim at 100 MHz 0.45)
+     - ``make clocks``
+   * - clock slew
+     - 0.75 ns on the tree, 150 ps at the registers at tt
+     - 0.465 ns at ss, 121.5 ps
+     - 0.523 ns at ss, 126.2 ps
+     - 0.548 ns at ss, 118.8 ps
+     - ``make clocks``, sign-off clocks check
+   * - static IR drop, 8 mW a SRAM
+     - at most 3% a rail
+     - 2.09% (37.6 mV), 172.6 mW on the workload
+     - 2.09% (37.7 mV), 174.1 mW
+     - 2.09% (37.6 mV), 178.0 mW, and at 100 MHz (9.5 mW a SRAM) 2.47%
+       (44.4 mV), 209.4 mW
+     - sign-off ir check
+   * - die
+     - 3:2, 48% starting utilization
+     - 3,022.2 x 2,014.8 um, 47.9% at the floorplan, 50.2% final
+     - the same outline, fixed, 48.1% at the floorplan, 50.4% final
+     - the same outline, 48.5% at the floorplan, 50.9% final
+     - ``make utilization``
+   * - reserved met4 tracks, padding
+     - no use, padding intact
+     - 0 uses, 0 padding faults
+     - 0 uses, 0 padding faults
+     - 0 uses, 0 padding faults
+     - ``make audit``
+   * - clock trunks on met3 and met4 at double spacing
+     - no fault
+     - 0 faults
+     - 0 faults
+     - 0 faults
+     - ``make audit``
+   * - global routing
+     - no overflow before detailed routing
+     - 21 tracks after the first global route (open), 50 after the second,
+       44 in the session after the repair of limits on the routed wires,
+       detailed routing with 0 violations
+     - 4 tracks after the first global route, 8 after the second, 71 in the
+       session after the repair of limits (open), detailed routing with 0
+       violations
+     - 12 tracks after the first global route, 10 after the second, 63 in
+       the session after the repair of limits (open), detailed routing with
+       0 violations
+     - route stage log
+   * - scan
+     - eight chains, shift in 25 MHz mode
+     - 8 chains (653, 654 and 424 flops), all three patterns pass
+     - 8 chains (696 and 424 flops), all three patterns pass
+     - 8 chains (696 and 424 flops), all three patterns pass
+     - ``make scan``
+   * - no unknown control output after reset
+     - none
+     - none
+     - none
+     - none
+     - ``make xcheck``
+   * - size
+     - about 37,000 cells (estimate), planned size corrected to about
+       30,000 at 20 taps, under the specification's ceiling of 74,000
+     - 30,467 cells at 20 taps, buffers and ties aside (30,477 in
+       synthesis)
+     - 31,060 cells (31,070 in synthesis)
+     - 37,031 cells (37,254 in synthesis, without full adders)
+     - sign-off size check
+   * - SRAMs
+     - seven at 16 taps, five to eight coefficient macros accepted
+     - nine (20 taps, eight coefficient macros)
+     - nine
+     - nine
+     - R01
+   * - mutants caught
+     - 26 of 30, and 70% of the 20 control-logic mutants
+     - 27 of 30, 20 of 20
+     - 27 of 30, 19 of 20 (90% and 85% by the design's own bench)
+     - 27 of 30, 20 of 20 (90% and 95% by the design's own bench)
+     - sign-off mutants check
+
+RTL history
+-----------
+
+RTL freeze is declared at commit 4cd084c. The die outline that 48%
+utilization gives at the freeze is derived in *Punata-RDT specification*,
+*Outline at RTL freeze*. The RTL changed at commit a6af16d for the
+fabric-reset fault that a failing bench run showed (design review finding
+F3, R15). It changed again for release 1.3's prefetch ring, for three
+reasons: design review finding S1, the full-rate jump run failing on
+release 1.1's RTL (R41), and release 1.2's setup miss through the prefetch
+compare (R44).
