@@ -539,9 +539,9 @@ release 1.3.
        of the period, while one set of files must carry both layouts.
      - serious
      - The head builds one layout with the grade's constraints, and both
-       configurations read it. Release 1.3 stays the hand-off until that
-       layout passes both, as the README says, and both configurations'
-       figures are recorded at the release run.
+       configurations read it. Release 1.3 stayed the hand-off until that
+       layout passed both (*Release notes*, *Release 1.4*), and both
+       configurations' figures are recorded at the release run.
      - the release run, with the record check of both configurations
    * - W5
      - A coefficient access ends in 9 ``hclk`` cycles at 100 MHz against 10

@@ -48,7 +48,8 @@ The release run, excerpt of its summary::
 It exited 0. The report marks it as a release run (``"release": true``).
 The project's own open rows in ``signoff/pending`` (the trunk audit and the
 global-route overflow) are not checks of the sign-off command, so its
-release verdict does not count them; they stay open, as the README says.
+release verdict does not count them. Both stayed open at release 1.0
+(*Release notes*, *Release 1.0*).
 
 Hand-off views
 --------------
