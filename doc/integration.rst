@@ -15,6 +15,36 @@ was an ECO on release 1.1's layout that is not signed off, and its views
 must not be used. The tables that name a run are written by ``make notes
 RUN=Rnn`` from the build, and other figures name their run.
 
+Changes from release 1.4
+------------------------
+
+Release 1.5 is a layout release. The RTL, the testbenches, the interface,
+the die, the core, the pins and the macro places are release 1.4's. A
+scripted stage of the flow builds the core and fabric resets as buffer
+trees, and the global route near the host pocket is reworked. Until release
+1.5's release run, the views and the tables of these notes remain those of
+release 1.4 (run R59).
+
+The layout figures of release 1.5 are added here with its release run.
+
+Corrected in these notes:
+
+* *Common rate rule* told the host to avoid jumps while the input runs at
+  the full rate, which was release 1.1's rule. Since release 1.3 a jump
+  decided with at least 80 instants of lead takes effect with no stall at
+  any input rate (``test=jump_full``, ``test=jump_series``,
+  ``test=jump_short``). The jump rules now stand in *Jumps and queued
+  loads*.
+* *Changes from release 1.1* said that every load decided with less than
+  the least lead refills and stalls. Only a jump does, as in release 1.1
+  (``test=jump_short``), and a load that continues the running curve finds
+  its window held.
+* *Jumps and queued loads* gives the 84 instants between the ``K`` of
+  queued loads (``test=jump_full``, ``test=jump_catchup``,
+  ``test=jump_queue``) and what the runs leave open.
+* The coefficient access's 10 and 9 ``hclk`` cycles are worked out from the
+  stage depths. The testbench bounds each access but does not count it.
+
 Changes from release 1.3
 ------------------------
 
@@ -30,7 +60,9 @@ release 1.1's shapes and use, 207 of 657 reserved tracks open in both).
   The port budgets are the same in ns in both grades. The crossings and the
   reset inputs are bounded to the grade's functional period.
 * A coefficient access takes 10 ``hclk`` cycles at 85 MHz and 9 at 100 MHz
-  (*Punata-RDT interface*). Every other host-port figure is the same.
+  (*Punata-RDT interface*). These counts are worked out from the stage
+  depths and not measured, since the testbench only fails an access that
+  takes more than 16 cycles. Every other host-port figure is the same.
 * The netlist is new: synthesis keeps the kit's full-adder cells out, so it
   has 37,254 cells against release 1.3's 31,070, and the layout holds
   51,458 placed instances at 50.9% utilization (release 1.3: 50.4%).
@@ -89,9 +121,10 @@ each net reaches.
 * The host rule of release 1.1 is removed. A load that moves the position
   may be armed at any input rate and takes effect with no stall when the
   core decides it with ``K - N`` of at least 80 instants (specification,
-  *Least lead*). A load with less lead, and the first load on an invalid
-  model, still refill and stall as in release 1.1. A host that queues loads
-  keeps their ``K`` at least 84 instants apart.
+  *Least lead*). A jump decided with less lead, and the first load on an
+  invalid model, still refill the window as in release 1.1. A host that
+  queues loads keeps their ``K`` at least 84 instants apart (*Jumps and
+  queued loads*).
 * The timing views, netlist, parasitics and GDS come from release 1.3's
   layout and its own sign-off run. The ``clk`` insertion delay at ss is
   3.283 ns (release 1.1: 3.282) with 0.476 ns of skew, and the views'
@@ -508,14 +541,15 @@ Each view also gives the clock trees' insertion delays as
 
 The constraints of each mode are written by the timer after it has read the
 mode's source files on the routed block with the sign-off's slow-corner
-parasitics. The file holds only SDC commands: the sign-off's helper, the
-shared file ``constraints/block.sdc`` and every variable are resolved, and
-the port budgets take as reference pin the register that the timer finds
-nearest the mean clock arrival at the slow corner. ``flow/check_sdc.py``
-runs each file in an interpreter that knows only the SDC commands, then
-reads it into a fresh timer session with ``rdt.v``, the kit's three cell
-libraries as three scenes and the SRAM view, and fails on any warning or
-error. The source files fail it at their ``source`` line.
+parasitics. The file holds only SDC commands. The sign-off's SDC script,
+the common file ``constraints/block.sdc`` that both modes source and every
+variable are resolved in it, and the port budgets take as reference pin the
+register that the timer finds nearest the mean clock arrival at the slow
+corner. ``flow/check_sdc.py`` runs each file in an interpreter that knows
+only the SDC commands, then reads it into a fresh timer session with
+``rdt.v``, the kit's three cell libraries as three scenes and the SRAM view,
+and fails on any warning or error. The source files fail it at their
+``source`` line.
 
 The sign-off picks the reference registers again at each corner. Read in
 one timer on the sign-off's parasitics, the file and the source constraints
@@ -753,6 +787,74 @@ choose the array's common rate at or below every dish's rate, so that the
 first difference ``d1`` lies in [1.0, 1.5). A load outside that range is
 refused. Below 1.0 the latency could not stay constant, and above 1.5 the
 window advance would exceed three samples. The host should load a model that
-continues the running curve for each 10 ms interval, and avoid jumps of the
-position while the input runs at the full rate, because the backlog of a
-jump is then never recovered.
+continues the running curve for each 10 ms interval.
+
+Jumps and queued loads
+----------------------
+
+Since release 1.3 a load takes effect with no stall, jump or not, when the
+core decides it with ``K - N`` of at least 80 instants (specification,
+*Least lead*). This holds at any input rate up to the full rate of one beat
+every other cycle, and in both grades. The host cannot read ``N``, so it
+arms each load well ahead of its ``K``, as it does the 10 ms updates. A
+lead of milliseconds does no harm, because the prefetch starts only near
+``K``.
+
+* A jump decided with less lead, and the first load on an invalid model,
+  refill the window as in release 1.1. The jump's first pair can then leave
+  late, and no status bit shows it. While the input runs at the full rate
+  with ``d1`` of 1.0 the pairs take what arrives and no more, so every
+  later pair keeps that delay. Run R41 measured six cycles in
+  ``test=jump_short`` on release 1.2's patch, and saw every later pair of
+  ``test=jump_full`` keep such a delay on release 1.1's RTL.
+* A load that continues the running curve finds its window held and needs
+  no lead (specification, *Window*). A load decided for one of the next
+  two pairs still holds the issue for one or two cycles (specification,
+  *Loads*).
+* A load armed while another is pending waits behind it and is decided zero
+  to two pairs after that load takes effect. A host that queues loads
+  therefore keeps their ``K`` at least 84 instants apart, so that the later
+  one still finds 80 instants of lead.
+* A load whose ``K`` has passed is refused as late.
+
+These runs show the rules on release 1.3's RTL (run R45) and on release
+1.4's, which is the same. Run R59 passed them in both simulators at 11.764
+ns and at 9.95 ns. Each run holds every pair to the steady schedule, and a
+pair that leaves late fails it unless the run expects that refill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - shows
+   * - ``test=jump_full``
+     - backward jumps at the full input rate with ``d1`` = 1.0, three
+       decided 200 instants ahead and three queued 84 instants behind them
+       and decided at 80, then forward jumps queued behind backward ones,
+       with no pair late. On release 1.1's RTL the same run fails with every
+       pair after the first jump late (runs R41 and R45)
+   * - ``test=jump_series``
+     - 241 chained loads at the full input rate, backward and forward jumps
+       in turn, with no overrun and no change of latency
+   * - ``test=jump_lead``
+     - loads decided 85,000 cycles, 200 us and 400 us ahead
+   * - ``test=jump_short``
+     - a jump decided at 78 instants, which refills and leaves late, and one
+       at 80, which does not
+   * - ``test=jump_catchup``
+     - ``d1`` = 1.45 at 160 Msps with a second jump at the least lead during
+       the catch-up, and the worst case of the least lead, a load queued
+       behind a refill and decided at 80 instants with ``d1`` = 1.49 and a
+       seven-word window
+   * - ``test=jump_queue``
+     - a load queued 80 instants behind a forward jump past the write count,
+       decided while pair ``K`` of that jump waits for its samples, and
+       prefetched once that pair has issued
+
+Two points are not settled by the runs. Run R45 records the refill of
+``test=jump_short`` on release 1.3's RTL but not its length, so the six
+cycles above are release 1.2's. With beats on consecutive cycles, where
+the latency is not constant in any case, the burst testbench decides its
+jumps at 86 and 88 instants only, and no run decides a jump at 80 to 85
+instants with such bursts.
