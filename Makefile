@@ -70,7 +70,7 @@ DONT_USE      := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc
                  sky130_fd_sc_hd__fa_*
 
 # LAYOUT
-FLOW_TCL      := flow/settings.tcl flow/setup.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+FLOW_TCL      := flow/settings.tcl flow/setup.tcl flow/reset_tree.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 # The route and antenna stages time every corner in sessions of the open
 # extractor and timer.
 CORNER_TIMING := flow/corner_timing.tcl flow/check_clocks.py flow/check_clocks.tcl flow/extract.tcl
@@ -82,7 +82,7 @@ STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
                  $(foreach corner,$(TIMING_CORNERS),CORNER_LIB_$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib \
                      RC_RULES_$(corner)=$(RC_RULES_$(corner)))
 
-.PHONY: ci tree-budget tree-budget-placed clock final signoff function-checks all views synth floorplan global place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
+.PHONY: ci tree-budget tree-budget-placed clock final signoff function-checks all views synth floorplan global reset place cts route antenna eco finish ci-flow check-floorplan check-place equiv early \
         power-sources handoff handoff-abstract notes clean FORCE
 .DELETE_ON_ERROR:
 
@@ -158,13 +158,25 @@ $(BUILD)/3_global.odb: $(BUILD)/keys/global $(BUILD)/2_floorplan.odb
 	$(STAGE_ENV) $(call run_pnr,flow/global_place.tcl,$(BUILD)/3_global.log)
 	$(call check_constraints_log,$(BUILD)/3_global.log)
 
+# RESET TREES
+# The core and fabric resets are built as held buffer trees before any
+# repair.
+reset: $(BUILD)/3_reset.odb
+
+$(BUILD)/keys/reset: FORCE $(BUILD)/3_global.odb | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/3_global.odb $(FLOW_TCL) flow/reset_stage.tcl \
+	    flow/common.tcl $(SDC_FILES)
+
+$(BUILD)/3_reset.odb: $(BUILD)/keys/reset $(BUILD)/3_global.odb
+	$(STAGE_ENV) $(call run_pnr,flow/reset_stage.tcl,$(BUILD)/3_reset.log)
+
 # PLACEMENT
 place: $(BUILD)/4_place.odb
 
-$(BUILD)/keys/place: FORCE $(BUILD)/3_global.odb | $(BUILD)/keys
-	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/3_global.odb $(FLOW_TCL) flow/place.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
+$(BUILD)/keys/place: FORCE $(BUILD)/3_reset.odb | $(BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(STAGE_ENV)" $(BUILD)/3_reset.odb $(FLOW_TCL) flow/place.tcl flow/common.tcl $(SDC_FILES) $(PADDING_TCL)
 
-$(BUILD)/4_place.odb: $(BUILD)/keys/place $(BUILD)/3_global.odb
+$(BUILD)/4_place.odb: $(BUILD)/keys/place $(BUILD)/3_reset.odb
 	$(STAGE_ENV) $(call run_pnr,flow/place.tcl,$(BUILD)/4_place.log)
 
 # CLOCK TREE
@@ -237,6 +249,22 @@ $(BUILD)/keys/final: FORCE $(BUILD)/6_1_antenna.odb | $(BUILD)/keys
 
 $(FINAL).odb: $(BUILD)/keys/final $(BUILD)/6_1_antenna.odb
 	$(STAGE_ENV) $(call run_pnr,flow/trunk_antenna.tcl,$(FINAL).log)
+
+# TREE GUARD
+# The final stage runs on a copy of the antenna stage's layout in which one
+# leaf of the core reset tree has the smallest buffer, and it must stop with
+# an error that names that leaf's net.
+TREE_GUARD_DIR := $(BUILD)/tree_guard
+
+.PHONY: tree-guard
+
+tree-guard: $(BUILD)/6_1_antenna.odb
+	rm -rf $(TREE_GUARD_DIR) && mkdir -p $(TREE_GUARD_DIR)
+	$(STAGE_ENV) GUARD_DIR=$(TREE_GUARD_DIR) $(call run_pnr,flow/tree_guard.tcl,$(TREE_GUARD_DIR)/input.log)
+	grep "tree guard:" $(TREE_GUARD_DIR)/input.log
+	! ( $(STAGE_ENV) BUILD=$(TREE_GUARD_DIR) $(call run_pnr,flow/trunk_antenna.tcl,$(TREE_GUARD_DIR)/final.log) ) > /dev/null
+	grep -E "reset tree: net core_reset_net_0_0 of the core tree would need a slew buffer" $(TREE_GUARD_DIR)/final.log
+	@echo "tree guard: the final stage stopped on the bad leaf"
 
 # GDS AND PICTURE
 finish: $(FINAL).gds $(FINAL).png

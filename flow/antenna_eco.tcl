@@ -71,6 +71,7 @@ foreach line [split [read $limits] "\n"] {
     }
 }
 close $limits
+refuse_tree_pins $block [lmap pin_name $slew_pins { get_pins -quiet $pin_name }] "a slew buffer"
 foreach pin_name $slew_pins {
     set pin [get_pins -quiet $pin_name]
     if {$pin eq "" || [get_property $pin direction] ne "input"} {

@@ -11,6 +11,7 @@ LATENCY = re.compile(r"^latency (\S+) (\S+) (\S+) registers (\d+) max (\S+) min 
 MACROS = re.compile(r"^macros (\S+) (\S+) (\S+) pins (\d+) max (\S+) min (\S+)$")
 SLACK = re.compile(r"^slack (\S+) (\S+) setup (\S+) hold (\S+)$")
 SLEW = re.compile(r"^slew (\S+) (\S+) nets (\d+) pins (\d+) worst (\S+) at (\S+)$")
+RESET = re.compile(r"^reset (\S+) (\S+) (\S+) nets (\d+) ends (\d+) recovery (\S+) removal (\S+)$")
 CLOCK_PATH_LIMIT = re.compile(r"^\s*set_max_transition\b(.*)-clock_path\b(.*)$")
 # A limit on the whole design holds at clock pins too, as sign-off reads it.
 DESIGN_LIMIT = re.compile(r"^\s*set_max_transition\s+([0-9.eE+-]+)\s+\[current_design\]\s*$")
@@ -179,7 +180,7 @@ def main():
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda job: session(args, *job), jobs))
 
-    latencies, macros, slacks, slews = [], [], [], []
+    latencies, macros, slacks, slews, resets = [], [], [], [], []
     for corner, mode, lines, error in results:
         if error:
             failures.append(f"{mode} at {corner}: {error}")
@@ -187,12 +188,12 @@ def main():
         found = set()
         for line in lines:
             for kind, pattern, into in (("latency", LATENCY, latencies), ("macros", MACROS, macros),
-                                        ("slack", SLACK, slacks), ("slew", SLEW, slews)):
+                                        ("slack", SLACK, slacks), ("slew", SLEW, slews), ("reset", RESET, resets)):
                 match = pattern.match(line)
                 if match:
                     into.append(match.groups())
                     found.add(kind)
-        for kind in ("latency", "slack", "slew"):
+        for kind in ("latency", "slack", "slew", "reset"):
             if kind not in found:
                 failures.append(f"{mode} at {corner}: the report has no {kind} line")
         if not any(line.startswith("parasitics ") for line in lines):
@@ -229,6 +230,11 @@ def main():
     print(f"{'corner':<14} {'mode':<6} {'setup ns':>9} {'hold ns':>8}")
     for corner, mode, setup, hold in sorted(slacks):
         print(f"{corner:<14} {mode:<6} {float(setup):>9.3f} {float(hold):>8.3f}")
+
+    # RESET TREES
+    print(f"{'corner':<14} {'mode':<6} {'tree':<6} {'nets':>5} {'ends':>5} {'recovery ns':>11} {'removal ns':>10}")
+    for corner, mode, tree, nets, ends, recovery, removal in sorted(resets):
+        print(f"{corner:<14} {mode:<6} {tree:<6} {int(nets):>5} {int(ends):>5} {float(recovery):>11.3f} {float(removal):>10.3f}")
 
     # SLEW ON THE TREE
     print(f"{'corner':<14} {'mode':<6} {'nets':>5} {'pins':>6} {'worst ns':>9} {'limit ns':>9}  pin")

@@ -148,6 +148,46 @@ foreach clock [all_clocks] {
 # Worst of all path groups, recovery and removal included.
 puts [format "slack %s %s setup %.4f hold %.4f" $corner $mode [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# RESET TREES
+# A tree's ends are the asynchronous set and reset pins below its
+# synchronizer's release flop, through buffers, delay cells and the bypass
+# multiplexer, and their worst recovery and removal slacks are given.
+foreach {tree sync} {core u_core_reset fabric u_fabric_reset} {
+    set flop_net [$block findNet $sync.second]
+    if {$flop_net eq "NULL"} {
+        puts "clocks: no net $sync.second"
+        exit 1
+    }
+    set frontier [list $flop_net]
+    set ends {}
+    set nets 0
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        incr nets
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set input [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(buf|bufbuf|clkbuf)_|__(dlygate|dlymetal|clkdlybuf)[0-9a-z]*_} $master] || ([regexp {__mux2_} $master] && $input in {A0 A1})} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend frontier [$output getNet] }
+                }
+            } elseif {$input in {RESET_B SET_B}} {
+                lappend ends [get_pins "[$inst getName]/$input"]
+            }
+        }
+    }
+    if {![llength $ends]} {
+        puts "clocks: no reset pin below $sync"
+        exit 1
+    }
+    set recovery [get_property [lindex [find_timing_paths -path_delay max -to $ends -group_path_count 1] 0] slack]
+    set removal [get_property [lindex [find_timing_paths -path_delay min -to $ends -group_path_count 1] 0] slack]
+    puts [format "reset %s %s %s nets %d ends %d recovery %.4f removal %.4f" $corner $mode $tree $nets [llength $ends] $recovery $removal]
+}
+
 # CLOCK TREE PINS
 set worst 0.0
 set worst_pin none

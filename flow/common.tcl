@@ -97,15 +97,22 @@ proc remove_guards {list} {
 # leaves the antenna violations of held nets as they are, apart from bridges
 # (ANT-9406); 13 such nets failed sign-off's antenna check in run R32, with
 # up to 150 um of met4 to a buffer that legalization had moved away from its
-# pin. The hold is lifted from the signal port nets while antennas are
-# repaired, so that they can take a diode, and put back after; the clock
-# ports' nets, which are fixed trunks, stay held.
+# pin. The hold is lifted from the signal port nets and the reset trees'
+# nets while antennas are repaired with diodes, so that they can take one,
+# and put back after; the clock ports' nets, which are fixed trunks, stay
+# held.
+source flow/reset_tree.tcl
 proc free_port_nets {block} {
     set clock [clock_nets $block]
     set freed {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [dict exists $clock $net] || ![$net isDoNotTouch]} continue
+        $net setDoNotTouch 0
+        lappend freed $net
+    }
+    foreach net [dict keys [reset_tree_nets $block]] {
+        if {![$net isDoNotTouch]} continue
         $net setDoNotTouch 0
         lappend freed $net
     }

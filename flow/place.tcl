@@ -1,5 +1,5 @@
 set stage 4_place
-set stage_input $::env(BUILD)/3_global.odb
+set stage_input $::env(BUILD)/3_reset.odb
 source flow/setup.tcl
 source $::env(PADDING_TCL)
 source flow/common.tcl

@@ -55,6 +55,30 @@ set clock_pin_size       {0.60 1.00}
 set place_density        0.35
 set padding_sites        1
 
+# RESET TREES
+# Built after global placement and held from then on (flow/reset_stage.tcl).
+# A leaf's load is its star of wire from the cluster's median and its pins.
+set reset_trees            {core u_core_reset fabric u_fabric_reset}
+set reset_tree_leaf_fanout 16
+set reset_tree_leaf_load   0.10       ;# pF
+set reset_tree_fanout      8
+set reset_tree_load        0.20       ;# pF
+set reset_tree_top_fanout  4
+set reset_tree_wire_cap    0.00018    ;# pF/um, between met2 and met3
+set reset_tree_drivers     {sky130_fd_sc_hd__buf_4 0.06 sky130_fd_sc_hd__buf_6 0.09 sky130_fd_sc_hd__buf_8 0.13
+                            sky130_fd_sc_hd__buf_12 0.20 sky130_fd_sc_hd__buf_16 0.27}
+set reset_tree_branch      400.0      ;# um of wire between repeaters
+set reset_tree_repeater    sky130_fd_sc_hd__buf_8
+set reset_tree_channel     200.0      ;# um, widest gap between macros that is a channel
+set reset_tree_mouth       60.0       ;# um on each side of a channel's end
+set reset_slew_limit       0.75       ;# ns, the design's limit
+# The clock trees' leaves spread up to 0.39 ns at ss (release 1.4), so the
+# removal slack with ideal clocks must cover that much at both corners.
+set reset_removal_skew     0.45       ;# ns
+set reset_delay_cell       sky130_fd_sc_hd__dlygate4sd3_1
+set reset_delay_limit      8
+set reset_scan_buffer      sky130_fd_sc_hd__buf_2
+
 # REPAIR
 set hold_margin          0.10
 set placed_setup_margin  0.50       ;# ns at ss on placement estimates

@@ -59,14 +59,19 @@ global_route -start_incremental
 # that the timer finds over the limit get a buffer midway from their driver,
 # as the antenna stage does for other inputs. The nets are those of the two
 # ports' forward cone up to registers and clock gates.
+# Both reset trees pass test_mode's bypass in the synchronizers, so they
+# would count as part of that cone. They are held and meet their limits by
+# construction, so the pass leaves them out and stops on any of their pins
+# over the limit.
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
 unset_case_analysis [get_ports $constant_ports]
+set trees [reset_tree_nets $block]
 set constant_nets {}
 set frontier [lmap port $constant_ports { [$block findBTerm $port] getNet }]
 while {[llength $frontier]} {
     set net [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
-    if {$net eq "NULL" || [dict exists $constant_nets $net]} continue
+    if {$net eq "NULL" || [dict exists $constant_nets $net] || [dict exists $trees $net]} continue
     dict set constant_nets $net 1
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -86,7 +91,16 @@ dict for {net unused} $constant_nets {
         if {[get_property $pin slew_max] > $slew_limit} { lappend slow_pins [list $iterm $pin] }
     }
 }
-puts "trunk antenna: [dict size $constant_nets] nets under scan_en and test_mode, [llength $slow_pins] inputs over $slew_limit ns"
+set tree_pins {}
+dict for {net tree} $trees {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > $slew_limit} { lappend tree_pins $pin }
+    }
+}
+refuse_tree_pins $block $tree_pins "a slew buffer"
+puts "trunk antenna: [dict size $constant_nets] nets under scan_en and test_mode, [llength $slow_pins] inputs over $slew_limit ns, [dict size $trees] reset tree nets left out"
 foreach item $slow_pins {
     lassign $item iterm pin
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -118,6 +132,7 @@ extract_parasitics -ext_model_file $::env(RC_RULES_ff_n40C_1v95) {*}[tool_option
 set hold_pins [lmap end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $hold_final_margin] { get_property $end endpoint }]
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+refuse_tree_pins $block $hold_pins "a hold delay cell"
 foreach pin $hold_pins {
     set name [get_full_name $pin]
     if {[get_property $pin slack_max] < $hold_final_room} {
