@@ -76,11 +76,13 @@ define verilator_bench
 	$(call bench_verdict,$(1),$(3))
 endef
 
-# Both simulators, in the order of make bench.
-# $(call bench_runs,DIR,SOURCES,RUNS)
+# Both simulators, in the order of make bench. The period must be passed on,
+# because an argument that a nested call does not give is empty inside it.
+# Without it the grade's runs ran at BENCH_PERIOD.
+# $(call bench_runs,DIR,SOURCES,RUNS[,PERIOD])
 define bench_runs
-	$(call verilator_bench,$(1)/verilator,$(2),$(3))
-	$(call poppy_bench,$(1)/poppy,$(2),$(3))
+	$(call verilator_bench,$(1)/verilator,$(2),$(3),$(4))
+	$(call poppy_bench,$(1)/poppy,$(2),$(3),$(4))
 endef
 
 bench-poppy:
