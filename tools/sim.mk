@@ -11,6 +11,9 @@ BENCH_PERIOD   ?= 11.764
 GRADE_PERIOD   := 9.95
 BENCH_SEED     := 1
 BENCH_JOBS     ?= 4
+# Plusargs added to every run, such as a wrong expected count that a run
+# must fail on.
+BENCH_PLUSARGS ?=
 
 KIT_VERILOG    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_VERILOG   := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -26,7 +29,7 @@ POPPY          := poppy
 VERILATOR      := verilator
 PYTHON         ?= python3
 
-.PHONY: bench bench-poppy bench-verilator bench-grade bench-burst cases model-test
+.PHONY: bench bench-poppy bench-verilator bench-grade bench-burst bench-host cases model-test
 
 bench: bench-verilator bench-poppy
 
@@ -53,7 +56,7 @@ define poppy_bench
 	@for run in $(3); do \
 	    rm -f $(1)/$$run.rc; \
 	    $(POPPY) sim -f $(1)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
-	        +test=$$run +period_ns=$(or $(4),$(BENCH_PERIOD)) > $(1)/$$run.log \
+	        +test=$$run +period_ns=$(or $(4),$(BENCH_PERIOD)) $(BENCH_PLUSARGS) > $(1)/$$run.log \
 	        2> $(1)/$$run.err && status=0 || status=$$?; \
 	    echo $$status > $(1)/$$run.rc; \
 	done
@@ -69,7 +72,7 @@ define verilator_bench
 	    || { tail -30 $(1)/build.log; exit 1; }
 	@for run in $(3); do \
 	    rm -f $(1)/$$run.rc; \
-	    $(1)/obj/V$(BENCH_TOP) +test=$$run +period_ns=$(or $(4),$(BENCH_PERIOD)) \
+	    $(1)/obj/V$(BENCH_TOP) +test=$$run +period_ns=$(or $(4),$(BENCH_PERIOD)) $(BENCH_PLUSARGS) \
 	        > $(1)/$$run.log 2>&1 && status=0 || status=$$?; \
 	    echo $$status > $(1)/$$run.rc; \
 	done
@@ -102,6 +105,17 @@ bench-burst: BENCH_TOP := rdt_burst_tb
 bench-burst:
 	$(call bench_runs,$(BENCH_DIR)/burst,$(BURST_SOURCES),burst)
 	$(call bench_runs,$(BENCH_DIR)/burst_grade,$(BURST_SOURCES),burst,$(GRADE_PERIOD))
+
+# The host bench, a top of its own, in both simulators at both periods. Each
+# coefficient access must take the interface's count of hclk cycles, which
+# the bench holds for these two periods. At any other period the counts are
+# given as +expect_write=N +expect_read=N in BENCH_PLUSARGS.
+HOST_SOURCES   = $(BENCH_MODELS) $(BENCH_RTL) tb/rdt_host_access_tb.sv
+
+bench-host: BENCH_TOP := rdt_host_access_tb
+bench-host:
+	$(call bench_runs,$(BENCH_DIR)/host,$(HOST_SOURCES),access)
+	$(call bench_runs,$(BENCH_DIR)/host_grade,$(HOST_SOURCES),access,$(GRADE_PERIOD))
 
 cases:
 	$(PYTHON) model/gen_cases.py --summary
