@@ -479,7 +479,10 @@ GRADE_CONFIG   := signoff/$(DESIGN)_100.toml
 # become the new reference (make signoff SIGNOFF_ARGS=--record).
 SIGNOFF_ARGS   ?=
 
-function-checks:
+# The host bench runs first. It measures each coefficient access in hclk
+# cycles at both periods, which the sign-off's benches only bound, and takes
+# under a minute.
+function-checks: bench-host
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_100
 
