@@ -14,8 +14,9 @@ pipeline and the effect of each reset inside the block are defined in
 The testbench (``tb/rdt_tb.sv``, with the cases that ``model/gen_cases.py``
 writes from the bit-true model) checks the rules below. Its runs are named by
 their plusargs (``test=NAME``), and a rule that no run checks is marked as
-such. Numbers of cycles are derived from the RTL at the clock periods of
-*Punata-RDT specification*, *Clocks, resets and modes*.
+such. The host bench (``tb/rdt_host_access_tb.sv``) measures the length of
+each coefficient access. Numbers of cycles are derived from the RTL at the
+clock periods of *Punata-RDT specification*, *Clocks, resets and modes*.
 
 Ports
 -----
@@ -288,19 +289,49 @@ second cycle is taken as usual. A transfer that gets ERROR changes nothing.
    * - any other coefficient access
      - OKAY
      - 10 at 85 MHz, 9 at 100 MHz
-     - each run that loads coefficients
+     - the host bench, measured in run R60. Each run that loads
+       coefficients bounds it
 
 A coefficient access waits for a handshake with the core. The request leaves
 at the edge after the address phase and passes three ``clk`` stages. The core
 takes four cycles for the SRAM access and one to toggle the acknowledge, which
 passes three ``hclk`` stages. One more edge registers the answer, and the cycle
-after it gives the response. With ``hclk`` at 20 ns these depths give 10
-cycles with ``clk`` at 85 MHz and 9 cycles at 100 MHz, since the eight
-``clk`` cycles of the request and the core's access take 94.1 ns against
-80.0 ns. A synchronizer that resolves a cycle late can add one cycle on
-either side. These counts are worked out from the depths, not measured:
-the testbench bounds each access only. The testbench fails an access that takes more than 16 cycles and stops
-at 200.
+after it gives the response. The acknowledge therefore toggles seven to eight
+``clk`` cycles after the request leaves, depending on where the first ``clk``
+edge falls. That is 82.3 to 94.1 ns at 85 MHz and 69.7 to 79.6 ns at 9.95 ns.
+Each range lies between two ``hclk`` edges 20 ns apart, so the phase between
+the clocks does not change the count, which is 10 cycles at 85 MHz and 9 at
+100 MHz.
+
+The host bench measures these counts as the table gives them, from the edge
+that ends the address phase to the edge at which ``ahb_hreadyout`` is 1,
+that edge included. At each period it makes 64 coefficient writes and then
+reads them back, alone and up to three back to back, after zero to nine idle
+cycles. It passes only if every access takes the expected count, and if the
+address phase of at least one write and one read has ended in each eighth of
+the ``clk`` period. In run R60 every access took the count below, in both
+simulators (``make bench-host``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period
+     - writes
+     - reads
+   * - 11.764 ns (85 MHz)
+     - 64 of 10 cycles
+     - 64 of 10 cycles
+   * - 9.95 ns (100 MHz grade)
+     - 64 of 9 cycles
+     - 64 of 9 cycles
+
+The simulation has no metastability. In silicon a synchronizer that resolves
+a cycle late can add one cycle on either side. At 9.95 ns the latest toggle
+comes 0.4 ns before an ``hclk`` edge, and at exactly 10.0 ns it can coincide
+with one, so a 100 MHz access can also take 10 cycles. In R60 the host bench
+at 10.0 ns, with the rising edges of the two clocks aligned, gave 10 cycles
+for every access. The design's testbench fails an access that takes more
+than 16 cycles and stops at 200.
 
 Register map
 ------------
@@ -890,3 +921,12 @@ before it, and only the first pair of a refill may leave later.
        prefetch is under way, and the first access after each
    * - ``test=jump_overrun``
      - a jump whose window is overwritten before ``K``, issued in overrun
+
+The host bench is a top of its own, with no sample traffic. It resets both
+domains as the testbench does and then makes the coefficient accesses
+described under *Host bus*. It takes ``+period_ns`` as the testbench does
+and expects 10 cycles at 11.764 ns and 9 at 9.95 ns. At any other period
+the counts must be given as ``+expect_write=N`` and ``+expect_read=N``, or
+the run fails. ``+hclk_offset_ns`` moves the first ``hclk`` edge from its
+usual 7.301 ns. The run reports ``FIGURE host_write_cycles`` and ``FIGURE
+host_read_cycles`` and ends in ``BENCH PASS`` or ``BENCH FAIL``.
