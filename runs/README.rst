@@ -602,3 +602,13 @@ something follows the table.
      - 0
      - 37,031 cells, 48.5% to 50.9%
      - ``r59_release.rst``
+   * - R60
+     - commit cdaa23c, release 1.4's RTL
+     - testbench: the host bench in both simulators at 11.764 and 9.95 ns, every coefficient write and read 10 and 9 ``hclk`` cycles over all eight ``clk`` phase bins, and a failed run on ``+expect_read=11``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r60_host_access.rst``
