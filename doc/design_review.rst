@@ -532,7 +532,10 @@ release 1.3.
        ``hclk`` cycle. The clock-ratio arguments are restated for 10 and
        20 ns, and the four-state check stays at 85 MHz.
      - the bench, gate-level and mutant runs of ``rdt_100``; ``make
-       bench-grade`` (21 runs in both simulators at 9.95 ns)
+       bench-grade`` (21 runs in both simulators at 9.95 ns; until run
+       R60 the target ran them at 11.764 ns, because the simulator
+       include dropped the period in a nested call, so release 1.4's
+       grade rests on the sign-off's own bench runs at 9.95 ns)
    * - W4
      - A grade's layout judged at 85 MHz reads at least 0.88 ns more slack
        than release 1.3's recorded figures, outside the record check's 2%
@@ -552,7 +555,8 @@ release 1.3.
      - The same behaviour cycle for cycle at the ``clk`` ports. The host
        port's figures are given for each grade (*Punata-RDT interface*),
        and the clamp count's argument is restated for up to three edges.
-     - the interface and integration notes; ``test=ahb`` at both periods
+     - the interface and integration notes; ``test=ahb`` at both periods;
+       the host bench counts every access at both periods (run R60)
    * - W6
      - The plan sized the hard paths from the 16-tap plan (48-bit
        positions, 192-bit words to 32 multipliers), where the design has

@@ -42,8 +42,9 @@ Corrected in these notes:
 * *Jumps and queued loads* gives the 84 instants between the ``K`` of
   queued loads (``test=jump_full``, ``test=jump_catchup``,
   ``test=jump_queue``) and what the runs leave open.
-* The coefficient access's 10 and 9 ``hclk`` cycles are worked out from the
-  stage depths. The testbench bounds each access but does not count it.
+* The coefficient access's 10 and 9 ``hclk`` cycles are measured by the
+  host bench in both simulators at 11.764 and 9.95 ns (run R60), where
+  release 1.4 had worked them out from the stage depths.
 
 Changes from release 1.3
 ------------------------
@@ -60,9 +61,9 @@ release 1.1's shapes and use, 207 of 657 reserved tracks open in both).
   The port budgets are the same in ns in both grades. The crossings and the
   reset inputs are bounded to the grade's functional period.
 * A coefficient access takes 10 ``hclk`` cycles at 85 MHz and 9 at 100 MHz
-  (*Punata-RDT interface*). These counts are worked out from the stage
-  depths and not measured, since the testbench only fails an access that
-  takes more than 16 cycles. Every other host-port figure is the same.
+  (*Punata-RDT interface*). Release 1.4 worked these counts out from the
+  stage depths, and run R60 measured them (see *Changes from release 1.4*).
+  Every other host-port figure is the same.
 * The netlist is new: synthesis keeps the kit's full-adder cells out, so it
   has 37,254 cells against release 1.3's 31,070, and the layout holds
   51,458 placed instances at 50.9% utilization (release 1.3: 50.4%).
