@@ -566,3 +566,63 @@ release 1.3.
      - The hard paths are taken from the first read of the placed design,
        sorted by pipeline stage and unit.
      - run R53 (``make timing-read``), runs R54 and R55
+
+Review of release 1.5
+---------------------
+
+The plan's section on the reset trees, the global route and the short
+README was read with the route stage of release 1.4 (R59), its sign-off
+reports and the flow's late stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - X1
+     - ``hclk`` has 0.6 ns of hold uncertainty, which the timer applies to
+       removal. A compact fabric tree gives its ends about 0.4 ns from the
+       synchronizer's clock pin at ff, where removal time, leaf skew and
+       uncertainty ask for about 0.9 ns, while the trees are held out of
+       the hold repairs and the final stage's one delay cell gives about
+       0.11 ns. The core tree's nearest clusters are marginal for the same
+       reason.
+     - serious
+     - The reset stage reads removal on placement estimates before any
+       repair and adds delay cells at each tree's root until both corners
+       leave 0.45 ns for the leaf skew (specification, *Reset
+       distribution*).
+     - the reset stage's log; the route stage's corner sessions and ``make
+       clocks`` give recovery and removal of each tree at each corner
+       (R64: removal +0.605 ns core, +0.519 ns fabric at ff)
+   * - X2
+     - The router leaves antenna violations on held nets, and the cures of
+       the route and antenna stages freed only port nets, so a long met3
+       or met4 reset branch would reach the final stage, which repairs
+       once, and fail the sign-off's antenna check.
+     - serious
+     - The antenna cures free the tree nets with the port nets (diodes
+       only) and hold them again. The reset stage bounds each tree net to
+       400 um of wire with repeaters.
+     - the route stage's antenna count (R64: 0 before the first cure);
+       the sign-off's antenna check on the release run
+   * - X3
+     - Both trees pass ``test_mode``'s bypass in the synchronizers, so the
+       final stage's constant-net pass counted every reset net in
+       ``test_mode``'s cone and would buffer any reset pin over the limit,
+       and its hold fix would put delay cells on removal ends. Both run
+       after the last routed repair, would become the trees' only repair,
+       and keep out of neither the opening nor the channel mouths.
+     - serious
+     - The reset stage meets the slew limit with the routed margin itself.
+       The final stage's constant-net pass leaves the trees out, and its
+       slew and hold fixes, and the antenna stage's slew fix, stop with an
+       error that names a tree net they would touch.
+     - ``make tree-guard``: the final stage on a copy of the antenna
+       stage's layout with one core leaf on ``buf_1`` stops and names
+       ``core_reset_net_0_0``; the final stage's log on R64 (148 tree nets
+       left out, none over the limit)

@@ -1283,6 +1283,76 @@ ff. R39 gave 2.559 ns and 0.508 ns at ss: its tree stood outside the host
 pocket, along the pocket's edges, with leaves up to 160 um from their
 registers (*Floorplan revision after release 1.0*).
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each reset synchronizer drives its domain through the ``test_mode`` bypass
+multiplexer and a tree of buffers that the flow builds after global
+placement and before any repair (the reset stage). The core tree reaches
+the asynchronous pins of the ``clk`` domain's control, valid and state
+registers, the fabric tree those of the ``hclk`` domain, and each tree also
+carries the few data loads of its net (the other domain's synchronizer
+input and, in the fabric, ten gates of the host interface). The trees are
+signal nets on li1 to met4 with every reserved track left open. They are not
+balanced, and every later repair leaves them alone.
+
+* Synthesis's buffers on both nets are taken out. The synchronizer's two
+  flops and its multiplexer move to the median of the loads (the fabric's
+  stay in the host pocket), and the release flop's scan load gets a buffer
+  of its own beside it. The synchronizer stays one synchronizer.
+* The loads are split at the median of their wider spread until each
+  cluster holds at most 16 loads and 0.10 pF with its star of wire. Upper
+  levels group eight drivers within 0.20 pF, until four or fewer remain
+  under a top buffer beside the multiplexer.
+* Each buffer stands at the median of its cluster and its driver, never in
+  the opening above the host pocket or within 60 um of a channel's end
+  between macros. Each is sized (``buf_4`` to ``buf_16``) for its own load,
+  and a branch longer than 400 um gets ``buf_8`` repeaters, so that no tree
+  net carries more metal than that. The antenna cures free the tree nets
+  for diodes and hold them again.
+* The stage meets the slew limit on every tree pin with the routed repairs'
+  20% margin (0.60 ns at ss), since no later repair reaches the trees.
+
+Removal is designed in. With ideal clocks on placement estimates, each tree
+must leave at least 0.45 ns of removal slack at ss and at ff, which covers
+the leaf skew that the clock trees add (0.39 ns at ss in release 1.4) on top
+of the flop's removal time and the clock's hold uncertainty that the check
+already holds (0.05 ns on ``clk``, 0.6 ns on ``hclk``). Delay cells
+(``dlygate4sd3_1``) go between the multiplexer and the top buffer until it
+does. The core tree needs none. The fabric tree needs two, about 0.6 ns at
+ff and 1.9 ns at ss, against 20 ns of ``hclk``. The late stages' slew,
+constant-net and hold fixes refuse to touch a tree and stop with an error
+that names the tree net (``make tree-guard`` shows it on a bad leaf).
+
+The trees of run R64, timed on the route stage's extraction at 10.0 ns
+(delays from the synchronizer's clock pin to the latest and earliest
+release at the ends):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - levels, buffers
+     - ends
+     - corner
+     - latest, earliest ns
+     - recovery ns
+     - removal ns
+   * - core
+     - 5 levels (52, 14, 6, 2 and the top), 27 repeaters
+     - 205
+     - ss / tt / ff
+     - 6.022, 2.794 / 3.224, 1.454 / 2.071, 0.924
+     - +3.662 / +6.404 / +7.553
+     - +1.960 / +0.990 / +0.605
+   * - fabric
+     - 4 levels (34, 6, 1 and the top), 2 delay cells
+     - 345
+     - ss / tt / ff
+     - 4.686, 4.053 / 2.417, 2.094 / 1.617, 1.403
+     - +14.961 / +17.083 / +17.829
+     - +2.535 / +1.037 / +0.519
+
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -11,7 +11,8 @@ LATENCY = re.compile(r"^latency (\S+) (\S+) (\S+) registers (\d+) max (\S+) min 
 MACROS = re.compile(r"^macros (\S+) (\S+) (\S+) pins (\d+) max (\S+) min (\S+)$")
 SLACK = re.compile(r"^slack (\S+) (\S+) setup (\S+) hold (\S+)$")
 SLEW = re.compile(r"^slew (\S+) (\S+) nets (\d+) pins (\d+) worst (\S+) at (\S+)$")
-RESET = re.compile(r"^reset (\S+) (\S+) (\S+) nets (\d+) ends (\d+) recovery (\S+) removal (\S+)$")
+RESET = re.compile(r"^reset (\S+) (\S+) (\S+) nets (\d+) ends (\d+) recovery (\S+) removal (\S+) latest (\S+) "
+                   r"earliest (\S+)$")
 CLOCK_PATH_LIMIT = re.compile(r"^\s*set_max_transition\b(.*)-clock_path\b(.*)$")
 # A limit on the whole design holds at clock pins too, as sign-off reads it.
 DESIGN_LIMIT = re.compile(r"^\s*set_max_transition\s+([0-9.eE+-]+)\s+\[current_design\]\s*$")
@@ -232,9 +233,13 @@ def main():
         print(f"{corner:<14} {mode:<6} {float(setup):>9.3f} {float(hold):>8.3f}")
 
     # RESET TREES
-    print(f"{'corner':<14} {'mode':<6} {'tree':<6} {'nets':>5} {'ends':>5} {'recovery ns':>11} {'removal ns':>10}")
-    for corner, mode, tree, nets, ends, recovery, removal in sorted(resets):
-        print(f"{corner:<14} {mode:<6} {tree:<6} {int(nets):>5} {int(ends):>5} {float(recovery):>11.3f} {float(removal):>10.3f}")
+    # Delays of each reset tree from its synchronizer's clock pin to the
+    # latest and the earliest release at its ends.
+    print(f"{'corner':<14} {'mode':<6} {'tree':<6} {'nets':>5} {'ends':>5} {'recovery ns':>11} {'removal ns':>10} "
+          f"{'latest ns':>9} {'earliest ns':>11}")
+    for corner, mode, tree, nets, ends, recovery, removal, latest, earliest in sorted(resets):
+        print(f"{corner:<14} {mode:<6} {tree:<6} {int(nets):>5} {int(ends):>5} {float(recovery):>11.3f} "
+              f"{float(removal):>10.3f} {float(latest):>9.3f} {float(earliest):>11.3f}")
 
     # SLEW ON THE TREE
     print(f"{'corner':<14} {'mode':<6} {'nets':>5} {'pins':>6} {'worst ns':>9} {'limit ns':>9}  pin")

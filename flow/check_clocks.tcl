@@ -185,7 +185,18 @@ foreach {tree sync} {core u_core_reset fabric u_fabric_reset} {
     }
     set recovery [get_property [lindex [find_timing_paths -path_delay max -to $ends -group_path_count 1] 0] slack]
     set removal [get_property [lindex [find_timing_paths -path_delay min -to $ends -group_path_count 1] 0] slack]
-    puts [format "reset %s %s %s nets %d ends %d recovery %.4f removal %.4f" $corner $mode $tree $nets [llength $ends] $recovery $removal]
+
+    # The release is the rising edge; the tree's delay counts from the
+    # synchronizer's clock pin, so clock-to-output and the bypass are in it.
+    foreach iterm [$flop_net getITerms] {
+        if {[$iterm isOutputSignal]} { set clock_pin [get_pins "[[$iterm getInst] getName]/CLK"] }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pin $ends { get_property $pin arrival_max_rise }]]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $ends { get_property $pin arrival_min_rise }]]
+    set latest [expr {$latest - [get_property $clock_pin arrival_max_rise]}]
+    set earliest [expr {$earliest - [get_property $clock_pin arrival_min_rise]}]
+    puts [format "reset %s %s %s nets %d ends %d recovery %.4f removal %.4f latest %.4f earliest %.4f" \
+        $corner $mode $tree $nets [llength $ends] $recovery $removal $latest $earliest]
 }
 
 # CLOCK TREE PINS

@@ -141,6 +141,16 @@ foreach {tree sync} $reset_trees {
         }
         set master [driver_for [group_load $children [lrange $node($id) 0 1] $reset_tree_branch]]
         if {$master eq {}} { error "reset tree $tree: no driver for $id" }
+        # A long branch gets a wide driver, so that its neighbours' edges do
+        # not move it far: a buf_8 with 594 um to its repeater read 0.65 of
+        # the supply in the router's crosstalk estimate (run R64).
+        lassign $node($id) x y
+        foreach child $children {
+            if {abs([lindex $child 0] - $x) + abs([lindex $child 1] - $y) > $reset_tree_wide_reach
+                    && [lsearch $reset_tree_drivers $master] < [lsearch $reset_tree_drivers $reset_tree_repeater]} {
+                set master $reset_tree_repeater
+            }
+        }
         lset node($id) 2 $master
     }
 
@@ -174,12 +184,25 @@ foreach {tree sync} $reset_trees {
                 [cell_pin $repeater out] connect $from
                 incr repeaters
             }
-            set longest [expr {max($longest, $length / max($steps, 1))}]
             if {[string match sink* $child]} {
                 [lindex $node($child) 4] connect $from
             } else {
                 set branch($child) $from
             }
+        }
+    }
+    # Keep-outs may move a repeater off its line, so the branches are
+    # measured as placed, from each driver to each of its loads.
+    dict for {net owner} [reset_tree_nets $block] {
+        if {$owner ne $tree} continue
+        set driver {}
+        set reached {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [iterm_point $iterm] } elseif {[$iterm isInputSignal]} { lappend reached [iterm_point $iterm] }
+        }
+        if {$driver eq {}} continue
+        foreach load $reached {
+            set longest [expr {max($longest, abs([lindex $load 0] - [lindex $driver 0]) + abs([lindex $load 1] - [lindex $driver 1]))}]
         }
     }
     puts [format "reset tree %s: %d levels of %s buffers, %d repeaters, longest branch %.0f um, synchronizer at (%.1f, %.1f)" \

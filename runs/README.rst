@@ -603,7 +603,7 @@ something follows the table.
      - 37,031 cells, 48.5% to 50.9%
      - ``r59_release.rst``
    * - R60
-     - commit cdaa23c, release 1.4's RTL
+     - commit 243cb35, release 1.4's RTL
      - testbench: the host bench in both simulators at 11.764 and 9.95 ns, every coefficient write and read 10 and 9 ``hclk`` cycles over all eight ``clk`` phase bins, and a failed run on ``+expect_read=11``
      - \-
      - \-
@@ -612,3 +612,13 @@ something follows the table.
      - \-
      - \-
      - ``r60_host_access.rst``
+   * - R64
+     - commit 5398483, release 1.4's RTL, the reset stage
+     - route, final and GDS at 10.0 ns; both reset trees built and held, core recovery +3.662 ns, removal +0.605 and +0.519 ns at ff; ``make tree-guard`` stopped on a leaf given ``buf_1``; ``signoff run rdt_100 --only slack,electrical`` passed
+     - +0.507
+     - 0.000
+     - +0.086
+     - 7 / 12 / 69
+     - 0
+     - 52.1% in the route stage's legalization
+     - ``r64_reset_trees.rst``

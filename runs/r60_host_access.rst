@@ -5,7 +5,7 @@ The interface gave a coefficient access as 10 ``hclk`` cycles at 85 MHz and 9
 at 100 MHz, worked out from the stage depths of the handshake. The design's
 testbench only fails an access above 16 cycles, so no run had counted it.
 R60 counts every access with the new host bench (``tb/rdt_host_access_tb.sv``,
-``make bench-host``) on commit cdaa23c, with release 1.4's RTL.
+``make bench-host``) on commit 243cb35, with release 1.4's RTL.
 
 The bench drives ``hclk`` at 20 ns from 7.301 ns and ``clk`` at
 ``+period_ns``, with the reset and release of the other benches. It writes 64
@@ -138,7 +138,7 @@ The grade's make targets
 period on, and an argument that a nested call does not give is empty inside
 it. R59's record of ``make bench-grade`` at 9.95 ns therefore holds for the
 sign-off's own runs of ``rdt_100`` only. With the period passed on (commit
-4379729), all 21 runs of ``make bench-grade`` passed at 9.95 ns in both
+cf3d157), all 21 runs of ``make bench-grade`` passed at 9.95 ns in both
 simulators in 93 s, and ``make bench-burst`` passed at both periods in 45 s.
 
 Time
@@ -146,7 +146,7 @@ Time
 
 ``make bench-host`` takes 24 s, nearly all of it the two Verilator builds,
 and runs first in ``make function-checks``. The whole group took 9 min 6 s
-on commit cdaa23c and passed: the host bench's four runs, then the
+on commit 243cb35 and passed: the host bench's four runs, then the
 sign-off's lock, design, bench, coverage and mutants checks of both
 configurations (5 passed in each, with the rest not run as the group asks).
 Coverage (lines 99.7%, branches 99.8%) and mutants (90.0% of all, 95.0% of
