@@ -21,6 +21,35 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $held_ports port nets kept to their buffers"
 
+# DELAY BUFFER READ PINS
+# The window's ring region stands against the delay buffer's read pins and is
+# full, so the repairs put each pin's first buffer beyond it, 88 um off, where
+# the SRAM's 0.028 pF limit less the routed margin cannot be met, and the
+# route stage strung up to 12 more buffers on each read net (run R65: 3.2 ns
+# of the window's read paths, the worst setup ends). Each read pin gets a
+# buffer beside it that drives all its loads, and the pin's net is held.
+set read_buffers 0
+foreach iterm [[$block findInst u_delay_buffer.u_macro] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || ![string match dout1* [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $read_buffer_cell] read_buffer_$read_buffers]
+    $buffer setLocation [expr {$pin_x + round($read_buffer_offset * $dbu)}] [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set loads_net [odb::dbNet_create $block read_net_$read_buffers]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { $load disconnect; $load connect $loads_net }
+    }
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} { $pin connect $net }
+        if {[$pin isOutputSignal]} { $pin connect $loads_net }
+    }
+    $net setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    incr read_buffers
+}
+puts "place: $read_buffers read pins of the delay buffer with a buffer beside them"
+
 # REPAIR
 # The margins leave room for the wires that routing adds.
 estimate_parasitics -placement

@@ -139,8 +139,13 @@ foreach pin $hold_pins {
         puts "trunk antenna: $name within $hold_final_margin ns of a hold miss, left for its setup"
         continue
     }
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    set iterm [$inst findITerm [get_property $pin name]]
+    # The timer's names of SRAM pins lack the escapes of the database's.
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        puts "trunk antenna: $name within $hold_final_margin ns of a hold miss at ff, a port, left as it is"
+        continue
+    }
+    set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set touch [$inst isDoNotTouch]
     $inst setDoNotTouch 0
