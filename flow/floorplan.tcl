@@ -403,7 +403,13 @@ puts "floorplan: $held flops held beside the SRAM pins in $made strips"
 # delay buffer and west of where the first-cut plan put coefficient column 0,
 # so that the hclk trunks stay there and do not cross into the central band.
 # It ends below the strip at the buffer's south pins, since the legalizer
-# fails on cells of two regions that overlap.
+# fails on cells of two regions that overlap. The group holds the host's
+# registers and the hclk sinks, not the host's gates, which carry no unit name
+# in the flat netlist. Given to the pocket as well (run R63), the gates let the
+# staging registers spread to its west end, the load registers of the
+# frequency shifter and the delay model followed them up the delay buffer's
+# west side, and the first global route ended 400 tracks over, most of them
+# along the buffer's north edge.
 set buffer_box [$buffer getBBox]
 set pocket [list [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
     [expr {round(($core_x0 + $west_strip + $channel - $macro_halo) * $dbu)}] [expr {[$buffer_box yMin] - $halo - $depth}]]

@@ -53,6 +53,8 @@ set clock_pin_size       {0.60 1.00}
 
 # PLACEMENT
 set place_density        0.35
+set opening_corner       30.0       ;# um round each corner of the opening above the host pocket
+set opening_density      10         ;# percent, in those corners
 set padding_sites        1
 
 # RESET TREES
