@@ -612,6 +612,36 @@ something follows the table.
      - \-
      - \-
      - ``r60_host_access.rst``
+   * - R61
+     - commit efc031f with the opening above the host pocket and both its corners held to 10% at global placement
+     - route stage; the second global route 296 tracks over across the emptied opening; clk 3.298 / 0.444 ns at ss
+     - +0.494 (route stage), +0.687 placed
+     -
+     - +0.034
+     - 11 / 296 / 42
+     - 0
+     -
+     - ``r61_global_route.rst``
+   * - R62
+     - commit efc031f with the opening's two corners alone held to 10% at global placement (commit 33b16b4)
+     - route stage; clk 3.395 / 0.465 ns at ss; the second global route 1 track above release 1.3's 8
+     - +0.271 (route stage), +0.735 placed
+     -
+     - +0.084
+     - 4 / 9 / 15
+     - 0
+     -
+     - ``r61_global_route.rst``
+   * - R63
+     - R62 with the host's gates in the pocket's group
+     - route stage stopped at the second global route (GRT-0116); the first 400 tracks over, most along the delay buffer's north edge
+     - +0.641 placed
+     -
+     -
+     - 400 / stopped
+     -
+     -
+     - ``r61_global_route.rst``
    * - R64
      - commit 5398483, release 1.4's RTL, the reset stage
      - route, final and GDS at 10.0 ns; both reset trees built and held, core recovery +3.662 ns, removal +0.605 and +0.519 ns at ff; ``make tree-guard`` stopped on a leaf given ``buf_1``; ``signoff run rdt_100 --only slack,electrical`` passed
