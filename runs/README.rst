@@ -623,7 +623,7 @@ something follows the table.
      -
      - ``r61_global_route.rst``
    * - R62
-     - commit efc031f with the opening's two corners alone held to 10% at global placement (commit 33b16b4)
+     - commit efc031f with the opening's two corners alone held to 10% at global placement (commit 6ad1449)
      - route stage; clk 3.395 / 0.465 ns at ss; the second global route 1 track above release 1.3's 8
      - +0.271 (route stage), +0.735 placed
      -

@@ -238,7 +238,7 @@ edge. The first route ended 400 tracks over on 173 edges, 273 of the tracks
 along that edge, and the second stopped the stage (GRT-0116), with up to
 297% of what detailed routing can fill at the buffer's south-east corner.
 
-The flow keeps R62's change (commit 33b16b4) and leaves the host's gates out
+The flow keeps R62's change (commit 6ad1449) and leaves the host's gates out
 of the group, with R63's result noted at the pocket. A rebuild from that
 commit, whose flow differs from R62's working tree in comments only, gave
 R62's placement, routed layout and three congestion reports again.
