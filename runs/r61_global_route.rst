@@ -6,7 +6,7 @@ between the delay buffer's east edge and coefficient column 0 in the south
 row. Release 1.4's layout (R59) ended its global routes 12, 10 and 63 tracks
 over the adjusted capacity, against 4, 8 and 71 for release 1.3, and most of
 that overflow lay in this opening. We read R59's layout, then placed three
-changes through the route stage. Each run is our clone at commit efc031f
+changes through the route stage. Each run is commit efc031f
 with its change in the working tree, built with ``make route THREADS=4``.
 The unchanged flow
 at 4 threads repeated R59's placement, clock stage and both congestion
