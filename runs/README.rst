@@ -652,3 +652,33 @@ something follows the table.
      - 0
      - 52.1% in the route stage's legalization
      - ``r64_reset_trees.rst``
+   * - R65
+     - commit e1733dd, R64 with wide tree drivers
+     - route, final and GDS at 10.0 ns; the delay buffer's read nets behind up to 14 repair buffers
+     - +0.347
+     - 0.000
+     - +0.067
+     - 15 / 21 / 72
+     - 0
+     - \-
+     - ``r65_read_pins.rst``
+   * - R66
+     - R65 with a buffer at each read pin and a 0.6 ns routed margin (commit 954f41c)
+     - route, final and GDS at 10.0 ns; the final stage stopped twice before it passed; ``signoff run rdt_100 --only slack,electrical,antenna`` passed
+     - +0.577
+     - 0.000
+     - +0.086
+     - 8 / 7 / 79
+     - 0
+     - \-
+     - ``r65_read_pins.rst``
+   * - R67
+     - commit 92676e4 (R66 with the opening's held corners)
+     - route, final and GDS at 10.0 ns
+     - +0.909
+     - 0.000
+     - +0.093
+     - 8 / 10 / 33
+     - 0
+     - \-
+     - ``r65_read_pins.rst``
