@@ -69,6 +69,29 @@ legalize
 optimize_mirroring
 check_placement -verbose
 
+# RESET TREE BRANCHES
+# A tree cell that legalization moved far, or that stood in a macro, leaves
+# a branch over its bound: in run R69 two repeaters placed inside the delay
+# buffer went to opposite sides of it, and their net took 1,913 um of wire.
+set longest 0.0
+set longest_net {}
+dict for {net tree} [reset_tree_nets $block] {
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [iterm_point $iterm] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [iterm_point $iterm] x y
+        set length [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]
+        if {$length > $longest} { set longest $length; set longest_net [$net getName] }
+    }
+}
+puts [format "place: longest reset tree branch %.0f um (%s)" $longest $longest_net]
+if {$longest > $reset_tree_branch * $reset_tree_stretch} {
+    error "place: reset tree branch $longest_net spans [format %.0f $longest] um after legalization"
+}
+
 # TIMING
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -17,6 +17,10 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend macros [list [$inst getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]]
 }
+set reset_tree_macros [lmap macro $macros {
+    lassign $macro name x0 y0 x1 y1
+    list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]
+}]
 set reset_tree_keepouts {}
 foreach west $macros {
     lassign $west west_name wx0 wy0 wx1 wy1
@@ -82,9 +86,29 @@ foreach {tree sync} $reset_trees {
         [cell_pin $scan_buffer in] connect [$block findNet $sync.second]
         [cell_pin $scan_buffer out] connect $scan_net
     }
+    # The first flop's data input is the constant 1 that synthesis shares
+    # with every SRAM's write mask, and sign-off holds that net to the slew
+    # limit, while the flow's timer leaves constants alone: with the flops
+    # moved, the buffer that fed both first flops and a host register read
+    # 0.82 ns (run R67). The first flop takes a tie cell of its own.
     set first_net [$block findNet $sync.first]
     foreach iterm [$first_net getITerms] {
-        if {[$iterm isOutputSignal]} { place_cell [$iterm getInst] [expr {$root_x - 10.0}] $root_y }
+        if {![$iterm isOutputSignal]} continue
+        set first [$iterm getInst]
+        place_cell $first [expr {$root_x - 10.0}] $root_y
+        set data [$first findITerm D]
+        set constant [$data getNet]
+        set tied 0
+        foreach source [$constant getITerms] {
+            if {[$source isOutputSignal] && [string match *__conb_* [[[$source getInst] getMaster] getName]]
+                    && [[$source getMTerm] getName] eq "HI"} { set tied 1 }
+        }
+        if {!$tied} { error "reset tree $tree: [$first getName]/D is not tied high" }
+        set tie [new_cell $reset_tie_cell ${tree}_sync_tie [expr {$root_x - 16.0}] $root_y]
+        set tie_net [new_net ${tree}_sync_tie_net]
+        $data disconnect
+        $data connect $tie_net
+        [$tie findITerm HI] connect $tie_net
     }
 
     # Clusters by level, leaves first.
@@ -172,12 +196,13 @@ foreach {tree sync} $reset_trees {
         [cell_pin $inst out] connect $net
         foreach child $children {
             lassign $node($child) child_x child_y
-            set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
+            set path [branch_path $x $y $child_x $child_y]
+            set length [path_length $path]
             set steps [expr {int(ceil($length / $reset_tree_branch))}]
             set from $net
             for {set step 1} {$step < $steps} {incr step} {
                 set repeater [new_cell $reset_tree_repeater ${tree}_reset_repeat_$repeaters \
-                    [expr {$x + ($child_x - $x) * $step / double($steps)}] [expr {$y + ($child_y - $y) * $step / double($steps)}]]
+                    {*}[path_point $path [expr {$length * $step / double($steps)}]]]
                 lappend reset_tree_cells $repeater
                 [cell_pin $repeater in] connect $from
                 set from [new_net ${tree}_reset_net_repeat_$repeaters]

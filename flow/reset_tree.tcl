@@ -36,7 +36,7 @@ proc split_points {points fanout load {reach 1e9}} {
 # A point inside a keep-out box goes to the nearest edge of that box, a row
 # beyond it.
 proc keep_out {x y} {
-    foreach box $::reset_tree_keepouts {
+    foreach box [concat $::reset_tree_keepouts $::reset_tree_macros] {
         lassign $box x0 y0 x1 y1
         if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
         set moves [list [list [expr {$x0 - 3.0}] $y [expr {$x - $x0}]] [list [expr {$x1 + 3.0}] $y [expr {$x1 - $x}]] \
@@ -44,6 +44,66 @@ proc keep_out {x y} {
         lassign [lindex [lsort -real -index 2 $moves] 0] x y
     }
     return [list $x $y]
+}
+
+# A branch that would cross a macro goes round the corner of its halo that
+# makes the path shortest, so that its repeaters stand on one side of it.
+proc inside_box {x y box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
+}
+proc branch_path {x0 y0 x1 y1} {
+    foreach box $::reset_tree_macros {
+        set crossed 0
+        for {set step 1} {$step < 64} {incr step} {
+            if {[inside_box [expr {$x0 + ($x1 - $x0) * $step / 64.0}] [expr {$y0 + ($y1 - $y0) * $step / 64.0}] $box]} { set crossed 1; break }
+        }
+        if {!$crossed} continue
+        lassign $box bx0 by0 bx1 by1
+        set best {}
+        foreach corner [list [list $bx0 $by0] [list $bx0 $by1] [list $bx1 $by0] [list $bx1 $by1]] {
+            lassign $corner cx cy
+            set length [expr {abs($cx - $x0) + abs($cy - $y0) + abs($x1 - $cx) + abs($y1 - $cy)}]
+            if {$best eq {} || $length < [lindex $best 0]} { set best [list $length $cx $cy] }
+        }
+        lassign $best length cx cy
+        return [concat [leg $x0 $y0 $cx $cy] [lrange [leg $cx $cy $x1 $y1] 1 end]]
+    }
+    return [list [list $x0 $y0] [list $x1 $y1]]
+}
+# One turn between two points, on the side that keeps out of the macros.
+proc leg {x0 y0 x1 y1} {
+    foreach turn [list [list $x0 $y1] [list $x1 $y0]] {
+        set path [list [list $x0 $y0] $turn [list $x1 $y1]]
+        set clear 1
+        for {set step 1} {$step < 64} {incr step} {
+            lassign [path_point $path [expr {[path_length $path] * $step / 64.0}]] x y
+            foreach box $::reset_tree_macros {
+                if {[inside_box $x $y $box]} { set clear 0 }
+            }
+        }
+        if {$clear} { return $path }
+    }
+    return [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]
+}
+proc path_length {path} {
+    set length 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return $length
+}
+proc path_point {path distance} {
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set piece [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        if {$distance <= $piece && $piece > 0} {
+            set share [expr {$distance / $piece}]
+            return [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share}] \
+                         [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share}]]
+        }
+        set distance [expr {$distance - $piece}]
+    }
+    return [lindex $path end]
 }
 
 proc place_cell {inst x y} {

@@ -70,6 +70,7 @@ set reset_tree_wire_cap    0.00018    ;# pF/um, between met2 and met3
 set reset_tree_drivers     {sky130_fd_sc_hd__buf_4 0.06 sky130_fd_sc_hd__buf_6 0.09 sky130_fd_sc_hd__buf_8 0.13
                             sky130_fd_sc_hd__buf_12 0.20 sky130_fd_sc_hd__buf_16 0.27}
 set reset_tree_branch      400.0      ;# um of wire between repeaters
+set reset_tree_stretch     1.5        ;# most that legalization may lengthen a branch by
 set reset_tree_repeater    sky130_fd_sc_hd__buf_12
 set reset_tree_wide_reach  200.0      ;# um; a driver with a load further off is a repeater
 set reset_tree_channel     200.0      ;# um, widest gap between macros that is a channel
@@ -81,6 +82,7 @@ set reset_removal_skew     0.45       ;# ns
 set reset_delay_cell       sky130_fd_sc_hd__dlygate4sd3_1
 set reset_delay_limit      8
 set reset_scan_buffer      sky130_fd_sc_hd__buf_2
+set reset_tie_cell         sky130_fd_sc_hd__conb_1
 
 # REPAIR
 set read_buffer_cell     sky130_fd_sc_hd__buf_6
