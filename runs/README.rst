@@ -682,3 +682,24 @@ something follows the table.
      - 0
      - \-
      - ``r65_read_pins.rst``
+   * - R69
+     - R67 with the first flops' tie cells
+     - antenna stage, stopped on the core tree net ``core_reset_net_repeat_11`` (0.94 ns), whose repeaters stood on both sides of the delay buffer
+     - \-
+     - \-
+     - \-
+     - 11 / 17 / 58
+     - \-
+     - \-
+     - ``r65_read_pins.rst``
+   * - R70
+     - commit 9176cb6
+     - route, final and GDS at 10.0 ns; ``signoff run rdt_100 --only electrical,slack,antenna`` passed
+     - +0.767
+     - 0.000
+     - +0.075
+     - 19 / 21 / 28
+     - 0
+     - \-
+     - ``r65_read_pins.rst``
+

@@ -1,4 +1,4 @@
-R65 to R67: wide tree drivers, the delay buffer's read pins, and the flow put together
+R65 to R70: wide tree drivers, the delay buffer's read pins, and the flow put together
 ======================================================================================
 
 R65 is R64's flow with the reset trees' wide drivers (``buf_12`` repeaters,
@@ -127,3 +127,57 @@ What was not right
   later rounds. No sign-off check reads crosstalk.
 * R66's ``clk`` skew at ss, 0.542 ns, was over the 0.45 ns aim (limit
   0.6 ns); R67's is 0.424 ns.
+
+R67's sign-off checks, and R69 and R70
+--------------------------------------
+
+The sign-off's physical checks of ``rdt_100`` on R67 (all but the bench,
+mutant, DRC and LVS checks) failed electrical alone:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 213 s
+         fail slew/func/ss_100C_1v60: 3 pins over; worst u_host_if.count_settle[0]$_DFF_PP0_/D 0.8207 ns (at most 0.75), u_fabric_reset.first$_DFF_PN0_/D 0.8149 ns (at most 0.75)
+
+Synthesis ties both synchronizers' first flops, a host register and the
+write masks of every SRAM to one constant 1. The reset stage had moved both
+first flops, so the buffer that the repairs gave that branch of the net
+stood among three loads up to 570 um apart. The flow's timer leaves constant
+nets unchecked, and sign-off does not. Each first flop now takes a tie cell
+of its own beside it.
+
+R69 stopped at the antenna stage, whose slew fix found a core tree net over
+the limit (``core_reset_repeat_12/A`` at 0.94 ns) and, as it must, named the
+net and stopped. The reset stage had placed two repeaters of one branch on
+its straight line through the delay buffer; legalization put one east of the
+macro and the other west of it, and their net took 1,913 um of wire. A
+branch that would cross a macro now turns round the nearest corner of the
+macro's halo, and the placement stage stops on any tree branch longer than
+1.5 times the 400 um bound after legalization (R70: longest 390 um).
+
+.. list-table:: R70, route stage at 10.0 ns on the sign-off's extractor
+   :header-rows: 1
+
+   * - figure
+     - R67
+     - R70
+   * - setup at ss / hold at ff (ns)
+     - +0.909 / +0.093
+     - +0.767 / +0.075 (sign-off slack check: +0.76694 / +0.074695)
+   * - core recovery at ss, removal at ff core / fabric (ns)
+     - +5.052, +0.548 / +0.523
+     - +5.055, +0.533 / +0.521
+   * - ``clk`` latest and skew at ss (ns)
+     - 3.344 / 0.424
+     - 3.363 / 0.459
+   * - global routes, tracks over
+     - 8 / 10 / 33
+     - 19 / 21 / 28
+
+R70's electrical, slack and antenna checks of ``rdt_100`` pass. Its first
+global route overflows on the gcells just east of the held corner at the
+delay buffer (x 490 to 504 um, y 635 to 669 um) and along the row under the
+buffer's lower edge (x 441 to 469 um), among 113 cells of which 59 are
+repair buffers (``remap``, ``rebuffer``) and none belongs to a reset tree.
+The ``clk`` skew is 9 ps over the 0.45 ns aim and within the 0.6 ns limit.
+
