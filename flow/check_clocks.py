@@ -13,6 +13,7 @@ SLACK = re.compile(r"^slack (\S+) (\S+) setup (\S+) hold (\S+)$")
 SLEW = re.compile(r"^slew (\S+) (\S+) nets (\d+) pins (\d+) worst (\S+) at (\S+)$")
 RESET = re.compile(r"^reset (\S+) (\S+) (\S+) nets (\d+) ends (\d+) recovery (\S+) removal (\S+) latest (\S+) "
                    r"earliest (\S+)$")
+RESET_UNTIMED = re.compile(r"^reset (\S+) (\S+) (\S+) nets (\d+) ends (\d+) untimed$")
 CLOCK_PATH_LIMIT = re.compile(r"^\s*set_max_transition\b(.*)-clock_path\b(.*)$")
 # A limit on the whole design holds at clock pins too, as sign-off reads it.
 DESIGN_LIMIT = re.compile(r"^\s*set_max_transition\s+([0-9.eE+-]+)\s+\[current_design\]\s*$")
@@ -181,7 +182,7 @@ def main():
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda job: session(args, *job), jobs))
 
-    latencies, macros, slacks, slews, resets = [], [], [], [], []
+    latencies, macros, slacks, slews, resets, untimed = [], [], [], [], [], []
     for corner, mode, lines, error in results:
         if error:
             failures.append(f"{mode} at {corner}: {error}")
@@ -189,7 +190,8 @@ def main():
         found = set()
         for line in lines:
             for kind, pattern, into in (("latency", LATENCY, latencies), ("macros", MACROS, macros),
-                                        ("slack", SLACK, slacks), ("slew", SLEW, slews), ("reset", RESET, resets)):
+                                        ("slack", SLACK, slacks), ("slew", SLEW, slews), ("reset", RESET, resets),
+                                        ("reset", RESET_UNTIMED, untimed)):
                 match = pattern.match(line)
                 if match:
                     into.append(match.groups())
@@ -240,6 +242,12 @@ def main():
     for corner, mode, tree, nets, ends, recovery, removal, latest, earliest in sorted(resets):
         print(f"{corner:<14} {mode:<6} {tree:<6} {int(nets):>5} {int(ends):>5} {float(recovery):>11.3f} "
               f"{float(removal):>10.3f} {float(latest):>9.3f} {float(earliest):>11.3f}")
+    # Only the functional mode must time the releases; shift mode bypasses
+    # the synchronizers.
+    for corner, mode, tree, nets, ends in sorted(untimed):
+        print(f"{corner:<14} {mode:<6} {tree:<6} {int(nets):>5} {int(ends):>5} {'untimed':>11}")
+        if mode == "func":
+            failures.append(f"the {tree} reset tree's release is untimed in func at {corner}")
 
     # SLEW ON THE TREE
     print(f"{'corner':<14} {'mode':<6} {'nets':>5} {'pins':>6} {'worst ns':>9} {'limit ns':>9}  pin")

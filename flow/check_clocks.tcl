@@ -183,8 +183,18 @@ foreach {tree sync} {core u_core_reset fabric u_fabric_reset} {
         puts "clocks: no reset pin below $sync"
         exit 1
     }
-    set recovery [get_property [lindex [find_timing_paths -path_delay max -to $ends -group_path_count 1] 0] slack]
-    set removal [get_property [lindex [find_timing_paths -path_delay min -to $ends -group_path_count 1] 0] slack]
+    # In shift mode test_mode selects the bypass, so no release is timed.
+    # A path end is read before the next search, which frees it.
+    set slacks {}
+    foreach delay {max min} {
+        set paths [find_timing_paths -path_delay $delay -to $ends -group_path_count 1]
+        if {[llength $paths]} { lappend slacks [get_property [lindex $paths 0] slack] }
+    }
+    if {[llength $slacks] < 2} {
+        puts [format "reset %s %s %s nets %d ends %d untimed" $corner $mode $tree $nets [llength $ends]]
+        continue
+    }
+    lassign $slacks recovery removal
 
     # The release is the rising edge; the tree's delay counts from the
     # synchronizer's clock pin, so clock-to-output and the bypass are in it.
