@@ -598,7 +598,9 @@ reports and the flow's late stages.
        distribution*).
      - the reset stage's log; the route stage's corner sessions and ``make
        clocks`` give recovery and removal of each tree at each corner
-       (R64: removal +0.605 ns core, +0.519 ns fabric at ff)
+       (R64: removal +0.605 ns core, +0.519 ns fabric at ff; release run
+       R71 on the sign-off's parasitics: +0.533 and +0.521 ns at ff, every
+       corner met)
    * - X2
      - The router leaves antenna violations on held nets, and the cures of
        the route and antenna stages freed only port nets, so a long met3
@@ -609,7 +611,9 @@ reports and the flow's late stages.
        only) and hold them again. The reset stage bounds each tree net to
        400 um of wire with repeaters.
      - the route stage's antenna count (R64: 0 before the first cure);
-       the sign-off's antenna check on the release run
+       the sign-off's antenna check passes in release run R71; R69's
+       antenna stage stopped on a tree branch that legalization had split
+       round the delay buffer, which the placement stage now refuses
    * - X3
      - Both trees pass ``test_mode``'s bypass in the synchronizers, so the
        final stage's constant-net pass counted every reset net in
@@ -625,4 +629,6 @@ reports and the flow's late stages.
      - ``make tree-guard``: the final stage on a copy of the antenna
        stage's layout with one core leaf on ``buf_1`` stops and names
        ``core_reset_net_0_0``; the final stage's log on R64 (148 tree nets
-       left out, none over the limit)
+       left out, none over the limit) and R71 (150); the sign-off's
+       electrical check in release run R71, after R67 had failed it on the
+       constant net that synthesis shared with the moved synchronizers

@@ -5,27 +5,46 @@ Punata-RDT integration notes
 processor carries eight of them, one for each polarization stream. The
 behaviour at the ports is in *Punata-RDT interface*.
 
-The views handed off come from release 1.4's layout of release run R59
-(commit 4929605), which is signed off in both grades, 85 MHz (``rdt``) and
-100 MHz (``rdt_100``). Release 1.3 (commit f974612, run R52) and release
-1.1 (commit 21f650d, run R40) stay signed off, and their views are rebuilt
-from those commits in clones of their own by ``git checkout``, then ``make
-signoff`` and ``make handoff``. Release 1.2 (commits 6cea493 to 3ba57f5)
-was an ECO on release 1.1's layout that is not signed off, and its views
-must not be used. The tables that name a run are written by ``make notes
+The views handed off come from release 1.5's layout of release run R71,
+rebuilt byte for byte from commit 3d95f94 (R72), which is signed off in
+both grades, 85 MHz (``rdt``) and 100 MHz (``rdt_100``). Release 1.4
+(commit 4929605, run R59), release 1.3 (commit f974612, run R52) and
+release 1.1 (commit 21f650d, run R40) stay signed off, and their views are
+rebuilt from those commits in clones of their own by ``git checkout``, then
+``make signoff`` and ``make handoff``. Release 1.2 (commits 6cea493 to
+3ba57f5) was an ECO on release 1.1's layout that is not signed off, and its
+views must not be used. The tables that name a run are written by ``make notes
 RUN=Rnn`` from the build, and other figures name their run.
 
 Changes from release 1.4
 ------------------------
 
 Release 1.5 is a layout release. The RTL, the testbenches, the interface,
-the die, the core, the pins and the macro places are release 1.4's. A
-scripted stage of the flow builds the core and fabric resets as buffer
-trees, and the global route near the host pocket is reworked. Until release
-1.5's release run, the views and the tables of these notes remain those of
-release 1.4 (run R59).
+the die, the core, the 212 pins with their shapes and use, the reserved
+tracks, the macro places and both configurations are release 1.4's, and
+the behaviour at every port is the same cycle for cycle.
 
-The layout figures of release 1.5 are added here with its release run.
+* The core and fabric resets are held buffer trees built after global
+  placement (*Punata-RDT specification*, *Reset distribution*). At 10.0 ns
+  the core reset's release has +5.055 ns of recovery at ss, where release
+  1.4 had +0.231 ns, and removal is met at every corner on both trees, at
+  least +0.521 ns at ff (R71, ``make clocks`` on the sign-off's
+  parasitics). Nothing changes for the integrator: ``rst_n`` and
+  ``hresetn`` keep their budgets and their 80 ns least width.
+* Timing of run R71 on the sign-off's parasitics: setup at ss +2.531 ns
+  at 85 MHz and +0.767 ns at 100 MHz, hold at ff +0.075 ns in both.
+  ``clk`` has 3.363 ns of insertion and 0.459 ns of skew at ss, ``hclk``
+  1.998 and 0.286 ns.
+* The global routes end 19, 21 and 28 tracks over (release 1.4: 12, 10 and
+  63), and detailed routing ends with 0 violations.
+* The netlist is release 1.4's (37,254 cells in synthesis). The layout puts
+  the reset trees' 148 held cells in place of synthesis's 96 reset buffers,
+  a tie cell and a scan buffer beside each synchronizer, and a buffer at each of the
+  delay buffer's 32 read pins, and ends at 51.0% utilization.
+* Power on the workload is 179.3 mW at 85 MHz and 211.0 mW at 100 MHz, with
+  a static drop of 2.09% and 2.47%.
+* The abstract is compared with release 1.1's as before (R71: 212 pins with
+  release 1.1's shapes and use, 207 of 657 reserved tracks open in both).
 
 Corrected in these notes:
 
@@ -183,7 +202,7 @@ sign-off run on that layout.
      - check
    * - layout
      - ``rdt.gds``
-     - the sign-off's DRC and LVS (run R59), not repeated here
+     - the sign-off's DRC and LVS (run R71), not repeated here
    * - abstract
      - ``rdt.lef``
      - ``flow/check_abstract.py``
@@ -213,7 +232,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R59, written by ``flow/integration_tables.py``.
+Run R71, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +262,7 @@ Pins
 
 .. generated: pins
 
-Run R59, written by ``flow/integration_tables.py``.
+Run R71, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +390,7 @@ these bands:
 
 .. generated: bands
 
-Run R59, written by ``flow/integration_tables.py``.
+Run R71, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +451,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R59, written by ``flow/integration_tables.py``.
+Run R71, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -443,11 +462,11 @@ Run R59, written by ``flow/integration_tables.py``.
      - in the netlist
    * - fill
      - ``fill_1``, ``fill_2``
-     - 27,756
+     - 28,166
      - 0
    * - decap
      - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
-     - 226,266
+     - 226,426
      - 0
    * - tap
      - ``tapvpwrvgnd_1``
@@ -455,12 +474,12 @@ Run R59, written by ``flow/integration_tables.py``.
      - 0
    * - antenna diode
      - ``diode_2``
-     - 352
-     - 352
+     - 382
+     - 382
    * - tie
      - ``conb_1``
-     - 39
-     - 39
+     - 41
+     - 41
 
 .. end of generated: cells
 
@@ -572,11 +591,11 @@ Clocks and resets
 ``clk`` (85 or 100 MHz) and ``hclk`` (50 MHz) are asynchronous to each
 other. The insertion delay and skew of each tree, from ``make clocks`` on
 the sign-off's parasitics, are given for the chip's balancing. They come
-from release 1.4's release run R59 and are the same in both grades.
+from release 1.5's release run R71 and are the same in both grades.
 
 .. generated: clocks
 
-Run R59, written by ``flow/integration_tables.py``.
+Run R71, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -590,39 +609,39 @@ Run R59, written by ``flow/integration_tables.py``.
    * - ss_100C_1v60
      - ``clk``
      - 4,872
-     - 3.235
-     - 2.846
-     - 0.389
+     - 3.363
+     - 2.904
+     - 0.459
    * - ss_100C_1v60
      - ``hclk``
      - 424
-     - 1.882
-     - 1.624
-     - 0.259
+     - 1.998
+     - 1.712
+     - 0.286
    * - tt_025C_1v80
      - ``clk``
      - 4,872
-     - 1.843
-     - 1.579
-     - 0.264
+     - 1.924
+     - 1.617
+     - 0.307
    * - tt_025C_1v80
      - ``hclk``
      - 424
-     - 1.047
-     - 0.908
-     - 0.140
+     - 1.107
+     - 0.938
+     - 0.169
    * - ff_n40C_1v95
      - ``clk``
      - 4,872
-     - 1.252
-     - 1.049
-     - 0.203
+     - 1.293
+     - 1.078
+     - 0.215
    * - ff_n40C_1v95
      - ``hclk``
      - 424
-     - 0.707
-     - 0.611
-     - 0.096
+     - 0.746
+     - 0.631
+     - 0.115
 
 .. end of generated: clocks
 
@@ -658,7 +677,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R59, written by ``flow/integration_tables.py``.
+Run R71, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -675,57 +694,57 @@ Run R59, written by ``flow/integration_tables.py``.
      - ``scan_out[0]``
      - ``clk``
      - 696
-     - ``u_host_if.u_access_handshake.response_held[4]$_DFF_P_``
-     - ``u_host_if.u_access_handshake.response_held[18]$_DFF_P_``
+     - ``u_host_if.u_access_handshake.response_held[16]$_DFF_P_``
+     - ``u_host_if.overrun_gray[15]$_DFF_PP0_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
      - 696
-     - ``u_delay_model.head_freq[10]$_DFF_P_``
-     - ``u_coef_store.coef_macro[4].address1[4]$_DFF_P_``
+     - ``u_host_if.overrun_gray[14]$_DFF_PP0_``
+     - ``u_freq_shift.step[9]$_DFFE_PP_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[4].address1[3]$_DFF_P_``
-     - ``u_freq_shift.accumulator[21]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].address1[5]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].address1[2]$_DFF_P_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[4].enable1$_DFF_PP0_``
-     - ``u_coef_store.coef_macro[5].address1[4]$_DFF_P_``
+     - ``u_core_reset.second$_DFF_PN0_``
+     - ``u_coef_store.coef_macro[5].address1[3]$_DFF_P_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
      - 696
-     - ``u_interpolator.filter_lane[0].tap[17].product_sum[12]$_DFF_P_``
+     - ``u_interpolator.filter_lane[0].tap[17].product_sum[11]$_DFF_P_``
      - ``u_coef_store.coef_macro[5].enable1$_DFF_PP0_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[6].address1[6]$_DFF_P_``
-     - ``u_interpolator.filter_lane[1].tap[15].product_sum[11]$_DFF_P_``
+     - ``u_coef_store.coef_macro[6].address1[4]$_DFF_P_``
+     - ``u_freq_shift.carry_stage[7].phases[10]$_DFF_P_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[7].address1[6]$_DFF_P_``
-     - ``u_coef_store.coef_macro[7].address1[1]$_DFF_P_``
+     - ``u_coef_store.coef_macro[7].address1[5]$_DFF_P_``
+     - ``u_coef_store.coef_macro[7].address1[0]$_DFF_P_``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``hclk``
      - 424
-     - ``u_host_if.register_write_phase$_DFF_PP0_``
-     - ``u_host_if.staging[8].value[15]$_DFF_PP0_``
+     - ``u_host_if.staging[5].value[8]$_DFF_PP0_``
+     - ``u_host_if.address_held[11]$_DFF_P_``
 
 .. end of generated: scan
 
@@ -738,7 +757,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R59, written by ``flow/integration_tables.py``.
+Run R71, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -762,7 +781,7 @@ Run R59, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R59 is 2.09% (37.6 mV) at 178.0 mW.
+The sign-off's static drop of run R71 is 2.09% (37.7 mV) at 179.3 mW.
 
 .. end of generated: supply
 
@@ -819,8 +838,9 @@ lead of milliseconds does no harm, because the prefetch starts only near
 * A load whose ``K`` has passed is refused as late.
 
 These runs show the rules on release 1.3's RTL (run R45) and on release
-1.4's, which is the same. Run R59 passed them in both simulators at 11.764
-ns and at 9.95 ns. Each run holds every pair to the steady schedule, and a
+1.4's and 1.5's, which are the same. Run R59 passed them in both
+simulators at 11.764 ns and at 9.95 ns, and the sign-off's bench check of
+both configurations passed them again in run R71. Each run holds every pair to the steady schedule, and a
 pair that leaves late fails it unless the run expects that refill.
 
 .. list-table::

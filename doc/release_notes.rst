@@ -1,11 +1,12 @@
 Release notes
 =============
 
-Punata-RDT (``rdt``) has had five releases. Release 1.4 at commit 4929605
+Punata-RDT (``rdt``) has had six releases. Release 1.5 at commit 3d95f94
 is the hand-off, signed off at 85 MHz and at 100 MHz on one layout by
-release run R59. Releases 1.3 and 1.1 stay signed off at 85 MHz. Release
-1.2 was an ECO that never closed, and release 1.0 passed the sign-off
-command with two of the project's own rows open.
+release run R71. Release 1.4 stays signed off in both grades, and releases
+1.3 and 1.1 at 85 MHz. Release 1.2 was an ECO that never closed, and
+release 1.0 passed the sign-off command with two of the project's own rows
+open.
 
 .. list-table::
    :header-rows: 1
@@ -15,10 +16,15 @@ command with two of the project's own rows open.
      - release run
      - verdict
      - record
+   * - 1.5
+     - 3d95f94 (layout of 9176cb6)
+     - R71, R72
+     - SIGNOFF PASS at 85 and 100 MHz with every own check, the hand-off
+     - ``runs/r71_release.rst``
    * - 1.4
      - 4929605
      - R59 (R57 stopped at antenna)
-     - SIGNOFF PASS at 85 and 100 MHz with every own check, the hand-off
+     - SIGNOFF PASS at 85 and 100 MHz with every own check, stays signed off
      - ``runs/r59_release.rst``
    * - 1.3
      - f974612
@@ -46,6 +52,155 @@ A signed-off release is rebuilt from its own commit in a clone of its own
 with an empty ``build/``, by ``make signoff`` and then ``make handoff``.
 Each release below gives its commands. Leave ``SIGNOFF_ARGS`` empty there,
 so that the recorded figures in ``runs/signoff.csv`` stay as they are.
+
+Release 1.5
+-----------
+
+Release 1.5 is a layout release of release 1.4. The RTL, the testbenches,
+the behaviour at every port cycle for cycle, the interface, the die, the
+core, the pins, the macro places, both configurations and their limits are
+release 1.4's. The flow builds the core and fabric resets as held buffer
+trees (*Punata-RDT specification*, *Reset distribution*), gives each read
+pin of the delay buffer a buffer of its own, and holds the corners of the
+opening above the host pocket sparse at global placement. Release 1.4
+stayed the hand-off until this layout gave SIGNOFF PASS in both grades and
+passed every project check, which R71 showed.
+
+Changes
+~~~~~~~
+
+* Reset trees (design review findings X1 to X3). A stage after global
+  placement takes synthesis's buffers off both reset nets, moves each
+  synchronizer to the median of its loads, clusters the loads, places each
+  buffer at the median of its cluster and driver outside the opening and
+  the channel mouths, bounds every branch to 400 um with ``buf_12``
+  repeaters that turn round the macros, gives each first flop its own tie
+  cell, and adds delay cells at the root until removal leaves 0.45 ns at
+  ss and ff with ideal clocks. The trees are held, the antenna cures free
+  them for diodes, and the late slew, constant-net and hold fixes stop with
+  an error naming a tree net that they would touch (``make tree-guard``,
+  R64). Runs R64 to R70.
+* Read pins. Each of the delay buffer's 32 read pins gets a held ``buf_6``
+  beside it, where the route stage had strung up to 14 buffers on each read
+  net (R65: 3.2 ns, the worst ends at +0.347 ns). The routed repairs work
+  every end below +0.6 ns (R66).
+* Global route. The two corners of the opening above the host pocket are
+  held to 10% cell density at global placement (R61 to R63).
+* Host port. The coefficient access's 10 and 9 ``hclk`` cycles are
+  measured by a host bench in both simulators at both periods (R60), and
+  ``make bench-grade`` and the burst bench's second half now run at
+  9.95 ns, where they had run at 11.764 ns.
+* The final stage's hold fix takes SRAM pins by the timer's pin and leaves
+  output ports as they are (R66).
+
+Release run
+~~~~~~~~~~~
+
+R71 is a clean clone of commit 9176cb6, built from an empty ``build/`` at 8
+threads. Its layout is R70's byte for byte (``6_2_final.def``, md5
+0e4924d8...). ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS with
+29 checks passed in each configuration. The audit (0 faults), utilization
+(48.5% to 51.0%), latency (11 cycles in all 21 runs at each period), the
+four-state check and scan passed. The clocks check stopped in shift mode,
+where ``test_mode`` bypasses the synchronizers and no release is timed, on
+the reset report that this release added. Commit 3d95f94 reports the
+releases as untimed in shift mode and fails only where the functional mode
+leaves them untimed (seen failing with the shift constraints given as the
+functional mode). Run on R71's build and the sign-off's parasitics, it
+passes. A clean clone of 3d95f94 rebuilt R71's layout byte for byte (R72),
+so 3d95f94 is the release commit. The release runs of both configurations
+gave SIGNOFF PASS with 30 checks passed (exit 0), and ``make handoff``
+wrote and checked every view of both grades.
+
+Closed
+~~~~~~
+
+From R71 unless another run is named:
+
+* Reset trees. Core recovery at ss is +5.055 ns at 10.0 ns (release 1.4:
+  +0.231 ns, the worst setup end), and no reset end is among the 200 worst
+  setup ends. Removal is met at every corner on both trees, at least
+  +0.521 ns at ff (release 1.4: +0.189 ns). The trees' structure, levels
+  and delays at each corner are in *Punata-RDT specification*, *Reset
+  distribution*.
+* Timing. Setup at ss is +2.531 ns at 85 MHz and +0.767 ns at 100 MHz
+  (aim +0.5 ns), hold at ff +0.075 ns in both grades.
+* Clocks. ``clk`` has 3.363 ns of insertion and 0.459 ns of skew at ss
+  (limits 3.5 and 0.6), ``hclk`` 1.998 and 0.286 ns, and the registers see
+  118.3 ps of clock slew at tt.
+* Layout. Detailed routing ends with 0 violations, the antenna checks pass
+  with the tree nets freed for diodes, the eight scan chains hold 696
+  flops each in chains 0 to 6 and 424 in chain 7, and a clean build repeats
+  the layout byte for byte.
+* Host port. The coefficient access counts are measured (R60).
+* Power is 179.3 mW and 211.0 mW, with a static drop of 2.09% and 2.47%.
+
+Open
+~~~~
+
+One target stays open, with its row in ``signoff/pending``. The global
+routes end 19, 21 and 28 tracks over with no rule dropped (R71), against
+12, 10 and 63 for release 1.4 and 4, 8 and 71 for release 1.3. Three
+attempts on the opening above the host pocket (R61 to R63) gave 4, 9 and 15
+at best on release 1.4's flow, with its two corners held sparse, which the
+flow keeps. With the reset trees and the read-pin buffers added, the first
+route's overflow lies just east of the held corner at the delay buffer and
+under the buffer's lower edge. About 400 nets must cross the opening, which
+the frozen floorplan does not widen. Detailed routing ends with 0
+violations.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The first two global routes are worse than release 1.4's (above).
+* The router's crosstalk estimate on the global routes flagged one core
+  tree branch per run (R65, R67, R69: a ``buf_12`` repeater's branch, 0.62
+  to 0.75 of the supply), which the held tree keeps from the repairs. On
+  the detailed wires no tree net was flagged, and no sign-off check reads
+  crosstalk.
+* The ``clk`` skew at ss, 0.459 ns, is 9 ps over the 0.45 ns aim.
+* Two tree buffers (``core_reset_0_4``, ``fabric_reset_0_32``) stand in the
+  keep-out band 60 um round the lower end of the channel between the delay
+  buffer and coefficient column 0, in the host pocket's top rows (y 604 and
+  620 um), because the stage moves a cell out of one keep-out box at a time
+  and a cell moved down out of the opening landed there. None stands in the
+  opening itself.
+* The reset trees are built on placement estimates with ideal clocks. Their
+  removal margin at ff (+0.521 ns) covers the leaf skew that the clock tree
+  added here (0.215 ns at ff), but a layout with more skew would eat into
+  it, and no later stage may repair it.
+* The worst setup end at 100 MHz is now the interpolator's Booth products
+  fed from ``coef_macro[3]``'s capture registers (+0.767 ns, R71).
+  The setup margin moved by up to 0.56 ns between layouts of one netlist
+  (R64 to R70), so the aim of +0.5 ns is held by the routed repairs'
+  0.6 ns margin, not by the placement.
+* The host bench measures the coefficient access but not the core refusing
+  one, ERROR responses, accesses cut by a reset or ``ahb_hready`` held low.
+  At 9.95 ns the acknowledge's toggle lands 0.4 ns before an ``hclk`` edge,
+  so at exactly 10.0 ns with aligned clocks an access takes 10 cycles (R60).
+* Until R60, ``make bench-grade`` and the burst bench's second half ran at
+  11.764 ns. Release 1.4's grade rested on the sign-off's own bench runs at
+  9.95 ns.
+* The weaknesses of release 1.4 that this release does not touch stand:
+  the equivalence check's 6 of 16,485 points on random cycles (R71), the
+  surviving mutants 14, 16, 17 and 95, the delay cells' share at 0.10, the
+  final stage's hold repair, the untested pass-over of a port-0 word, the
+  typical-only SRAM views and unchecked metal density, the clock stage's
+  fast reading, and the unbounded count of close trunk pairs.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of commit 3d95f94 with an empty ``build/``, ``make
+signoff`` builds the layout, gives SIGNOFF PASS in both configurations and
+passes every project check, and ``make handoff`` writes and checks the
+views of both grades in ``build/handoff/``::
+
+    git clone <repository> rdt-1.5
+    cd rdt-1.5
+    git checkout 3d95f94
+    make signoff
+    make handoff
 
 Release 1.4
 -----------

@@ -762,10 +762,11 @@ pins and the coefficient words cross the block in the following cycle.
 At 100 MHz every stage keeps the budget that the same RTL has at 85 MHz.
 The table gives the worst setup slack at ss of each stage's ends on the
 routed layout at 10.0 ns, with the share that clock skew costs, from the
-route stage of release 1.4's release run R57 (``make timing-read`` sorts
-them the same way). The reset's release into the registers farthest from
-its synchronizer is the worst end, since the reset net reaches every
-corner of the die.
+route stage of release 1.5's release run R71 (``make timing-read`` sorts
+them the same way). Release 1.4's worst end, the core reset's release into
+the registers farthest from its synchronizer (+0.229 ns in R57), now comes
+through a held tree at +5.055 ns (*Reset distribution*) and has no end
+among the 200 worst.
 
 .. list-table::
    :header-rows: 1
@@ -776,43 +777,43 @@ corner of the die.
      - skew share
    * - 1, 2
      - delay model loop and pair issue
-     - +0.664 ns
-     - 0.245 ns
+     - +0.955 ns
+     - 0.251 ns
    * - 1
      - prefetch ring's write port (window)
-     - +1.122 ns
-     - 0.302 ns
+     - +1.306 ns
+     - 0.156 ns
    * - 2
      - NCO phases
-     - +0.767 ns
-     - 0.278 ns
+     - +1.066 ns
+     - 0.333 ns
    * - 3, 4
      - coefficient capture
-     - +0.640 ns
-     - 0.752 ns
+     - +0.961 ns
+     - 0.633 ns
    * - 3, 4
-     - read data and snapshot (window)
-     - +0.786 ns
-     - 0.318 ns
+     - window read data and snapshot
+     - +1.443 ns
+     - 0.336 ns
+   * - 5
+     - Booth products (interpolator)
+     - +0.767 ns
+     - 0.066 ns
    * - 6
      - carry-save tree (interpolator)
-     - +0.701 ns
-     - 0.181 ns
+     - +1.032 ns
+     - 0.258 ns
    * - 8
      - NCO table lookups
-     - +1.015 ns
-     - 0.030 ns
+     - +0.961 ns
+     - 0.278 ns
    * - 10
      - mix rounding
-     - +0.643 ns
-     - 0.297 ns
-   * - reset
-     - core reset release (recovery)
-     - +0.229 ns
-     - 0.289 ns
+     - +1.288 ns
+     - 0.337 ns
 
-Edges 0, 5, 7, 9 and 11 have no end among the 200 worst, so each keeps more
-than 1.2 ns.
+Edges 0, 7, 9 and 11 have no end among the 200 worst, so each keeps more
+than 1.5 ns.
 
 Host interface
 --------------
@@ -1304,12 +1305,21 @@ balanced, and every later repair leaves them alone.
   cluster holds at most 16 loads and 0.10 pF with its star of wire. Upper
   levels group eight drivers within 0.20 pF, until four or fewer remain
   under a top buffer beside the multiplexer.
-* Each buffer stands at the median of its cluster and its driver, never in
-  the opening above the host pocket or within 60 um of a channel's end
-  between macros. Each is sized (``buf_4`` to ``buf_16``) for its own load,
-  and a branch longer than 400 um gets ``buf_8`` repeaters, so that no tree
-  net carries more metal than that. The antenna cures free the tree nets
-  for diodes and hold them again.
+* Each buffer stands at the median of its cluster and its driver, out of
+  the opening above the host pocket and of the 60 um round each end of a
+  channel between macros. In release run R71 none stands in the opening,
+  but two (``core_reset_0_4``, ``fabric_reset_0_32``) stand inside the
+  band below the delay buffer's lower edge, in the pocket's top rows,
+  since the stage moves a cell out of one keep-out box at a time. Each is sized (``buf_4`` to ``buf_16``) for its own load,
+  and a driver with a load beyond 200 um is a ``buf_12``. A branch longer
+  than 400 um gets ``buf_12`` repeaters, turning round a macro's halo where
+  its line would cross the macro, so that no tree net carries more metal
+  than that. The placement stage stops on a branch that legalization
+  stretches past 600 um. The antenna cures free the tree nets for diodes
+  and hold them again.
+* Each synchronizer's first flop takes a tie cell of its own, since the
+  constant that synthesis shares with every SRAM's write mask would
+  otherwise reach it across the die.
 * The stage meets the slew limit on every tree pin with the routed repairs'
   20% margin (0.60 ns at ss), since no later repair reaches the trees.
 
@@ -1320,13 +1330,15 @@ of the flop's removal time and the clock's hold uncertainty that the check
 already holds (0.05 ns on ``clk``, 0.6 ns on ``hclk``). Delay cells
 (``dlygate4sd3_1``) go between the multiplexer and the top buffer until it
 does. The core tree needs none. The fabric tree needs two, about 0.6 ns at
-ff and 1.9 ns at ss, against 20 ns of ``hclk``. The late stages' slew,
+ff and 1.9 ns at ss, against 20 ns of ``hclk``. In release run R71 the
+reset stage read removal of +0.604 ns (core) and +0.624 ns (fabric) at ff
+on these estimates, before any repair. The late stages' slew,
 constant-net and hold fixes refuse to touch a tree and stop with an error
 that names the tree net (``make tree-guard`` shows it on a bad leaf).
 
-The trees of run R64, timed on the route stage's extraction at 10.0 ns
-(delays from the synchronizer's clock pin to the latest and earliest
-release at the ends):
+The trees of release run R71, timed on the sign-off's parasitics at
+10.0 ns (``make clocks``; delays from the synchronizer's clock pin to the
+latest and earliest release at the ends):
 
 .. list-table::
    :header-rows: 1
@@ -1339,19 +1351,19 @@ release at the ends):
      - recovery ns
      - removal ns
    * - core
-     - 5 levels (52, 14, 6, 2 and the top), 27 repeaters
+     - 5 levels (57, 14, 6, 4 and the top), 24 repeaters
      - 205
      - ss / tt / ff
-     - 6.022, 2.794 / 3.224, 1.454 / 2.071, 0.924
-     - +3.662 / +6.404 / +7.553
-     - +1.960 / +0.990 / +0.605
+     - 4.641, 2.564 / 2.488, 1.340 / 1.621, 0.857
+     - +5.055 / +7.125 / +7.994
+     - +1.653 / +0.845 / +0.533
    * - fabric
-     - 4 levels (34, 6, 1 and the top), 2 delay cells
+     - 4 levels (33, 5, 1 and the top), 2 delay cells
      - 345
      - ss / tt / ff
-     - 4.686, 4.053 / 2.417, 2.094 / 1.617, 1.403
-     - +14.961 / +17.083 / +17.829
-     - +2.535 / +1.037 / +0.519
+     - 4.632, 4.051 / 2.391, 2.091 / 1.595, 1.394
+     - +14.960 / +17.065 / +17.817
+     - +2.550 / +1.048 / +0.521
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~

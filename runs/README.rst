@@ -702,4 +702,24 @@ something follows the table.
      - 0
      - \-
      - ``r65_read_pins.rst``
+   * - R71
+     - clean clone of commit 9176cb6, 8 threads
+     - release run: SIGNOFF PASS with 29 in both configurations, both release runs SIGNOFF PASS with 30 (exit 0), hand-off views of both grades checked; every own check passed but clocks, which stopped on the shift mode's reset report and passed on this build with commit 3d95f94; R70's layout byte for byte
+     - +2.531 (85 MHz), +0.767 (100 MHz)
+     - 0.000
+     - +0.075
+     - 19 / 21 / 28
+     - 0
+     - 37,254 cells, 48.5% to 51.0%
+     - ``r71_release.rst``
+   * - R72
+     - clean clone of commit 3d95f94, 8 threads
+     - make finish: R71's layout byte for byte (``6_2_final.def`` md5 0e4924d8...)
+     - \-
+     - \-
+     - \-
+     - 19 / 21 / 28
+     - 0
+     - 37,254 cells, 48.5% to 51.0%
+     - ``r71_release.rst``
 
