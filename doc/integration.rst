@@ -5,8 +5,8 @@ Punata-RDT integration notes
 processor carries eight of them, one for each polarization stream. The
 behaviour at the ports is in *Punata-RDT interface*.
 
-The views handed off come from release 1.5's layout of release run R71,
-rebuilt byte for byte from commit 3d95f94 (R72), which is signed off in
+The views handed off come from release 1.5's layout of release run R72
+(commit 3d95f94, the layout of R71 byte for byte), which is signed off in
 both grades, 85 MHz (``rdt``) and 100 MHz (``rdt_100``). Release 1.4
 (commit 4929605, run R59), release 1.3 (commit f974612, run R52) and
 release 1.1 (commit 21f650d, run R40) stay signed off, and their views are
@@ -28,10 +28,10 @@ the behaviour at every port is the same cycle for cycle.
   placement (*Punata-RDT specification*, *Reset distribution*). At 10.0 ns
   the core reset's release has +5.055 ns of recovery at ss, where release
   1.4 had +0.231 ns, and removal is met at every corner on both trees, at
-  least +0.521 ns at ff (R71, ``make clocks`` on the sign-off's
+  least +0.521 ns at ff (R72, ``make clocks`` on the sign-off's
   parasitics). Nothing changes for the integrator: ``rst_n`` and
   ``hresetn`` keep their budgets and their 80 ns least width.
-* Timing of run R71 on the sign-off's parasitics: setup at ss +2.531 ns
+* Timing of run R72 on the sign-off's parasitics: setup at ss +2.531 ns
   at 85 MHz and +0.767 ns at 100 MHz, hold at ff +0.075 ns in both.
   ``clk`` has 3.363 ns of insertion and 0.459 ns of skew at ss, ``hclk``
   1.998 and 0.286 ns.
@@ -43,7 +43,7 @@ the behaviour at every port is the same cycle for cycle.
   delay buffer's 32 read pins, and ends at 51.0% utilization.
 * Power on the workload is 179.3 mW at 85 MHz and 211.0 mW at 100 MHz, with
   a static drop of 2.09% and 2.47%.
-* The abstract is compared with release 1.1's as before (R71: 212 pins with
+* The abstract is compared with release 1.1's as before (R72: 212 pins with
   release 1.1's shapes and use, 207 of 657 reserved tracks open in both).
 
 Corrected in these notes:
@@ -202,7 +202,7 @@ sign-off run on that layout.
      - check
    * - layout
      - ``rdt.gds``
-     - the sign-off's DRC and LVS (run R71), not repeated here
+     - the sign-off's DRC and LVS (run R72), not repeated here
    * - abstract
      - ``rdt.lef``
      - ``flow/check_abstract.py``
@@ -232,7 +232,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R71, written by ``flow/integration_tables.py``.
+Run R72, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ Pins
 
 .. generated: pins
 
-Run R71, written by ``flow/integration_tables.py``.
+Run R72, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +390,7 @@ these bands:
 
 .. generated: bands
 
-Run R71, written by ``flow/integration_tables.py``.
+Run R72, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +451,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R71, written by ``flow/integration_tables.py``.
+Run R72, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -591,11 +591,11 @@ Clocks and resets
 ``clk`` (85 or 100 MHz) and ``hclk`` (50 MHz) are asynchronous to each
 other. The insertion delay and skew of each tree, from ``make clocks`` on
 the sign-off's parasitics, are given for the chip's balancing. They come
-from release 1.5's release run R71 and are the same in both grades.
+from release 1.5's release run R72 and are the same in both grades.
 
 .. generated: clocks
 
-Run R71, written by ``flow/integration_tables.py``.
+Run R72, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -677,7 +677,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R71, written by ``flow/integration_tables.py``.
+Run R72, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -757,7 +757,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R71, written by ``flow/integration_tables.py``.
+Run R72, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -781,7 +781,7 @@ Run R71, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R71 is 2.09% (37.7 mV) at 179.3 mW.
+The sign-off's static drop of run R72 is 2.09% (37.7 mV) at 179.3 mW.
 
 .. end of generated: supply
 
@@ -840,7 +840,7 @@ lead of milliseconds does no harm, because the prefetch starts only near
 These runs show the rules on release 1.3's RTL (run R45) and on release
 1.4's and 1.5's, which are the same. Run R59 passed them in both
 simulators at 11.764 ns and at 9.95 ns, and the sign-off's bench check of
-both configurations passed them again in run R71. Each run holds every pair to the steady schedule, and a
+both configurations passed them again in run R72. Each run holds every pair to the steady schedule, and a
 pair that leaves late fails it unless the run expects that refill.
 
 .. list-table::

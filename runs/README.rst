@@ -714,10 +714,10 @@ something follows the table.
      - ``r71_release.rst``
    * - R72
      - clean clone of commit 3d95f94, 8 threads
-     - make finish: R71's layout byte for byte (``6_2_final.def`` md5 0e4924d8...)
-     - \-
-     - \-
-     - \-
+     - release run of release 1.5: SIGNOFF PASS with 29 in both configurations and every own check, both release runs SIGNOFF PASS with 30 (exit 0), hand-off views of both grades checked; R71's layout byte for byte (``6_2_final.def`` md5 0e4924d8...)
+     - +2.531 (85 MHz), +0.767 (100 MHz)
+     - 0.000
+     - +0.075
      - 19 / 21 / 28
      - 0
      - 37,254 cells, 48.5% to 51.0%

@@ -55,8 +55,35 @@ On R71's layout and the sign-off's parasitics it passes:
    CHECK PASS clocks
 
 R72, a clean clone of commit 3d95f94 built the same way, repeated R71's
-layout byte for byte (``6_2_final.def``, md5 0e4924d8...), so the release
-commit's flow gives the layout that R71 signed off.
+layout byte for byte (``6_2_final.def``, md5 0e4924d8...) and is the
+release run of record. Its ``make signoff SIGNOFF_ARGS=--record`` gave the
+same verdicts and figures as R71, and every project check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rdt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rdt_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   CHECK PASS audit
+   CHECK PASS utilization: 48.5% at the start, 51.0% at the end
+   CHECK PASS clocks
+   CHECK PASS latency: 11 cycles in all 21 runs
+   CHECK PASS latency: 11 cycles in all 21 runs
+   CHECK PASS xcheck
+   CHECK PASS scan
+
+Both release runs of R72 gave SIGNOFF PASS with 30 checks passed (exit 0),
+as R71's had, and ``make handoff`` wrote and checked every view of both
+grades, with the abstract against release 1.1's reference:
+
+.. code-block:: text
+
+   SIGNOFF PASS rdt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rdt_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   pins: 212 in the abstract, 212 with release 1.1's shapes and use
+   CHECK PASS abstract against release 1.1
+
+``make notes RUN=R72`` wrote the integration notes' tables. R72's two
+release runs ran side by side, R71's one after the other.
 
 Figures
 -------
