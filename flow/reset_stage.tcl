@@ -289,6 +289,15 @@ dict for {net tree} $trees {
 }
 puts [format "reset tree: worst slew %.3f ns on %d tree nets, bound %.3f ns" $worst [dict size $trees] $slew_bound]
 
+# KEEP-OUT CHECK
+set inside {}
+foreach inst $reset_tree_cells {
+    lassign [$inst getLocation] x y
+    if {[in_keep_out [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] ne {}} { lappend inside [$inst getName] }
+}
+if {[llength $inside]} { error "reset tree: [join $inside {, }] inside a keep-out box" }
+puts "reset tree: none of [llength $reset_tree_cells] cells inside a keep-out box"
+
 # HOLD
 dict for {net tree} $trees { $net setDoNotTouch 1 }
 foreach inst $reset_tree_cells { $inst setDoNotTouch 1 }

@@ -34,16 +34,28 @@ proc split_points {points fanout load {reach 1e9}} {
 }
 
 # A point inside a keep-out box goes to the nearest edge of that box, a row
-# beyond it.
-proc keep_out {x y} {
+# beyond it, and the nearest edge that is free of every other box wins. Boxes
+# overlap at the pocket's top rows, where one move alone left two tree
+# buffers inside the band below the delay buffer (R72).
+proc in_keep_out {x y} {
     foreach box [concat $::reset_tree_keepouts $::reset_tree_macros] {
         lassign $box x0 y0 x1 y1
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-        set moves [list [list [expr {$x0 - 3.0}] $y [expr {$x - $x0}]] [list [expr {$x1 + 3.0}] $y [expr {$x1 - $x}]] \
-                        [list $x [expr {$y0 - 3.0}] [expr {$y - $y0}]] [list $x [expr {$y1 + 3.0}] [expr {$y1 - $y}]]]
-        lassign [lindex [lsort -real -index 2 $moves] 0] x y
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $box }
     }
-    return [list $x $y]
+    return {}
+}
+proc keep_out {x y} {
+    for {set round 0} {$round < 8} {incr round} {
+        set box [in_keep_out $x $y]
+        if {$box eq {}} { return [list $x $y] }
+        lassign $box x0 y0 x1 y1
+        set moves [lsort -real -index 2 [list [list [expr {$x0 - 3.0}] $y [expr {$x - $x0}]] [list [expr {$x1 + 3.0}] $y [expr {$x1 - $x}]] \
+                        [list $x [expr {$y0 - 3.0}] [expr {$y - $y0}]] [list $x [expr {$y1 + 3.0}] [expr {$y1 - $y}]]]]
+        set free [lsearch -inline -index 3 [lmap move $moves { list {*}$move [expr {[in_keep_out {*}[lrange $move 0 1]] eq {}}] }] 1]
+        if {$free eq {}} { set free [lindex $moves 0] }
+        lassign $free x y
+    }
+    error "reset tree: no point outside the keep-out boxes near ($x, $y)"
 }
 
 # A branch that would cross a macro goes round the corner of its halo that
