@@ -43,6 +43,8 @@ set strap4_width         1.60
 set strap4_pitch         55.2
 set strap5_width         1.60
 set strap5_pitch         27.6
+set feed_rows            3          ;# via4 rows at a crossing that feeds an SRAM
+set feed_reach           100.0      ;# um along the ring's straps beyond an SRAM's edge
 
 # PINS
 set pin_table            flow/release_1_1_pins.csv
