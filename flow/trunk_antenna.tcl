@@ -46,6 +46,17 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] \
     -left $padding_sites -right $padding_sites
+
+# GUARDS
+# The repaired nets are routed with guards round the trunks, as in the route
+# stage. Without them the router left three nets 0.365 um from trunks on
+# met3 (run R74), where the trunks keep 0.60 um. A trunk freed for its
+# antenna gets no guard.
+set guarded {}
+dict for {net leaf} [clock_nets $block] {
+    if {!$leaf && [$net getName] ni $names} { lappend guarded [$net getName] }
+}
+make_guards trunks trunk_guards $guarded
 global_route -start_incremental
 
 # CONSTANT NETS
@@ -197,6 +208,17 @@ puts "trunk antenna: wires of [free_changed_nets $block $before] nets taken up"
 detailed_route -output_drc $build/6_2_final.drc -verbose 0 \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     {*}[tool_options detailed_route]
+remove_guards trunk_guards
+detailed_route -check_only -output_drc $build/6_2_final.check.drc
+set handle [open $build/6_2_final.check.drc]
+set left [regexp -all {violation type} [read $handle]]
+close $handle
+puts "trunk antenna: $left routing violations without the guards"
+if {$left} {
+    detailed_route -output_drc $build/6_2_final.drc -verbose 0 \
+        -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+        {*}[tool_options detailed_route]
+}
 set_placement_padding -masters [concat $padded_wide_masters $padded_other_masters] -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
