@@ -435,6 +435,58 @@ tree-budget-placed: $(BUILD)/5_cts.odb
 	    || { tail -20 $(CHECKS_DIR)/tree_budget_placed.log; exit 1; }
 	cat $(CHECKS_DIR)/tree_budget_placed.txt
 
+# CLOCK CURRENT DENSITY
+# Each wire and via of the clk and hclk trees against the kit's current
+# limits, derated from the kit's 90 C to the block's 100 C by Black's
+# equation, at both grades' periods. The charges come from the 100 MHz
+# sign-off's ff parasitics and the edges from a timer session of each grade.
+CURRENT_DIR      := $(CHECKS_DIR)/clock_current
+CURRENT_DEF      ?= $(FINAL).def
+CURRENT_SPEF_DIR ?= build/signoff/$(DESIGN)_100/parasitics
+CURRENT_SPEF     ?= $(CURRENT_SPEF_DIR)/ff_n40C_1v95.spef
+CURRENT_LIB      ?= $(FAST_LIB)
+CURRENT_SUPPLY   ?= 1.95
+CURRENT_GRADES   ?= $(DESIGN)=11.764 $(DESIGN)_100=10.0
+CURRENT_CHECK     = $(PYTHON) flow/clock_current.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+                    --sram-lef $(SRAM_LEF) --cell-lib $(CURRENT_LIB) --sram-lib $(SRAM_VIEW_LIB) --sdc $(FUNC_SDC) \
+                    --grade $(CURRENT_GRADES) --supply $(CURRENT_SUPPLY) --temperature 100 --kit-temperature 90 \
+                    --activation-energy 0.9 --exponent 2 --unjudged li1 --script flow/clock_current.tcl \
+                    --jobs 2 --timeout 600
+
+.PHONY: clock-current clock-current-fail
+
+clock-current:
+	$(CURRENT_CHECK) --def $(CURRENT_DEF) --spef $(CURRENT_SPEF) --out $(CURRENT_DIR)
+
+# The check runs on two bad copies of its inputs and must fail on each, on
+# two leaf nets that pass on the real inputs: the parasitics with every
+# capacitance of one net taken 50 times, and the layout without the first
+# met4 wire of the other, which cuts some of its loads off. The verdicts are
+# read from the reports, because the check line names the first few
+# failures only.
+CURRENT_FAIL_DIR := $(CHECKS_DIR)/clock_current_fail
+CURRENT_BIG_NET  ?= clk_L0_100_net
+CURRENT_CUT_NET  ?= clk_L0_101_net
+
+clock-current-fail:
+	rm -rf $(CURRENT_FAIL_DIR) && mkdir -p $(CURRENT_FAIL_DIR)
+	awk -v net='$(CURRENT_BIG_NET)' -v scale=50 ' \
+	    /^\*[0-9]+ / && $$2 == net { id = $$1 } \
+	    /^\*D_NET / { inside = ($$2 == id || $$2 == net); if (inside) { $$3 *= scale; found = 1 } } \
+	    /^\*(RES|END)/ { caps = 0 } \
+	    inside && caps && NF >= 3 { $$NF *= scale } \
+	    /^\*CAP/ { caps = inside } \
+	    { print } END { exit !found }' $(CURRENT_SPEF) > $(CURRENT_FAIL_DIR)/scaled.spef
+	! $(CURRENT_CHECK) --def $(CURRENT_DEF) --spef $(CURRENT_FAIL_DIR)/scaled.spef --out $(CURRENT_FAIL_DIR)/scaled
+	grep -E "^$(DESIGN)(_100)?: $(CURRENT_BIG_NET) on " $(CURRENT_FAIL_DIR)/scaled/report.txt
+	awk -v net='$(CURRENT_CUT_NET)' ' \
+	    /^    - / { inside = ($$2 == net) } \
+	    inside && !cut && /^ *NEW met4 \(.*\) \(/ { cut = 1; next } \
+	    { print } END { exit !cut }' $(CURRENT_DEF) > $(CURRENT_FAIL_DIR)/cut.def
+	! $(CURRENT_CHECK) --def $(CURRENT_FAIL_DIR)/cut.def --spef $(CURRENT_SPEF) --out $(CURRENT_FAIL_DIR)/cut
+	grep -E "^clock net $(CURRENT_CUT_NET): [0-9]+ pins are cut off" $(CURRENT_FAIL_DIR)/cut/report.txt
+	@echo "clock current: the check failed on both bad inputs"
+
 # INTEGRATION NOTES
 # The tables of the integration notes that follow the layout are rewritten
 # from the hand-off views, the clock-tree check and the sign-off's report.
@@ -521,11 +573,15 @@ ci:
 	@echo "ci: 3 passed, 0 failed"
 
 # The whole sign-off on a layout rebuilt from the sources, then the checks
-# of the targets that sign-off does not measure.
+# of the targets that sign-off does not measure. The clock current check
+# reads the 100 MHz run's parasitics, so it comes after both runs, and it
+# runs even when another own check fails.
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS)
-	$(MAKE) own-checks
+	@fail=0; for check in own-checks clock-current; do \
+	    $(MAKE) --no-print-directory $$check || fail=1; \
+	done; exit $$fail
 
 clean:
 	rm -rf $(BUILD) $(RELEASE_1_1_DIR)
