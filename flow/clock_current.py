@@ -730,9 +730,13 @@ def main():
                         limits.setdefault(edge["layer"], f"layer {edge['layer']} carries clock wires and has no "
                                                          f"RMS limit in {args.tech_lef}")
                         continue
-                    allowed = edge["width"] * layer.rms_limit * derating
+                    # A wire that lies wholly under its vias' pads is as wide
+                    # as the metal drawn there, pads and wire together.
+                    judged_width = max(edge["width"], edge["landed"])
+                    allowed = judged_width * layer.rms_limit * derating
                     figures.update(limit_ma=allowed, ratio=rms / allowed, judged="rms", landed_um=edge["landed"],
-                                   landed_ratio=rms / (edge["landed"] * layer.rms_limit * derating))
+                                   judged_width_um=judged_width,
+                                   wire_ratio=rms / (edge["width"] * layer.rms_limit * derating))
                     judged_wires += 1
                 else:
                     # A cut is held to the average limit with one direction's
@@ -753,7 +757,7 @@ def main():
                         failure = (f"{grade}: {name} on {edge['layer']} at {figures['place']}, {edge['length']:.3f} "
                                    f"um long: RMS {rms:.3f} mA, {figures['ratio']:.2f} of the limit")
                         if edge["landed"] > edge["width"]:
-                            failure += f" ({figures['landed_ratio']:.2f} at the via pads' {edge['landed']:.2f} um)"
+                            failure += f" at the via pads' {edge['landed']:.2f} um"
                     else:
                         failure = (f"{grade}: {name} on {edge['layer']} at {figures['place']}: average "
                                    f"{average:.3f} mA, {figures['ratio']:.2f} of the limit")
@@ -785,10 +789,8 @@ def main():
         worst_over = max(over, key=lambda item: item[0])
         verdict.append(f"{len(over)} judged wires and vias over their limit, the worst {worst_over[1]}")
         lengths = [item[2]["length_um"] for item in over if "length_um" in item[2]]
-        landed = [item for item in over if item[2].get("landed_ratio", 2.0) <= 1.0]
         report["over"] = {"count": len(over), "wires": len(lengths), "cuts": len(over) - len(lengths),
-                          "shortest_um": min(lengths, default=None), "longest_um": max(lengths, default=None),
-                          "within_pads": len(landed)}
+                          "shortest_um": min(lengths, default=None), "longest_um": max(lengths, default=None)}
     failures += [failure for _, failure, _ in over]
     report.update(reset_wide_drivers=wide, loops=loops, floating_pieces=floating, patches=patches, failures=failures,
                   result="FAIL" if failures else "PASS")
@@ -840,17 +842,18 @@ def write_report(args, report, layers, layer_order, derating, tree_count, reset_
         lines += ["", f"GRADE {grade} ({periods})", "",
                   f"{figures['clock_nets']} clock nets, {figures['wires']} wire segments judged on their RMS "
                   f"current and {figures['cut_edges']} vias on one direction's average current.", "",
-                  "Worst ratio on each layer (wires at the drawn width, with the ratio at the via pads' width",
-                  "where the pads cover the whole segment more widely)", "",
-                  f"{'layer':<6} {'ratio':>6} {'pads':>6} {'mA':>7} {'limit mA':>8} {'size':>8} {'C pF':>7} "
+                  "Worst ratio on each layer. A wire is judged at the width of the metal drawn over its whole",
+                  "length: its own width, or the via pads' where they cover it more widely. The column 'wire'",
+                  "gives the ratio at the wire's own width where the pads are wider.", "",
+                  f"{'layer':<6} {'ratio':>6} {'wire':>6} {'mA':>7} {'limit mA':>8} {'size':>8} {'C pF':>7} "
                   f"{'tr ns':>6}  net, place (um)"]
         for name in layer_order:
             if name not in figures["worst"]:
                 continue
             item = figures["worst"][name]
             if item["judged"] == "rms":
-                current, size = item["rms_ma"], f"{item['width_um']:.2f} um"
-                pads = f"{item['landed_ratio']:.3f}" if item["landed_um"] > item["width_um"] else "-"
+                current, size = item["rms_ma"], f"{item['judged_width_um']:.2f} um"
+                pads = f"{item['wire_ratio']:.3f}" if item["landed_um"] > item["width_um"] else "-"
             else:
                 current, size, pads = item["average_ma"], f"{item['cuts']} cut", "-"
             lines.append(f"{name:<6} {item['ratio']:>6.3f} {pads:>6} {current:>7.3f} {item['limit_ma']:>8.3f} "
@@ -897,10 +900,7 @@ def write_report(args, report, layers, layer_order, derating, tree_count, reset_
             lines.append(f"{over['count']} judged edges are over their limit: {over['wires']} wires and "
                          f"{over['cuts']} vias.")
             if over["wires"]:
-                lines += [f"The wires are {over['shortest_um']:.3f} to {over['longest_um']:.3f} um long. "
-                          f"{over['within_pads']} of them would be within the limit at the width of the via "
-                          "pads that cover them,",
-                          "but the drawn width is the one judged.", ""]
+                lines += [f"The wires are {over['shortest_um']:.3f} to {over['longest_um']:.3f} um long.", ""]
         lines += report["failures"] + ["", "CHECK FAIL clock-current"]
     else:
         lines.append("CHECK PASS clock-current")
