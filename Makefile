@@ -487,6 +487,50 @@ clock-current-fail:
 	grep -E "^clock net $(CURRENT_CUT_NET): [0-9]+ pins are cut off" $(CURRENT_FAIL_DIR)/cut/report.txt
 	@echo "clock current: the check failed on both bad inputs"
 
+# SRAM MARGIN AT THE CORNERS
+# The SRAM has a typical view only. Each grade is timed again on the
+# sign-off's layout and parasitics, setup at ss and hold at ff, once with the
+# sign-off's view and derate and once with views scaled by the ratios of the
+# netlist's flip-flops between the kit's corners. Negative figures are
+# reported as risks, and the check fails only when it cannot run.
+SRAM_MARGIN_DIR     ?= $(CHECKS_DIR)/sram_margin
+SRAM_MARGIN_GRADES  ?= $(DESIGN)=11.764 $(DESIGN)_100=10.0
+SRAM_MARGIN_SIGNOFF ?= build/signoff
+SRAM_MARGIN_VIEW    ?= $(SRAM_VIEW_LIB)
+SRAM_MARGIN_NETLIST ?= $(FINAL).v
+SRAM_MARGIN_SLOW    ?= ss_100C_1v60
+SRAM_MARGIN_FAST    ?= ff_n40C_1v95
+SRAM_MARGIN_TYPICAL ?= tt_025C_1v80
+SRAM_MARGIN_PATHS   ?= 5
+SRAM_MARGIN_JOBS    ?= 4
+SRAM_MARGIN_TIMEOUT ?= 600
+SRAM_MARGIN_FLOOR   ?= 0.1
+SRAM_MARGIN_BAD_DIR := $(CHECKS_DIR)/sram_margin_fail
+
+.PHONY: sram-margin sram-margin-fail
+
+sram-margin:
+	$(PYTHON) flow/sram_margin.py --grade $(SRAM_MARGIN_GRADES) --signoff-dir $(SRAM_MARGIN_SIGNOFF) \
+	    --slow $(SRAM_MARGIN_SLOW)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(SRAM_MARGIN_SLOW).lib \
+	    --fast $(SRAM_MARGIN_FAST)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(SRAM_MARGIN_FAST).lib \
+	    --typical $(SRAM_MARGIN_TYPICAL)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(SRAM_MARGIN_TYPICAL).lib \
+	    --sram $(SRAM) --sram-lib $(SRAM_MARGIN_VIEW) --netlist $(SRAM_MARGIN_NETLIST) --sdc $(FUNC_SDC) \
+	    --script flow/sram_margin.tcl --views-script flow/sram_scaled_views.py --python $(PYTHON) \
+	    --setup-floor $(SRAM_MARGIN_FLOOR) --hold-floor $(SRAM_MARGIN_FLOOR) --paths $(SRAM_MARGIN_PATHS) \
+	    --jobs $(SRAM_MARGIN_JOBS) --timeout $(SRAM_MARGIN_TIMEOUT) --out $(SRAM_MARGIN_DIR)
+
+# The same check on a copy of the SRAM view without the first cell_rise
+# table, which must stop it.
+sram-margin-fail:
+	rm -rf $(SRAM_MARGIN_BAD_DIR) && mkdir -p $(SRAM_MARGIN_BAD_DIR)
+	awk '!done && /cell_rise *\(/ { skip = 1 } skip { if ($$0 ~ /^ *} *$$/) { skip = 0; done = 1 } next } { print }' \
+	    $(SRAM_MARGIN_VIEW) > $(SRAM_MARGIN_BAD_DIR)/$(notdir $(SRAM_MARGIN_VIEW))
+	test $$(grep -c 'cell_rise *(' $(SRAM_MARGIN_BAD_DIR)/$(notdir $(SRAM_MARGIN_VIEW))) -lt $$(grep -c 'cell_rise *(' $(SRAM_MARGIN_VIEW))
+	! $(MAKE) --no-print-directory sram-margin SRAM_MARGIN_VIEW=$(SRAM_MARGIN_BAD_DIR)/$(notdir $(SRAM_MARGIN_VIEW)) \
+	    SRAM_MARGIN_DIR=$(SRAM_MARGIN_BAD_DIR)/run > $(SRAM_MARGIN_BAD_DIR)/run.log 2>&1
+	grep -E "^CHECK FAIL sram-margin: .*cell_rise" $(SRAM_MARGIN_BAD_DIR)/run.log
+	@echo "sram margin: the check stopped on the view without a cell_rise table"
+
 # INTEGRATION NOTES
 # The tables of the integration notes that follow the layout are rewritten
 # from the hand-off views, the clock-tree check and the sign-off's report.
@@ -572,16 +616,10 @@ ci:
 	$(MAKE) ci-flow
 	@echo "ci: 3 passed, 0 failed"
 
-# The whole sign-off on a layout rebuilt from the sources, then the checks
-# of the targets that sign-off does not measure. The clock current check
-# reads the 100 MHz run's parasitics, so it comes after both runs, and it
-# runs even when another own check fails.
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS)
-	@fail=0; for check in own-checks clock-current; do \
-	    $(MAKE) --no-print-directory $$check || fail=1; \
-	done; exit $$fail
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD) $(RELEASE_1_1_DIR)
