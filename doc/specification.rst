@@ -1509,3 +1509,27 @@ straps. The SRAM rings (``vccd1``, ``vssd1``) join the grid from met5. The
 chip feeds the met5 straps at the west and east die edges, and those points
 are the sign-off's power sources. The static drop limit is 3% of the supply
 on each rail, with 8 mW for each SRAM.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Every wire segment and via array of ``VDD`` and ``VSS`` must carry no more
+than the kit's average current limit (``DCCURRENTDENSITY AVERAGE`` of the
+technology LEF, per um of drawn width on met1 to met5 and per cut on mcon
+to via4). The kit states these limits at 90 C, and the block runs at
+100 C, so each limit is derated by Black's equation with an activation
+energy of 0.9 eV and a current exponent of 2:
+
+.. math::
+
+   f = \exp\left(\frac{E_a}{n k}\left(\frac{1}{T_{100}} - \frac{1}{T_{90}}\right)\right) = 0.680
+
+with the temperatures in kelvin. The currents are the sign-off's solver
+currents of the 100 MHz grade, which come from the workload's power at tt.
+They are scaled to the fast corner by the ratio of the workload's power at
+ff to that at tt on the same activity, where each SRAM keeps the sign-off's
+estimate at both corners. A via array that the solver models as several
+segments gives each segment the cuts whose centres lie nearer that segment's
+middle than any other segment's of the array, at least one, and the array's
+total current is also held to all its cuts. ``make supply-current`` runs
+the check after both sign-off runs.
