@@ -565,6 +565,72 @@ early: $(BUILD)/3_global.odb
 power-sources: $(BUILD)/2_floorplan.odb
 	$(PYTHON) flow/power_sources.py --def $(BUILD)/2_floorplan.def
 
+# SUPPLY CURRENT DENSITY
+# The supply grid's segment currents from the 100 MHz grade's sign-off,
+# scaled from the typical to the fast corner's power, against the kit's
+# average limits derated to the block's temperature (Punata-RDT
+# specification, section Current density). The 85 MHz grade's feed points
+# are reported beside them. It reads what both sign-off runs leave and runs
+# two power sessions of its own.
+SUPPLY_SIGNOFF     ?= build/signoff/$(DESIGN)_100
+SUPPLY_SIGNOFF_85  ?= build/signoff/$(DESIGN)
+SUPPLY_DEF         ?= $(FINAL).def
+SUPPLY_CURRENTS    ?= VDD=$(SUPPLY_SIGNOFF)/ir/VDD.current.csv VSS=$(SUPPLY_SIGNOFF)/ir/VSS.current.csv
+SUPPLY_SOURCES     ?= signoff/$(DESIGN)_common.toml
+SUPPLY_LIMITS      ?= signoff/$(DESIGN)_100.limits.toml
+SUPPLY_CORNERS     ?= tt_025C_1v80 ff_n40C_1v95
+SUPPLY_TEMP_C      ?= 100
+SUPPLY_KIT_TEMP_C  ?= 90
+SUPPLY_EA_EV       ?= 0.9
+SUPPLY_EXPONENT    ?= 2
+SUPPLY_DIR         ?= $(CHECKS_DIR)/supply_current
+
+# $(call supply_check,OUT,CURRENTS)
+define supply_check
+	$(PYTHON) flow/check_supply_current.py --def $(SUPPLY_DEF) --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(SRAM_LEF) \
+	    --currents $(2) --grade $(notdir $(SUPPLY_SIGNOFF)) \
+	    --other-grade $(notdir $(SUPPLY_SIGNOFF_85))=$(SUPPLY_SIGNOFF_85)/ir \
+	    --sources $(SUPPLY_SOURCES) --limits $(SUPPLY_LIMITS) --report-json $(SUPPLY_SIGNOFF)/report.json \
+	    --corner $(foreach corner,$(SUPPLY_CORNERS),$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
+	    --sram-power-lib $(SUPPLY_SIGNOFF)/power/macro0.lib --odb $(SUPPLY_SIGNOFF)/layout/final.odb \
+	    --spef-dir $(SUPPLY_SIGNOFF)/parasitics --ports-sdc $(SUPPLY_SIGNOFF)/power/ports.sdc \
+	    --activity $(SUPPLY_SIGNOFF)/activity/activity.tcl --power-script flow/supply_power.tcl \
+	    --temperature $(SUPPLY_TEMP_C) --kit-temperature $(SUPPLY_KIT_TEMP_C) \
+	    --activation-energy $(SUPPLY_EA_EV) --current-exponent $(SUPPLY_EXPONENT) --out $(1)
+endef
+
+.PHONY: supply-current supply-current-fail
+
+supply-current:
+	$(call supply_check,$(SUPPLY_DIR),$(SUPPLY_CURRENTS))
+
+# The check runs on bad copies of the VDD currents and must fail on each: a
+# line that cannot be read, the first met1 segment raised to 20 mA, and a
+# met1 segment moved 1 um off its rail.
+SUPPLY_FAIL_DIR := $(CHECKS_DIR)/supply_current_fail
+SUPPLY_VDD      := $(SUPPLY_SIGNOFF)/ir/VDD.current.csv
+SUPPLY_VSS      := $(SUPPLY_SIGNOFF)/ir/VSS.current.csv
+
+supply-current-fail:
+	rm -rf $(SUPPLY_FAIL_DIR) && mkdir -p $(SUPPLY_FAIL_DIR)
+	sed '100s/,[^,]*$$/,unread/' $(SUPPLY_VDD) > $(SUPPLY_FAIL_DIR)/unread.csv
+	! ( $(call supply_check,$(SUPPLY_FAIL_DIR)/unread,VDD=$(SUPPLY_FAIL_DIR)/unread.csv VSS=$(SUPPLY_VSS)) ) \
+	    > $(SUPPLY_FAIL_DIR)/unread.log 2>&1
+	grep "^CHECK FAIL supply-current: $(SUPPLY_FAIL_DIR)/unread.csv:100: cannot read" $(SUPPLY_FAIL_DIR)/unread.log
+	awk -F, -v OFS=, -v place=$(SUPPLY_FAIL_DIR)/raised.txt '!done && $$1 == "met1" && $$4 == "met1" { $$7 = "2.0e-02"; done = 1; \
+	    printf "worst VDD met1 at %.2f, %.2f to %.2f, %.2f", $$2, $$3, $$5, $$6 > place } 1' $(SUPPLY_VDD) > $(SUPPLY_FAIL_DIR)/raised.csv
+	! ( $(call supply_check,$(SUPPLY_FAIL_DIR)/raised,VDD=$(SUPPLY_FAIL_DIR)/raised.csv VSS=$(SUPPLY_VSS)) ) \
+	    > $(SUPPLY_FAIL_DIR)/raised.log 2>&1
+	grep "^CHECK FAIL supply-current: " $(SUPPLY_FAIL_DIR)/raised.log | grep -F -f $(SUPPLY_FAIL_DIR)/raised.txt
+	awk -F, -v OFS=, -v place=$(SUPPLY_FAIL_DIR)/moved.txt '!done && $$1 == "met1" && $$4 == "met1" && $$3 == $$6 { \
+	    $$3 = sprintf("%.4f", $$3 + 1); $$6 = $$3; done = 1; printf "first VDD met1 at %.2f, %.2f", $$2, $$3 > place } 1' \
+	    $(SUPPLY_VDD) > $(SUPPLY_FAIL_DIR)/moved.csv
+	! ( $(call supply_check,$(SUPPLY_FAIL_DIR)/moved,VDD=$(SUPPLY_FAIL_DIR)/moved.csv VSS=$(SUPPLY_VSS)) ) \
+	    > $(SUPPLY_FAIL_DIR)/moved.log 2>&1
+	grep "^CHECK FAIL supply-current: .*segments on no shape of their net: 1," $(SUPPLY_FAIL_DIR)/moved.log \
+	    | grep -F -f $(SUPPLY_FAIL_DIR)/moved.txt
+	@echo "supply current: the check failed on each bad copy of the currents"
+
 ci-flow: check-floorplan equiv early
 
 # PROJECT TARGETS
