@@ -638,8 +638,13 @@ def check(args, failures):
         failures.append(f"segments on no shape of their net: {len(unmatched)}, first {first['net']} "
                         f"{first['layer']} at {node_text(first)}")
 
-    over = [item for item in items + array_items if item["ratio"] > 1]
-    near = [item for item in items + array_items if item["ratio"] > args.near]
+    # The solver's nodes along a long array, such as an SRAM ring's, do not
+    # follow its cuts, so a segment of such an array has no cut count in the
+    # database. The array is judged whole, and its segments are reported
+    # with the cuts nearest them.
+    judged = [item for item in items if not item.get("shared")]
+    over = [item for item in judged + array_items if item["ratio"] > 1]
+    near = [item for item in judged + array_items if item["ratio"] > args.near]
     if over:
         by_layer = {}
         for item in over:
@@ -789,9 +794,10 @@ def write_report(args, result):
     add(f"{'layer':<6} {'net':<4} {'ratio':>6} {'mA':>8} {'limit mA':>9} {'size':>13}  place (um)")
     empty = []
     for layer in routing + cut_layers:
-        chosen = [item for item in items if item["layer"] == layer]
+        chosen = [item for item in items if item["layer"] == layer and not item.get("shared")]
         if not chosen:
-            empty.append(layer)
+            if not any(item["layer"] == layer for item in items):
+                empty.append(layer)
             continue
         worst = max(chosen, key=lambda item: item["ratio"])
         if worst["kind"] == "wire":
@@ -819,11 +825,14 @@ def write_report(args, result):
         add(f"Worst array modelled as several segments: {worst['net']} {worst['name']} at "
             f"{place(worst['x0'], worst['y0'])}, {worst['segments']} segments, {worst['ma']:.3f} mA, "
             f"ratio {worst['ratio']:.2f}.")
-        worst = max((item for item in items if item.get("shared")), key=lambda item: item["ratio"])
-        add(f"Worst segment of such an array: {worst['net']} {worst['layer']} at {node_text(worst)}, "
-            f"{worst['ma']:.3f} mA on {worst['cuts']} of {worst['array_cuts']} cuts, ratio {worst['ratio']:.2f}.")
-    add(f"Each segment of an array is given the cuts whose centres lie nearer its middle than any other "
-        f"segment's of the array, and at least one. Via segments lie at most "
+        parts = sorted((item for item in items if item.get("shared")), key=lambda item: -item["ratio"])
+        add(f"Such arrays are judged whole. Not judged: their {len(parts)} segments, each given the cuts whose "
+            f"centres lie nearer its middle than any other segment's of the array, and at least one. "
+            f"{sum(1 for item in parts if item['ratio'] > 1)} of them are over the limit on those cuts:")
+        for item in [item for item in parts if item["ratio"] > 1][:10] or parts[:1]:
+            add(f"  {item['net']} {item['layer']} at {node_text(item)}, {item['ma']:.3f} mA on {item['cuts']} of "
+                f"{item['array_cuts']} cuts, ratio {item['ratio']:.2f}")
+    add(f"Via segments lie at most "
         + ", ".join(f"{layer} {distance:.2f} um" for layer, distance in sorted(result["reach"].items()))
         + f" from their array (limit {VIA_REACH_UM:g} um).")
     if result["idle"]:
@@ -859,10 +868,11 @@ def write_report(args, result):
     add("")
 
     add("COUNTS")
-    over = [item for item in items if item["ratio"] > 1]
-    near = [item for item in items if item["ratio"] > args.near]
+    judged = [item for item in items if not item.get("shared")]
+    over = [item for item in judged if item["ratio"] > 1]
+    near = [item for item in judged if item["ratio"] > args.near]
     add(f"{'':<12} {'judged':>8} {'over 1':>7} {f'over {args.near:g}':>9}")
-    add(f"{'segments':<12} {len(items):>8} {len(over):>7} {len(near):>9}")
+    add(f"{'segments':<12} {len(judged):>8} {len(over):>7} {len(near):>9}")
     add(f"{'via arrays':<12} {len(arrays):>8} {sum(1 for item in arrays if item['ratio'] > 1):>7} "
         f"{sum(1 for item in arrays if item['ratio'] > args.near):>9}")
     for net, count in result["counts"].items():
@@ -895,7 +905,7 @@ def write_report(args, result):
         handle.write(row(["kind", "net", "layer", "x0_um", "y0_um", "x1_um", "y1_um", "ma", "limit_ma", "ratio"]))
         for item in sorted(items + arrays, key=lambda item: -item["ratio"]):
             if item["ratio"] > args.near:
-                handle.write(row([item["kind"], item["net"], item["layer"], item["x0"] / 1000, item["y0"] / 1000,
+                handle.write(row([item["kind"] + (" part, not judged" if item.get("shared") else ""), item["net"], item["layer"], item["x0"] / 1000, item["y0"] / 1000,
                                   item["x1"] / 1000, item["y1"] / 1000, item["ma"], item["limit_ma"], item["ratio"]]))
     with open(os.path.join(args.out, "crossings.tsv"), "w") as handle:
         handle.write(row(["net", "layer", "x_um", "y_um", "rows", "cols", "segments", "ma", "ratio"]))
