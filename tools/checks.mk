@@ -34,7 +34,7 @@ CHECK_LEFS      = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 .PHONY: own-checks audit utilization clocks latency xcheck scan
 
 own-checks:
-	@fail=0; for check in audit utilization clocks latency xcheck scan; do \
+	@fail=0; for check in audit utilization clocks latency xcheck scan supply-current clock-current sram-margin; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || fail=1; \
 	done; exit $$fail
 
