@@ -681,7 +681,9 @@ def check(args, failures):
             for array in arrays[net]:
                 if array["cut"] != cut:
                     continue
-                if not (strap[0] <= array["x"] <= strap[2] and strap[1] <= array["y"] <= strap[3]):
+                # A widened crossing's centre lies off the strap, on its side.
+                outline = array["outline"]
+                if outline[0] > strap[2] or outline[2] < strap[0] or outline[1] > strap[3] or outline[3] < strap[1]:
                     continue
                 if any(b["box"][0] <= array["x"] <= b["box"][2] and b["box"][1] <= array["y"] <= b["box"][3]
                        for b in blocks.values()):
