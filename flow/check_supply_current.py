@@ -27,6 +27,8 @@ REACH_UM = 25.0
 # few um from the via at a rail or strap node, so a via segment belongs to
 # the nearest array of its net and cut layer within this distance.
 VIA_REACH_UM = 5.0
+# The solver's nodes on a met5 strap lie about 10 um apart.
+SOURCE_REACH_UM = 10.0
 
 
 class CheckError(Exception):
@@ -720,13 +722,26 @@ def check(args, failures):
             for layer, x, y in sources[net]:
                 x, y = round(x * units), round(y * units)
                 layer = routing.index(layer)
-                touching = (((segments["layer0"] == layer) & (segments["x0"] == x) & (segments["y0"] == y))
-                            | ((segments["layer1"] == layer) & (segments["x1"] == x) & (segments["y1"] == y)))
-                if not touching.any():
-                    failures.append(f"{grade} {net}: no solver node at the source {place(x, y)}")
+                # The solver's nodes along a strap move with the shapes on
+                # it, so a source takes the nearest node of its layer.
+                nodes = np.concatenate([
+                    np.stack([segments["x0"], segments["y0"]], axis=1)[segments["layer0"] == layer],
+                    np.stack([segments["x1"], segments["y1"]], axis=1)[segments["layer1"] == layer]])
+                if not len(nodes):
+                    failures.append(f"{grade} {net}: no solver node on the layer of the source {place(x, y)}")
                     continue
-                values.append({"x": x, "y": y, "ma": float(segments["amps"][touching].sum() * 1000),
-                               "segments": int(touching.sum())})
+                distance = np.abs(nodes[:, 0] - x) + np.abs(nodes[:, 1] - y)
+                nearest = int(distance.argmin())
+                if distance[nearest] > SOURCE_REACH_UM * units:
+                    failures.append(f"{grade} {net}: no solver node within {SOURCE_REACH_UM:g} um of the source "
+                                    f"{place(x, y)}")
+                    continue
+                node_x, node_y = int(nodes[nearest][0]), int(nodes[nearest][1])
+                touching = (((segments["layer0"] == layer) & (segments["x0"] == node_x) & (segments["y0"] == node_y))
+                            | ((segments["layer1"] == layer) & (segments["x1"] == node_x)
+                               & (segments["y1"] == node_y)))
+                values.append({"x": x, "y": y, "node_x": node_x, "node_y": node_y,
+                               "ma": float(segments["amps"][touching].sum() * 1000), "segments": int(touching.sum())})
             feeds[(grade, net)] = values
 
     write_report(args, {
