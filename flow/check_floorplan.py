@@ -191,10 +191,13 @@ def reserved_tracks(design, settings, macros, boxes):
             uncovered += 1
     check(uncovered == 0, f"{uncovered} of {len(tracks)} reserved {layer} tracks are not blocked over the whole die")
 
+    # Edges are compared to the nanometre, so that a shape exactly the
+    # clearance away is clear: an SRAM feed's 2.78 um landing beside the
+    # delay buffer keeps exactly 0.30 um, and failed on rounding (R76).
     def clear(x0, x1):
         index = math.floor((x0 + keep - tracks[0]) / float(settings["reserved_pitch"]))
         for track in tracks[max(index, 0):index + 2]:
-            if track + keep > x0 and track - keep < x1:
+            if round((track + keep) * 1000) > round(x0 * 1000) and round((track - keep) * 1000) < round(x1 * 1000):
                 return False
         return True
 
