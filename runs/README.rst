@@ -63,7 +63,7 @@ something follows the table.
    * - R05
      - layout of R03
      - decks, power, drop
-     - 
+     -
      -
      -
      -
@@ -446,7 +446,7 @@ something follows the table.
      - commit 6cea493, clean clone
      - release 1.1: SIGNOFF PASS with 29 and every own check, R40's layout byte for byte; release 1.2: SIGNOFF OPEN with 22 passed, clocks own check fails (skew 0.702 ns), release run SIGNOFF FAIL with 23 passed; hand-off views from release 1.2
      - -3.124 (release 1.2)
-     - 
+     -
      - +0.067
      - 1,339 tracks
      - 9,827 router faults, 1,117 DRC
@@ -722,4 +722,54 @@ something follows the table.
      - 0
      - 37,254 cells, 48.5% to 51.0%
      - ``r71_release.rst``
+   * - R73
+     - study on R72's sign-off database (not a flow run)
+     - the solver on copies of R72's grid with 2 x 2 and 2 x 3 via4 arrays at the SRAM crossings: 2 x 2 leaves 7 crossings over the limit (worst 1.11), 2 x 3 none (worst 0.74)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r73_sram_feeds.rst``
+   * - R74
+     - head with the SRAM feeds and keep-outs (5f8351c), 8 threads
+     - GDS, sign-off: 85 MHz 29 passed with the record failed (setup moved), 100 MHz power, drop, parasitics and slack passed; supply and clock current checks pass; audit 19 trunk faults from the final stage
+     - +2.102 (85 MHz), +0.712 (100 MHz)
+     - 0.000
+     - +0.084
+     - 6 / 10 / 24
+     - 0
+     - 37,254 cells
+     - ``r73_sram_feeds.rst``
+   * - R75
+     - R74 with trunk guards in the final stage (92fe9df)
+     - final stage and GDS: audit 0 faults; the layout that R76 and R77 rebuilt byte for byte (md5 b1179ad3...)
+     -
+     -
+     -
+     - 6 / 10 / 24
+     - 0
+     - 37,254 cells
+     - ``r73_sram_feeds.rst``
+   * - R76
+     - clean clone of commit 46c1b52, 8 threads
+     - release run: SIGNOFF PASS with 29 in both configurations and every own check (supply and clock current density, SRAM margin included), both release runs and the hand-off; R75's layout byte for byte; CI of its commit stopped in the floorplan check on rounding
+     - +2.102 (85 MHz), +0.713 (100 MHz)
+     - 0.000
+     - +0.084
+     - 6 / 10 / 24
+     - 0
+     - 37,254 cells, 48.5% to 51.1%
+     - ``r76_release.rst``
+   * - R77
+     - clean clone of commit 9c95032, 8 threads
+     - release run of release 1.6: SIGNOFF PASS with 29 in both configurations and every own check, both release runs SIGNOFF PASS with 30 (exit 0), hand-off views of both grades checked; R76's layout byte for byte (``6_2_final.def`` md5 b1179ad3...)
+     - +2.102 (85 MHz), +0.713 (100 MHz)
+     - 0.000
+     - +0.084
+     - 6 / 10 / 24
+     - 0
+     - 37,254 cells, 48.5% to 51.1%
+     - ``r76_release.rst``
 
