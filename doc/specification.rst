@@ -1513,23 +1513,157 @@ on each rail, with 8 mW for each SRAM.
 Current density
 ~~~~~~~~~~~~~~~
 
-Every wire segment and via array of ``VDD`` and ``VSS`` must carry no more
-than the kit's average current limit (``DCCURRENTDENSITY AVERAGE`` of the
-technology LEF, per um of drawn width on met1 to met5 and per cut on mcon
-to via4). The kit states these limits at 90 C, and the block runs at
-100 C, so each limit is derated by Black's equation with an activation
-energy of 0.9 eV and a current exponent of 2:
+Every wire segment and via array of ``VDD`` and ``VSS``, and every wire
+and cut of the ``clk`` and ``hclk`` trees, is held to the kit's current
+limits. The technology LEF states them at a junction temperature of 90 C,
+and the block's slow corner is 100 C, so each limit is derated by Black's
+equation with an activation energy of 0.9 eV and a current exponent of 2:
 
 .. math::
 
    f = \exp\left(\frac{E_a}{n k}\left(\frac{1}{T_{100}} - \frac{1}{T_{90}}\right)\right) = 0.680
 
-with the temperatures in kelvin. The currents are the sign-off's solver
-currents of the 100 MHz grade, which come from the workload's power at tt.
-They are scaled to the fast corner by the ratio of the workload's power at
-ff to that at tt on the same activity, where each SRAM keeps the sign-off's
-estimate at both corners. A via array that the solver models as several
-segments gives each segment the cuts whose centres lie nearer that segment's
-middle than any other segment's of the array, at least one, and the array's
-total current is also held to all its cuts. ``make supply-current`` runs
-the check after both sign-off runs.
+with the temperatures in kelvin. The equation covers the average limit.
+We apply the same factor to the RMS limit of the clock wires as a margin of
+our own choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - average limit at 90 C
+     - at 100 C
+     - RMS limit at 90 C
+     - at 100 C
+   * - met1, met2
+     - 2.8 mA/um
+     - 1.905 mA/um
+     - 6.1 mA/um
+     - 4.149 mA/um
+   * - met3, met4
+     - 6.8 mA/um
+     - 4.625 mA/um
+     - 14.9 mA/um
+     - 10.13 mA/um
+   * - met5
+     - 10.17 mA/um
+     - 6.918 mA/um
+     - 22.34 mA/um
+     - 15.20 mA/um
+   * - mcon
+     - 0.36 mA a cut
+     - 0.245 mA a cut
+     -
+     -
+   * - via
+     - 0.29 mA a cut
+     - 0.197 mA a cut
+     -
+     -
+   * - via2, via3
+     - 0.48 mA a cut
+     - 0.326 mA a cut
+     -
+     -
+   * - via4
+     - 2.49 mA a cut
+     - 1.694 mA a cut
+     -
+     -
+
+The checks read the limits from the installed technology LEF at run time,
+and li1, which has none, is reported and not judged.
+
+Supply grid
+^^^^^^^^^^^
+
+The supply check (``make supply-current``) reads the sign-off's solver
+currents of every supply segment in the 100 MHz grade, the drawn width of
+each wire and the cut count of each via array from the routed layout. The
+solver runs on the workload's power at tt, so its currents are scaled to
+the fast corner by the ratio of the workload's power at ff to that at tt
+on the same activity, 1.045 in release run R77. Each SRAM keeps the
+sign-off's estimate of 9.5 mW at both corners, so the ratio comes from the
+cells alone. A wire's width is the narrowest cross-section of the union of
+the net's shapes along the segment. A via array is judged on the current
+through all its segments against all its cuts. The solver cuts a long array,
+such as the 1 x 254 arrays on an SRAM's ring bar, into many segments whose
+nodes do not follow the cuts, so those segments are reported with their
+nearest cuts and not judged on their own.
+
+Each SRAM takes its current through the met4-to-met5 cuts where the core's
+met4 straps cross the met5 pair over its ring. In release 1.5 each such
+crossing was one via4 cut, and the solver put up to 7.2 mA through it at
+tt, against 1.69 mA. Every crossing on those straps within 100 um of an
+SRAM now has an array of two columns and three rows. Its met4 landing is
+2.78 um wide and keeps the 0.30 um clearance from the reserved tracks (0.76
+um on each side of a strap midway between two tracks, exactly 0.30 um at the
+two straps west of the delay buffer). The met5 strap is widened to 4.62 um,
+away from its partner, over a length of 3.02 um. The shapes are grid metal and not pin shape, so the abstract keeps
+release 1.1's pins. Two rows would carry 7.5 mA on four cuts, 1.11 of the
+limit (study R73), because the array's resistance hardly changes the
+current that the grid sends through a crossing. The ring bars themselves
+are the SRAM's own 1.74 um met4 pins, which take one row of cuts only.
+
+Clock trees
+^^^^^^^^^^^
+
+The clock check (``make clock-current``) gives each routed segment of each
+clock net the charge ``Q = C V`` of the capacitance behind it, away from the
+driver, at the ff supply of 1.95 V. Each net's extracted capacitance at ff
+(the sign-off's parasitics, coupling at full value) is spread over its
+wires by length times the layer's capacitance per um, and the pins add
+their Liberty capacitance. Each edge is taken as a triangular current pulse
+that lasts the driver's fastest output transition at ff, ``tr``, and there
+are two edges in a period ``T``:
+
+.. math::
+
+   I_{peak} = \frac{2Q}{t_r}, \qquad
+   I_{rms} = Q\sqrt{\frac{8}{3\,t_r T}}, \qquad
+   I_{avg} = \frac{Q}{T}
+
+Wires on met1 to met4 are held to the RMS limit at the width of the metal
+drawn over the whole segment, a via pad included where it covers the
+segment. Each cut is held to the average limit with the current of one
+direction, ``Q/T``, since a cut carries the charge of each edge one way. The
+worst tree net (a ``clkinv_16`` driving 0.39 pF with a 0.18 ns edge)
+carries 0.93 mA RMS at 10.0 ns. A clock net over its limit would be split
+at its driver, not widened, because a met4 trunk wider than 0.34 um loses
+its 0.6 um gap to the tracks beside it. The reset trees' wide drivers are
+listed with their peak current and not judged, since the trees switch only
+at a reset.
+
+Figures
+^^^^^^^
+
+Release run R77, at 100 MHz (the supply at the ff scale, the clock nets at
+10.0 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - layer
+     - worst ratio
+     - where
+   * - supply
+     - met1 / met4 / met5
+     - 0.23 / 0.78 / 0.66
+     - ``VDD`` strap at x 1603.56 um (met4)
+   * - supply
+     - via / via2 / via3 / via4
+     - 0.34 / 0.25 / 0.25 / 0.83
+     - one via4 cut at (1603.56, 1276.03) um
+   * - supply, SRAM crossings
+     - via4, 2 x 3 cuts
+     - 0.74
+     - (1603.56, 1305.14) um, between columns 1 and 2
+   * - clock
+     - met1 / met2 / met3 / met4
+     - 0.86 / 0.80 / 0.31 / 0.31
+     - ``clkinv_16`` trunk drivers (``clk_top_751_net``, ``clk_top_786_net``)
+   * - clock
+     - mcon / via / via2 / via3
+     - 0.31 / 0.38 / 0.23 / 0.23
+     - the same driver's via stack
