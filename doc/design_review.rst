@@ -632,3 +632,75 @@ reports and the flow's late stages.
        left out, none over the limit) and R71 (150); the sign-off's
        electrical check in release run R71, after R67 had failed it on the
        constant net that synthesis shared with the moved synchronizers
+
+Review of release 1.6
+---------------------
+
+The plan's section on current density and the SRAM's margin at the corners
+was read with release 1.5's layout (R72), the kit's technology LEF and
+Liberty files. The figures in the second column are estimates from those
+files and a resistor model of the straps, made before any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - Y1
+     - Every clock net reaches its pins through mcon cuts onto li1, which
+       has no limit in the kit, and the cut layers have an average limit
+       only. Held to that limit with the RMS current, every tree net
+       fails: 0.71 to 0.89 mA RMS on ``clkbuf_16`` and ``clkinv_16`` nets
+       of 0.40 pF at ff and 100 MHz, against 0.33 mA for a via3 cut and
+       0.245 mA for an mcon at 100 C.
+     - serious
+     - Wires on met1 to met4 are held to the RMS limit, and each cut to
+       the average limit with the current of one direction (C V f, about
+       0.08 mA). li1 is reported and not judged.
+     - ``make clock-current`` in the release run R77, and ``make
+       clock-current-fail`` (a net's parasitics taken 50 times, a leaf cut
+       off its driver)
+   * - Y2
+     - Each SRAM draws about 5.3 mA at 100 MHz, and its current reaches
+       the met5 strap over its ring through the channels' met4 straps, one
+       via4 cut at each crossing: about 4.3 to 4.7 mA a cut at typical
+       currents, against 1.69 mA at 100 C. A wider met4 landing fits two
+       cuts, and a second met5 pair from the core grid would become pin
+       shape and change the abstract.
+     - serious
+     - The crossings get a via4 array with a 2.78 um met4 landing between
+       the reserved tracks and the met5 strap widened away from its
+       partner, as grid metal. The solver gave 7.2 mA, not 4.7, at the
+       worst crossing, so the plan's 2 x 2 array stays over the limit
+       (study R73: 7.52 mA against 6.77 mA), and the flow draws 2 x 3.
+     - ``make supply-current`` on R72 (26 crossings over, up to 4.43 of
+       the limit) and in the release run R77, with the hand-off's
+       abstract check
+   * - Y3
+     - The largest ss-to-tt ratio over the kit's flip-flops (3.19 to 3.30)
+       comes from one falling-edge setup of 0.051 ns at tt, where no
+       clock-to-output ratio exceeds 2.29. Applied to the SRAM's 0.48 ns
+       clock-to-output it would add 0.48 ns too much to every path from an
+       SRAM, and a path into an SRAM has no SRAM delay to scale.
+     - minor
+     - Clock-to-output is scaled by the flip-flops' clock-to-output ratio
+       and setup by their setup ratio, over the netlist's flip-flop cells
+       at points inside the tables near the SRAM's slews and loads.
+       Entries under 0.1 ns at tt are left out with the reason, and each
+       path's scale to zero slack is taken on the SRAM figure it holds.
+     - ``make sram-margin`` in both grades (R72 and the release run R77)
+   * - Y4
+     - The plan's trunk example (1 pF, 0.1 ns edge at 1.95 V) gives
+       3.18 mA RMS, over the derated 3.04 mA, though no tree cell makes
+       that edge. Black's equation covers the average limit, not the RMS
+       one, and a met4 trunk widened past 0.34 um would lose its 0.6 um
+       gap to the unguarded tracks beside it.
+     - minor
+     - The example is the tree's worst net. The RMS derate to 100 C is
+       stated as a chosen margin, and a clock net over its limit would be
+       split at its driver, not widened.
+     - the clock current check's report in the release run R77
