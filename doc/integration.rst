@@ -5,16 +5,49 @@ Punata-RDT integration notes
 processor carries eight of them, one for each polarization stream. The
 behaviour at the ports is in *Punata-RDT interface*.
 
-The views handed off come from release 1.5's layout of release run R72
-(commit 3d95f94, the layout of R71 byte for byte), which is signed off in
-both grades, 85 MHz (``rdt``) and 100 MHz (``rdt_100``). Release 1.4
-(commit 4929605, run R59), release 1.3 (commit f974612, run R52) and
-release 1.1 (commit 21f650d, run R40) stay signed off, and their views are
-rebuilt from those commits in clones of their own by ``git checkout``, then
-``make signoff`` and ``make handoff``. Release 1.2 (commits 6cea493 to
-3ba57f5) was an ECO on release 1.1's layout that is not signed off, and its
-views must not be used. The tables that name a run are written by ``make notes
-RUN=Rnn`` from the build, and other figures name their run.
+The views handed off come from release 1.6's layout of release run R77
+(commit 9c95032, the layout of R76 byte for byte), which is signed off in
+both grades, 85 MHz (``rdt``) and 100 MHz (``rdt_100``). Release 1.5
+(commit 3d95f94, run R72), release 1.4 (commit 4929605, run R59), release
+1.3 (commit f974612, run R52) and release 1.1 (commit 21f650d, run R40) stay
+signed off, and their views are rebuilt from those commits in clones of
+their own by ``git checkout``, then ``make signoff`` and ``make handoff``.
+Release 1.2 (commits 6cea493 to 3ba57f5) was an ECO on release 1.1's layout
+that is not signed off, and its views must not be used. The tables that name
+a run are written by ``make notes RUN=Rnn`` from the build, and other
+figures name their run.
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 is a layout release. The RTL, the testbenches, the interface,
+the die, the core, the 212 pins with their shapes and use, the reserved
+tracks, the macro places and both configurations are release 1.5's, and
+the behaviour at every port is the same cycle for cycle.
+
+* The supply grid meets the kit's average current limits at 100 C
+  (*Punata-RDT specification*, *Current density*). Each crossing of a core
+  met4 strap with the met5 pair over an SRAM's ring, within 100 um of the
+  SRAM, has a via4 array of 2 x 3 cuts, a 2.78 um met4 landing and a
+  locally widened met5 strap. These shapes are grid metal, not pin shape,
+  and the met4 landings lie between the reserved tracks, so the abstract is
+  release 1.1's as before. In release 1.5 those crossings were single cuts
+  with up to 4.43 times the limit.
+* The clock trees meet the kit's RMS limits on every wire and its average
+  limits on every cut at both grades' periods (*Clock nets* below).
+* The SRAM's corner margin is measured (*SRAM margin at the corners*
+  below). No SRAM path goes negative with the SRAM's delays scaled to the
+  corners by the ratios of the kit's flip-flops.
+* Timing of run R77 on the sign-off's parasitics: setup at ss +2.102 ns
+  at 85 MHz and +0.713 ns at 100 MHz, hold at ff +0.084 ns in both.
+  ``clk`` has 3.346 ns of insertion and 0.442 ns of skew at ss, ``hclk``
+  1.979 and 0.312 ns.
+* The global routes end 6, 10 and 24 tracks over (release 1.5: 19, 21 and
+  28), and detailed routing ends with 0 violations.
+* The reset trees keep release 1.5's targets, and no tree cell stands in a
+  keep-out box (release 1.5 left two in the host pocket's top rows).
+* Power on the workload is 179.1 mW at 85 MHz and 210.8 mW at 100 MHz, with
+  a static drop of 1.98% and 2.34%.
 
 Changes from release 1.4
 ------------------------
@@ -232,7 +265,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R72, written by ``flow/integration_tables.py``.
+Run R77, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +295,7 @@ Pins
 
 .. generated: pins
 
-Run R72, written by ``flow/integration_tables.py``.
+Run R77, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +423,7 @@ these bands:
 
 .. generated: bands
 
-Run R72, written by ``flow/integration_tables.py``.
+Run R77, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +484,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R72, written by ``flow/integration_tables.py``.
+Run R77, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -462,11 +495,11 @@ Run R72, written by ``flow/integration_tables.py``.
      - in the netlist
    * - fill
      - ``fill_1``, ``fill_2``
-     - 28,166
+     - 28,383
      - 0
    * - decap
      - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
-     - 226,426
+     - 225,897
      - 0
    * - tap
      - ``tapvpwrvgnd_1``
@@ -474,8 +507,8 @@ Run R72, written by ``flow/integration_tables.py``.
      - 0
    * - antenna diode
      - ``diode_2``
-     - 382
-     - 382
+     - 381
+     - 381
    * - tie
      - ``conb_1``
      - 41
@@ -595,7 +628,7 @@ from release 1.5's release run R72 and are the same in both grades.
 
 .. generated: clocks
 
-Run R72, written by ``flow/integration_tables.py``.
+Run R77, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -609,39 +642,39 @@ Run R72, written by ``flow/integration_tables.py``.
    * - ss_100C_1v60
      - ``clk``
      - 4,872
-     - 3.363
+     - 3.346
      - 2.904
-     - 0.459
+     - 0.442
    * - ss_100C_1v60
      - ``hclk``
      - 424
-     - 1.998
-     - 1.712
-     - 0.286
+     - 1.979
+     - 1.667
+     - 0.312
    * - tt_025C_1v80
      - ``clk``
      - 4,872
-     - 1.924
-     - 1.617
-     - 0.307
+     - 1.893
+     - 1.614
+     - 0.279
    * - tt_025C_1v80
      - ``hclk``
      - 424
-     - 1.107
-     - 0.938
-     - 0.169
+     - 1.097
+     - 0.911
+     - 0.186
    * - ff_n40C_1v95
      - ``clk``
      - 4,872
-     - 1.293
-     - 1.078
-     - 0.215
+     - 1.282
+     - 1.075
+     - 0.207
    * - ff_n40C_1v95
      - ``hclk``
      - 424
-     - 0.746
-     - 0.631
-     - 0.115
+     - 0.741
+     - 0.612
+     - 0.129
 
 .. end of generated: clocks
 
@@ -677,7 +710,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R72, written by ``flow/integration_tables.py``.
+Run R77, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -694,8 +727,8 @@ Run R72, written by ``flow/integration_tables.py``.
      - ``scan_out[0]``
      - ``clk``
      - 696
-     - ``u_host_if.u_access_handshake.response_held[16]$_DFF_P_``
-     - ``u_host_if.overrun_gray[15]$_DFF_PP0_``
+     - ``u_host_if.u_access_handshake.response_held[17]$_DFF_P_``
+     - ``u_host_if.u_fabric_reset_sync.stage[1]$_DFF_PP1_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
@@ -708,8 +741,8 @@ Run R72, written by ``flow/integration_tables.py``.
      - ``scan_out[2]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[4].address1[5]$_DFF_P_``
-     - ``u_coef_store.coef_macro[4].address1[2]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].address1[6]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].address1[4]$_DFF_P_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
@@ -729,21 +762,21 @@ Run R72, written by ``flow/integration_tables.py``.
      - ``scan_out[5]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[6].address1[4]$_DFF_P_``
-     - ``u_freq_shift.carry_stage[7].phases[10]$_DFF_P_``
+     - ``u_coef_store.coef_macro[6].address1[5]$_DFF_P_``
+     - ``u_freq_shift.carry_stage[7].phases[3]$_DFF_P_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
      - 696
      - ``u_coef_store.coef_macro[7].address1[5]$_DFF_P_``
-     - ``u_coef_store.coef_macro[7].address1[0]$_DFF_P_``
+     - ``u_coef_store.coef_macro[7].address1[1]$_DFF_P_``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``hclk``
      - 424
-     - ``u_host_if.staging[5].value[8]$_DFF_PP0_``
+     - ``u_host_if.staging[6].value[9]$_DFF_PP0_``
      - ``u_host_if.address_held[11]$_DFF_P_``
 
 .. end of generated: scan
@@ -757,7 +790,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R72, written by ``flow/integration_tables.py``.
+Run R77, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -781,13 +814,143 @@ Run R72, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R72 is 2.09% (37.7 mV) at 179.3 mW.
+The sign-off's static drop of run R77 is 1.98% (35.7 mV) at 179.1 mW.
 
 .. end of generated: supply
 
 The block's static drop limit is 3% of the supply on each rail, with 8 mW
 for each SRAM. The chip's grid adds its own drop to the block's, so the chip
 must budget the two together.
+
+The current that enters each rail at the sources, from the sign-off's solver
+at tt in run R77 (not scaled to ff), over the 144 points of each rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - rail
+     - total
+     - mean a point
+     - worst point
+   * - 85 MHz
+     - ``VDD``
+     - 99.51 mA
+     - 0.691 mA
+     - 3.601 mA at (1.00, 668.83) um
+   * - 85 MHz
+     - ``VSS``
+     - 99.51 mA
+     - 0.691 mA
+     - 3.622 mA at (1.00, 665.43) um
+   * - 100 MHz
+     - ``VDD``
+     - 117.09 mA
+     - 0.813 mA
+     - 4.254 mA at (1.00, 668.83) um
+   * - 100 MHz
+     - ``VSS``
+     - 117.09 mA
+     - 0.813 mA
+     - 4.279 mA at (1.00, 665.43) um
+
+The worst points are the two straps over the delay buffer's ring at the west
+edge. Scaled to ff by the workload's power (1.045), a point takes at most
+4.47 mA. Within the block every supply segment and via array stays at
+or under the kit's average limit at 100 C (``make supply-current``, R77, at
+the 100 MHz grade's currents scaled to ff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - worst ratio
+     - where (um)
+   * - met1
+     - 0.23
+     - ``VSS`` rail at (2104.96, 1292.00)
+   * - met4
+     - 0.78
+     - ``VDD`` strap at x 1603.56, y 76.16 to 81.60
+   * - met5
+     - 0.66
+     - ``VDD`` strap over coefficient column 4's ring, x 611.47 to 626.47, y 61.63
+   * - via / via2 / via3
+     - 0.34 / 0.25 / 0.25
+     - ``VSS`` stack at (2104.96, 1292.00)
+   * - via4
+     - 0.83
+     - ``VDD``, one cut at (1603.56, 1276.03), 27.6 um below a ring strap
+   * - via4 at the SRAM crossings (2 x 3)
+     - 0.74
+     - ``VDD`` at (1603.56, 1305.14), between columns 1 and 2
+
+met2, met3 and mcon carry no supply segment. The chip feeds the block at the
+same points as before, and its own straps must carry these currents at the
+edge.
+
+Clock nets
+----------
+
+The ``clk`` and ``hclk`` trees meet the kit's RMS limit on every wire of
+met1 to met4 and the average limit, with one direction's current, on every
+cut, derated to 100 C (``make clock-current``, R77, ff parasitics and edges,
+1.95 V). The worst nets are the ``clkinv_16`` trunk drivers of ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 85 MHz (11.764 ns)
+     - 100 MHz (10.0 ns)
+   * - highest RMS current (``clk_top_786_net``, 0.389 pF, 0.177 ns edge)
+     - 0.858 mA
+     - 0.931 mA
+   * - its peak current
+     - 8.58 mA
+     - 8.58 mA
+   * - worst ratio on met1 / met2 / met3 / met4
+     - 0.79 / 0.74 / 0.28 / 0.28
+     - 0.86 / 0.80 / 0.31 / 0.31
+   * - worst ratio on mcon / via / via2 / via3
+     - 0.26 / 0.33 / 0.20 / 0.20
+     - 0.31 / 0.38 / 0.23 / 0.23
+
+SRAM margin at the corners
+--------------------------
+
+The SRAM has a typical timing view only, and the sign-off times it at every
+corner with its typical delays and a 10% derate. ``make sram-margin`` times
+both grades again on the sign-off's parasitics with views scaled by the
+ratios of the netlist's flip-flops between the kit's corners: the SRAM's
+clock-to-output by 2.03 at ss and 0.63 at ff, its setup by 1.99 at ss, and its
+negative hold figures taken as zero at ff. This is what the chip inherits
+if the SRAM follows the flip-flops (R77):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 85 MHz
+     - 100 MHz
+   * - worst setup into an SRAM at ss, typical / scaled
+     - +2.477 / +2.374 ns
+     - +0.713 / +0.610 ns
+   * - worst setup from an SRAM at ss, typical / scaled
+     - +3.864 / +3.438 ns
+     - +2.982 / +2.556 ns
+   * - worst hold into an SRAM at ff, typical / scaled
+     - +0.132 / +0.076 ns
+     - +0.132 / +0.076 ns
+   * - whole block, setup at ss / hold at ff, scaled
+     - +2.102 / +0.076 ns
+     - +0.610 / +0.076 ns
+   * - scale of the SRAM's clock-to-output at which its worst path reaches zero
+     - 10.5 times the typical figure
+     - 8.3 times the typical figure
+
+No figure is negative. The scaled views are estimates: the SRAM's own
+behaviour at the corners is not characterised by the kit.
 
 Left to the chip
 ----------------
