@@ -1,12 +1,12 @@
 Release notes
 =============
 
-Punata-RDT (``rdt``) has had six releases. Release 1.5 at commit 3d95f94
+Punata-RDT (``rdt``) has had seven releases. Release 1.6 at commit 9c95032
 is the hand-off, signed off at 85 MHz and at 100 MHz on one layout by
-release run R72. Release 1.4 stays signed off in both grades, and releases
-1.3 and 1.1 at 85 MHz. Release 1.2 was an ECO that never closed, and
-release 1.0 passed the sign-off command with two of the project's own rows
-open.
+release run R77. Releases 1.5 and 1.4 stay signed off in both grades, and
+releases 1.3 and 1.1 at 85 MHz. Release 1.2 was an ECO that never closed,
+and release 1.0 passed the sign-off command with two of the project's own
+rows open.
 
 .. list-table::
    :header-rows: 1
@@ -16,10 +16,15 @@ open.
      - release run
      - verdict
      - record
+   * - 1.6
+     - 9c95032
+     - R77 (R76 on 46c1b52)
+     - SIGNOFF PASS at 85 and 100 MHz with every own check, the hand-off
+     - ``runs/r76_release.rst``
    * - 1.5
      - 3d95f94
      - R72 (R71 on 9176cb6)
-     - SIGNOFF PASS at 85 and 100 MHz with every own check, the hand-off
+     - SIGNOFF PASS at 85 and 100 MHz with every own check, stays signed off
      - ``runs/r71_release.rst``
    * - 1.4
      - 4929605
@@ -52,6 +57,140 @@ A signed-off release is rebuilt from its own commit in a clone of its own
 with an empty ``build/``, by ``make signoff`` and then ``make handoff``.
 Each release below gives its commands. Leave ``SIGNOFF_ARGS`` empty there,
 so that the recorded figures in ``runs/signoff.csv`` stay as they are.
+
+Release 1.6
+-----------
+
+Release 1.6 is a layout release of release 1.5. The RTL, the testbenches,
+the behaviour at every port cycle for cycle, the interface, the die, the
+core, the pins, the macro places, both configurations and their limits are
+release 1.5's. The project gains two current-density checks and a timing
+analysis of the SRAM with views scaled to the corners (*Punata-RDT
+specification*, *Current density*), and the flow widens the supply
+crossings that feed the SRAMs. Release 1.5 stayed the hand-off until this
+layout gave SIGNOFF PASS in both grades and passed every project check,
+which R77 showed.
+
+Changes
+~~~~~~~
+
+* Supply current density (design review finding Y2). ``make
+  supply-current`` holds every supply wire and via array to the kit's
+  average limit at 100 C, on the 100 MHz grade's currents scaled to ff.
+  On release 1.5's layout 26 single via4 cuts at the SRAM crossings failed,
+  up to 4.43 times the limit (R72). Each crossing on the met5 pair over an
+  SRAM's ring, within 100 um of the SRAM, now has a 2 x 3 array with a
+  2.78 um met4 landing and the met5 strap widened away from its partner, as
+  grid metal. The plan's 2 x 2 array stays 1.11 times over (study R73).
+* Clock current density (Y1, Y4). ``make clock-current`` holds each clock
+  wire on met1 to met4 to the RMS limit and each cut to the average limit
+  with one direction's current, at both periods. A short jog that lies under
+  its via pads is judged at the width of the metal drawn there.
+* SRAM margin at the corners (Y3). ``make sram-margin`` times both grades
+  with the SRAM's delays scaled by the netlist's flip-flops' corner ratios.
+* Reset trees. The reset stage moves a cell out of every keep-out box that
+  it stands in and stops if a tree cell is left in one (R74: none of 147).
+* Final stage. The repaired nets are routed with guards round the trunks,
+  after R74's final stage left three nets 0.365 um from trunks (R75).
+* The floorplan check compares reserved-track clearance to the nanometre,
+  since a feed's landing beside the delay buffer keeps exactly 0.30 um.
+
+Release run
+~~~~~~~~~~~
+
+R77 is a clean clone of the release commit 9c95032, built from an empty
+``build/`` at 8 threads. ``make signoff SIGNOFF_ARGS=--record`` gave
+SIGNOFF PASS with 29 checks passed in each configuration, and every project
+check passed: the audit (0 faults), utilization (48.5% to 51.1%), clocks,
+latency (11 cycles in all 21 runs at each period), the four-state check,
+scan, supply and clock current density, and the SRAM margin. The release
+runs of both configurations gave SIGNOFF PASS with 30 checks passed (exit
+0), and ``make handoff`` wrote and checked every view of both grades, with
+the abstract equal to release 1.1's (212 pins, 207 of 657 reserved tracks
+open).
+
+R76, the same run on commit 46c1b52, came first and gave the same layout
+byte for byte (``6_2_final.def``, md5 b1179ad3...) and the same verdicts.
+The landing commit's CI then stopped in the floorplan check, which read the
+feed landing at x 30.82 um, exactly 0.30 um from a reserved track, as on
+the track by rounding. Commit 9c95032 mends that check alone.
+
+Closed
+~~~~~~
+
+From R77 (R76 gave the same) unless another run is named:
+
+* Supply current density. The worst supply via4 stands at 0.83 of the
+  limit (a single cut 27.6 um below a ring strap), the SRAM crossings at
+  0.74, met4 at 0.78 and met5 at 0.66 (release 1.5: via4 4.43).
+* Clock current density. The worst clock wire stands at 0.86 of the RMS
+  limit at 100 MHz (0.79 at 85 MHz), and the worst cut at 0.38.
+* SRAM margin. With the scaled views the worst SRAM paths keep +0.610 ns of
+  setup at ss and +0.076 ns of hold at ff at 100 MHz, and nothing goes
+  negative in either grade.
+* Reset trees. No tree cell stands in a keep-out box. Core recovery at ss
+  is +4.874 ns at 10.0 ns, and removal is met at every corner on both trees.
+* Timing. Setup at ss is +2.102 ns at 85 MHz and +0.713 ns at 100 MHz
+  (aim +0.5 ns), hold at ff +0.084 ns in both grades.
+* Clocks. ``clk`` has 3.346 ns of insertion and 0.442 ns of skew at ss
+  (limits 3.5 and 0.6), ``hclk`` 1.979 and 0.312 ns.
+* Global routes end 6, 10 and 24 tracks over, each at or under release
+  1.5's 19, 21 and 28.
+* Power is 179.1 mW and 210.8 mW, with a static drop of 1.98% and
+  2.34%.
+
+Open
+~~~~
+
+One target stays open, with its row in ``signoff/pending``: the global
+routes end 6, 10 and 24 tracks over with no rule dropped (R77), none of them
+zero. The first route's overflow still lies at the delay buffer's lower
+edge, where about 400 nets cross the opening above the host pocket.
+Detailed routing ends with 0 violations.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The segments of the SRAM rings' 1 x 254 via4 arrays are not judged on
+  their own, since the solver's nodes along an array do not follow its
+  cuts. Given the one cut nearest each, two end segments read 1.04 and 1.19
+  of the limit (R77), while the arrays carry at most 0.13 of theirs. The
+  ring bar is the SRAM's own 1.74 um pin and takes one row of cuts only.
+* The supply currents are scaled to ff by the power ratio with each SRAM at
+  the sign-off's fixed estimate, so only the cells' current grows, and the
+  SRAM's own current at ff is unknown.
+* The clock check spreads each net's extracted capacitance over its wires
+  by layer capacitance, not the extractor's own per-segment figures, and
+  takes each net's fastest ff edge for the whole net.
+* The SRAM views scaled to the corners are estimates from the flip-flops'
+  ratios. The setup ratio depends on the data slew chosen (1.88 to 2.67
+  over the observed range), and the SRAM's minimum period and pulse width
+  stay typical.
+* The reset tree's longest core branch is 426 um as placed (release 1.5:
+  390 um), since a cell moved out of overlapping boxes goes further. The
+  sign-off's antenna and electrical checks pass.
+* The router's crosstalk estimate on the global routes flags one core tree
+  net (R76: ``core_reset_net_0_21``, 0.63 of the supply), which the held
+  tree keeps from the repairs. No sign-off check reads crosstalk.
+* The weaknesses of release 1.5 that this release does not touch stand:
+  the setup margin's variation between layouts, the equivalence check's 6 of 16,485 points on random cycles,
+  the surviving mutants 14, 16, 17 and 95, the untested pass-over of a
+  port-0 word, unchecked metal density and the unbounded count of close
+  trunk pairs.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of commit 9c95032 with an empty ``build/``, ``make
+signoff`` builds the layout, gives SIGNOFF PASS in both configurations and
+passes every project check, and ``make handoff`` writes and checks the
+views of both grades in ``build/handoff/``::
+
+    git clone <repository> rdt-1.6
+    cd rdt-1.6
+    git checkout 9c95032
+    make signoff
+    make handoff
 
 Release 1.5
 -----------
