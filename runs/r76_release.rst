@@ -108,6 +108,10 @@ times at 85 MHz. The worst SRAM hold path, into ``addr0[3]`` of
 ``coef_macro[3]``, keeps +0.076 ns with the view's negative holds taken as
 zero.
 
+The reset trees' wide drivers are listed and not judged: the highest
+peak is 9.24 mA on ``core_reset_net_2_0`` (``buf_12``, 0.116 pF, 0.049 ns
+edge at ff).
+
 Other figures
 -------------
 
