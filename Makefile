@@ -673,6 +673,30 @@ jump-on-release-1.1:
 	    echo "CHECK PASS jump-on-release-1.1: jump_full fails on the RTL of $(RELEASE_1_1)"; \
 	 else echo "CHECK FAIL jump-on-release-1.1: jump_full did not fail on the RTL of $(RELEASE_1_1)"; exit 1; fi
 
+# The first read after a fabric reset on release 1.6's RTL, where it must
+# fail: OVERRUN_COUNT read 0 in the first transfer taken after the reset.
+RELEASE_1_6        ?= 9c95032
+RELEASE_1_6_DIR    := build/release_1.6
+RELEASE_1_6_BENCH  := $(RELEASE_1_6_DIR)/bench
+
+.PHONY: first-read-on-release-1.6
+
+first-read-on-release-1.6:
+	rm -rf $(RELEASE_1_6_DIR) && mkdir -p $(RELEASE_1_6_BENCH)
+	git archive $(RELEASE_1_6) rtl | tar -x -C $(RELEASE_1_6_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+	    $(BENCH_DEFINES) --top-module $(BENCH_TOP) -Mdir $(abspath $(RELEASE_1_6_BENCH))/obj \
+	    $(BENCH_MODELS) $(RELEASE_1_6_DIR)/rtl/*.sv tb/rdt_tb.sv tb/rdt_sram_select_check.sv \
+	    > $(RELEASE_1_6_BENCH)/build.log 2>&1 \
+	    || { tail -30 $(RELEASE_1_6_BENCH)/build.log; exit 1; }
+	$(RELEASE_1_6_BENCH)/obj/V$(BENCH_TOP) +test=fabric_first_read +period_ns=$(BENCH_PERIOD) \
+	    > $(RELEASE_1_6_BENCH)/fabric_first_read.log 2>&1 || true
+	@grep -e 'read of 0008' -e '^BENCH' $(RELEASE_1_6_BENCH)/fabric_first_read.log || true
+	@if grep -qx 'BENCH FAIL' $(RELEASE_1_6_BENCH)/fabric_first_read.log && \
+	    grep -q 'read of 0008 gives 00000000' $(RELEASE_1_6_BENCH)/fabric_first_read.log; then \
+	    echo "CHECK PASS first-read-on-release-1.6: fabric_first_read fails on the RTL of $(RELEASE_1_6)"; \
+	 else echo "CHECK FAIL first-read-on-release-1.6: fabric_first_read did not fail on the RTL of $(RELEASE_1_6)"; exit 1; fi
+
 # The landing check: the function group, the model's own test, and the flow
 # through global placement with its checks. The jump run on release 1.1's
 # RTL needs the repository's history and is left to a full clone.
@@ -688,7 +712,7 @@ signoff: finish
 	$(MAKE) own-checks
 
 clean:
-	rm -rf $(BUILD) $(RELEASE_1_1_DIR)
+	rm -rf $(BUILD) $(RELEASE_1_1_DIR) $(RELEASE_1_6_DIR)
 
 FORCE:
 

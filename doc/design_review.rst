@@ -279,11 +279,12 @@ showed it.
        A probe read ``STATUS`` as ``0000000c``, set at the sixth ``hclk``
        edge after the release.
      - serious
-     - Fixed in the RTL (run R15). For the synchronizer's depth plus one
-       edge after the fabric reset, the fabric loads the counts it sees as
-       its reference and flags no change.
+     - Fixed in the RTL (run R15). At the first edge after the fabric
+       reset, the fabric loads the counts as its reference and flags no
+       change. The counts' synchronizer is not reset by the fabric reset, so
+       the counts it holds then are the core's (run R78).
      - ``test=fabric_reset``, with 25 overruns and 73 clamps before the
-       reset and a clamp after it
+       reset and a clamp after it; ``test=fabric_first_read``
 
 Review of the functional ECO after release 1.1
 ----------------------------------------------

@@ -774,7 +774,9 @@ When requests meet
      - ``test=core_reset`` for the first edge
    * - transfer in the first ``hclk`` cycles after ``hresetn`` rises
      - as under *Resets*
-     - ``test=fabric_reset`` for a ``CONTROL`` write
+     - ``test=fabric_reset`` for a ``CONTROL`` write,
+       ``test=fabric_first_read`` for reads of ``OVERRUN_COUNT`` and
+       ``STATUS`` whose address phase ends at the third edge
    * - ``CONTROL``, ``ARM`` or coefficient access in the first ``hclk``
        cycles after ``rst_n`` rises
      - ERROR while ``core_in_reset`` is 1, which lasts as under *Resets*
@@ -792,7 +794,9 @@ When requests meet
        during the reset or within about one ``hclk`` cycle after it sets no
        bit, although ``OVERRUN_COUNT`` includes it
      - ``test=fabric_reset`` (25 overruns and 73 clamps before the reset,
-       a clamp after it)
+       a clamp after it); ``test=fabric_first_read`` (``OVERRUN_COUNT`` in
+       the first transfer taken after resets of 100 and 120 ns, ``STATUS``
+       after one of 80 ns)
    * - sticky clear in the same cycle as a new event
      - the event wins and the bit stays set
      - not checked

@@ -146,10 +146,12 @@ acknowledge.
      - every register of the fabric domain is reset; ``ahb_hreadyout`` is 1
        and no transfer is accepted while the reset lasts
 
-A fabric reset alone leaves the core's clamp and overrun counts as they are.
-The fabric side takes them as its reference once they have crossed, without
-flagging a change, so ``STATUS.clamp`` and ``STATUS.overrun`` stay 0 after
-the reset until the core counts a new event.
+A fabric reset alone leaves the core's clamp and overrun counts as they are,
+and the fabric's synchronizer of the counts is not reset. The fabric side
+takes the counts as its reference at the first ``hclk`` edge after its reset,
+without flagging a change, so ``OVERRUN_COUNT`` reads the core's count in the
+first transfer taken, and ``STATUS.clamp`` and ``STATUS.overrun`` stay 0
+after the reset until the core counts a new event.
 
 Datapath registers have no reset. Only control, valid and state registers
 are reset.
@@ -892,7 +894,8 @@ Crossings
      - two-stage synchronizers (status levels)
    * - overrun count (16 bits), clamp count (2 bits)
      - core to fabric
-     - Gray-coded counts, two-stage synchronizers
+     - Gray-coded counts, two-stage synchronizers not reset by the fabric
+       reset
    * - each reset
      - into the other domain
      - two-stage synchronizer, used as a synchronous clear

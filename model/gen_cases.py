@@ -610,6 +610,70 @@ def run_fabric_reset(s, phases):
     s.finish()
 
 
+def run_fabric_first_read(s, phases):
+    s.start()
+    s.coefficients(phases or [])
+    s.enable()
+    load = rm.Load(host(22.0), host(1.125), 0, 0, nco_freq=0x0080_0000, nco_phase=0)
+    s.arm(load, "now")
+    s.stream(560)
+    s.settle()
+    s.sync()
+
+    # overruns at the full rate from a load far behind the stopped write count
+    s.enable(False)
+    s.poll(STATUS, 0, CORE_ENABLE | MODEL_VALID)
+    s.enable()
+    s.poll(STATUS, CORE_ENABLE, CORE_ENABLE)
+    behind = rm.Load(host(s.core.written - 2100 + 0.25), host(1.375), 0, 0x1000,
+                     nco_freq=0x0080_0000, nco_phase=0)
+    s.core.exact_w = True
+    s.arm(behind, "now")
+    s.core.exact_w = False
+    s.sync(2000)
+
+    # clamps at the upper end, so that the clamp count stands too
+    d2 = 1 << 44
+    x, _, k = s.core.continued(20)
+    s.arm(rm.Load(x, rm.D1_LIMIT - (8 * d2 >> rm.EXTRA), d2, k, nco_freq=0x0080_0000), "pending")
+    s.stream(60)
+    s.settle()
+    s.sync()
+    x, _, k = s.core.continued(FABRIC_RESET_CLAMPS)
+    s.arm(rm.Load(x, host(1.125), 0, k, nco_freq=0x0080_0000, nco_phase=0x1000_0000), "pending")
+    s.stream(60)
+    s.settle()
+    s.sync()
+
+    # the counts stand once the core's enable reads 0
+    overruns = s.core.overruns
+    clamps = s.core.clamps
+    if overruns % 4 == 0 or clamps % 4 == 0:
+        raise ValueError("fabric_first_read: %d overruns and %d clamps, a multiple of four" % (overruns, clamps))
+    s.enable(False)
+    s.poll(STATUS, 0, CORE_ENABLE | MODEL_VALID)
+    s.write(STATUS, STICKY)
+    s.read(OVERRUN_COUNT, overruns)
+
+    # A fabric reset alone of each length. The first transfer taken after it
+    # is the one whose address phase ends at the third hclk edge after the
+    # release: two edges pass before its address is driven.
+    for length, first in ((100, OVERRUN_COUNT), (80, STATUS), (120, OVERRUN_COUNT)):
+        s.reset(FABRIC, length, ALIGN_RELEASE, settle=False)
+        s.op(OP_RESET_WAIT)
+        s.wait_hclk(2)
+        if first == OVERRUN_COUNT:
+            s.read(OVERRUN_COUNT, overruns)
+            s.read(STATUS, 0, 0xFFFF)
+        else:
+            s.read(STATUS, 0, 0xFFFF)
+            s.read(OVERRUN_COUNT, overruns)
+        s.wait_hclk(12)
+        s.read(STATUS, 0, 0xFFFF)
+        s.read(OVERRUN_COUNT, overruns)
+    s.finish()
+
+
 def run_reset_sweep(s, phases):
     s.op(OP_RANDOM_START, 0, 400)
     s.reset(BOTH, 80)
@@ -1250,6 +1314,7 @@ RUNS = [
     ("jump_short", 38, run_jump_short),
     ("jump_abort", 39, run_jump_abort),
     ("jump_overrun", 40, run_jump_overrun),
+    ("fabric_first_read", 22, run_fabric_first_read),
 ]
 
 
