@@ -72,25 +72,26 @@ clocks:
 
 # LATENCY
 # Sign-off's own bench logs of the first bench's runs are read where they
-# exist, else the simulator's. The sign-off runs the jump bench only inside
-# its coverage and mutants checks, so the jump runs are run here for their
-# logs. Both grades are checked, the 100 MHz one at its bench period.
+# exist, else the simulator's. The sign-off runs the second bench only inside
+# its coverage and mutants checks, so its runs are run here for their logs.
+# Both grades are checked, the 100 MHz one at its bench period.
 SIGNOFF_BENCH  := build/signoff/$(DESIGN)/bench
 GRADE_BENCH    := build/signoff/$(DESIGN)_100/bench
-BASE_RUNS       = $(filter-out jump_%,$(BENCH_RUNS)) jump_full
-JUMP_RUNS       = $(filter-out jump_full,$(filter jump_%,$(BENCH_RUNS)))
+RESET_RUNS     := fabric_first_read
+BASE_RUNS       = $(filter-out jump_% $(RESET_RUNS),$(BENCH_RUNS)) jump_full
+SECOND_RUNS     = $(filter-out jump_full,$(filter jump_% $(RESET_RUNS),$(BENCH_RUNS)))
 LATENCY_LOGS    = $(if $(wildcard $(SIGNOFF_BENCH)/run.test=*.log), \
                     $(BASE_RUNS:%=$(SIGNOFF_BENCH)/run.test=%.log), \
                     $(BASE_RUNS:%=$(BENCH_DIR)/verilator/%.log)) \
-                  $(JUMP_RUNS:%=$(BENCH_DIR)/latency/%.log)
+                  $(SECOND_RUNS:%=$(BENCH_DIR)/latency/%.log)
 GRADE_LOGS      = $(if $(wildcard $(GRADE_BENCH)/run.test=*.log), \
                     $(BASE_RUNS:%=$(GRADE_BENCH)/run.test=%,period_ns=$(GRADE_PERIOD).log), \
                     $(BASE_RUNS:%=$(BENCH_DIR)/grade/verilator/%.log)) \
-                  $(JUMP_RUNS:%=$(BENCH_DIR)/latency_grade/%.log)
+                  $(SECOND_RUNS:%=$(BENCH_DIR)/latency_grade/%.log)
 
 latency:
-	$(call verilator_bench,$(BENCH_DIR)/latency,$(BENCH_SOURCES),$(JUMP_RUNS))
-	$(call verilator_bench,$(BENCH_DIR)/latency_grade,$(BENCH_SOURCES),$(JUMP_RUNS),$(GRADE_PERIOD))
+	$(call verilator_bench,$(BENCH_DIR)/latency,$(BENCH_SOURCES),$(SECOND_RUNS))
+	$(call verilator_bench,$(BENCH_DIR)/latency_grade,$(BENCH_SOURCES),$(SECOND_RUNS),$(GRADE_PERIOD))
 	$(PYTHON) flow/check_latency.py --logs $(LATENCY_LOGS) --max-cycles 13
 	$(PYTHON) flow/check_latency.py --logs $(GRADE_LOGS) --max-cycles 13
 
