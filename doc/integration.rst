@@ -985,17 +985,16 @@ lead of milliseconds does no harm, because the prefetch starts only near
 
 * A jump decided with less lead, and the first load on an invalid model,
   refill the window as in release 1.1. The jump's first pair can then leave
-  late, and no status bit shows it. While the input runs at the full rate
-  with ``d1`` of 1.0 the pairs take what arrives and no more, so every
-  later pair keeps that delay. Run R41 measured six cycles in
-  ``test=jump_short`` on release 1.2's patch, and saw every later pair of
-  ``test=jump_full`` keep such a delay on release 1.1's RTL.
+  late (specification, *Window*), and no status bit shows it. While the
+  input runs at the full rate with ``d1`` of 1.0 the pairs take what
+  arrives and no more, so every later pair keeps that delay, as run R41
+  saw in ``test=jump_full`` on release 1.1's RTL.
 * A load that continues the running curve finds its window held and needs
   no lead (specification, *Window*). A load decided for one of the next
   two pairs still holds the issue for one or two cycles (specification,
   *Loads*).
 * A load armed while another is pending waits behind it and is decided zero
-  to two pairs after that load takes effect. A host that queues loads
+  to two pairs after that load is applied. A host that queues loads
   therefore keeps their ``K`` at least 84 instants apart, so that the later
   one still finds 80 instants of lead.
 * A load whose ``K`` has passed is refused as late.
@@ -1033,12 +1032,11 @@ pair that leaves late fails it unless the run expects that refill.
        seven-word window
    * - ``test=jump_queue``
      - a load queued 80 instants behind a forward jump past the write count,
-       decided while pair ``K`` of that jump waits for its samples, and
+       decided at the third ``clk`` edge after that jump is applied, while
+       pair ``K`` of that jump waits for its samples, and
        prefetched once that pair has issued
 
-Two points are not settled by the runs. Run R45 records the refill of
-``test=jump_short`` on release 1.3's RTL but not its length, so the six
-cycles above are release 1.2's. With beats on consecutive cycles, where
+One point is not settled by the runs. With beats on consecutive cycles, where
 the latency is not constant in any case, the burst testbench decides its
 jumps at 86 and 88 instants only, and no run decides a jump at 80 to 85
 instants with such bursts.

@@ -284,7 +284,8 @@ second cycle is taken as usual. A transfer that gets ERROR changes nothing.
      - not reached (see *When requests meet*)
    * - coefficient access in progress when the core reset is seen
      - ERROR
-     - until then, plus 2
+     - ends at the third edge after the edge at which ``core_in_reset``
+       rises
      - ``test=reset_sweep``
    * - any other coefficient access
      - OKAY
@@ -392,8 +393,8 @@ reset. Reading ``ARM`` gives 0.
      - ``core_reset``
      - W1C
      - 0
-     - the core was seen in reset. Set in each cycle while
-       ``core_in_reset`` is 1
+     - the core was seen in reset. Set at the edge after each cycle in
+       which ``core_in_reset`` is 1
    * -
      -
      - 8
@@ -550,11 +551,16 @@ Status timing
 * ``load_busy`` is a fabric register. It rises at the edge that takes the
   ``ARM`` address phase and falls at the edge at which the core's answer
   arrives. From that edge on, ``STATUS`` shows the outcome that the table
-  under *Loads* gives.
+  under *Loads* gives. For a load that waits behind none, ``load_busy`` is 1
+  for 7 to 8 ``hclk`` cycles at 85 MHz and 6 to 7 at 100 MHz (run R79, at
+  11.764 and 9.95 ns).
 * ``load_pending``, ``model_valid``, ``core_enable`` and ``core_in_reset``
   pass a two-stage synchronizer on ``hclk`` and show a change in the core at
   the second ``hclk`` edge after it. ``STATUS.core_enable`` follows a
   ``CONTROL`` write 2 or 3 ``hclk`` cycles after the write's data phase.
+  The live bits cross separately, and ``load_pending`` follows
+  ``model_valid`` one ``clk`` edge later, so one read can show one bit's
+  change before another's.
 * ``OVERRUN_COUNT`` follows the core's count one ``hclk`` edge after the live
   bits, and ``clamp`` or ``overrun`` is set one edge after that. The counts
   cross Gray-coded, so a read gives the old or the new count and not a mix.
@@ -595,9 +601,9 @@ Jumps
 ~~~~~
 
 A load that moves the position is a jump. In release 1.1 the first pair of
-a jump waits about four cycles while the window is refilled, and at the full
-input rate each backward jump adds that stall to the latency of every later
-pair (design review, S1). The host of release 1.1 must therefore not jump
+a jump waits while the window is refilled (specification, *Window*), and at
+the full input rate each backward jump adds that stall to the latency of
+every later pair (design review, S1). The host of release 1.1 must therefore not jump
 while the input runs at the full rate.
 
 Releases 1.2 and 1.3 remove that rule. A load decided with at least the
@@ -618,7 +624,7 @@ no harm, since the prefetch starts only near ``K``.
   It is prefetched when its own decision finds ``K - N`` of at least the
   least lead, and its prefetch starts no earlier than the issue of the first
   pair of the load before it (*When requests meet*). It is decided zero to
-  two pairs after the load before it takes effect, so a host that queues
+  two pairs after the load before it is applied, so a host that queues
   loads keeps their ``K`` at least 84 instants apart to be sure of the
   prefetch.
 

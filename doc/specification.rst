@@ -205,12 +205,15 @@ block is therefore not functional. At the ports this shows as follows.
    * - coefficient accesses, ``ARM``
      - not defined, because the held address, data and responses of the
        crossings load at every edge. The host must not issue them.
+   * - ``out_valid``
+     - not defined
    * - ``out_data``
      - loads at every ``clk`` edge, does not hold while ``out_valid`` is 0,
        and carries no defined value
 
-Control, valid and state registers are not gated, so ``out_valid`` and the
-bus responses keep their functional behaviour. To return to functional mode,
+The delay model's banks are gated too, so ``out_valid`` is not defined in
+this state, and only the register accesses keep their functional responses.
+To return to functional mode,
 ``test_mode`` falls and both resets are applied. The coefficient SRAMs keep
 their contents through a capture cycle, since only a host access writes
 them. In shift, however, the SRAM selects and write enables are scan flops,
@@ -229,8 +232,9 @@ Every register bank with a load enable is clocked through ``rdt_clock_gate``,
 a wrapper of ``sky130_fd_sc_hd__sdlclkp`` whose test enable is
 ``scan_en | test_mode``. With the test enable at 1 the gate passes every
 clock edge. This covers the host staging registers, the core's
-pending copy of the delay model, the coefficient capture and distribution
-registers, and the datapath stage banks, which load only with a valid pair.
+pending copy of the delay model, the delay model's position, difference and
+load banks, the coefficient capture and distribution registers, and the
+datapath stage banks, which load only with a valid pair.
 
 Data flow
 ---------
@@ -303,6 +307,9 @@ From registered state only:
 * otherwise the step is held: next ``x = x + 2 d1``, next ``d1 = d1``, and a
   clamp event is counted (``STATUS.clamp``)
 
+A clamp is counted for every issued pair whose ``d1n`` lies outside the
+range, also where a load replaces the held step.
+
 Because ``d1`` and ``d1 + d2`` then both lie in [1.0, 1.5), the pair step lies
 in [2, 3) and the window advances by 2 or 3 samples for every pair. Integer
 parts wrap modulo 2\ :sup:`16`.
@@ -336,6 +343,9 @@ skips a word that is being written at the same edge rather than wait for it,
 because waiting would lock the reads to the write rate and keep the model in
 overrun.
 
+A pair whose window reaches before the first sample taken since the core
+reset reads words not written since then, and its output is not defined.
+
 Loads
 ~~~~~
 
@@ -353,7 +363,7 @@ checked once, in this order:
 #. otherwise it becomes the pending load.
 
 While a pending load waits, a second load stays in the handshake and is
-checked only once the first has taken effect, so the host can arm the next
+checked only once the first has been applied, so the host can arm the next
 interval's model early. The host sees ``STATUS.load_busy`` until the core has
 accepted or refused its load, and staging writes and ``ARM`` get ERROR in that
 time.
@@ -369,7 +379,10 @@ is ``nco_phase``. The NCO step becomes ``nco_freq`` at the same pair. A load
 that takes effect at once does the same at the first pair that issues after
 it. Since
 ``N`` only rises in steps of 2 and ``K`` is even, a pending load can never be
-passed.
+passed. A pending load is applied at the issue edge of pair ``K - 2`` (at
+the edge after its decision if pair ``K`` is the next to issue), and pair
+``K`` is evaluated with it. From then on it is no longer pending, and a load
+waiting behind it is decided at the third ``clk`` edge after it.
 
 The delay model becomes invalid on a core reset and whenever the core enable
 is 0, and a pending load is then dropped. A fabric reset clears the enable,
@@ -386,7 +399,7 @@ smaller lead, and a first load on an invalid model, are applied as in
 release 1.1, and a load that moves the position then refills the window and
 stalls the issue (*Window*). A load whose ``K`` has passed is still refused
 as late. A load that waits behind a pending one is decided only once that
-load has taken effect, as above, with its lead counted at its own decision,
+load has been applied, as above, with its lead counted at its own decision,
 and its prefetch cannot start before the first pair of that load has
 issued.
 
@@ -402,7 +415,9 @@ word holding its last sample is held or is read at the issue edge.
 
 When a pair's first word is no longer held, or lies beyond the next word to
 be read, the window is refilled from that word before the pair issues, and
-the issue waits about four cycles. In release 1.1 this happens after every
+the pair leaves up to seven cycles after its steady slot (run R79: six or
+seven cycles in 384 refills at both periods, seven only with ``d1`` of 1.25
+or more). In release 1.1 this happens after every
 load that moves the position (a jump), and after the first load on an
 invalid model. A load that continues the running curve, as the 10 ms updates
 do, finds its window held and causes no stall. After a jump the evaluator
