@@ -5,17 +5,47 @@ Punata-RDT integration notes
 processor carries eight of them, one for each polarization stream. The
 behaviour at the ports is in *Punata-RDT interface*.
 
-The views handed off come from release 1.6's layout of release run R77
-(commit 9c95032, the layout of R76 byte for byte), which is signed off in
-both grades, 85 MHz (``rdt``) and 100 MHz (``rdt_100``). Release 1.5
-(commit 3d95f94, run R72), release 1.4 (commit 4929605, run R59), release
-1.3 (commit f974612, run R52) and release 1.1 (commit 21f650d, run R40) stay
-signed off, and their views are rebuilt from those commits in clones of
+The views handed off come from release 1.7's layout of release run R81
+(commit 974f32b, the layout of R78 byte for byte), which is signed off in
+both grades, 85 MHz (``rdt``) and 100 MHz (``rdt_100``). Release 1.6
+(commit 9c95032, run R77), release 1.5 (commit 3d95f94, run R72), release
+1.4 (commit 4929605, run R59), release 1.3 (commit f974612, run R52) and
+release 1.1 (commit 21f650d, run R40) stay signed off, and their views are rebuilt from those commits in clones of
 their own by ``git checkout``, then ``make signoff`` and ``make handoff``.
 Release 1.2 (commits 6cea493 to 3ba57f5) was an ECO on release 1.1's layout
 that is not signed off, and its views must not be used. The tables that name
 a run are written by ``make notes RUN=Rnn`` from the build, and other
 figures name their run.
+
+Changes from release 1.6
+------------------------
+
+Release 1.7 changes one rule at the ports and is laid out anew. The die,
+the core, the 212 pins with their shapes and use, the reserved tracks, the
+macro places and both configurations are release 1.6's.
+
+* After a fabric reset alone, ``OVERRUN_COUNT`` reads the core's count in
+  the first transfer that the fabric takes, the one whose address phase
+  ends at the third ``hclk`` edge after ``hresetn`` rises (*Punata-RDT
+  interface*, *When requests meet*). Release 1.6 read 0 there and at the
+  fourth edge. A driver that waited for a later read sees no change.
+* Every other behaviour at the ports is release 1.6's cycle for cycle. The
+  interface now states several rules that it left out or stated loosely:
+  the edge that applies a pending load, the set edge of
+  ``STATUS.core_reset``, the order of the live status bits, the load
+  handshake's length (7 to 8 ``hclk`` cycles at 85 MHz, 6 to 7 at
+  100 MHz) and the end of a coefficient access cut by a core reset.
+* With ``test_mode`` at 1 and ``scan_en`` at 0, ``out_valid`` is not
+  defined (*Punata-RDT specification*, *Modes*), as it was not in release
+  1.6; only the register accesses keep their responses.
+* Timing of run R81 on the sign-off's parasitics: setup at ss +2.454 ns
+  at 85 MHz and +0.690 ns at 100 MHz, hold at ff +0.074 ns in both.
+  ``clk`` has 3.464 ns of insertion and 0.441 ns of skew at ss, ``hclk``
+  1.990 and 0.285 ns. The hand-off views' figures below are R81's.
+* The global routes end 417, 439 and 28 tracks over (release 1.6: 6, 10
+  and 24), and detailed routing ends with 0 violations.
+* Power on the workload is 178.5 mW at 85 MHz and 210.1 mW at 100 MHz, with
+  a static drop of 1.98% and 2.34%.
 
 Changes from release 1.5
 ------------------------
@@ -235,7 +265,7 @@ sign-off run on that layout.
      - check
    * - layout
      - ``rdt.gds``
-     - the sign-off's DRC and LVS (run R72), not repeated here
+     - the sign-off's DRC and LVS (run R81), not repeated here
    * - abstract
      - ``rdt.lef``
      - ``flow/check_abstract.py``
@@ -265,7 +295,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R77, written by ``flow/integration_tables.py``.
+Run R81, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +325,7 @@ Pins
 
 .. generated: pins
 
-Run R77, written by ``flow/integration_tables.py``.
+Run R81, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +453,7 @@ these bands:
 
 .. generated: bands
 
-Run R77, written by ``flow/integration_tables.py``.
+Run R81, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +514,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R77, written by ``flow/integration_tables.py``.
+Run R81, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -495,11 +525,11 @@ Run R77, written by ``flow/integration_tables.py``.
      - in the netlist
    * - fill
      - ``fill_1``, ``fill_2``
-     - 28,383
+     - 27,577
      - 0
    * - decap
      - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
-     - 225,897
+     - 226,667
      - 0
    * - tap
      - ``tapvpwrvgnd_1``
@@ -507,8 +537,8 @@ Run R77, written by ``flow/integration_tables.py``.
      - 0
    * - antenna diode
      - ``diode_2``
-     - 381
-     - 381
+     - 337
+     - 337
    * - tie
      - ``conb_1``
      - 41
@@ -624,11 +654,11 @@ Clocks and resets
 ``clk`` (85 or 100 MHz) and ``hclk`` (50 MHz) are asynchronous to each
 other. The insertion delay and skew of each tree, from ``make clocks`` on
 the sign-off's parasitics, are given for the chip's balancing. They come
-from release 1.5's release run R72 and are the same in both grades.
+from release 1.7's release run R81 and are the same in both grades.
 
 .. generated: clocks
 
-Run R77, written by ``flow/integration_tables.py``.
+Run R81, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -642,39 +672,39 @@ Run R77, written by ``flow/integration_tables.py``.
    * - ss_100C_1v60
      - ``clk``
      - 4,872
-     - 3.346
-     - 2.904
-     - 0.442
+     - 3.464
+     - 3.024
+     - 0.441
    * - ss_100C_1v60
      - ``hclk``
-     - 424
-     - 1.979
-     - 1.667
-     - 0.312
+     - 422
+     - 1.990
+     - 1.705
+     - 0.285
    * - tt_025C_1v80
      - ``clk``
      - 4,872
-     - 1.893
-     - 1.614
-     - 0.279
+     - 1.992
+     - 1.665
+     - 0.327
    * - tt_025C_1v80
      - ``hclk``
-     - 424
-     - 1.097
-     - 0.911
-     - 0.186
+     - 422
+     - 1.099
+     - 0.948
+     - 0.151
    * - ff_n40C_1v95
      - ``clk``
      - 4,872
-     - 1.282
-     - 1.075
-     - 0.207
+     - 1.355
+     - 1.109
+     - 0.246
    * - ff_n40C_1v95
      - ``hclk``
-     - 424
-     - 0.741
-     - 0.612
-     - 0.129
+     - 422
+     - 0.740
+     - 0.635
+     - 0.105
 
 .. end of generated: clocks
 
@@ -710,7 +740,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R77, written by ``flow/integration_tables.py``.
+Run R81, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -727,43 +757,43 @@ Run R77, written by ``flow/integration_tables.py``.
      - ``scan_out[0]``
      - ``clk``
      - 696
-     - ``u_host_if.u_access_handshake.response_held[17]$_DFF_P_``
-     - ``u_host_if.u_fabric_reset_sync.stage[1]$_DFF_PP1_``
+     - ``u_host_if.u_access_handshake.response_held[10]$_DFF_P_``
+     - ``u_host_if.overrun_gray[14]$_DFF_PP0_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
      - 696
-     - ``u_host_if.overrun_gray[14]$_DFF_PP0_``
-     - ``u_freq_shift.step[9]$_DFFE_PP_``
+     - ``u_host_if.overrun_gray[13]$_DFF_PP0_``
+     - ``u_coef_store.coef_macro[4].address1[8]$_DFF_P_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[4].address1[6]$_DFF_P_``
-     - ``u_coef_store.coef_macro[4].address1[4]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].address1[5]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].enable1$_DFF_PP0_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
      - 696
      - ``u_core_reset.second$_DFF_PN0_``
-     - ``u_coef_store.coef_macro[5].address1[3]$_DFF_P_``
+     - ``u_coef_store.coef_macro[5].address1[5]$_DFF_P_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
      - 696
-     - ``u_interpolator.filter_lane[0].tap[17].product_sum[11]$_DFF_P_``
      - ``u_coef_store.coef_macro[5].enable1$_DFF_PP0_``
+     - ``u_coef_store.coef_macro[6].address1[8]$_DFF_P_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
      - 696
      - ``u_coef_store.coef_macro[6].address1[5]$_DFF_P_``
-     - ``u_freq_shift.carry_stage[7].phases[3]$_DFF_P_``
+     - ``u_freq_shift.carry_stage[6].phases[3]$_DFF_P_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -775,9 +805,9 @@ Run R77, written by ``flow/integration_tables.py``.
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``hclk``
-     - 424
-     - ``u_host_if.staging[6].value[9]$_DFF_PP0_``
-     - ``u_host_if.address_held[11]$_DFF_P_``
+     - 422
+     - ``u_host_if.access_write_data[31]$_DFF_P_``
+     - ``u_host_if.bus_state[1]$_DFFE_PP0P_``
 
 .. end of generated: scan
 
@@ -790,7 +820,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R77, written by ``flow/integration_tables.py``.
+Run R81, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -814,7 +844,7 @@ Run R77, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R77 is 1.98% (35.7 mV) at 179.1 mW.
+The sign-off's static drop of run R81 is 1.98% (35.6 mV) at 178.5 mW.
 
 .. end of generated: supply
 
@@ -823,7 +853,7 @@ for each SRAM. The chip's grid adds its own drop to the block's, so the chip
 must budget the two together.
 
 The current that enters each rail at the sources, from the sign-off's solver
-at tt in run R77 (not scaled to ff), over the 144 points of each rail:
+at tt in run R81 (not scaled to ff), over the 144 points of each rail:
 
 .. list-table::
    :header-rows: 1
@@ -835,29 +865,29 @@ at tt in run R77 (not scaled to ff), over the 144 points of each rail:
      - worst point
    * - 85 MHz
      - ``VDD``
-     - 99.51 mA
-     - 0.691 mA
-     - 3.601 mA at (1.00, 668.83) um
+     - 99.19 mA
+     - 0.689 mA
+     - 3.596 mA at (1.00, 668.83) um
    * - 85 MHz
      - ``VSS``
-     - 99.51 mA
-     - 0.691 mA
-     - 3.622 mA at (1.00, 665.43) um
+     - 99.19 mA
+     - 0.689 mA
+     - 3.617 mA at (1.00, 665.43) um
    * - 100 MHz
      - ``VDD``
-     - 117.09 mA
-     - 0.813 mA
-     - 4.254 mA at (1.00, 668.83) um
+     - 116.72 mA
+     - 0.811 mA
+     - 4.248 mA at (1.00, 668.83) um
    * - 100 MHz
      - ``VSS``
-     - 117.09 mA
-     - 0.813 mA
-     - 4.279 mA at (1.00, 665.43) um
+     - 116.72 mA
+     - 0.811 mA
+     - 4.274 mA at (1.00, 665.43) um
 
 The worst points are the two straps over the delay buffer's ring at the west
-edge. Scaled to ff by the workload's power (1.045), a point takes at most
-4.47 mA. Within the block every supply segment and via array stays at
-or under the kit's average limit at 100 C (``make supply-current``, R77, at
+edge. Scaled to ff by the workload's power (1.044), a point takes at most
+4.46 mA. Within the block every supply segment and via array stays at
+or under the kit's average limit at 100 C (``make supply-current``, R81, at
 the 100 MHz grade's currents scaled to ff):
 
 .. list-table::
@@ -871,7 +901,7 @@ the 100 MHz grade's currents scaled to ff):
      - ``VSS`` rail at (2104.96, 1292.00)
    * - met4
      - 0.78
-     - ``VDD`` strap at x 1603.56, y 76.16 to 81.60
+     - ``VDD`` strap at x 1603.56, y 81.60 to 87.04
    * - met5
      - 0.66
      - ``VDD`` strap over coefficient column 4's ring, x 611.47 to 626.47, y 61.63
@@ -894,7 +924,7 @@ Clock nets
 
 The ``clk`` and ``hclk`` trees meet the kit's RMS limit on every wire of
 met1 to met4 and the average limit, with one direction's current, on every
-cut, derated to 100 C (``make clock-current``, R77, ff parasitics and edges,
+cut, derated to 100 C (``make clock-current``, R81, ff parasitics and edges,
 1.95 V). The worst nets are the ``clkinv_16`` trunk drivers of ``clk``:
 
 .. list-table::
@@ -903,18 +933,18 @@ cut, derated to 100 C (``make clock-current``, R77, ff parasitics and edges,
    * - figure
      - 85 MHz (11.764 ns)
      - 100 MHz (10.0 ns)
-   * - highest RMS current (``clk_top_786_net``, 0.389 pF, 0.177 ns edge)
-     - 0.858 mA
-     - 0.931 mA
+   * - highest RMS current (``clk_top_804_net``, 0.391 pF, 0.184 ns edge)
+     - 0.846 mA
+     - 0.918 mA
    * - its peak current
-     - 8.58 mA
-     - 8.58 mA
+     - 8.29 mA
+     - 8.29 mA
    * - worst ratio on met1 / met2 / met3 / met4
-     - 0.79 / 0.74 / 0.28 / 0.28
-     - 0.86 / 0.80 / 0.31 / 0.31
+     - 0.785 / 0.73 / 0.28 / 0.25
+     - 0.85 / 0.79 / 0.30 / 0.27
    * - worst ratio on mcon / via / via2 / via3
-     - 0.26 / 0.33 / 0.20 / 0.20
-     - 0.31 / 0.38 / 0.23 / 0.23
+     - 0.27 / 0.33 / 0.20 / 0.20
+     - 0.31 / 0.39 / 0.23 / 0.23
 
 SRAM margin at the corners
 --------------------------
@@ -923,9 +953,9 @@ The SRAM has a typical timing view only, and the sign-off times it at every
 corner with its typical delays and a 10% derate. ``make sram-margin`` times
 both grades again on the sign-off's parasitics with views scaled by the
 ratios of the netlist's flip-flops between the kit's corners: the SRAM's
-clock-to-output by 2.03 at ss and 0.63 at ff, its setup by 1.99 at ss, and its
+clock-to-output by 2.03 at ss and 0.63 at ff, its setup by 2.00 at ss, and its
 negative hold figures taken as zero at ff. This is what the chip inherits
-if the SRAM follows the flip-flops (R77):
+if the SRAM follows the flip-flops (R81):
 
 .. list-table::
    :header-rows: 1
@@ -934,22 +964,24 @@ if the SRAM follows the flip-flops (R77):
      - 85 MHz
      - 100 MHz
    * - worst setup into an SRAM at ss, typical / scaled
-     - +2.477 / +2.374 ns
-     - +0.713 / +0.610 ns
+     - +2.871 / +2.769 ns
+     - +1.107 / +1.005 ns
    * - worst setup from an SRAM at ss, typical / scaled
-     - +3.864 / +3.438 ns
-     - +2.982 / +2.556 ns
+     - +3.848 / +3.427 ns
+     - +2.966 / +2.545 ns
    * - worst hold into an SRAM at ff, typical / scaled
-     - +0.132 / +0.076 ns
-     - +0.132 / +0.076 ns
+     - +0.074 / +0.018 ns
+     - +0.074 / +0.018 ns
    * - whole block, setup at ss / hold at ff, scaled
-     - +2.102 / +0.076 ns
-     - +0.610 / +0.076 ns
+     - +2.454 / +0.018 ns
+     - +0.690 / +0.018 ns
    * - scale of the SRAM's clock-to-output at which its worst path reaches zero
      - 10.5 times the typical figure
      - 8.3 times the typical figure
 
-No figure is negative. The scaled views are estimates: the SRAM's own
+No figure is negative. The thinnest is the hold into ``addr1[2]`` of
+``coef_macro[1]``, which keeps +0.018 ns only because the view's negative
+hold (-0.056 ns) is taken as zero. The scaled views are estimates: the SRAM's own
 behaviour at the corners is not characterised by the kit.
 
 Left to the chip
@@ -1002,8 +1034,12 @@ lead of milliseconds does no harm, because the prefetch starts only near
 These runs show the rules on release 1.3's RTL (run R45) and on release
 1.4's and 1.5's, which are the same. Run R59 passed them in both
 simulators at 11.764 ns and at 9.95 ns, and the sign-off's bench check of
-both configurations passed them again in run R72. Each run holds every pair to the steady schedule, and a
-pair that leaves late fails it unless the run expects that refill.
+both configurations passed them again in run R72. On release 1.7's RTL,
+whose delay model and window are release 1.6's, they passed in run R81 in
+the latency check's simulator runs at both periods and in the sign-off's
+coverage runs of both configurations. Each run holds every pair to the
+steady schedule, and a pair that leaves late fails it unless the run
+expects that refill.
 
 .. list-table::
    :header-rows: 1

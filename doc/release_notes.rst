@@ -1,9 +1,9 @@
 Release notes
 =============
 
-Punata-RDT (``rdt``) has had seven releases. Release 1.6 at commit 9c95032
+Punata-RDT (``rdt``) has had eight releases. Release 1.7 at commit 974f32b
 is the hand-off, signed off at 85 MHz and at 100 MHz on one layout by
-release run R77. Releases 1.5 and 1.4 stay signed off in both grades, and
+release run R81. Releases 1.6, 1.5 and 1.4 stay signed off in both grades, and
 releases 1.3 and 1.1 at 85 MHz. Release 1.2 was an ECO that never closed,
 and release 1.0 passed the sign-off command with two of the project's own
 rows open.
@@ -16,10 +16,15 @@ rows open.
      - release run
      - verdict
      - record
+   * - 1.7
+     - 974f32b
+     - R81 (R78 in the working clone)
+     - SIGNOFF PASS at 85 and 100 MHz with every own check, the hand-off
+     - ``runs/r78_first_read.rst``
    * - 1.6
      - 9c95032
      - R77 (R76 on 46c1b52)
-     - SIGNOFF PASS at 85 and 100 MHz with every own check, the hand-off
+     - SIGNOFF PASS at 85 and 100 MHz with every own check, stays signed off
      - ``runs/r76_release.rst``
    * - 1.5
      - 3d95f94
@@ -57,6 +62,133 @@ A signed-off release is rebuilt from its own commit in a clone of its own
 with an empty ``build/``, by ``make signoff`` and then ``make handoff``.
 Each release below gives its commands. Leave ``SIGNOFF_ARGS`` empty there,
 so that the recorded figures in ``runs/signoff.csv`` stay as they are.
+
+Release 1.7
+-----------
+
+Release 1.7 changes the RTL in one place and is laid out anew. After a
+fabric reset alone, release 1.6 read 0 from ``OVERRUN_COUNT`` in the first
+two transfers that the fabric took (address phases ending at the third and
+fourth ``hclk`` edges after ``hresetn`` rose), and the core's count from
+the third on. Release 1.7 reads the core's count in the first. The rest of
+the behaviour at the ports, the interface's other rows, the die, the core,
+the pins, the macro places, both configurations and their limits are
+release 1.6's. Release 1.6 stayed the hand-off until this layout gave
+SIGNOFF PASS in both grades and passed every project check, which R81
+showed.
+
+Changes
+~~~~~~~
+
+* ``rdt_host_if``: the synchronizer of the core's overrun and clamp counts
+  is not reset by the fabric reset, and the fabric loads the counts as its
+  reference at the first edge after its reset, with no change flagged
+  (*Punata-RDT interface*, *When requests meet*; design review F3). The
+  three-edge settle register is one flop.
+* The bench case ``test=fabric_first_read`` reads ``OVERRUN_COUNT`` in the
+  first transfer taken after fabric resets of 100 and 120 ns, and
+  ``STATUS`` after one of 80 ns. It fails on release 1.6's RTL (``make
+  first-read-on-release-1.6``) and is the tenth run of the sign-off's
+  second bench in both configurations, which the sign-off runs in its
+  coverage and mutants checks; the latency check runs it too.
+* The documents correct the scan capture state (``out_valid`` is not
+  defined with ``test_mode`` at 1), the edge at which a pending load is
+  applied, the set edge of ``STATUS.core_reset``, the clamp at a replaced
+  step, pairs before the first sample after a core reset, the length of a
+  refill stall (up to seven cycles) and of the load handshake (7 to 8
+  ``hclk`` cycles at 85 MHz, 6 to 7 at 100 MHz), the order of the live
+  status bits, and the end of a coefficient access cut by a core reset.
+  The two lengths come from the probe run R79.
+
+Release run
+~~~~~~~~~~~
+
+R81 is a clean clone of the release commit 974f32b, built from an empty
+``build/`` at 8 threads. ``make signoff SIGNOFF_ARGS=--record`` gave
+SIGNOFF PASS with 29 checks passed in each configuration, and every project
+check passed: the audit (0 faults), utilization (48.4% to 50.9%), clocks,
+latency (11 cycles in all 22 runs at each period), the four-state check,
+scan, supply and clock current density, and the SRAM margin. The release
+runs of both configurations gave SIGNOFF PASS with 30 checks passed (exit
+0), and ``make handoff`` wrote and checked every view of both grades, with
+the abstract equal to release 1.1's (212 pins, 207 of 657 reserved tracks
+open). R78, the same flow in the working clone, gave the same layout byte
+for byte (``6_2_final.def``, md5 19849f00...).
+
+Closed
+~~~~~~
+
+From R81 (R78 gave the same) unless another run is named:
+
+* The first read after a fabric reset alone returns the core's count at
+  both periods, in the latency check's simulator runs and in the sign-off's
+  coverage runs of both configurations (the sign-off's bench check runs the
+  first bench only).
+* Timing. Setup at ss is +2.454 ns at 85 MHz and +0.690 ns at 100 MHz
+  (aim +0.5 ns), hold at ff +0.074 ns in both grades.
+* Clocks. ``clk`` has 3.464 ns of insertion and 0.441 ns of skew at ss
+  (limits 3.5 and 0.6), ``hclk`` 1.990 and 0.285 ns.
+* Reset trees. Core recovery at ss is +5.232 ns at 10.0 ns, and removal is
+  met at every corner on both trees (at least +0.431 ns, the fabric tree
+  at ff). No tree cell stands in a keep-out box.
+* Current density. The worst supply via4 stands at 0.83 of the limit and
+  the SRAM crossings at 0.74; the worst clock wire at 0.85 of the RMS limit
+  at 100 MHz (0.785 at 85 MHz) and the worst cut at 0.39.
+* SRAM margin. With the scaled views the worst SRAM paths keep +1.005 ns
+  of setup at ss at 100 MHz and +0.018 ns of hold at ff, and nothing goes
+  negative in either grade.
+* Power is 178.5 mW and 210.1 mW, with a static drop of 1.98% and 2.34%.
+
+Open
+~~~~
+
+One target stays open, with its row in ``signoff/pending``: the global
+routes end 417, 439 and 28 tracks over with no rule dropped (R81), against
+release 1.6's 6, 10 and 24. Of the first route's 417 tracks, 208 lie at the
+top of the channel between lower coefficient columns 0 and 1, where global
+placement put twice release 1.6's cells, and 192 round the opening above
+the host pocket. Detailed routing ends with 0 violations. A study that held
+the channels' mouths sparse stopped at the reset stage (R80, below).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The SRAM hold path into ``addr1[2]`` of ``coef_macro[1]`` keeps +0.018 ns
+  at ff with the scaled view, whose negative holds are taken as zero
+  (release 1.6: +0.076 ns), and ``clk``'s insertion at ss, 3.464 ns, lies
+  0.036 ns under its limit (release 1.6: 3.346 ns).
+* Study R80 held the channels' mouths to 10% cell density during global
+  placement, and the reset stage stopped with a tree cell inside a keep-out
+  box of the opening, by its own check. The stage can therefore stop on a
+  placement that it has not met before.
+* ``STATUS``'s live bits are still cleared by the fabric reset. They read
+  the core's values in the first transfer because a fabric reset of the
+  minimum 80 ns clears the core's enable, model and pending load before
+  ``hresetn`` rises; a shorter reset is outside the interface.
+* The router's crosstalk estimate, which flagged a core tree net on
+  release 1.6's global routes, was not read for this layout.
+* The weaknesses of release 1.6 that this release does not touch stand:
+  the SRAM rings' via4 end segments (1.05 and 1.19 on their nearest cut in
+  R81), the supply currents' ff scale with each SRAM fixed, the clock
+  check's capacitance spread and single edge, the scaled SRAM views, the
+  setup margin's variation between layouts, the equivalence check's 7 of 16,479 points on random cycles,
+  the surviving mutants 14, 16 and 17, the untested pass-over of a port-0
+  word, unchecked metal density and the unbounded count of close trunk
+  pairs.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of commit 974f32b with an empty ``build/``, ``make
+signoff`` builds the layout, gives SIGNOFF PASS in both configurations and
+passes every project check, and ``make handoff`` writes and checks the
+views of both grades in ``build/handoff/``::
+
+    git clone <repository> rdt-1.7
+    cd rdt-1.7
+    git checkout 974f32b
+    make signoff
+    make handoff
 
 Release 1.6
 -----------

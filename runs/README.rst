@@ -773,3 +773,43 @@ something follows the table.
      - 37,254 cells, 48.5% to 51.1%
      - ``r76_release.rst``
 
+   * - R78
+     - working clone, RTL of a8bff6a (counts' synchronizer out of the fabric reset), documents of 974f32b, 8 threads
+     - GDS, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS with 29 in both configurations and every own check; ``make eco`` on its route stage exits 0
+     - +2.454 (85 MHz), +0.690 (100 MHz)
+     - 0.000
+     - +0.074
+     - 417 / 439 / 28
+     - 0
+     - 36,665 cells, 48.4% to 50.9%
+     - ``r78_first_read.rst``
+   * - R79
+     - probes on the RTL of a8bff6a (not a flow run)
+     - 96 refill cases and a load-handshake probe in the bench's simulator at both periods: refills 6 or 7 cycles late, ``load_busy`` 7 to 8 ``hclk`` cycles at 85 MHz and 6 to 7 at 9.95 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r79_probes.rst``
+   * - R80
+     - R78 with the channels' mouths held to 10% cell density in global placement (not committed)
+     - reset stage: stopped by its own keep-out check, a core tree cell inside a keep-out box
+     -
+     -
+     -
+     -
+     -
+     - 36,665 cells
+     - ``r78_first_read.rst``
+   * - R81
+     - clean clone of commit 974f32b, 8 threads
+     - release run of release 1.7: SIGNOFF PASS with 29 in both configurations and every own check, both release runs SIGNOFF PASS with 30 (exit 0), hand-off views of both grades checked; R78's layout byte for byte (``6_2_final.def`` md5 19849f00...)
+     - +2.454 (85 MHz), +0.690 (100 MHz)
+     - 0.000
+     - +0.074
+     - 417 / 439 / 28
+     - 0
+     - 36,665 cells, 48.4% to 50.9%
+     - ``r78_first_read.rst``
