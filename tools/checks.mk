@@ -40,7 +40,8 @@ own-checks:
 
 # MANUFACTURABILITY AUDIT
 FINAL          ?= $(BUILD)/6_final
-AUDIT_DEF      ?= $(FINAL).def
+CHECK_LAYOUT   ?= $(FINAL)
+AUDIT_DEF      ?= $(CHECK_LAYOUT).def
 AUDIT_REPORT   ?= $(BUILD)/audit.txt
 
 audit:
@@ -51,7 +52,7 @@ audit:
 # The specification sizes the die at 48% from the first synthesized netlist.
 utilization:
 	$(PYTHON) flow/check_utilization.py --netlist $(BUILD)/synth/synth.v --floorplan $(BUILD)/2_floorplan.def \
-	    --placed $(BUILD)/3_global.def --final $(FINAL).def --lef $(CHECK_LEFS) \
+	    --placed $(BUILD)/3_global.def --final $(CHECK_LAYOUT).def --lef $(CHECK_LEFS) \
 	    --target 0.48 --tolerance 0.02
 
 # CLOCK TREES
@@ -62,7 +63,7 @@ CLOCK_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 
 clocks:
-	$(PYTHON) flow/check_clocks.py --def $(FINAL).def \
+	$(PYTHON) flow/check_clocks.py --def $(CHECK_LAYOUT).def \
 	    --corner $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
 	    --mode func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
 	    --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --sram-lef $(SRAM_LEF) --sram-lib $(SRAM_VIEW_LIB) \
@@ -120,7 +121,7 @@ xcheck:
 # that the zero-delay clock buffers cannot race the shifted data. The SRAM
 # model's read-against-write check is off, since the SRAM selects shift too.
 SCAN_DIR       := $(CHECKS_DIR)/scan
-SCAN_NETLIST   ?= $(firstword $(wildcard $(FINAL).v) $(BUILD)/3_global.v)
+SCAN_NETLIST   ?= $(firstword $(wildcard $(CHECK_LAYOUT).v) $(BUILD)/3_global.v)
 SCAN_CHAINS    ?= $(BUILD)/scan_chains.txt
 
 scan:

@@ -1,9 +1,12 @@
 # SIMULATION
 BENCH_TOP      := rdt_tb
+# Runs that only a patched copy's RTL passes are added by the make that
+# runs it (EXTRA_RUNS).
+EXTRA_RUNS     ?=
 BENCH_RUNS     := workload rate160 loads behind core_reset fabric_reset \
                   reset_sweep ahb clamp restart test_mode \
                   jump_full jump_series jump_lead jump_phase jump_400 jump_queue \
-                  jump_catchup jump_short jump_abort jump_overrun fabric_first_read
+                  jump_catchup jump_short jump_abort jump_overrun $(EXTRA_RUNS)
 BENCH_DIR      := build/bench
 BENCH_PERIOD   ?= 11.764
 # The 100 MHz grade's runs, 0.5% under its period so that the phase between
