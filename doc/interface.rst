@@ -794,11 +794,10 @@ When requests meet
        ``core_reset`` after both resets
    * - fabric reset alone after the core has counted clamps or overruns
      - ``clamp`` and ``overrun`` read 0 after the reset and are set only by
-       a new event. The fabric takes the core's counts as its reference at
-       the third ``hclk`` edge after ``hresetn`` rises, and ``OVERRUN_COUNT``
-       reads the core's count from then on. An event that the core counts
-       during the reset or within about one ``hclk`` cycle after it sets no
-       bit, although ``OVERRUN_COUNT`` includes it
+       a new event. ``OVERRUN_COUNT`` reads the core's count from the first
+       transfer taken. An event that the core counts during the reset or
+       within about one ``hclk`` cycle after it sets no bit, although
+       ``OVERRUN_COUNT`` includes it
      - ``test=fabric_reset`` (25 overruns and 73 clamps before the reset,
        a clamp after it); ``test=fabric_first_read`` (``OVERRUN_COUNT`` in
        the first transfer taken after resets of 100 and 120 ns, ``STATUS``
