@@ -45,9 +45,12 @@ export CLK_PERIOD_NS FUNC_PERIOD_NS
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # FINAL LAYOUT
-# The antenna ECO on the routed database gives the layout that is handed off.
+# Release 1.6's final layout, which the ECO below starts from.
 FINAL         := $(BUILD)/6_2_final
-AUDIT_DEF     := $(FINAL).def
+# The layout that the project's checks read (make eco-own-checks names the
+# ECO's).
+CHECK_LAYOUT  ?= $(FINAL)
+AUDIT_DEF     := $(CHECK_LAYOUT).def
 
 include tools/tools.mk
 include tools/checks.mk
@@ -86,7 +89,7 @@ STAGE_ENV      = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS) \
         power-sources handoff handoff-abstract notes clean FORCE
 .DELETE_ON_ERROR:
 
-all: finish
+all: finish eco-finish
 
 $(BUILD)/keys:
 	mkdir -p $@
@@ -281,23 +284,134 @@ $(FINAL).png: $(BUILD)/keys/finish
 	    IMAGE_DEF=$(FINAL).def IMAGE_FILE=$@ IMAGE_RESOLUTION=4 \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl > $(FINAL).image.log 2>&1
 
+# ECO OF THE COUNT SYNCHRONIZER
+# The layout above is release 1.6's, and rtl/ holds its RTL. Release 1.8
+# takes the counts' synchronizer out of the fabric reset as an ECO: make
+# applies the patches in eco/ to a copy of the RTL in build/eco,
+# synthesizes the copy for the proofs, and edits the routed database by
+# script in a build folder of its own (flow/eco_count_sync.tcl).
+ECO_NAME        := $(DESIGN)-eco
+ECO_DIR         := build/eco
+ECO_BUILD       := build/$(DESIGN)_eco
+ECO_FINAL       := $(ECO_BUILD)/7_final
+ECO_PATCHES      = $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES    = $(sort $(wildcard $(ECO_DIR)/rtl/*.sv))
+ECO_SYNTH_DIR   := $(ECO_BUILD)/synth
+ECO_ENV          = $(STAGE_ENV) BUILD=$(ECO_BUILD) ECO_START=$(FINAL).odb ECO_CHAINS=$(BUILD)/scan_chains.txt
+
+.PHONY: eco-copy eco-synth eco-layout eco-finish eco-equiv
+
+$(ECO_DIR)/keys $(ECO_BUILD)/keys:
+	mkdir -p $@
+
+eco-copy: $(ECO_DIR)/copied
+
+$(ECO_DIR)/keys/copy: FORCE | $(ECO_DIR)/keys
+	@test -n "$(ECO_PATCHES)" || { echo "eco-copy: no patch in eco/"; exit 1; }
+	$(STAMP) $@ $(ECO_PATCHES) $(RTL_FILES) design.json design_100.json
+
+$(ECO_DIR)/copied: $(ECO_DIR)/keys/copy
+	rm -rf $(ECO_DIR)/rtl
+	cp -r rtl $(ECO_DIR)/rtl
+	for file in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) -i $(abspath $$file); done
+	for file in design.json design_100.json; do sed 's#"rtl/#"$(ECO_DIR)/rtl/#' $$file > $(ECO_DIR)/$$file; done
+	touch $@
+
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+$(ECO_BUILD)/keys/synth: FORCE $(ECO_DIR)/copied $(SRAM_VIEW_LIB) | $(ECO_BUILD)/keys
+	$(STAMP) $@ --set "tools=$(SYNTH_VERSION)" --set "dont_use=$(DONT_USE)" \
+	    --set "periods=$(CLK_PERIOD_NS) $(FUNC_PERIOD_NS)" \
+	    $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SRAM_VIEW_LIB) $(SLOW_LIB)
+
+$(ECO_SYNTH_DIR)/synth.v: private SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/synth.v: private RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_BUILD)/keys/synth $(SRAM_VIEW_LIB)
+	rm -rf $(SYNTH_DIR)/stages
+	$(run_synth)
+
+eco-layout: $(ECO_FINAL).odb
+
+$(ECO_BUILD)/keys/layout: FORCE $(FINAL).odb | $(ECO_BUILD)/keys
+	$(STAMP) $@ --set "tools=$(PNR_VERSION)" --set "env=$(ECO_ENV)" $(FINAL).odb $(BUILD)/scan_chains.txt \
+	    $(FLOW_TCL) flow/eco_count_sync.tcl flow/common.tcl flow/trunk_guards.py $(SDC_FILES) $(PADDING_TCL)
+
+$(ECO_FINAL).odb: $(ECO_BUILD)/keys/layout $(FINAL).odb
+	$(ECO_ENV) $(call run_pnr,flow/eco_count_sync.tcl,$(ECO_FINAL).log)
+
+eco-finish: $(ECO_FINAL).gds $(ECO_FINAL).png
+
+$(ECO_BUILD)/keys/finish: FORCE $(ECO_FINAL).odb | $(ECO_BUILD)/keys
+	$(STAMP) $@ $(ECO_FINAL).def flow/gds_merge.py flow/image.tcl $(SRAM_GDS) $(CELL_GDS)
+
+$(ECO_FINAL).gds: $(ECO_BUILD)/keys/finish
+	$(PYTHON) flow/gds_merge.py --def $(ECO_FINAL).def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --out $@
+
+$(ECO_FINAL).png: $(ECO_BUILD)/keys/finish
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	    IMAGE_DEF=$(ECO_FINAL).def IMAGE_FILE=$@ IMAGE_RESOLUTION=4 \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl > $(ECO_FINAL).image.log 2>&1
+
+# ECO SIGN-OFF
+# The ECO's own configurations judge its layout against the patched copy,
+# with the same limits, a [frozen] table and their own targets. The
+# project's checks run on its layout, the copy's RTL and the sign-off's
+# reports of the ECO, with the first read after a fabric reset among the
+# runs.
+ECO_CONFIG        := signoff/$(DESIGN)_eco.toml
+ECO_GRADE_CONFIG  := signoff/$(DESIGN)_100_eco.toml
+ECO_SIGNOFF       := build/signoff/$(ECO_NAME)
+ECO_GRADE_SIGNOFF := build/signoff/$(DESIGN)_100-eco
+ECO_CHECKS_DIR    := build/checks_eco
+ECO_RUNS          := fabric_first_read
+
+.PHONY: eco-function-checks eco-own-checks
+
+eco-function-checks: eco-copy
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco_function
+	signoff run $(ECO_GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco_function_100
+
+ECO_CHECK_ARGS = CHECK_LAYOUT=$(ECO_FINAL) AUDIT_REPORT=$(ECO_BUILD)/audit.txt \
+                 CHECKS_DIR=$(ECO_CHECKS_DIR) BENCH_DIR=$(ECO_DIR)/bench EXTRA_RUNS="$(ECO_RUNS)" BENCH_RTL="$(ECO_RTL_FILES)" \
+                 XCHECK_SOURCES="$(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_VERILOG) $(ECO_RTL_FILES) tb/xcheck_tb.sv" \
+                 SIGNOFF_BENCH=$(ECO_SIGNOFF)/bench GRADE_BENCH=$(ECO_GRADE_SIGNOFF)/bench \
+                 CLOCK_SPEF_DIR=$(ECO_SIGNOFF)/parasitics SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt \
+                 SUPPLY_SIGNOFF=$(ECO_GRADE_SIGNOFF) SUPPLY_SIGNOFF_85=$(ECO_SIGNOFF) \
+                 CURRENT_SPEF_DIR=$(ECO_GRADE_SIGNOFF)/parasitics \
+                 SRAM_MARGIN_GRADES="$(ECO_NAME)=11.764 $(DESIGN)_100-eco=10.0"
+
+eco-own-checks: eco-copy
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS)
+
+# One of the checks on the ECO, as make eco-check-scan.
+eco-check-%: eco-copy
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_ARGS)
+
+# The edited netlist against the patched RTL.
+eco-equiv: private SYNTH_DIR = $(ECO_SYNTH_DIR)
+eco-equiv: private RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv: private EQUIV_DIR = $(realpath $(ECO_BUILD))/equiv
+eco-equiv: $(ECO_FINAL).odb $(ECO_SYNTH_DIR)/synth.v
+	$(call run_equiv,$(ECO_FINAL).v)
+
 # HANDOFF
-# The chip gets the GDS, an abstract, the final netlist, both modes'
-# constraints, and a timing view and the sign-off's parasitics for each
-# corner. Each session of the router loads one corner only. The views are
-# written from the functional constraints without the driving cells of the
-# ports, which name a cell of the slow library and would be counted into
-# every arc.
+# The hand-off is the ECO's layout (release 1.8). The chip gets the GDS, an
+# abstract, the final netlist, both modes' constraints, and a timing view
+# and the sign-off's parasitics for each corner. Each session of the router
+# loads one corner only. The views are written from the functional
+# constraints without the driving cells of the ports, which name a cell of
+# the slow library and would be counted into every arc.
 # Every hand-off keeps release 1.1's outline, pins and open reserved tracks,
 # so its abstract is compared with release 1.1's. That reference is committed
 # with the commands that wrote it from release 1.1's commit.
 HANDOFF_REFERENCE := handoff/release_1.1
 REFERENCE_FILES   := $(HANDOFF_REFERENCE)/$(DESIGN).lef $(HANDOFF_REFERENCE)/abstract.txt
-HANDOFF_LAYOUT   ?= $(FINAL)
-HANDOFF_SIGNOFF  ?= build/signoff/$(DESIGN)
-HANDOFF_CHAINS   ?= $(BUILD)/scan_chains.txt
-HANDOFF_CLOCKS   ?= $(CHECKS_DIR)/clocks
-HANDOFF_CONFIG   ?= $(SIGNOFF_CONFIG)
+HANDOFF_LAYOUT   ?= $(ECO_FINAL)
+HANDOFF_SIGNOFF  ?= $(ECO_SIGNOFF)
+HANDOFF_CHAINS   ?= $(ECO_BUILD)/scan_chains.txt
+HANDOFF_CLOCKS   ?= $(ECO_CHECKS_DIR)/clocks
+HANDOFF_CONFIG   ?= $(ECO_CONFIG)
 HANDOFF_DIR      := build/handoff
 HANDOFF_WORK     := $(BUILD)/handoff
 HANDOFF_CORNERS  := $(TIMING_CORNERS)
@@ -441,7 +555,7 @@ tree-budget-placed: $(BUILD)/5_cts.odb
 # equation, at both grades' periods. The charges come from the 100 MHz
 # sign-off's ff parasitics and the edges from a timer session of each grade.
 CURRENT_DIR      := $(CHECKS_DIR)/clock_current
-CURRENT_DEF      ?= $(FINAL).def
+CURRENT_DEF      ?= $(CHECK_LAYOUT).def
 CURRENT_SPEF_DIR ?= build/signoff/$(DESIGN)_100/parasitics
 CURRENT_SPEF     ?= $(CURRENT_SPEF_DIR)/ff_n40C_1v95.spef
 CURRENT_LIB      ?= $(FAST_LIB)
@@ -497,7 +611,7 @@ SRAM_MARGIN_DIR     ?= $(CHECKS_DIR)/sram_margin
 SRAM_MARGIN_GRADES  ?= $(DESIGN)=11.764 $(DESIGN)_100=10.0
 SRAM_MARGIN_SIGNOFF ?= build/signoff
 SRAM_MARGIN_VIEW    ?= $(SRAM_VIEW_LIB)
-SRAM_MARGIN_NETLIST ?= $(FINAL).v
+SRAM_MARGIN_NETLIST ?= $(CHECK_LAYOUT).v
 SRAM_MARGIN_SLOW    ?= ss_100C_1v60
 SRAM_MARGIN_FAST    ?= ff_n40C_1v95
 SRAM_MARGIN_TYPICAL ?= tt_025C_1v80
@@ -574,7 +688,7 @@ power-sources: $(BUILD)/2_floorplan.odb
 # two power sessions of its own.
 SUPPLY_SIGNOFF     ?= build/signoff/$(DESIGN)_100
 SUPPLY_SIGNOFF_85  ?= build/signoff/$(DESIGN)
-SUPPLY_DEF         ?= $(FINAL).def
+SUPPLY_DEF         ?= $(CHECK_LAYOUT).def
 SUPPLY_CURRENTS    ?= VDD=$(SUPPLY_SIGNOFF)/ir/VDD.current.csv VSS=$(SUPPLY_SIGNOFF)/ir/VSS.current.csv
 SUPPLY_SOURCES     ?= signoff/$(DESIGN)_common.toml
 SUPPLY_LIMITS      ?= signoff/$(DESIGN)_100.limits.toml
@@ -673,20 +787,18 @@ jump-on-release-1.1:
 	    echo "CHECK PASS jump-on-release-1.1: jump_full fails on the RTL of $(RELEASE_1_1)"; \
 	 else echo "CHECK FAIL jump-on-release-1.1: jump_full did not fail on the RTL of $(RELEASE_1_1)"; exit 1; fi
 
-# The first read after a fabric reset on release 1.6's RTL, where it must
-# fail: OVERRUN_COUNT read 0 in the first transfer taken after the reset.
-RELEASE_1_6        ?= 9c95032
-RELEASE_1_6_DIR    := build/release_1.6
-RELEASE_1_6_BENCH  := $(RELEASE_1_6_DIR)/bench
+# The first read after a fabric reset on release 1.6's RTL, which rtl/
+# holds, where it must fail: OVERRUN_COUNT read 0 in the first transfer
+# taken after the reset.
+RELEASE_1_6_BENCH  := build/release_1.6/bench
 
 .PHONY: first-read-on-release-1.6
 
 first-read-on-release-1.6:
-	rm -rf $(RELEASE_1_6_DIR) && mkdir -p $(RELEASE_1_6_BENCH)
-	git archive $(RELEASE_1_6) rtl | tar -x -C $(RELEASE_1_6_DIR)
+	rm -rf $(RELEASE_1_6_BENCH) && mkdir -p $(RELEASE_1_6_BENCH)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
 	    $(BENCH_DEFINES) --top-module $(BENCH_TOP) -Mdir $(abspath $(RELEASE_1_6_BENCH))/obj \
-	    $(BENCH_MODELS) $(RELEASE_1_6_DIR)/rtl/*.sv tb/rdt_tb.sv tb/rdt_sram_select_check.sv \
+	    $(BENCH_MODELS) $(RTL_FILES) tb/rdt_tb.sv tb/rdt_sram_select_check.sv \
 	    > $(RELEASE_1_6_BENCH)/build.log 2>&1 \
 	    || { tail -30 $(RELEASE_1_6_BENCH)/build.log; exit 1; }
 	$(RELEASE_1_6_BENCH)/obj/V$(BENCH_TOP) +test=fabric_first_read +period_ns=$(BENCH_PERIOD) \
@@ -694,25 +806,45 @@ first-read-on-release-1.6:
 	@grep -e 'read of 0008' -e '^BENCH' $(RELEASE_1_6_BENCH)/fabric_first_read.log || true
 	@if grep -qx 'BENCH FAIL' $(RELEASE_1_6_BENCH)/fabric_first_read.log && \
 	    grep -q 'read of 0008 gives 00000000' $(RELEASE_1_6_BENCH)/fabric_first_read.log; then \
-	    echo "CHECK PASS first-read-on-release-1.6: fabric_first_read fails on the RTL of $(RELEASE_1_6)"; \
-	 else echo "CHECK FAIL first-read-on-release-1.6: fabric_first_read did not fail on the RTL of $(RELEASE_1_6)"; exit 1; fi
+	    echo "CHECK PASS first-read-on-release-1.6: fabric_first_read fails on release 1.6's RTL"; \
+	 else echo "CHECK FAIL first-read-on-release-1.6: fabric_first_read did not fail on release 1.6's RTL"; exit 1; fi
 
-# The landing check: the function group, the model's own test, and the flow
-# through global placement with its checks. The jump run on release 1.1's
-# RTL needs the repository's history and is left to a full clone.
+# The landing check: the function group of both releases (release 1.6's
+# without coverage and mutants), the model's own test, the flow through
+# global placement with its checks, and the first read on release 1.6's RTL.
+# The jump run on release 1.1's RTL needs the repository's history and is
+# left to a full clone.
 ci:
-	$(MAKE) function-checks
+	$(MAKE) bench-host
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/function
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out build/signoff/function_100
+	$(MAKE) eco-function-checks
 	$(MAKE) model-test
 	$(MAKE) ci-flow
-	@echo "ci: 3 passed, 0 failed"
+	$(MAKE) first-read-on-release-1.6
+	@echo "ci: 5 passed, 0 failed"
 
-signoff: finish
+# The whole sign-off of release 1.6's layout, then of the ECO, each followed
+# by the project's checks. The two never overlap, since each may rewrite
+# runs/signoff.csv.
+.PHONY: signoff-base signoff-eco
+
+signoff: signoff-base signoff-eco
+
+signoff-base: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
+# The ECO's checks run whatever the sign-off's verdicts, and the target
+# fails if any fails.
+signoff-eco: eco-finish eco-synth | signoff-base
+	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
+	    signoff run $(ECO_GRADE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) eco-own-checks || status=1; exit $$status
+
 clean:
-	rm -rf $(BUILD) $(RELEASE_1_1_DIR) $(RELEASE_1_6_DIR)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO_DIR) $(RELEASE_1_1_DIR) build/release_1.6
 
 FORCE:
 

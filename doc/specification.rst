@@ -1519,6 +1519,84 @@ check, derived from the edits above before the layout was run.
        taken up in the gcells that new trunk wire crosses (a trial of the
        stage on edits of the same size), with 5% more
 
+ECO for release 1.8
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 took the counts' synchronizer out of the fabric reset and was
+laid out anew (run R81). Its placement crowded the top of the channel
+between the lower coefficient columns 0 and 1, and its global routes ended
+417, 439 and 28 tracks over, where release 1.6's ended 6, 10 and 24. A
+change of a few dozen flops needs no new placement, so release 1.8 carries
+the same RTL change as an ECO on release 1.6's routed database.
+
+Release 1.6's RTL (``rtl/``), flow scripts and layout are frozen, and make
+rebuilds that layout from the committed files. The change is
+``eco/count_sync.patch``, which make applies to a copy of the RTL in
+``build/eco``. The copy is synthesized with the frozen settings
+(``make eco-synth``), and the sign-off's equivalence checks prove the ECO's
+final netlist equal to that synthesis and to the copy's RTL.
+
+The patch changes the host interface alone. In the netlist:
+
+* The 36 flops of the counts' synchronizer keep their cells and places.
+  Their reset pins leave the six leaf nets of the fabric tree that reached
+  them and are tied high, by one tie cell for each of those leaves at the
+  median of its synchronizer flops, as the reset stage does for each
+  synchronizer's first flop (*Reset distribution*).
+* The single settle flop is the third of release 1.6's three, whose output
+  cone is unchanged, and its data input takes the nearest new tie. The
+  first two flops go, with their four hold buffers, and with the buffer and
+  tie cell that fed the first flop its constant from across the die.
+* The leaf buffer of the fabric tree that reached synchronizer flops only
+  (``fabric_reset_0_1``) goes, so that no tree buffer is left without a
+  load.
+* Scan chain 7 passes from the first settle flop's scan input to the
+  register that followed the second, and holds 422 flops (424 before).
+  Chains 0 to 6 do not change.
+
+``flow/eco_count_sync.tcl`` makes these edits on release 1.6's final
+database. Every start cell is locked while the ties are legalized, the
+trunks stand in guards as in the final stage, and only the nets whose pins
+change lose their wires and are routed again, inside an incremental global
+route. The stage then repairs antennas where the router's check finds any,
+fills, and writes the layout with its scan chain list.
+
+The ECO has its own sign-off configurations (``signoff/rdt_eco.toml`` and
+``signoff/rdt_100_eco.toml``). They include the same locked limits and the
+second bench with ``test=fabric_first_read``, and their ``[frozen]`` table
+starts from release 1.6's final layout and keeps the ports, pins, pin order
+and outline, and the placement and the clock tree except for the removed
+cells, listed with their reason. The project's own checks run on the ECO's
+layout and the copy's RTL (``make eco-own-checks``). ``make signoff``
+rebuilds and signs off release 1.6 and then the ECO from a clean checkout,
+and ``make handoff`` writes the views of the ECO's layout.
+
+The ECO's own targets are goals on the sign-off's figures of the frozen
+check. They were set from the edits of the stage's first trial, before the
+sign-off's first frozen check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_added``
+     - at most 8
+     - the six ties, and two diodes for an antenna repair on the routed nets
+   * - ``cells_removed``
+     - at most 16
+     - the nine removed cells that the check counts (it leaves out the six
+       diodes of the constant's net), with room for buffers and diodes that
+       a repair of the routed nets could take away
+   * - ``cells_resized``, ``cells_moved``
+     - 0
+     - every start cell is locked, and nothing is repaired
+   * - ``nets_rerouted``
+     - at most 40
+     - the 16 nets whose pins change, and about as many beside them that the
+       router moves
+
 Power
 -----
 

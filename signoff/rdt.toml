@@ -20,11 +20,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_PERIOD_NS = "11.764", FUNC_PERIOD_NS = "11.764" }
 
-# SECOND BENCH
-# A bench takes twelve runs at most, so the runs of the prefetch ring and the
-# first read after a fabric reset form a second bench of the same top beside
-# the base runs. The full-rate jump run is the first bench's twelfth, so
-# that the release's mutation check counts it.
+# JUMP RUNS
+# A bench takes twelve runs at most, so the runs of the prefetch ring form a
+# second bench of the same top beside the base runs. The full-rate jump run
+# is the first bench's twelfth, so that the release's mutation check counts it.
 [[extra_bench]]
 top = "rdt_tb"
 files = ["tb/rdt_tb.sv"]
@@ -39,7 +38,6 @@ plusargs = [
     "+test=jump_short",
     "+test=jump_abort",
     "+test=jump_overrun",
-    "+test=fabric_first_read",
 ]
 
 # BURST BENCH

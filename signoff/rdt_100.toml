@@ -27,11 +27,10 @@ vars = { CLK_PERIOD_NS = "10.0", FUNC_PERIOD_NS = "10.0" }
 [power]
 workload = "+test=workload"
 
-# SECOND BENCH
-# A bench takes twelve runs at most, so the runs of the prefetch ring and the
-# first read after a fabric reset form a second bench of the same top beside
-# the base runs. The full-rate jump run is the first bench's twelfth, so
-# that the release's mutation check counts it. Like every run of the
+# JUMP RUNS
+# A bench takes twelve runs at most, so the runs of the prefetch ring form a
+# second bench of the same top beside the base runs. The full-rate jump run
+# is the first bench's twelfth, so that the release's mutation check counts it. Like every run of the
 # grade's design file, they run at 9.95 ns (specification, *Speed grades*).
 [[extra_bench]]
 top = "rdt_tb"
@@ -47,7 +46,6 @@ plusargs = [
     "+test=jump_short +period_ns=9.95",
     "+test=jump_abort +period_ns=9.95",
     "+test=jump_overrun +period_ns=9.95",
-    "+test=fabric_first_read +period_ns=9.95",
 ]
 
 # BURST BENCH
