@@ -281,8 +281,9 @@ showed it.
      - serious
      - Fixed in the RTL (run R15). At the first edge after the fabric
        reset, the fabric loads the counts as its reference and flags no
-       change. The counts' synchronizer is not reset by the fabric reset, so
-       the counts it holds then are the core's (run R78).
+       change. Since release 1.7 the counts' synchronizer is not reset by
+       the fabric reset, so the counts it holds then are the core's (run
+       R78, and in release 1.8 through the ECO's patch, run R82).
      - ``test=fabric_reset``, with 25 overruns and 73 clamps before the
        reset and a clamp after it; ``test=fabric_first_read``
 

@@ -5,17 +5,45 @@ Punata-RDT integration notes
 processor carries eight of them, one for each polarization stream. The
 behaviour at the ports is in *Punata-RDT interface*.
 
-The views handed off come from release 1.7's layout of release run R81
-(commit 974f32b, the layout of R78 byte for byte), which is signed off in
-both grades, 85 MHz (``rdt``) and 100 MHz (``rdt_100``). Release 1.6
-(commit 9c95032, run R77), release 1.5 (commit 3d95f94, run R72), release
-1.4 (commit 4929605, run R59), release 1.3 (commit f974612, run R52) and
-release 1.1 (commit 21f650d, run R40) stay signed off, and their views are rebuilt from those commits in clones of
-their own by ``git checkout``, then ``make signoff`` and ``make handoff``.
-Release 1.2 (commits 6cea493 to 3ba57f5) was an ECO on release 1.1's layout
-that is not signed off, and its views must not be used. The tables that name
-a run are written by ``make notes RUN=Rnn`` from the build, and other
-figures name their run.
+The views handed off come from release 1.8's layout of release run R83
+(commit 11a142d, R82's layout byte for byte). Release 1.8 is release 1.7's
+change of the RTL as an ECO on release 1.6's routed database. It gave
+SIGNOFF PASS in both grades, 85 MHz (``rdt``) and 100 MHz (``rdt_100``),
+with the global routes' overflow left open, so the block is not signed off
+(*Release notes*, *Release 1.8*). Release 1.7 (commit 974f32b, run R81),
+release 1.6 (commit 9c95032, run R77), release 1.5 (commit 3d95f94, run
+R72), release 1.4 (commit 4929605, run R59), release 1.3 (commit f974612,
+run R52) and release 1.1 (commit 21f650d, run R40) gave SIGNOFF PASS on
+their own layouts, and their views are rebuilt from those commits in clones
+of their own by ``git checkout``, then ``make signoff`` and ``make
+handoff``. Release 1.2 (commits 6cea493 to 3ba57f5) was an ECO on release
+1.1's layout that is not signed off, and its views must not be used. The
+tables that name a run are written by ``make notes RUN=Rnn`` from the
+build, and other figures name their run.
+
+Changes from release 1.7
+------------------------
+
+Release 1.8 keeps release 1.7's behaviour at every port cycle for cycle,
+and returns to release 1.6's layout. The die, the core, the 212 pins with
+their shapes and use, the reserved tracks and the macro places are the same
+in all three.
+
+* The layout is release 1.6's with six tie cells added at the reset pins of
+  the counts' synchronizer, nine cells removed and 16 nets routed again
+  (*Punata-RDT specification*, *ECO for release 1.8*). The global routes
+  are release 1.6's (6, 10 and 24 tracks over), where release 1.7's ended
+  417, 439 and 28, and detailed routing ends with 0 violations.
+* Scan chain 7 holds 422 flops, as in release 1.7 (424 in release 1.6),
+  because the two settle flops that the change removes were on it. Chains
+  0 to 6 hold 696 flops each.
+* In run R83, on the sign-off's parasitics, setup at ss is +2.102 ns at
+  85 MHz and +0.713 ns at 100 MHz, and hold at ff is +0.068 ns in both.
+  ``clk`` has 3.346 ns of insertion and 0.442 ns of skew at ss, and
+  ``hclk`` 1.980 and 0.312 ns. The ``hclk`` tree is release 1.6's with two
+  sinks fewer. The hand-off views' figures below are R83's.
+* Power on the workload is 179.1 mW at 85 MHz and 210.8 mW at 100 MHz, with
+  a static drop of 1.98% and 2.34%.
 
 Changes from release 1.6
 ------------------------
@@ -41,7 +69,7 @@ macro places and both configurations are release 1.6's.
 * Timing of run R81 on the sign-off's parasitics: setup at ss +2.454 ns
   at 85 MHz and +0.690 ns at 100 MHz, hold at ff +0.074 ns in both.
   ``clk`` has 3.464 ns of insertion and 0.441 ns of skew at ss, ``hclk``
-  1.990 and 0.285 ns. The hand-off views' figures below are R81's.
+  1.990 and 0.285 ns.
 * The global routes end 417, 439 and 28 tracks over (release 1.6: 6, 10
   and 24), and detailed routing ends with 0 violations.
 * Power on the workload is 178.5 mW at 85 MHz and 210.1 mW at 100 MHz, with
@@ -265,7 +293,7 @@ sign-off run on that layout.
      - check
    * - layout
      - ``rdt.gds``
-     - the sign-off's DRC and LVS (run R81), not repeated here
+     - the sign-off's DRC and LVS (run R83), not repeated here
    * - abstract
      - ``rdt.lef``
      - ``flow/check_abstract.py``
@@ -295,7 +323,7 @@ Outline and placement
 
 .. generated: outline
 
-Run R81, written by ``flow/integration_tables.py``.
+Run R83, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +353,7 @@ Pins
 
 .. generated: pins
 
-Run R81, written by ``flow/integration_tables.py``.
+Run R83, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +481,7 @@ these bands:
 
 .. generated: bands
 
-Run R81, written by ``flow/integration_tables.py``.
+Run R83, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +542,7 @@ that flattens the block takes them from there.
 
 .. generated: cells
 
-Run R81, written by ``flow/integration_tables.py``.
+Run R83, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -525,11 +553,11 @@ Run R81, written by ``flow/integration_tables.py``.
      - in the netlist
    * - fill
      - ``fill_1``, ``fill_2``
-     - 27,577
+     - 28,385
      - 0
    * - decap
      - ``decap_12``, ``decap_3``, ``decap_4``, ``decap_6``, ``decap_8``
-     - 226,667
+     - 225,903
      - 0
    * - tap
      - ``tapvpwrvgnd_1``
@@ -537,12 +565,12 @@ Run R81, written by ``flow/integration_tables.py``.
      - 0
    * - antenna diode
      - ``diode_2``
-     - 337
-     - 337
+     - 375
+     - 375
    * - tie
      - ``conb_1``
-     - 41
-     - 41
+     - 46
+     - 46
 
 .. end of generated: cells
 
@@ -654,11 +682,11 @@ Clocks and resets
 ``clk`` (85 or 100 MHz) and ``hclk`` (50 MHz) are asynchronous to each
 other. The insertion delay and skew of each tree, from ``make clocks`` on
 the sign-off's parasitics, are given for the chip's balancing. They come
-from release 1.7's release run R81 and are the same in both grades.
+from release 1.8's release run R83 and are the same in both grades.
 
 .. generated: clocks
 
-Run R81, written by ``flow/integration_tables.py``.
+Run R83, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -672,39 +700,39 @@ Run R81, written by ``flow/integration_tables.py``.
    * - ss_100C_1v60
      - ``clk``
      - 4,872
-     - 3.464
-     - 3.024
-     - 0.441
+     - 3.346
+     - 2.904
+     - 0.442
    * - ss_100C_1v60
      - ``hclk``
      - 422
-     - 1.990
-     - 1.705
-     - 0.285
+     - 1.980
+     - 1.667
+     - 0.312
    * - tt_025C_1v80
      - ``clk``
      - 4,872
-     - 1.992
-     - 1.665
-     - 0.327
+     - 1.893
+     - 1.614
+     - 0.279
    * - tt_025C_1v80
      - ``hclk``
      - 422
-     - 1.099
-     - 0.948
-     - 0.151
+     - 1.098
+     - 0.911
+     - 0.187
    * - ff_n40C_1v95
      - ``clk``
      - 4,872
-     - 1.355
-     - 1.109
-     - 0.246
+     - 1.282
+     - 1.075
+     - 0.207
    * - ff_n40C_1v95
      - ``hclk``
      - 422
-     - 0.740
-     - 0.635
-     - 0.105
+     - 0.741
+     - 0.612
+     - 0.129
 
 .. end of generated: clocks
 
@@ -740,7 +768,7 @@ through an output buffer.
 
 .. generated: scan
 
-Run R81, written by ``flow/integration_tables.py``.
+Run R83, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -757,43 +785,43 @@ Run R81, written by ``flow/integration_tables.py``.
      - ``scan_out[0]``
      - ``clk``
      - 696
-     - ``u_host_if.u_access_handshake.response_held[10]$_DFF_P_``
-     - ``u_host_if.overrun_gray[14]$_DFF_PP0_``
+     - ``u_host_if.u_access_handshake.response_held[17]$_DFF_P_``
+     - ``u_host_if.u_fabric_reset_sync.stage[1]$_DFF_PP1_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
      - 696
-     - ``u_host_if.overrun_gray[13]$_DFF_PP0_``
-     - ``u_coef_store.coef_macro[4].address1[8]$_DFF_P_``
+     - ``u_host_if.overrun_gray[14]$_DFF_PP0_``
+     - ``u_freq_shift.step[9]$_DFFE_PP_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
      - 696
-     - ``u_coef_store.coef_macro[4].address1[5]$_DFF_P_``
-     - ``u_coef_store.coef_macro[4].enable1$_DFF_PP0_``
+     - ``u_coef_store.coef_macro[4].address1[6]$_DFF_P_``
+     - ``u_coef_store.coef_macro[4].address1[4]$_DFF_P_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
      - 696
      - ``u_core_reset.second$_DFF_PN0_``
-     - ``u_coef_store.coef_macro[5].address1[5]$_DFF_P_``
+     - ``u_coef_store.coef_macro[5].address1[3]$_DFF_P_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
      - 696
+     - ``u_interpolator.filter_lane[0].tap[17].product_sum[11]$_DFF_P_``
      - ``u_coef_store.coef_macro[5].enable1$_DFF_PP0_``
-     - ``u_coef_store.coef_macro[6].address1[8]$_DFF_P_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
      - 696
      - ``u_coef_store.coef_macro[6].address1[5]$_DFF_P_``
-     - ``u_freq_shift.carry_stage[6].phases[3]$_DFF_P_``
+     - ``u_freq_shift.carry_stage[7].phases[3]$_DFF_P_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -806,8 +834,8 @@ Run R81, written by ``flow/integration_tables.py``.
      - ``scan_out[7]``
      - ``hclk``
      - 422
-     - ``u_host_if.access_write_data[31]$_DFF_P_``
-     - ``u_host_if.bus_state[1]$_DFFE_PP0P_``
+     - ``u_host_if.staging[6].value[9]$_DFF_PP0_``
+     - ``u_host_if.address_held[11]$_DFF_P_``
 
 .. end of generated: scan
 
@@ -820,7 +848,7 @@ sources at these points:
 
 .. generated: supply
 
-Run R81, written by ``flow/integration_tables.py``.
+Run R83, written by ``flow/integration_tables.py``.
 
 .. list-table::
    :header-rows: 1
@@ -844,7 +872,7 @@ Run R81, written by ``flow/integration_tables.py``.
      - 30.63 to 1,990.23
      - 27.6
 
-The sign-off's static drop of run R81 is 1.98% (35.6 mV) at 178.5 mW.
+The sign-off's static drop of run R83 is 1.98% (35.7 mV) at 179.1 mW.
 
 .. end of generated: supply
 
@@ -853,7 +881,7 @@ for each SRAM. The chip's grid adds its own drop to the block's, so the chip
 must budget the two together.
 
 The current that enters each rail at the sources, from the sign-off's solver
-at tt in run R81 (not scaled to ff), over the 144 points of each rail:
+at tt in run R83 (not scaled to ff), over the 144 points of each rail:
 
 .. list-table::
    :header-rows: 1
@@ -865,29 +893,29 @@ at tt in run R81 (not scaled to ff), over the 144 points of each rail:
      - worst point
    * - 85 MHz
      - ``VDD``
-     - 99.19 mA
-     - 0.689 mA
-     - 3.596 mA at (1.00, 668.83) um
+     - 99.50 mA
+     - 0.691 mA
+     - 3.601 mA at (1.00, 668.83) um
    * - 85 MHz
      - ``VSS``
-     - 99.19 mA
-     - 0.689 mA
-     - 3.617 mA at (1.00, 665.43) um
+     - 99.50 mA
+     - 0.691 mA
+     - 3.622 mA at (1.00, 665.43) um
    * - 100 MHz
      - ``VDD``
-     - 116.72 mA
-     - 0.811 mA
-     - 4.248 mA at (1.00, 668.83) um
+     - 117.09 mA
+     - 0.813 mA
+     - 4.254 mA at (1.00, 668.83) um
    * - 100 MHz
      - ``VSS``
-     - 116.72 mA
-     - 0.811 mA
-     - 4.274 mA at (1.00, 665.43) um
+     - 117.09 mA
+     - 0.813 mA
+     - 4.279 mA at (1.00, 665.43) um
 
 The worst points are the two straps over the delay buffer's ring at the west
 edge. Scaled to ff by the workload's power (1.044), a point takes at most
-4.46 mA. Within the block every supply segment and via array stays at
-or under the kit's average limit at 100 C (``make supply-current``, R81, at
+4.47 mA. Within the block every supply segment and via array stays at
+or under the kit's average limit at 100 C (``make supply-current``, R83, at
 the 100 MHz grade's currents scaled to ff):
 
 .. list-table::
@@ -901,7 +929,7 @@ the 100 MHz grade's currents scaled to ff):
      - ``VSS`` rail at (2104.96, 1292.00)
    * - met4
      - 0.78
-     - ``VDD`` strap at x 1603.56, y 81.60 to 87.04
+     - ``VDD`` strap at x 1603.56, y 76.16 to 81.60
    * - met5
      - 0.66
      - ``VDD`` strap over coefficient column 4's ring, x 611.47 to 626.47, y 61.63
@@ -924,7 +952,7 @@ Clock nets
 
 The ``clk`` and ``hclk`` trees meet the kit's RMS limit on every wire of
 met1 to met4 and the average limit, with one direction's current, on every
-cut, derated to 100 C (``make clock-current``, R81, ff parasitics and edges,
+cut, derated to 100 C (``make clock-current``, R83, ff parasitics and edges,
 1.95 V). The worst nets are the ``clkinv_16`` trunk drivers of ``clk``:
 
 .. list-table::
@@ -933,18 +961,18 @@ cut, derated to 100 C (``make clock-current``, R81, ff parasitics and edges,
    * - figure
      - 85 MHz (11.764 ns)
      - 100 MHz (10.0 ns)
-   * - highest RMS current (``clk_top_804_net``, 0.391 pF, 0.184 ns edge)
-     - 0.846 mA
-     - 0.918 mA
+   * - highest RMS current (``clk_top_786_net``, 0.389 pF, 0.177 ns edge)
+     - 0.858 mA
+     - 0.931 mA
    * - its peak current
-     - 8.29 mA
-     - 8.29 mA
+     - 8.58 mA
+     - 8.58 mA
    * - worst ratio on met1 / met2 / met3 / met4
-     - 0.785 / 0.73 / 0.28 / 0.25
-     - 0.85 / 0.79 / 0.30 / 0.27
+     - 0.79 / 0.74 / 0.28 / 0.28
+     - 0.86 / 0.80 / 0.31 / 0.31
    * - worst ratio on mcon / via / via2 / via3
-     - 0.27 / 0.33 / 0.20 / 0.20
-     - 0.31 / 0.39 / 0.23 / 0.23
+     - 0.26 / 0.33 / 0.20 / 0.20
+     - 0.31 / 0.38 / 0.23 / 0.23
 
 SRAM margin at the corners
 --------------------------
@@ -955,7 +983,7 @@ both grades again on the sign-off's parasitics with views scaled by the
 ratios of the netlist's flip-flops between the kit's corners: the SRAM's
 clock-to-output by 2.03 at ss and 0.63 at ff, its setup by 2.00 at ss, and its
 negative hold figures taken as zero at ff. This is what the chip inherits
-if the SRAM follows the flip-flops (R81):
+if the SRAM follows the flip-flops (R83):
 
 .. list-table::
    :header-rows: 1
@@ -964,25 +992,25 @@ if the SRAM follows the flip-flops (R81):
      - 85 MHz
      - 100 MHz
    * - worst setup into an SRAM at ss, typical / scaled
-     - +2.871 / +2.769 ns
-     - +1.107 / +1.005 ns
+     - +2.477 / +2.374 ns
+     - +0.713 / +0.610 ns
    * - worst setup from an SRAM at ss, typical / scaled
-     - +3.848 / +3.427 ns
-     - +2.966 / +2.545 ns
+     - +3.864 / +3.438 ns
+     - +2.982 / +2.556 ns
    * - worst hold into an SRAM at ff, typical / scaled
-     - +0.074 / +0.018 ns
-     - +0.074 / +0.018 ns
+     - +0.132 / +0.076 ns
+     - +0.132 / +0.076 ns
    * - whole block, setup at ss / hold at ff, scaled
-     - +2.454 / +0.018 ns
-     - +0.690 / +0.018 ns
+     - +2.102 / +0.068 ns
+     - +0.610 / +0.068 ns
    * - scale of the SRAM's clock-to-output at which its worst path reaches zero
      - 10.5 times the typical figure
      - 8.3 times the typical figure
 
-No figure is negative. The thinnest is the hold into ``addr1[2]`` of
-``coef_macro[1]``, which keeps +0.018 ns only because the view's negative
-hold (-0.056 ns) is taken as zero. The scaled views are estimates: the SRAM's own
-behaviour at the corners is not characterised by the kit.
+No figure is negative. The thinnest SRAM path is the hold into
+``addr0[3]`` of ``coef_macro[3]``, which keeps +0.076 ns only because the
+view's negative hold (-0.056 ns) is taken as zero. The scaled views are
+estimates, because the kit does not characterise the SRAM at the corners.
 
 Left to the chip
 ----------------
@@ -1035,9 +1063,10 @@ These runs show the rules on release 1.3's RTL (run R45) and on release
 1.4's and 1.5's, which are the same. Run R59 passed them in both
 simulators at 11.764 ns and at 9.95 ns, and the sign-off's bench check of
 both configurations passed them again in run R72. On release 1.7's RTL,
-whose delay model and window are release 1.6's, they passed in run R81 in
-the latency check's simulator runs at both periods and in the sign-off's
-coverage runs of both configurations. Each run holds every pair to the
+whose delay model and window are release 1.6's, they passed in run R81,
+and on release 1.8's patched copy in run R83, in the latency check's
+simulator runs at both periods and in the sign-off's coverage runs of both
+configurations. Each run holds every pair to the
 steady schedule, and a pair that leaves late fails it unless the run
 expects that refill.
 

@@ -1,12 +1,17 @@
 Release notes
 =============
 
-Punata-RDT (``rdt``) has had eight releases. Release 1.7 at commit 974f32b
-is the hand-off, signed off at 85 MHz and at 100 MHz on one layout by
-release run R81. Releases 1.6, 1.5 and 1.4 stay signed off in both grades, and
-releases 1.3 and 1.1 at 85 MHz. Release 1.2 was an ECO that never closed,
-and release 1.0 passed the sign-off command with two of the project's own
-rows open.
+Punata-RDT (``rdt``) has had nine releases. Release 1.8 at commit 11a142d
+is the hand-off. It carries release 1.7's change of the RTL as an ECO on
+release 1.6's routed database, and gave SIGNOFF PASS at 85 MHz and at
+100 MHz with every project check in release run R83. The row of the global
+routes' overflow stays open in ``signoff/pending``, so the block is not
+signed off, and the hand-off uses this database, the release layout with
+the least overflow. Releases
+1.7, 1.6, 1.5 and 1.4 gave SIGNOFF PASS in both grades on their own
+layouts, and releases 1.3 and 1.1 at 85 MHz, each with that row open.
+Release 1.2 was an ECO that never closed, and release 1.0 passed the
+sign-off command with two of the project's own rows open.
 
 .. list-table::
    :header-rows: 1
@@ -16,30 +21,36 @@ rows open.
      - release run
      - verdict
      - record
+   * - 1.8
+     - 11a142d
+     - R83 (R82 in the working clone)
+     - SIGNOFF PASS at 85 and 100 MHz with every own check, the hand-off
+     - ``runs/r82_count_sync_eco.rst``
    * - 1.7
      - 974f32b
      - R81 (R78 in the working clone)
-     - SIGNOFF PASS at 85 and 100 MHz with every own check, the hand-off
+     - SIGNOFF PASS at 85 and 100 MHz with every own check, its global
+       routes 417, 439 and 28 tracks over
      - ``runs/r78_first_read.rst``
    * - 1.6
      - 9c95032
      - R77 (R76 on 46c1b52)
-     - SIGNOFF PASS at 85 and 100 MHz with every own check, stays signed off
+     - SIGNOFF PASS at 85 and 100 MHz with every own check
      - ``runs/r76_release.rst``
    * - 1.5
      - 3d95f94
      - R72 (R71 on 9176cb6)
-     - SIGNOFF PASS at 85 and 100 MHz with every own check, stays signed off
+     - SIGNOFF PASS at 85 and 100 MHz with every own check
      - ``runs/r71_release.rst``
    * - 1.4
      - 4929605
      - R59 (R57 stopped at antenna)
-     - SIGNOFF PASS at 85 and 100 MHz with every own check, stays signed off
+     - SIGNOFF PASS at 85 and 100 MHz with every own check
      - ``runs/r59_release.rst``
    * - 1.3
      - f974612
      - R52
-     - SIGNOFF PASS at 85 MHz with every own check, stays signed off
+     - SIGNOFF PASS at 85 MHz with every own check
      - ``runs/r52_release.rst``
    * - 1.2
      - 6cea493 to 3ba57f5
@@ -49,7 +60,7 @@ rows open.
    * - 1.1
      - 21f650d (flow 8574372, RTL a6af16d)
      - R40 (first R34, then R39)
-     - SIGNOFF PASS at 85 MHz with every own check, stays signed off
+     - SIGNOFF PASS at 85 MHz with every own check
      - ``runs/r40_release.rst``, ``runs/r35_release.rst``,
        ``runs/r32_release.rst``
    * - 1.0
@@ -63,10 +74,143 @@ with an empty ``build/``, by ``make signoff`` and then ``make handoff``.
 Each release below gives its commands. Leave ``SIGNOFF_ARGS`` empty there,
 so that the recorded figures in ``runs/signoff.csv`` stay as they are.
 
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7's change of the RTL, carried as an ECO on
+release 1.6's routed database (*Punata-RDT specification*, *ECO for
+release 1.8*). After a fabric reset alone, ``OVERRUN_COUNT`` reads the
+core's count in the first transfer taken, as in release 1.7, and the
+behaviour at every port is release 1.7's cycle for cycle. The layout is
+release 1.6's with six tie cells added and nine cells removed. The stage
+routes the 16 nets whose pins change again, and the sign-off's frozen check
+counts 25 rerouted nets, those 16 and the nine nets that left with the
+removed cells. The router moved no other net.
+The layout therefore keeps release 1.6's global routes (6, 10 and 24 tracks
+over), where release 1.7's new placement gave 417, 439 and 28.
+
+Changes
+~~~~~~~
+
+* ``rtl/`` and the configurations ``signoff/rdt.toml`` and
+  ``signoff/rdt_100.toml`` are release 1.6's again, and make rebuilds
+  release 1.6's layout from them. Release 1.7's change of ``rdt_host_if``
+  is ``eco/count_sync.patch``, which make applies to a copy of the RTL in
+  ``build/eco``.
+* ``flow/eco_count_sync.tcl`` edits release 1.6's final database. The 36
+  flops of the counts' synchronizer keep their places and take six new tie
+  cells at their reset pins, one for each leaf of the fabric tree that
+  reached them. The third settle flop stays as the single one, and the
+  first two go with their hold buffers, the constant's buffer and tie, and
+  the one leaf buffer left without a load. Scan chain 7 holds 422 flops.
+  Only the 16 nets whose pins change lose their wires and are routed
+  again.
+* The ECO's own configurations, ``signoff/rdt_eco.toml`` and
+  ``signoff/rdt_100_eco.toml``, judge its layout against the patched copy,
+  with the second bench's ``test=fabric_first_read``, a ``[frozen]`` table
+  from release 1.6's layout and the ECO's own targets. ``make signoff``
+  signs off release 1.6's layout and then the ECO's, and ``make handoff``
+  writes the views of the ECO's layout.
+* The row on a fabric reset alone after counted events (*Punata-RDT
+  interface*, *When requests meet*) no longer gives an edge for the
+  counts' reference. That edge is given in *Punata-RDT specification*,
+  *Resets*.
+
+Release run
+~~~~~~~~~~~
+
+R83 is a clean clone of the release commit 11a142d, built from an empty
+``build/`` at 8 threads. It rebuilt release 1.6's layout byte for byte
+(``6_2_final.def``, md5 b1179ad3...) and the ECO's layout of R82 byte for
+byte (``7_final.def``, md5 f5abd1de...). The sign-off gave SIGNOFF PASS
+with 30 checks passed in each of release 1.6's configurations and 31 in
+each of the ECO's, the record check included, and every project check
+passed on both layouts. The release runs of the ECO's configurations gave
+SIGNOFF PASS with 31 checks passed (exit 0), and ``make handoff`` wrote and
+checked every view of both grades, with the abstract equal to release
+1.1's (212 pins, 207 of 657 reserved tracks open). The sign-off steps were
+run by hand, two runs at a time, and three of them were run again after
+faults of that procedure (``runs/r82_count_sync_eco.rst``).
+
+Closed
+~~~~~~
+
+From R83 (R82 gave the same) unless another run is named:
+
+* The first read after a fabric reset alone returns the core's count at
+  both periods, in the latency check's simulator runs and in the sign-off's
+  coverage runs of both ECO configurations.
+* Frozen layout. The ports, pins, pin order, outline, placement and clock
+  tree are release 1.6's apart from the nine listed removals. Six cells are
+  added, none is moved or resized, and 25 nets count as rerouted, the 16
+  routed again and the nine removed (goals 8, 16, 0, 0 and 40). The sign-off's equivalence check proves all 5,294 registers of
+  the ECO's netlist equal to the patched copy's synthesis, and its RTL
+  check leaves 6 of 16,479 points to random cycles.
+* Timing. Setup at ss is +2.102 ns at 85 MHz and +0.713 ns at 100 MHz
+  (aim +0.5 ns), hold at ff +0.068 ns in both grades.
+* Clocks. ``clk`` has 3.346 ns of insertion and 0.442 ns of skew at ss
+  (limits 3.5 and 0.6), ``hclk`` 1.980 and 0.312 ns.
+* Reset trees. Core recovery at ss is +4.874 ns at 10.0 ns, and removal is
+  met at every corner on both trees (at least +0.510 ns, the core tree at
+  ff). The fabric tree has 46 nets and 307 ends.
+* Current density. The worst supply via4 stands at 0.83 of the limit and
+  the SRAM crossings at 0.74. The worst clock wire stands at 0.86 of the
+  RMS limit at 100 MHz (0.79 at 85 MHz), and the worst cut at 0.38.
+* SRAM margin. With the scaled views the worst SRAM paths keep +0.610 ns
+  of setup at ss at 100 MHz (+2.374 ns at 85 MHz) and +0.076 ns of hold at
+  ff, and nothing goes negative in either grade.
+* Power is 179.1 mW and 210.8 mW, with a static drop of 1.98% and 2.34%.
+
+Open
+~~~~
+
+One target stays open, with its row ``global_route_overflow`` in
+``signoff/pending``, so the block is not signed off. The global routes are
+release 1.6's, 6, 10 and 24 tracks over round the opening above the host
+pocket, and the ECO's incremental route adds none.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The worst hold path of the block is now the scan connection that the
+  ECO made, from ``clamp_previous[0]`` to the scan input of
+  ``overrun_count[1]``. It keeps +0.068 ns at ff, where release 1.6's
+  worst hold path kept +0.084 ns. It passes through the one hold buffer
+  that served the removed first settle flop, and no delay cell was added.
+* ``STATUS``'s live bits are still cleared by the fabric reset, and read
+  the core's values in the first transfer only because a fabric reset of
+  the minimum 80 ns clears the core's enable, model and pending load before
+  ``hresetn`` rises.
+* The ECO was checked by the sign-off and the project's checks only. The
+  router's crosstalk estimate was not read for this layout.
+* Release 1.6's other weaknesses stand. They are the SRAM rings' via4 end
+  segments (1.04 and 1.19 on their nearest cut), the supply currents' ff
+  scale with each SRAM fixed, the clock check's capacitance spread and
+  single edge, the scaled SRAM views, the surviving mutants 14, 16 and 17,
+  the untested pass-over of a port-0 word, unchecked metal density and the
+  unbounded count of close trunk pairs.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of commit 11a142d with an empty ``build/``, ``make
+signoff`` builds release 1.6's layout and the ECO's, gives SIGNOFF PASS in
+all four configurations and passes every project check on both layouts,
+and ``make handoff`` writes and checks the views of both grades from the
+ECO's layout in ``build/handoff/``::
+
+    git clone <repository> rdt-1.8
+    cd rdt-1.8
+    git checkout 11a142d
+    make signoff
+    make handoff
+
 Release 1.7
 -----------
 
-Release 1.7 changes the RTL in one place and is laid out anew. After a
+Release 1.7 changes the RTL in one place and is laid out anew. Release 1.8
+carries the same change on release 1.6's layout and replaces it as the
+hand-off. After a
 fabric reset alone, release 1.6 read 0 from ``OVERRUN_COUNT`` in the first
 two transfers that the fabric took (address phases ending at the third and
 fourth ``hclk`` edges after ``hresetn`` rose), and the core's count from

@@ -1533,8 +1533,8 @@ Release 1.6's RTL (``rtl/``), flow scripts and layout are frozen, and make
 rebuilds that layout from the committed files. The change is
 ``eco/count_sync.patch``, which make applies to a copy of the RTL in
 ``build/eco``. The copy is synthesized with the frozen settings
-(``make eco-synth``), and the sign-off's equivalence checks prove the ECO's
-final netlist equal to that synthesis and to the copy's RTL.
+(``make eco-synth``). The sign-off proves the ECO's final netlist equal to
+that synthesis and checks it against the copy's RTL.
 
 The patch changes the host interface alone. In the netlist:
 
@@ -1545,8 +1545,9 @@ The patch changes the host interface alone. In the netlist:
   synchronizer's first flop (*Reset distribution*).
 * The single settle flop is the third of release 1.6's three, whose output
   cone is unchanged, and its data input takes the nearest new tie. The
-  first two flops go, with their four hold buffers, and with the buffer and
-  tie cell that fed the first flop its constant from across the die.
+  first two flops go with the four hold buffers that drove only them, and
+  with the buffer and tie cell that fed the first flop its constant from
+  across the die.
 * The leaf buffer of the fabric tree that reached synchronizer flops only
   (``fabric_reset_0_1``) goes, so that no tree buffer is left without a
   load.
@@ -1556,7 +1557,7 @@ The patch changes the host interface alone. In the netlist:
 
 ``flow/eco_count_sync.tcl`` makes these edits on release 1.6's final
 database. Every start cell is locked while the ties are legalized, the
-trunks stand in guards as in the final stage, and only the nets whose pins
+trunk guards are placed as in the final stage, and only the nets whose pins
 change lose their wires and are routed again, inside an incremental global
 route. The stage then repairs antennas where the router's check finds any,
 fills, and writes the layout with its scan chain list.
@@ -1572,8 +1573,8 @@ rebuilds and signs off release 1.6 and then the ECO from a clean checkout,
 and ``make handoff`` writes the views of the ECO's layout.
 
 The ECO's own targets are goals on the sign-off's figures of the frozen
-check. They were set from the edits of the stage's first trial, before the
-sign-off's first frozen check.
+check. They were set from the stage's first trial and a first run of the
+frozen check alone, with margin, before the whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -1594,8 +1595,8 @@ sign-off's first frozen check.
      - every start cell is locked, and nothing is repaired
    * - ``nets_rerouted``
      - at most 40
-     - the 16 nets whose pins change, and about as many beside them that the
-       router moves
+     - the 16 nets whose pins change and the nine that leave with the
+       removed cells, with room for nets beside them that the router moves
 
 Power
 -----

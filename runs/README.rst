@@ -813,3 +813,23 @@ something follows the table.
      - 0
      - 36,665 cells, 48.4% to 50.9%
      - ``r78_first_read.rst``
+   * - R82
+     - working clone, commit 11a142d (release 1.6's layout of R77 rebuilt byte for byte, and the count synchronizer's ECO on it), 8 threads
+     - ECO stage (6 tie cells added, 9 cells removed, 16 nets routed again), GDS; sign-off of both ECO configurations with ``--record``: SIGNOFF PASS with 30 in each, every own check on the ECO's layout, ECO netlist equivalent to the patched RTL
+     - +2.102 (85 MHz), +0.713 (100 MHz)
+     - 0.000
+     - +0.068
+     - 6 / 10 / 24 (R77's), none in the ECO's incremental route
+     - 0
+     - 37,254 cells (36,665 in the patched copy), 48.5% to 51.1%
+     - ``r82_count_sync_eco.rst``
+   * - R83
+     - clean clone of commit 11a142d, 8 threads
+     - release run of release 1.8: release 1.6's layout and the ECO's rebuilt byte for byte; SIGNOFF PASS with 30 in release 1.6's two configurations and 31 in the ECO's two, every own check on both layouts, both ECO release runs SIGNOFF PASS with 31 (exit 0), hand-off views of both grades checked; sign-off steps run by hand, one run stopped for memory and release 1.6's first pair run before its GDS existed, both run again
+     - +2.102 (85 MHz), +0.713 (100 MHz)
+     - 0.000
+     - +0.068
+     - 6 / 10 / 24 (R77's), none in the ECO's incremental route
+     - 0
+     - 37,254 cells (36,665 in the patched copy), 48.5% to 51.1%
+     - ``r82_count_sync_eco.rst``
